@@ -45,8 +45,8 @@ at which the counter enters phase 0. CLK_D2 rises on the edges at which it
 enters phase 0 or 2.
 
 When ``div_sync`` is sampled high at the top's ``div_sync`` pin on CLK_CORE
-edge E, CLK_D4 rises at edges E+4, E+8, E+12 and so on, and CLK_D2 at E+4,
-E+6, E+8 and so on. This latency of four edges includes the top's register
+edge E, CLK_D4 rises at edges E+4, E+8, E+12 and so on, and CLK_D2 at E+2,
+E+4, E+6 and so on. This latency of four edges includes the top's register
 on the pin and its distribution to the partitions.
 
 Exactly one ``div_sync`` pulse must arrive while ``rst_n`` is low after power
@@ -145,7 +145,7 @@ clk_phase          out   2       CLK_CORE  divider phase (section 2.2)
 
 The error counters in ``stat_errors`` each saturate at 255 and are cleared by
 reset and by ``cfg_stat_clear``. A clear and an increment in the same cycle
-leave the counter at 0.
+leave the counter at 0. The counters are placed as follows.
 
 ============= ================ ===========================================================
 Bits          Counter          Incremented once for each
@@ -226,11 +226,15 @@ pointer to the start of that payload.
 
 ``rx_head_dest`` is meaningful on port 0 only and is 0 elsewhere. Its codes
 are: 0 the hub itself (mailbox), 1 to 7 a downstream port, 8 an invalid
-route (the router discards it), and 15 an isochronous timestamp packet to be
+route or a packet for the hub with a payload over 64 bytes (the router
+discards it), and 15 an isochronous timestamp packet to be
 copied to every downstream port whose link is up.
 
 4.4 Transmit and grant buses from the top (``tx_``, CLK_D2)
 -----------------------------------------------------------
+
+The top sends queue grants, forwarded quads and freed ring words to the
+partition on the ports below.
 
 ================== ===== ======= ====================================================
 Port               Dir   Width   Description
@@ -269,8 +273,7 @@ more quads without loss, and the top must send no more than that until
 when it holds more than 24.
 
 ``tx_free_*`` reports words of the port's own rings that the top has read or
-discarded. The partition uses it for its credit rule (specification,
-section Credits).
+discarded. The partition uses it for its credit rule (section 5.6).
 
 5 Link format on the PCS interface
 ==================================
@@ -358,7 +361,8 @@ quads.
 
 A link command is LCSTART followed by one quad that holds two copies of the
 16-bit link command word, in bits 15:0 and 31:16. Each word is an 11-bit
-command in bits 10:0 and its CRC-5 in bits 15:11.
+command in bits 10:0 and its CRC-5 in bits 15:11. The commands are encoded
+as follows.
 
 ========== =========== =============================================
 Bits 10:7  Bits 3:0    Command
@@ -382,7 +386,7 @@ taken in link order: quad by quad, and within a quad from bit 0 upward. The
 register starts at all ones. For each message bit b, the feedback is b XOR
 the register's top bit, the register shifts left by one, and the polynomial
 is added when the feedback is 1. The field holds the complement of the final
-register, register bit i in field bit i.
+register, register bit i in field bit i. The codes are listed below.
 
 ======== ======= ============ ===================================================
 Code     Width   Polynomial   Message
@@ -399,14 +403,14 @@ CRC-32   32      0x04C11DB7   the payload's data quads, padding included
 Each port runs the SuperSpeedPlus rules at Gen 2 and the SuperSpeed rules at
 Gen 1. The differences are listed in the table below.
 
-===================== ================================ ==============================
-Rule                  Gen 2                            Gen 1
-===================== ================================ ==============================
+===================== ================================= ==============================
+Rule                  Gen 2                             Gen 1
+===================== ================================= ==============================
 credit classes        type 1 (LCRD1) and type 2 (LCRD2) one (LCRD)
-sequence numbers      modulo 16                        modulo 8
-data packet header    DPHSTART, with replica           HPSTART, no replica
-link command taken    either copy good                 both copies good and equal
-===================== ================================ ==============================
+sequence numbers      modulo 16                         modulo 8
+data packet header    DPHSTART, with replica            HPSTART, no replica
+link command taken    either copy good                  both copies good and equal
+===================== ================================= ==============================
 
 Type 2 holds asynchronous data packets. Type 1 holds everything else:
 periodic data packets, TPs, ITPs and LMPs. At Gen 1 every header packet uses
@@ -448,9 +452,9 @@ A received data packet header reserves ceil(n/8) words of its ring from the
 moment it is accepted. The words are released when the top reports them
 freed on ``tx_free_*``, or at once when the packet is dropped. At Gen 1 the
 one class feeds both rings, so a credit needs room in both. A link command
-whose credit letter is not the next expected is ignored and counts a framing
-error. A header that arrives with no credit outstanding for its class is
-acknowledged and dropped, and counts a header error.
+whose credit letter is not the next expected is ignored. A header that
+arrives with no credit outstanding for its class is acknowledged and
+dropped, and counts a header error.
 
 6 Top-level behaviour seen at the ports
 =======================================
@@ -507,8 +511,7 @@ port's PCS transmitter offers no block and its receiver ignores the PCS.
 7.1 Access
 ----------
 
-The slave decodes 12 address bits and answers every access, with zero wait
-states for the first cycle of a transfer only when the register needs none.
+The slave decodes 12 address bits and answers every access with wait states.
 Every register access crosses to CLK_CORE and back, so each transfer takes
 at least six HCLK cycles. Accesses of any size read or write the whole word.
 Unmapped addresses read 0 and ignore writes. An access while the CLK_CORE
@@ -517,7 +520,7 @@ domain is in reset gets an ERROR response and has no effect.
 7.2 Register map
 ----------------
 
-The registers are 32 bits wide.
+The registers are 32 bits wide and are listed below.
 
 ======= =============== ====== ==================================================================
 Offset  Name            Access Fields

@@ -1,0 +1,723 @@
+.. ==========================================================================
+.. specification.rst : design, clocking and floorplan of Lutetium-HUB
+.. ==========================================================================
+
+==========================
+Lutetium-HUB Specification
+==========================
+
+1 Design
+========
+
+Lutetium-HUB is the store-and-forward packet router of a USB 3.1 Gen 2 hub
+with one upstream-facing port (port 0) and seven downstream-facing ports
+(ports 1 to 7), built on ASAP7. The PHYs and their PCS line the south edge of
+the die. Every port receives decoded 64-bit blocks from its PCS, runs the link
+layer on 32-bit symbol quads and hands whole packets to the top, which stores
+each payload in that port's buffer and forwards the packet once it has
+arrived complete. Upstream traffic from ports 1 to 7 is merged onto port 0,
+and downstream traffic from port 0 is routed to ports 1 to 7 by route string.
+An RV32 hub controller reads and writes the block over AHB-Lite.
+
+Every port, the link format, the partition-to-top buses and the register map
+are defined in the Lutetium-HUB Interface Specification. This document does
+not repeat them.
+
+1.1 Levels
+----------
+
+The design is built as two levels, which are listed below with their planned
+sizes. The partition is hardened once and placed eight times, unmirrored.
+
+========= ============ ============================== ========= ================================================
+Level     Module       Instances                      Own cells Contents
+========= ============ ============================== ========= ================================================
+partition ``hub_port`` 8 (``u_port0`` to ``u_port7``) 25,000    dividers, link layer, header state, queues
+top       ``hub``      1                              17,000    slices, SRAMs, merge, router, mailbox, registers
+========= ============ ============================== ========= ================================================
+
+Unique logic is about 42,000 cells and the placed total about 217,000 cells.
+All counts are estimates until the first synthesis. The strap ``upstream`` is
+tied high on ``u_port0`` and low on the others. It selects the direction that
+a port's descriptor queues serve and whether the port tags weights or
+destinations.
+
+1.2 Data flow
+-------------
+
+A data packet from a downstream port travels north through its partition and
+west along the slice band to port 0. Its PCS blocks enter the partition on
+the south edge, are framed and checked on CLK_D2, and its payload quads leave
+on the ``rx_pl`` bus. The top packs two quads into one 64-bit word and writes
+the port's async or periodic SRAM. The header, tagged with its transfer type
+and weight, waits in the partition's descriptor queue. When the upstream
+merge grants that queue, the partition sends the three header quads on
+``rx_hd``, the slice reads the payload from its SRAM, and both travel west on
+the forward bus to slice 0 and out on port 0's ``tx_fwd`` bus. Downstream
+packets take the mirror path through port 0's SRAM pair and the eastbound
+forward bus.
+
+Each port moves one quad per CLK_D2 cycle each way (16 Gbps). The top forwards
+at up to two quads per CLK_D2 cycle. A source can therefore run ahead and fill
+the destination's transmit FIFO until ``rx_hold`` stops it. Consecutive
+packets leave with no idle quad between them when the PCS takes every block.
+
+1.3 Partition units
+-------------------
+
+The partition's units are listed below in data-flow order.
+
+===================== ================ ===================================================================
+Unit                  Clock            Function
+===================== ================ ===================================================================
+``hub_port_clocks``   CLK_CORE         divider phase counter, clock gates, reset synchronisers
+``hub_rx_gearbox``    CLK_D4 to CLK_D2 64-bit blocks to quads, link state to CLK_D2
+``hub_rx_framing``    CLK_D2           ordered sets with one bad symbol tolerated, link commands
+``hub_rx_header``     CLK_D2           CRC-16, sequence numbers, four receive headers per class, LGOOD
+``hub_rx_payload``    CLK_D2           CRC-32 check, payload quads to the top, bad payload discard
+``hub_tagging``       CLK_D2           transfer type, class, weight or destination code
+``hub_desc_queue``    CLK_D2           header-only, periodic and async queues
+``hub_rx_readout``    CLK_D2           queue heads shown to the top, header quads of a granted packet
+``hub_credit``        CLK_D2           credit rule of section 3.2, LCRD requests
+``hub_tx``            CLK_D2           link commands first, header and payload framing, check codes
+``hub_tx_retry``      CLK_D2           four retry headers per class, sequence numbers, partner credits
+``hub_tx_fifo``       CLK_D2           64-quad transmit FIFO and ``rx_hold``
+``hub_tx_gearbox``    CLK_D2 to CLK_D4 quads to 64-bit blocks, paced by ``pcs_tx_ready``
+``hub_port_counters`` CLK_D2 to CORE   saturating error counters
+===================== ================ ===================================================================
+
+1.4 Top units
+-------------
+
+The top's units are listed below. Slice k sits north of partition k.
+
+======================== ======== =================================================================
+Unit                     Clock    Function
+======================== ======== =================================================================
+``hub_top_clocks``       CLK_CORE reset synchronisers, ``div_sync`` register, HCLK root multiplexer
+``hub_slice`` (8)        CLK_CORE crossing registers and forward bus stages of one port
+``hub_ring``             CLK_CORE ring pointers, word packing and SRAM port, two per slice
+``hub_source``           CLK_CORE granted packet read onto the forward bus
+``hub_sink``             CLK_CORE forward bus beats onto a port's ``tx_fwd`` bus
+``hub_sram_256x64`` (16) CLK_CORE wrapper of ``fakeram_256x64``
+``hub_merge``            CLK_CORE upstream merge at slice 0, weight sum
+``hub_router``           CLK_CORE downstream router at slice 0, ITP copies, discards
+``hub_mailbox``          CLK_CORE hub-addressed packet and the controller's response
+``hub_regs``             CLK_CORE configuration, status and counters
+``hub_ahb_slave``        HCLK     AHB-Lite slave and its crossing to CLK_CORE
+======================== ======== =================================================================
+
+1.5 Pipeline
+------------
+
+Every unit is pipelined for its clock. A CLK_D2 stage holds at most about 20
+levels of simple gates and a CLK_CORE stage about 10. The fixed points of the
+pipeline are given below in the order a packet meets them.
+
+========================= ==============================================================
+Point                     Rule
+========================= ==============================================================
+PCS pins                  ``pcs_rx_*`` and ``pcs_tx_*`` registered on CLK_D4 at the pins
+receive header            CRC-16 in one stage, compare and slot write in the next
+acknowledge               LCSTART of LGOOD within 14 CLK_D2 cycles (section 5.4)
+partition to top          ``rx_`` outputs registered, captured by a CLK_CORE register
+top to partition          ``tx_`` driven straight from a CLK_CORE register
+ring write                one word per four CLK_CORE cycles per port
+ring read                 address registered, output registered in the slice
+forward bus               one register stage in every slice
+merge and router decision made during the last beats of the current packet
+========================= ==============================================================
+
+No crossing between a partition and the top carries logic between its two
+registers. The SRAM's address, data and output are registered in the slice,
+because its access of 218 ps takes about a fifth of the CLK_CORE cycle.
+
+2 Link format
+=============
+
+The link format is the one of the Lutetium-HUB Interface Specification,
+section 5. A data packet at Gen 2 starts with the non-deferred data packet
+header, which has its own start ordered set and a length field replica. The
+quads of a data packet with a 1,024-byte payload are counted below.
+
+==================== ======= =========
+Part                 Quads   Bytes
+==================== ======= =========
+DPHSTART             1       4
+DW0, DW1, DW2        3       12
+link control word    1       4
+length field replica 1       4
+**header**           **6**   **24**
+DPPSTART             1       4
+data                 256     1,024
+CRC-32               1       4
+DPPEND               1       4
+**payload**          **259** **1,036**
+**packet**           **265** **1,060**
+==================== ======= =========
+
+The requirement sets 264 CLK_D2 cycles for this packet with its header and
+framing. One quad leaves per CLK_D2 cycle, so the format needs 265 cycles at
+best. The design implements the format and reports the measured figure. The
+difference is referred to the requirement's owner, and the limit of 264 stays
+as written. The same packet takes 264 quads on a Gen 1 link, which has no
+replica.
+
+3 Packet handling
+=================
+
+3.1 Receive and tagging
+-----------------------
+
+A header packet is accepted as the Lutetium-HUB Interface Specification,
+section 5.6, states. Its header waits in one of the class's four receive
+header slots until its payload has ended, and then moves to a descriptor
+queue. A data packet whose payload fails its CRC-32, ends badly or is aborted
+is dropped, its ring words are rewound, and ``payload_errors`` counts it.
+
+Each partition has three descriptor queues. TPs and ITPs go to the header-only
+queue of four entries. Isochronous and interrupt data packets go to the
+periodic queue, and control and bulk data packets to the async queue, each of
+``DESCRIPTORS`` entries. The periodic ring and the async ring of the port's
+slice hold the payloads in the same order as their queues. Because the top
+reads a payload from the ring's read pointer, a queue and its ring must always
+be cleared together.
+
+A downstream port tags each data packet with a weight. The weight is the
+header's weight field (DW0 bits 20:5) when that is not zero, because a hub
+lies behind the port, and otherwise 8 at Gen 2 and 4 at Gen 1. Port 0 tags
+each packet with a destination code instead. The codes are those of the
+Lutetium-HUB Interface Specification, section 4.3.
+
+3.2 Credits
+-----------
+
+A port advertises a credit of a class only when a receive header slot, an
+entry of every queue that the class feeds and room in every ring that the
+class feeds are all free for it. The exact rule is that of the Lutetium-HUB
+Interface Specification, section 5.6. A ring must hold a 128-word payload
+for every outstanding credit and the new one beyond the words already
+reserved, and an accepted data packet header reserves its own ceil(n/8)
+words until the top reports them freed. The ring can therefore never be
+overrun, even while the merge or the router holds the packets back.
+
+The classes feed the queues and rings as follows.
+
+===== ==================== ============================ ======================
+Link  Class                Queues fed                   Rings fed
+===== ==================== ============================ ======================
+Gen 2 type 1 (LCRD1)       header-only, periodic        periodic
+Gen 2 type 2 (LCRD2)       async                        async
+Gen 1 the one class (LCRD) header-only, periodic, async periodic and async
+===== ==================== ============================ ======================
+
+A ring of 256 words holds two maximum-size payloads, so at most two credits
+of a class are outstanding when its ring is empty, whatever the size of the
+packets that will use them. A third maximum-size packet is credited when the
+top frees the words of the first. Four outstanding credits per class would
+need 512 words per ring. The number of cycles per packet that this allows,
+for maximum-size and for short packets, is measured by the testbench and
+recorded (section 10). The shortage against the four credits that the
+requirement counts on is referred to the requirement's owner.
+
+3.3 Downstream routing
+----------------------
+
+The router serves port 0's queues in the order header-only, periodic, async,
+one packet at a time. It routes a packet by the nibble of its route string
+at the configured hub depth (CTRL bits 2:0), as the Lutetium-HUB Interface
+Specification, section 6.1, states. A packet addressed to the hub goes to
+the mailbox, where the controller reads it over AHB-Lite.
+
+An isochronous timestamp packet is never routed by nibble, because it carries
+its timestamp where other packets carry the route string. The router sends one
+copy to every downstream port whose link is up and that is out of reset when
+the router takes the packet, and frees its descriptor after the last copy has
+left. An ITP that finds no such port is discarded and counted.
+
+3.4 Upstream merge
+------------------
+
+The merge at slice 0 chooses the next packet for port 0 from three groups,
+served in this order:
+
+1. header-only packets of ports 1 to 7 and the mailbox's response, in round
+   robin, with the mailbox after port 7,
+2. periodic data packets of ports 1 to 7, in round robin,
+3. async data packets of ports 1 to 7, by weighted sum.
+
+Each group keeps the number of the source that it served last, and its
+round robin takes the first waiting source after that one. After reset every
+search starts at port 1.
+
+The weighted sum keeps a service count for each of ports 1 to 7. A port is
+waiting when its async queue is not empty, and its weight is that of its
+async head. The merge chooses an async packet in three steps:
+
+1. when no waiting port has a count below its weight, it clears every count,
+2. it takes the first waiting port whose count is below its weight, in
+   round-robin order from the port after the last async port served,
+3. it increments that port's count and records the port as the last served.
+
+Ports of weight 8 and 4 that are both waiting are therefore served in the
+order 1, 2, 1, 2, 1, 2, 1, 2, 1, 1, 1, 1, and the next round starts at
+port 2. Every device behind the hub forwards about the same number of
+packets, whatever its depth in the topology.
+
+The merge writes into DW0 bits 20:5 of every upstream data packet header the
+sum of ``rx_head_weight`` over the ports whose periodic or async queue is not
+empty when the decision is made. The forwarded packet's own port is included,
+and the sum saturates at 0xFFFF. The mailbox's response adds no weight of its
+own. Port 0's transmitter computes the CRC-16 of every header that it sends,
+which covers the rewritten field.
+
+Data packets of one endpoint share one queue and one ring, so they are never
+reordered. Header-only packets have their own queue and overtake data
+packets held in the periodic or async queue of the same port.
+
+3.5 Gen 1 links
+---------------
+
+A port whose PCS reports ``gen2`` low runs the SuperSpeed rules of the
+Lutetium-HUB Interface Specification, section 5.6. It uses one credit class,
+sequence numbers modulo 8, no length field replica, and takes a link command
+only when both copies are good and equal. Its one class feeds all three
+queues and both rings, so a credit needs room in both rings. A Gen 1 device
+gets the weight 4.
+
+3.6 Discards
+------------
+
+A packet that cannot be delivered is discarded so that it never blocks the
+other ports. The cases are listed below.
+
+================================================= ====== =====================
+Case                                              Unit   Counter
+================================================= ====== =====================
+destination port in reset or with its link down   router DISCARDS bits 15:0
+route nibble 8 to 15                              router DISCARDS bits 15:0
+addressed to the hub while the mailbox is full    router DISCARDS bits 15:0
+addressed to the hub with a payload over 64 bytes router DISCARDS bits 15:0
+ITP with no live downstream port                  router DISCARDS bits 15:0
+port 0 in reset or with its link down             merge  DISCARDS bits 31:16
+================================================= ====== =====================
+
+A discard frees the packet's ring words, its descriptor and so its credit.
+The discarded packet is granted with ``tx_grant_drop``, and its payload is
+read past without being forwarded.
+
+A destination whose link drops, or that enters reset, while a packet is
+being forwarded to it drops the rest of that packet. Its link layer returns
+to its initial state and keeps ``rx_hold`` low, so its hold is ignored, and
+the top reads the source's payload to its end and frees the words. The
+forwarding port is never held by such a destination. A source slice that
+enters reset in mid-packet ends the packet at once with ``tx_fwd_abort``,
+and the destination ends the payload with DPPABORT.
+
+3.7 Lost link commands
+----------------------
+
+The block has no timeout on acknowledges or credits and no request for link
+recovery. A lost LGOOD leaves its header in a retry slot, and a lost LCRD
+leaves the partner a credit short. The next credit letter is then out of order
+and is ignored. The class can therefore stop until the link is retrained or
+the port is reset. Link training and recovery are outside this block. A
+timeout and a recovery request output would change the interface at both
+levels, and that point is open (section 11).
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The four clocks are those of the Lutetium-HUB Interface Specification,
+section 2.1. CLK_D2 and CLK_D4 are made in each partition by integrated
+clock gates on CLK_CORE, enabled one cycle in two and one cycle in four, so
+their rising edges follow CLK_CORE edges by one gate delay. Each gate drives
+a partition output (``clk_d2_out``, ``clk_d4_out``), and the top joins each
+output to the same partition's input (``clk_d2``, ``clk_d4``), which roots
+the partition's divided-clock tree. The divided clocks are therefore seen at
+the partition's boundary, and its Liberty view has arcs for its ``rx_``,
+``tx_`` and ``pcs_`` pins. The top declares CLK_D2 and CLK_D4 as generated
+clocks with ``-edges`` on the ``clk_d2_out`` and ``clk_d4_out`` pins, never
+on a register output.
+
+CLK_CORE, CLK_D2 and CLK_D4 are timed together, with no false path or clock
+group among them. HCLK is asynchronous to the others and crosses to CLK_CORE
+only through synchronisers and held data (section 8.3).
+
+4.2 Divider phase
+-----------------
+
+Each partition's two-bit phase counter is loaded only by ``div_sync``.
+Neither ``rst_n`` nor a port reset changes it, so the divided clocks run
+through every reset and keep the phase of the PCS. When ``div_sync`` is
+sampled high at the top's pin on CLK_CORE edge E, CLK_D4 and CLK_D2 next
+rise at edge E+4, as the Lutetium-HUB Interface Specification, section 2.2,
+states. This latency of four CLK_CORE edges is fixed. It includes the top's
+register on the pin and the distribution to the partitions, whose
+``div_sync`` input follows the pin by one CLK_CORE cycle.
+
+One ``div_sync`` must arrive during power-on reset. A later pulse that
+disagrees with the running phase holds both clock enables off until the new
+phase, so a divided-clock period can only lengthen, never shorten below the
+timed one. The event sets the port's phase error bit (STATUS bits 23:16),
+which stays set until ``rst_n``.
+
+4.3 Resets
+----------
+
+Each reset acts on its own domain alone, as listed below. No port accepts a
+transfer while the logic behind it is in reset.
+
+================ ===================================== =========================== ===========================================
+Reset            Resets                                Leaves running              Ports while in reset
+================ ===================================== =========================== ===========================================
+``rst_n``        top CLK_CORE domain, every            divider phase, HCLK domain  PCS transmitters offer no block, receivers
+                 partition's CLK_D2 and CLK_D4 domains                             ignore the PCS, AHB-Lite accesses get ERROR
+``hresetn``      AHB-Lite slave (HCLK domain)          forwarding, configuration   AHB-Lite takes no transfer
+PORT_RESET bit k partition k's CLK_D2 and CLK_D4       divider phase, other ports, port k's PCS as for ``rst_n``, packets for
+                 domains and slice k                   registers                   port k discarded
+================ ===================================== =========================== ===========================================
+
+``rst_n`` is synchronised into each domain, and every register resets
+synchronously from its own domain's reset. Only the synchronisers' flops
+assert asynchronously, and they stay off the scan chains. Configuration
+lives in the CLK_CORE domain, so ``hresetn`` alone never stops forwarding.
+
+The end of each reset is seen at the ports as follows:
+
+- The CLK_CORE domain leaves reset through its synchroniser after ``rst_n``
+  rises, and the AHB-Lite slave sees that through a second synchroniser. An
+  access in the first HCLK cycle after ``rst_n`` rises therefore gets ERROR
+  and has no effect. An access that starts eight or more HCLK cycles after
+  ``rst_n`` rises is served normally.
+- The slave's synchronised reset ends on the second HCLK rising edge after
+  ``hresetn`` rises, so its first address phase is sampled on the third. A
+  transfer whose address phase is sampled on that edge or later is served
+  normally, and the end of ``hresetn`` never starts a register access by
+  itself.
+- A port's PCS interface has left reset, after ``rst_n`` or a port reset, in
+  the CLK_D4 cycle in which ``pcs_tx_valid`` first rises with the link up. A
+  block received from that cycle on is taken.
+
+A port reset follows the sequence of the Lutetium-HUB Interface Specification,
+section 6.3, in both levels at once. The partition clears its queues, headers,
+credits and counters, and the slice clears its ring pointers and counts in the
+same cycles. A new header can therefore never be sent with an old payload.
+Releasing the bit releases both. The port then advertises its credits again
+from letter A and expects sequence number 0, so its link partner must restart
+its own link layer too, as after link up.
+
+4.4 Modes
+---------
+
+The block has two modes, listed below.
+
+===== ============= ===============================================================
+Mode  ``scan_mode`` Clocks
+===== ============= ===============================================================
+func  0             CLK_CORE 1.0 GHz, CLK_D2 500 MHz, CLK_D4 250 MHz, HCLK 200 MHz
+shift 1             every register from the ``clk_core`` pin at 100 MHz
+===== ============= ===============================================================
+
+In shift mode ``scan_mode`` is held at 1 by case analysis. It forces the
+test enable of every clock gate and selects ``clk_core`` at the HCLK root
+multiplexer, and each reset synchroniser passes its pin's reset directly.
+Each partition has four scan chains, and the top stitches a partition's
+chains and its slice registers into one chain per slot (``scan_in[k]`` to
+``scan_out[k]``). Chains are stitched by location and never end on a
+synchroniser's first stage.
+
+5 Sizes and margins
+===================
+
+The main sizes and margins are derived from the rates and budgets. They are
+summed up below and derived in the paragraphs that follow.
+
+============================== ======================= ===========================
+Item                           Value                   Set by
+============================== ======================= ===========================
+ring                           256 words of 64 bits    two maximum-size payloads
+descriptors per class per port 8 (4 to 12 accepted)    credits and short packets
+header-only queue              4 entries               receive header slots
+transmit FIFO                  64 quads, hold above 24 hold round trip
+acknowledge                    14 CLK_D2 cycles        requirement
+crossing                       1 ns                    one CLK_CORE cycle
+static IR drop                 1% partition, 2% top    3% per rail in all
+============================== ======================= ===========================
+
+5.1 Rings
+---------
+
+A maximum-size payload of 1,024 bytes fills 128 words of 64 bits, so a ring
+of 256 words holds two of them, and one can be read while the next is
+written. A port writes one word per two CLK_D2 cycles, which is one SRAM
+access per four CLK_CORE cycles. The top reads one word per CLK_D2 cycle
+when it forwards at full rate, which is one access per two CLK_CORE cycles.
+The single-port SRAM is therefore busy three cycles in four at most.
+
+5.2 Descriptors
+---------------
+
+``DESCRIPTORS`` sets the entries of the periodic and async queues of each port
+and is planned at 8. The credit rule keeps one entry free for each outstanding
+credit. Eight entries therefore let six short packets wait while two credits
+are outstanding, and eight once those are used. Fewer entries hold fewer short
+packets at the same peak rate. The value is set within its range of 4 to 12 at
+the first synthesis so that a partition comes nearest to 25,000 placed cells.
+The header-only queue has four entries, one for each receive header slot of
+its class.
+
+5.3 Transmit FIFO
+-----------------
+
+The transmit FIFO holds 64 quads and raises ``rx_hold`` when it holds more
+than 24. After ``rx_hold`` rises at the partition's pin the top may send at
+most 32 more quads. At two quads per CLK_D2 cycle this bounds the hold round
+trip through the top to 16 CLK_D2 cycles, from the capture of ``rx_hold``
+through the forward bus stages back to the source slice, its SRAM read
+pipeline and the forward bus to the destination. The FIFO then holds at most
+24 + 32 = 56 quads, and the remaining 8 cover the partition's own register
+stages between its pins and the FIFO. When the FIFO falls to 24 quads the
+same round trip passes before new quads arrive, while the transmitter sends
+at most one quad per CLK_D2 cycle, so 24 quads keep the link busy for the
+16 cycles needed.
+
+5.4 Acknowledge
+---------------
+
+A receiving port whose transmitter is idle starts LCSTART of its LGOOD within
+14 CLK_D2 cycles of the header's last quad, both counted at the PCS pins. The
+budget is split between the two sides of the link layer as follows.
+
+================================================================== ==============
+Span                                                               CLK_D2 cycles
+================================================================== ==============
+CLK_D4 edge that presents the block to the LGOOD request (receive) 6
+LGOOD request to the CLK_D4 edge that presents LCSTART (transmit)  8
+**total**                                                          **14**
+================================================================== ==============
+
+5.5 Crossings
+-------------
+
+Every crossing between a partition's CLK_D2 registers and the top's CLK_CORE
+registers is a single-cycle path of 1 ns in both directions. Hold is met by
+the clock-to-output delay and the wire against a skew of at most 100 ps (45 ps
+planned), because the launching and capturing edges of the hold check
+coincide. A ``tx_`` register in the top is loaded only on the CLK_CORE edge
+halfway between two CLK_D2 edges, which the top finds from ``clk_phase``, so
+its value settles a whole CLK_CORE cycle before the CLK_D2 edge that samples
+it. The split of the 1 ns between the levels is given in section 8.2.
+
+6 Floorplan
+===========
+
+The die is a rectangle of about 3.5:1 whose long south edge faces the PHY
+row. The eight partitions stand in one row along the south edge in the PHYs'
+pin order, port 0 at the west end, all in orientation R0, because mirroring
+would reverse their bit order. Each partition's ``pcs_`` pins are on its
+south edge and its ``rx_``, ``tx_``, clock and control pins on its north
+edge, with ``clk_d2_out``, ``clk_d4_out``, ``clk_d2`` and ``clk_d4``
+adjacent. Its data therefore flows south to north.
+
+Behind each partition is its slice, with its two SRAMs and the slice logic
+between them. The west SRAM is mirrored (MY) and the east one is not, so
+both pin edges face the slice logic. The forward buses run along this band,
+west to the merge at port 0 and east from port 0's slice. The north band
+holds the clock entry, the ``div_sync`` register, the AHB-Lite slave and the
+mailbox, with their pins on the north edge. Channels between partitions and
+along the south edge are at most 12 um wide and hold the top's port buffers
+and repeaters.
+
+The dimensions are listed below. ASAP7's site is 0.054 um by 0.270 um.
+
+========================== ===================== ==================================================
+Item                       Value                 Derivation
+========================== ===================== ==================================================
+slot grid                  1.728 um              32 sites, 48 M3, 36 M5 and 27 M7 tracks
+slot pitch                 81.216 um             47 grid steps
+partition outline          69.984 x 100.98 um    1,296 sites by 374 rows
+channel between partitions 11.232 um             slot pitch less the partition width
+eight slots                649.728 um            8 slot pitches
+die                        about 661 x 189 um    3.5:1, 88.02 um beside the partition for the bands
+SRAM pair per slot         33.44 um of 81.216 um two macros of 16.72 x 42.0 um
+========================== ===================== ==================================================
+
+A partition's cell area after synthesis, scan flops included, is estimated at
+3,300 um2. The plan allows for the upper end of the 8% to 24% growth that
+ASAP7 shows on the way to routing. The routed area is then about 4,100 um2,
+which is 58% of the outline's 7,067 um2. The outline is set at RTL freeze from
+the partition's routed cell area, with scan, clock tree and repair included,
+so that the routed partition lands at 58%.
+
+7 Clock tree
+============
+
+The clock tree budgets are given below before the 5% late derate, with
+their limits, which apply at SS after the derate.
+
+============================================== ====== =================== ==================
+Point                                          Limit  Plan, before derate Plan, with derate
+============================================== ====== =================== ==================
+``clk_core`` pin to a partition's ``clk_core`` \-     270 ps              284 ps
+partition pin to the divider gates and loop    \-     120 ps              126 ps
+divided-clock registers in a partition         710 ps 600 ps              630 ps
+CLK_CORE registers in a partition              600 ps 540 ps              567 ps
+top CLK_CORE registers and SRAM clock pins     600 ps 555 to 570 ps       583 to 599 ps
+skew at a crossing pair or within a domain     100 ps 45 ps               47 ps
+============================================== ====== =================== ==================
+
+The top's tree is a trunk along the slice band, with the partitions' clock
+pins on early taps and the crossing registers on late taps. The SRAM clock
+pins hang on the register tree. The partition's Liberty views are written one
+corner per session from an SDC without a driving cell on the clock ports,
+and their arcs on the ``clk_d2`` and ``clk_d4`` pins are checked when the
+first view is written.
+
+8 Timing budgets and exceptions
+===============================
+
+8.1 Top ports
+-------------
+
+The top's port budgets come from the requirements and are listed below. All
+apply at SS 0.63 V 100 C with 5% OCV, with hold checked at FF too.
+
+============ ======== =========== =============
+Ports        Clock    Input delay Output delay
+============ ======== =========== =============
+``pcs<k>_*`` CLK_D4   1.5 ns      1.5 ns
+``div_sync`` CLK_CORE 0.45 ns     \-
+``ahb_*``    HCLK     2.5 ns      2.5 ns
+============ ======== =========== =============
+
+Setup uncertainty is 3% of the capturing period and hold uncertainty 10 ps.
+
+8.2 Partition ports
+-------------------
+
+The partition's port budgets are derived from the top's, with the top's
+share for its buffers and wires subtracted, as listed below.
+
+==================================== ======== ============= =========== ==================
+Ports                                Clock    Top's budget  Top's share Partition budget
+==================================== ======== ============= =========== ==================
+``pcs_`` inputs                      CLK_D4   1.5 ns input  0.2 ns      1.7 ns input
+``pcs_`` outputs                     CLK_D4   1.5 ns output 0.2 ns      1.7 ns output
+``rx_`` outputs                      CLK_CORE 1.0 ns cycle  0.6 ns      0.6 ns output
+``tx_`` inputs                       CLK_CORE 1.0 ns cycle  0.6 ns      0.6 ns input
+``rst_n``, ``div_sync``, ``cfg_`` in CLK_CORE 1.0 ns cycle  0.6 ns      0.6 ns input
+``stat_``, ``clk_phase`` outputs     CLK_CORE 1.0 ns cycle  0.6 ns      0.6 ns output
+==================================== ======== ============= =========== ==================
+
+The top's share of a ``pcs_`` path covers one buffer and the wire across
+the south channel. Its share of a crossing covers its register's
+clock-to-output delay or setup, the wire between the partition's north pins
+and the slice logic, and the skew. The partition keeps the remaining 0.4 ns
+of a crossing for its own register and the wire to its pin. Flat timing of
+the whole hierarchy checks the crossings and the PCS ports again.
+
+8.3 Exceptions
+--------------
+
+No multicycle path is planned. Every path within and among CLK_CORE, CLK_D2
+and CLK_D4 is a single-cycle path. The exceptions that exist are listed
+below with what qualifies them.
+
+============================== ============================= ============================= ============================
+Path                           Exception                     Qualifier                     Check
+============================== ============================= ============================= ============================
+multicycle, any clock          none                          \-                            \-
+HCLK to CLK_CORE               1.0 ns maximum, no hold check request toggle, held data     crossing check, test=resets
+CLK_CORE to HCLK               1.0 ns maximum, no hold check acknowledge toggle, held data crossing check, test=mailbox
+``rst_n`` and ``hresetn`` pins false path from the pin       release through two flops     test=resets
+============================== ============================= ============================= ============================
+
+A register access crosses from HCLK to CLK_CORE as a request toggle through
+``hub_sync2`` with its address and data held, and returns as an acknowledge
+toggle with the read data held. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency 1.0`` with ``set_false_path -hold``.
+These bounds lie between two asynchronous clocks and are not multicycle
+paths inside one clock. A reset pin asserts its synchroniser's flops
+asynchronously, and the release is retimed by the synchroniser's two flops.
+An exception added later goes into this table with the RTL enable that
+qualifies it and a testbench assertion.
+
+9 Power grid and IR drop
+========================
+
+The partition's grid uses M1 rails and straps up to M5, and its supply pins
+are its M5 straps. The top adds M6 and M7 straps over the whole die, reaches
+each partition's M5 pins and each SRAM's M4 pins through M5 straps, and has
+its supply pins on M7.
+
+The drops of the two levels add, because a partition's cells see the top's
+drop at its M5 pins plus its own. The limit of 3% per rail is therefore
+shared as listed below.
+
+========= =========== ================================================
+Level     Static drop Load
+========= =========== ================================================
+partition 1%          its own cells, from its own workload run
+top       2%          its own cells, each SRAM at 2 mW, each partition
+**total** **3%**
+========= =========== ================================================
+
+The top's IR run loads each ``hub_port`` instance with the power of that
+partition's own run, which is the sign-off tool's default for a hardened
+block. This is checked at the first IR run of the top.
+
+10 Verification
+===============
+
+The self-checking testbench drives all eight PCS interfaces with link
+partner models, the AHB-Lite port with a master, and checks every forwarded
+packet against a scoreboard. Its runs and what each covers are listed below.
+
+============= ==================================================================================
+Run           Covers
+============= ==================================================================================
+test=workload sustained 1,024-byte traffic both ways, FIGURE lines, activity for power
+test=short    short packets back to back, the 14-cycle acknowledge by assertion
+test=errors   bad CRC-16, CRC-32, framing symbol and link command copy, retry, counters
+test=resets   ``rst_n``, ``hresetn`` and a port reset alone in mid-traffic, an access after each
+test=routing  route nibble at two depths, ITP copies, TP ahead of a periodic data packet,
+              destination link lost in mid-packet
+test=weights  weight sums of seven sources, four maximum-size packets behind a blocked merge
+test=gen1     Gen 1 device through sequence wrap, mixed payloads with one ring nearly full
+test=rings    ring wrap, discarded payloads, port reset with an unread packet in the ring
+test=phase    late ``div_sync`` pulses, ``rst_n`` alone with the PCS phase kept
+test=pacing   line-rate pacing on port 0 and a downstream port, no quad lost or repeated
+test=mailbox  delivery, mailbox full, payload over 64 bytes, responses, interrupt
+test=discards each discard case of section 3.6 with traffic queued behind it
+============= ==================================================================================
+
+The workload run prints ``FIGURE up_dp1024_cycles`` and ``FIGURE
+down_dp1024_cycles``, which the sign-off goals compare with 264. The short
+run prints ``FIGURE short_dp8_cycles``, the cycles per 8-byte data packet
+under the credit rule of section 3.2.
+
+The reference model (``model/hub_reference.py``) holds the routing, ITP
+copies, merge order, weight sums, credit rule and discards at packet level,
+and its tests (``tests/test_reference.py``) run the cases of sections 3 and
+4.3. The link protocol's sequence, retry and credit rules are model-checked
+as the Lutetium-HUB Model Checks describe. A scan shift simulation flushes
+every chain, and a short four-state simulation shows no control output
+unknown after reset.
+
+11 Open points
+==============
+
+The points below are still open.
+
+============================================== ============================================= =========================
+Point                                          Status                                        Measured or checked by
+============================================== ============================================= =========================
+1,024-byte packet takes 265 quads against 264  referred to the requirement's owner           test=workload
+two outstanding credits per class, not four    referred to the requirement's owner           test=workload, test=short
+no timeout or recovery for a lost link command needs an interface change at both levels      \-
+partition power in the top's IR run            tool default, checked at the first top IR run IR check of the top
+============================================== ============================================= =========================

@@ -1,0 +1,600 @@
+// ==========================================================================
+// hub_tx.sv : transmit link layer, framing, credits and retry
+// ==========================================================================
+
+module hub_tx
+  import hub_pkg::*;
+(
+  input  logic        clk_d2,
+  input  logic        rst_d2,
+  input  logic        link_active,
+  input  logic        gen2,
+  input  logic [1:0]  tx_fwd_valid,
+  input  logic [63:0] tx_fwd_data,
+  input  logic        tx_fwd_first,
+  input  logic        tx_fwd_last,
+  input  logic        tx_fwd_abort,
+  output logic        rx_hold,
+  input  logic        lcmd_req_valid,
+  input  logic [10:0] lcmd_req_command,
+  output logic        lcmd_req_ready,
+  input  logic        lcmd_rx_valid,
+  input  logic [10:0] lcmd_rx_command,
+  output logic        ev_retry,
+  output logic        txq_valid,
+  output logic [31:0] txq_data,
+  input  logic        txq_ready
+);
+
+  // ------------------------------------------------------------------------
+  // Constants
+  // ------------------------------------------------------------------------
+  localparam logic [6:0]  HOLD_LEVEL  = 7'd24;
+  localparam logic [6:0]  START_LEVEL = 7'd16;
+
+  localparam logic [1:0]  TAG_BODY    = 2'd0;
+  localparam logic [1:0]  TAG_FIRST   = 2'd1;
+  localparam logic [1:0]  TAG_LAST    = 2'd2;
+  localparam logic [1:0]  TAG_ABORT   = 2'd3;
+
+  localparam logic [15:0] LRTY_WORD   = lcmd_word({LC_LRTY, 7'd0});
+
+  logic clear;
+
+  assign clear = rst_d2 || !link_active;
+
+  // ------------------------------------------------------------------------
+  // Forward capture
+  // ------------------------------------------------------------------------
+  // The capture flops have no reset, so nothing sits between the top's
+  // launch registers and these flops.
+  logic [1:0]  forward_valid;
+  logic [63:0] forward_data;
+  logic        forward_first;
+  logic        forward_last;
+  logic        forward_abort;
+
+  always_ff @(posedge clk_d2) begin
+    forward_valid <= tx_fwd_valid;
+    forward_data  <= tx_fwd_data;
+    forward_first <= tx_fwd_first;
+    forward_last  <= tx_fwd_last;
+    forward_abort <= tx_fwd_abort;
+  end
+
+  // ------------------------------------------------------------------------
+  // Packet gate and quad tags
+  // ------------------------------------------------------------------------
+  // After the link comes up, beats are taken from the next packet start.
+  logic        in_packet;
+  logic        beat_taken;
+  logic [1:0]  end_tag;
+  logic [1:0]  low_tag;
+  logic [1:0]  high_tag;
+  logic [1:0]  write_count;
+  logic [33:0] write_first;
+  logic [33:0] write_second;
+
+  assign beat_taken = !clear && forward_valid != 2'b00 && (in_packet || forward_first);
+  assign end_tag    = forward_abort ? TAG_ABORT : TAG_LAST;
+
+  always_comb begin
+    low_tag  = forward_first ? TAG_FIRST : TAG_BODY;
+    high_tag = forward_last ? end_tag : TAG_BODY;
+    if (forward_last && !forward_valid[1]) begin
+      low_tag = end_tag;
+    end
+
+    write_count  = 2'd0;
+    write_first  = {low_tag, forward_data[31:0]};
+    write_second = {high_tag, forward_data[63:32]};
+    if (beat_taken) begin
+      write_count = {1'b0, forward_valid[0]} + {1'b0, forward_valid[1]};
+      if (!forward_valid[0]) begin
+        write_first = write_second;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_d2) begin
+    if (clear) begin
+      in_packet <= 1'b0;
+    end else if (beat_taken) begin
+      in_packet <= !forward_last;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Quad FIFO and hold
+  // ------------------------------------------------------------------------
+  logic        fifo_valid;
+  logic [33:0] fifo_head;
+  logic        fifo_pop;
+  logic [6:0]  fifo_level;
+  logic [1:0]  fifo_tag;
+  logic [31:0] fifo_quad;
+  logic        fifo_end;
+
+  hub_tx_fifo #(
+    .WIDTH (34)
+  ) u_fifo (
+    .clk          (clk_d2),
+    .clear        (clear),
+    .write_count  (write_count),
+    .write_first  (write_first),
+    .write_second (write_second),
+    .head_valid   (fifo_valid),
+    .head         (fifo_head),
+    .head_pop     (fifo_pop),
+    .level        (fifo_level)
+  );
+
+  assign fifo_tag  = fifo_head[33:32];
+  assign fifo_quad = fifo_head[31:0];
+  assign fifo_end  = fifo_tag[1];
+
+  always_ff @(posedge clk_d2) begin
+    if (clear) begin
+      rx_hold <= 1'b0;
+    end else begin
+      rx_hold <= fifo_level > HOLD_LEVEL;
+    end
+  end
+
+  // Packet ends between the FIFO input and the sorter
+  logic [5:0] ends_buffered;
+  logic       end_written;
+  logic       end_popped;
+
+  assign end_written = beat_taken && forward_last;
+  assign end_popped  = fifo_pop && fifo_end;
+
+  always_ff @(posedge clk_d2) begin
+    if (clear) begin
+      ends_buffered <= 6'd0;
+    end else begin
+      ends_buffered <= ends_buffered + {5'd0, end_written} - {5'd0, end_popped};
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Header and payload sorter
+  // ------------------------------------------------------------------------
+  // Header quads go to the staged header and payload quads to a short
+  // queue, so the next header can be read while the current payload drains.
+  typedef enum logic [2:0] {
+    SORT_WORD0,
+    SORT_WORD1,
+    SORT_WORD2,
+    SORT_PAYLOAD,
+    SORT_DROP
+  } sort_state_t;
+
+  sort_state_t sort_state;
+  logic        staged_valid;
+  logic [31:0] staged_word0;
+  logic [31:0] staged_word1;
+  logic [31:0] staged_word2;
+  logic [15:0] staged_crc;
+  logic        staged_data;
+  logic        staged_type2;
+  logic        staged_short;
+  logic        staged_aborted;
+  logic        staged_complete;
+  logic        payload_push;
+  logic        payload_pop;
+  logic [33:0] payload_head;
+  logic [2:0]  payload_count;
+  logic        commit_new;
+
+  always_comb begin
+    fifo_pop     = 1'b0;
+    payload_push = 1'b0;
+    if (fifo_valid) begin
+      case (sort_state)
+        SORT_WORD0:   fifo_pop = !staged_valid || fifo_tag != TAG_FIRST;
+        SORT_WORD1:   fifo_pop = 1'b1;
+        SORT_WORD2:   fifo_pop = 1'b1;
+        SORT_PAYLOAD: begin
+          fifo_pop     = payload_count != 3'd4;
+          payload_push = fifo_pop;
+        end
+        default:      fifo_pop = 1'b1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_d2) begin
+    if (clear) begin
+      sort_state      <= SORT_WORD0;
+      staged_valid    <= 1'b0;
+      staged_complete <= 1'b0;
+    end else begin
+      if (commit_new) begin
+        staged_valid <= 1'b0;
+      end
+
+      if (fifo_pop) begin
+        case (sort_state)
+          SORT_WORD0: begin
+            if (fifo_tag == TAG_FIRST) begin
+              sort_state <= SORT_WORD1;
+            end
+          end
+          SORT_WORD1: begin
+            sort_state <= SORT_WORD2;
+          end
+          SORT_WORD2: begin
+            staged_valid    <= 1'b1;
+            staged_complete <= fifo_end;
+            if (fifo_end) begin
+              sort_state <= SORT_WORD0;
+            end else if (staged_data) begin
+              sort_state <= SORT_PAYLOAD;
+            end else begin
+              sort_state <= SORT_DROP;
+            end
+          end
+          default: begin
+            if (fifo_end) begin
+              sort_state <= SORT_WORD0;
+              if (staged_valid) begin
+                staged_complete <= 1'b1;
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // Staged header fields and CRC-16
+  always_ff @(posedge clk_d2) begin
+    if (fifo_pop) begin
+      case (sort_state)
+        SORT_WORD0: begin
+          staged_word0 <= fifo_quad;
+          staged_crc   <= crc16_step(16'hFFFF, fifo_quad);
+          staged_data  <= fifo_quad[4:0] == TYPE_DP;
+        end
+        SORT_WORD1: begin
+          staged_word1 <= fifo_quad;
+          staged_crc   <= crc16_step(staged_crc, fifo_quad);
+          staged_type2 <= gen2 && staged_data && !fifo_quad[5];
+        end
+        SORT_WORD2: begin
+          staged_word2   <= fifo_quad;
+          staged_crc     <= crc16_step(staged_crc, fifo_quad);
+          staged_short   <= fifo_end;
+          staged_aborted <= fifo_tag == TAG_ABORT;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  hub_tx_queue #(
+    .WIDTH (34),
+    .DEPTH (4)
+  ) u_payload (
+    .clk       (clk_d2),
+    .clear     (clear),
+    .push      (payload_push),
+    .push_data (fifo_head),
+    .pop       (payload_pop),
+    .head      (payload_head),
+    .count     (payload_count)
+  );
+
+  // ------------------------------------------------------------------------
+  // Link command queue
+  // ------------------------------------------------------------------------
+  logic        command_pop;
+  logic [15:0] command_word;
+  logic [3:0]  command_count;
+
+  assign lcmd_req_ready = !clear && command_count != 4'd8;
+
+  hub_tx_queue #(
+    .WIDTH (16),
+    .DEPTH (8)
+  ) u_commands (
+    .clk       (clk_d2),
+    .clear     (clear),
+    .push      (lcmd_req_valid && lcmd_req_ready),
+    .push_data (lcmd_word(lcmd_req_command)),
+    .pop       (command_pop),
+    .head      (command_word),
+    .count     (command_count)
+  );
+
+  // ------------------------------------------------------------------------
+  // Received link commands
+  // ------------------------------------------------------------------------
+  logic        received_valid;
+  logic [10:0] received_command;
+  logic [3:0]  received_kind;
+  logic        received_plain;
+  logic        received_good;
+  logic        received_bad;
+  logic [1:0]  credit_arrive;
+  logic [1:0]  credit_spend;
+  logic [2:0]  credits [2];
+  logic [1:0]  credit_letter [2];
+  logic        lrty_pending;
+  logic        lrty_take;
+
+  always_ff @(posedge clk_d2) begin
+    if (clear) begin
+      received_valid <= 1'b0;
+    end else begin
+      received_valid <= lcmd_rx_valid;
+    end
+    received_command <= lcmd_rx_command;
+  end
+
+  assign received_kind  = received_command[10:7];
+  assign received_plain = received_valid && received_command[6:4] == 3'd0;
+  assign received_good  = received_plain && received_kind == LC_LGOOD;
+  assign received_bad   = received_plain && received_kind == LC_LBAD;
+
+  // Credit letters in order A to D
+  assign credit_arrive[0] = received_plain && received_kind == LC_LCRD1
+                            && received_command[3:0] == {2'd0, credit_letter[0]};
+  assign credit_arrive[1] = received_plain && received_kind == LC_LCRD2 && gen2
+                            && received_command[3:0] == {2'd0, credit_letter[1]};
+
+  always_ff @(posedge clk_d2) begin
+    for (int c = 0; c < 2; c++) begin
+      if (clear) begin
+        credits[c]       <= 3'd0;
+        credit_letter[c] <= 2'd0;
+      end else begin
+        if (credit_arrive[c]) begin
+          credit_letter[c] <= credit_letter[c] + 2'd1;
+        end
+        if (credit_arrive[c] && !credit_spend[c] && credits[c] != 3'd4) begin
+          credits[c] <= credits[c] + 3'd1;
+        end else if (credit_spend[c] && !credit_arrive[c]) begin
+          credits[c] <= credits[c] - 3'd1;
+        end
+      end
+    end
+  end
+
+  // LBAD asks for LRTY and a resend of every held header
+  always_ff @(posedge clk_d2) begin
+    if (clear) begin
+      lrty_pending <= 1'b0;
+      ev_retry     <= 1'b0;
+    end else begin
+      ev_retry <= received_bad;
+      if (received_bad) begin
+        lrty_pending <= 1'b1;
+      end else if (lrty_take) begin
+        lrty_pending <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Retry store
+  // ------------------------------------------------------------------------
+  logic [3:0]   sequence_number;
+  logic         retry_room;
+  logic         resend_valid;
+  logic [127:0] resend_header;
+  logic         resend_take;
+  logic [31:0]  link_control;
+
+  assign link_control = link_control_word(~staged_crc, sequence_number);
+
+  hub_tx_retry u_retry (
+    .clk                  (clk_d2),
+    .clear                (clear),
+    .gen2                 (gen2),
+    .commit_valid         (commit_new),
+    .commit_header        ({link_control, staged_word2, staged_word1, staged_word0}),
+    .next_sequence        (sequence_number),
+    .room                 (retry_room),
+    .acknowledge_valid    (received_good),
+    .acknowledge_sequence (received_command[3:0]),
+    .retry_start          (received_bad),
+    .resend_take          (resend_take),
+    .resend_valid         (resend_valid),
+    .resend_header        (resend_header)
+  );
+
+  // ------------------------------------------------------------------------
+  // Next item
+  // ------------------------------------------------------------------------
+  // No idle quad is legal inside a payload, so a data packet header starts
+  // only when its payload end is already buffered or at least START_LEVEL
+  // quads are in the FIFO. The forward stream refills at up to two quads a
+  // cycle against one sent, so a pause as long as the hold round trip still
+  // finds quads queued. A payload that runs dry anyway is padded with zeros
+  // and ended with DPPABORT.
+  typedef enum logic [1:0] {
+    PHASE_HEADER,
+    PHASE_DATA,
+    PHASE_CHECK,
+    PHASE_END
+  } phase_t;
+
+  phase_t      phase;
+  logic        advance;
+  logic        decide;
+  logic [2:0]  header_count;
+  logic        start_ready;
+  logic        credit_ready;
+  logic        new_ready;
+  logic        command_take;
+  logic        new_dphstart;
+
+  assign advance = !txq_valid || txq_ready;
+  assign decide  = advance && phase == PHASE_HEADER && header_count == 3'd0;
+
+  assign start_ready  = !staged_data || staged_complete || ends_buffered != 6'd0
+                        || fifo_level >= START_LEVEL;
+  assign credit_ready = staged_type2 ? credits[1] != 3'd0 : credits[0] != 3'd0;
+  assign new_ready    = staged_valid && start_ready && credit_ready && retry_room;
+
+  assign command_take = decide && command_count != 4'd0;
+  assign lrty_take    = decide && command_count == 4'd0 && lrty_pending;
+  assign resend_take  = decide && command_count == 4'd0 && !lrty_pending && resend_valid;
+  assign commit_new   = decide && command_count == 4'd0 && !lrty_pending && !resend_valid
+                        && new_ready;
+  assign command_pop  = command_take;
+  assign new_dphstart = gen2 && staged_data;
+
+  assign credit_spend[0] = commit_new && !staged_type2;
+  assign credit_spend[1] = commit_new && staged_type2;
+
+  // ------------------------------------------------------------------------
+  // Quad output
+  // ------------------------------------------------------------------------
+  // The rest of a link command or header waits in a six-quad shift register
+  // behind txq_data, so the next item is loaded in the cycle that offers the
+  // last quad of the current one and no idle quad falls between them.
+  logic [31:0] header_quads [6];
+  logic [14:0] remaining;
+  logic        payload_item;
+  logic        payload_ended;
+  logic        payload_broken;
+  logic        discard;
+  logic [31:0] payload_crc;
+  logic        payload_take;
+  logic        payload_available;
+  logic [1:0]  payload_tag;
+  logic [14:0] staged_quads;
+  logic [15:0] staged_length;
+
+  assign staged_length     = staged_word1[31:16];
+  assign staged_quads      = 15'((17'(staged_length) + 17'd3) >> 2);
+  assign payload_available = payload_count != 3'd0;
+  assign payload_tag       = payload_head[33:32];
+  assign payload_take      = advance && phase == PHASE_DATA && !payload_ended && payload_available;
+  assign payload_pop       = payload_take || (discard && payload_available);
+
+  always_ff @(posedge clk_d2) begin
+    if (clear) begin
+      txq_valid      <= 1'b0;
+      header_count   <= 3'd0;
+      phase          <= PHASE_HEADER;
+      payload_item   <= 1'b0;
+      payload_ended  <= 1'b0;
+      payload_broken <= 1'b0;
+      discard        <= 1'b0;
+    end else begin
+
+      // Discard of the rest of a broken payload
+      if (discard && payload_available && payload_tag[1]) begin
+        discard <= 1'b0;
+      end
+
+      if (advance) begin
+        case (phase)
+
+          // Link commands and headers
+          PHASE_HEADER: begin
+            if (header_count != 3'd0) begin
+              txq_valid <= 1'b1;
+              txq_data  <= header_quads[0];
+              for (int i = 0; i < 5; i++) begin
+                header_quads[i] <= header_quads[i+1];
+              end
+              header_count <= header_count - 3'd1;
+              if (header_count == 3'd1 && payload_item) begin
+                phase <= (remaining != 15'd0) ? PHASE_DATA : PHASE_CHECK;
+              end
+            end else if (command_take || lrty_take) begin
+              txq_valid       <= 1'b1;
+              txq_data        <= OS_LCSTART;
+              header_quads[0] <= command_take ? {command_word, command_word} : {LRTY_WORD, LRTY_WORD};
+              header_count    <= 3'd1;
+              payload_item    <= 1'b0;
+            end else if (resend_take) begin
+              txq_valid       <= 1'b1;
+              txq_data        <= OS_HPSTART;
+              header_quads[0] <= resend_header[31:0];
+              header_quads[1] <= resend_header[63:32];
+              header_quads[2] <= resend_header[95:64];
+              header_quads[3] <= resend_header[127:96];
+              header_count    <= 3'd4;
+              payload_item    <= 1'b0;
+            end else if (commit_new) begin
+              txq_valid       <= 1'b1;
+              txq_data        <= new_dphstart ? OS_DPHSTART : OS_HPSTART;
+              header_quads[0] <= staged_word0;
+              header_quads[1] <= staged_word1;
+              header_quads[2] <= staged_word2;
+              header_quads[3] <= link_control;
+              header_quads[4] <= new_dphstart ? {staged_length, staged_length} : OS_DPPSTART;
+              header_quads[5] <= OS_DPPSTART;
+              if (!staged_data) begin
+                header_count <= 3'd4;
+              end else if (gen2) begin
+                header_count <= 3'd6;
+              end else begin
+                header_count <= 3'd5;
+              end
+              payload_item   <= staged_data;
+              remaining      <= staged_quads;
+              payload_ended  <= staged_short;
+              payload_broken <= staged_aborted || (staged_short && staged_quads != 15'd0);
+              payload_crc    <= 32'hFFFF_FFFF;
+            end else begin
+              txq_valid <= 1'b0;
+            end
+          end
+
+          // Payload quads, padded with zeros when the payload ends early
+          PHASE_DATA: begin
+            txq_valid <= 1'b1;
+            if (payload_take) begin
+              txq_data    <= payload_head[31:0];
+              payload_crc <= crc32_step(payload_crc, payload_head[31:0]);
+              if (payload_tag[1]) begin
+                payload_ended <= 1'b1;
+                if (payload_tag == TAG_ABORT || remaining != 15'd1) begin
+                  payload_broken <= 1'b1;
+                end
+              end else if (remaining == 15'd1) begin
+                payload_ended  <= 1'b1;
+                payload_broken <= 1'b1;
+                discard        <= 1'b1;
+              end
+            end else begin
+              txq_data <= 32'd0;
+              if (!payload_ended) begin
+                payload_ended  <= 1'b1;
+                payload_broken <= 1'b1;
+                discard        <= 1'b1;
+              end
+            end
+            remaining <= remaining - 15'd1;
+            if (remaining == 15'd1) begin
+              phase <= PHASE_CHECK;
+            end
+          end
+
+          PHASE_CHECK: begin
+            txq_valid <= 1'b1;
+            txq_data  <= ~payload_crc;
+            phase     <= PHASE_END;
+          end
+
+          default: begin
+            txq_valid    <= 1'b1;
+            txq_data     <= payload_broken ? OS_DPPABORT : OS_DPPEND;
+            phase        <= PHASE_HEADER;
+            payload_item <= 1'b0;
+          end
+
+        endcase
+      end
+    end
+  end
+
+endmodule
