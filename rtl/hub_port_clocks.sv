@@ -143,8 +143,10 @@ module hub_port_clocks (
   // ------------------------------------------------------------------------
   // Reset status
   // ------------------------------------------------------------------------
+  // Sampled ahead of the reset tree, because the crossing to CLK_CORE has
+  // one CLK_CORE cycle.
   always_ff @(posedge clk_core) begin
-    stat_in_reset <= rst_d2;
+    stat_in_reset <= !release_d2_n;
   end
 
 endmodule

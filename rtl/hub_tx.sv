@@ -7,6 +7,7 @@ module hub_tx
 (
   input  logic        clk_d2,
   input  logic        rst_d2,
+  input  logic        scan_mode,
   input  logic        link_active,
   input  logic        gen2,
   input  logic [1:0]  tx_fwd_valid,
@@ -90,9 +91,9 @@ module hub_tx
     write_second = {high_tag, forward_data[63:32]};
     if (beat_taken) begin
       write_count = {1'b0, forward_valid[0]} + {1'b0, forward_valid[1]};
-      if (!forward_valid[0]) begin
-        write_first = write_second;
-      end
+    end
+    if (!forward_valid[0]) begin
+      write_first = write_second;
     end
   end
 
@@ -120,6 +121,7 @@ module hub_tx
   ) u_fifo (
     .clk          (clk_d2),
     .clear        (clear),
+    .scan_mode    (scan_mode),
     .write_count  (write_count),
     .write_first  (write_first),
     .write_second (write_second),
@@ -248,23 +250,29 @@ module hub_tx
     end
   end
 
-  // Staged header fields and CRC-16
+  // Staged header fields and CRC-16, one step shared by the three words
+  logic [15:0] crc_seed;
+  logic [15:0] crc_stepped;
+
+  assign crc_seed    = sort_state == SORT_WORD0 ? 16'hFFFF : staged_crc;
+  assign crc_stepped = crc16_step(crc_seed, fifo_quad);
+
   always_ff @(posedge clk_d2) begin
     if (fifo_pop) begin
       case (sort_state)
         SORT_WORD0: begin
           staged_word0 <= fifo_quad;
-          staged_crc   <= crc16_step(16'hFFFF, fifo_quad);
+          staged_crc   <= crc_stepped;
           staged_data  <= fifo_quad[4:0] == TYPE_DP;
         end
         SORT_WORD1: begin
           staged_word1 <= fifo_quad;
-          staged_crc   <= crc16_step(staged_crc, fifo_quad);
+          staged_crc   <= crc_stepped;
           staged_type2 <= gen2 && staged_data && !fifo_quad[5];
         end
         SORT_WORD2: begin
           staged_word2   <= fifo_quad;
-          staged_crc     <= crc16_step(staged_crc, fifo_quad);
+          staged_crc     <= crc_stepped;
           staged_short   <= fifo_end;
           staged_aborted <= fifo_tag == TAG_ABORT;
         end
@@ -280,6 +288,7 @@ module hub_tx
   ) u_payload (
     .clk       (clk_d2),
     .clear     (clear),
+    .scan_mode (scan_mode),
     .push      (payload_push),
     .push_data (fifo_head),
     .pop       (payload_pop),
@@ -302,6 +311,7 @@ module hub_tx
   ) u_commands (
     .clk       (clk_d2),
     .clear     (clear),
+    .scan_mode (scan_mode),
     .push      (lcmd_req_valid && lcmd_req_ready),
     .push_data (lcmd_word(lcmd_req_command)),
     .pop       (command_pop),
@@ -384,18 +394,19 @@ module hub_tx
   logic [3:0]   sequence_number;
   logic         retry_room;
   logic         resend_valid;
-  logic [127:0] resend_header;
+  logic [2:0]   resend_slot;
+  logic [3:0]   resend_sequence;
   logic         resend_take;
-  logic [31:0]  link_control;
-
-  assign link_control = link_control_word(~staged_crc, sequence_number);
+  logic [2:0]   item_slot;
+  logic [111:0] item_header;
 
   hub_tx_retry u_retry (
     .clk                  (clk_d2),
     .clear                (clear),
+    .scan_mode            (scan_mode),
     .gen2                 (gen2),
     .commit_valid         (commit_new),
-    .commit_header        ({link_control, staged_word2, staged_word1, staged_word0}),
+    .commit_header        ({~staged_crc, staged_word2, staged_word1, staged_word0}),
     .next_sequence        (sequence_number),
     .room                 (retry_room),
     .acknowledge_valid    (received_good),
@@ -403,7 +414,10 @@ module hub_tx
     .retry_start          (received_bad),
     .resend_take          (resend_take),
     .resend_valid         (resend_valid),
-    .resend_header        (resend_header)
+    .resend_slot          (resend_slot),
+    .resend_sequence      (resend_sequence),
+    .read_slot            (item_slot),
+    .read_header          (item_header)
   );
 
   // ------------------------------------------------------------------------
@@ -425,7 +439,7 @@ module hub_tx
   phase_t      phase;
   logic        advance;
   logic        decide;
-  logic [2:0]  header_count;
+  logic        item_active;
   logic        start_ready;
   logic        credit_ready;
   logic        new_ready;
@@ -433,19 +447,29 @@ module hub_tx
   logic        new_dphstart;
 
   assign advance = !txq_valid || txq_ready;
-  assign decide  = advance && phase == PHASE_HEADER && header_count == 3'd0;
+  assign decide  = advance && phase == PHASE_HEADER && !item_active;
 
   assign start_ready  = !staged_data || staged_complete || ends_buffered != 6'd0
                         || fifo_level >= START_LEVEL;
   assign credit_ready = staged_type2 ? credits[1] != 3'd0 : credits[0] != 3'd0;
-  assign new_ready    = staged_valid && start_ready && credit_ready && retry_room;
+
+  // The readiness of the staged header is registered to shorten the choice.
+  // Until the header is committed its credit, retry room and end can only
+  // grow. The FIFO level can drop, but only into the payload queue, so the
+  // quads buffered for the header stay the same.
+  always_ff @(posedge clk_d2) begin
+    if (clear) begin
+      new_ready <= 1'b0;
+    end else begin
+      new_ready <= staged_valid && !commit_new && start_ready && credit_ready && retry_room;
+    end
+  end
 
   assign command_take = decide && command_count != 4'd0;
   assign lrty_take    = decide && command_count == 4'd0 && lrty_pending;
   assign resend_take  = decide && command_count == 4'd0 && !lrty_pending && resend_valid;
   assign commit_new   = decide && command_count == 4'd0 && !lrty_pending && !resend_valid
                         && new_ready;
-  assign command_pop  = command_take;
   assign new_dphstart = gen2 && staged_data;
 
   assign credit_spend[0] = commit_new && !staged_type2;
@@ -454,21 +478,71 @@ module hub_tx
   // ------------------------------------------------------------------------
   // Quad output
   // ------------------------------------------------------------------------
-  // The rest of a link command or header waits in a six-quad shift register
-  // behind txq_data, so the next item is loaded in the cycle that offers the
-  // last quad of the current one and no idle quad falls between them.
-  logic [31:0] header_quads [6];
+  // After its start ordered set, a link command sends the head of the
+  // command queue, which is popped with it, and a header reads its quads
+  // from the retry slot that its commit has just written. The next item is
+  // chosen in the cycle that offers the last quad of the current one, so no
+  // idle quad falls between them.
+  typedef enum logic [1:0] {
+    ITEM_COMMAND,
+    ITEM_LRTY,
+    ITEM_HEADER
+  } item_t;
+
+  item_t       item_kind;
+  logic [2:0]  item_step;
+  logic [2:0]  item_last;
+  logic [3:0]  item_sequence;
+  logic        item_replica;
+  logic [15:0] item_length;
+  logic [31:0] item_quad;
   logic [14:0] remaining;
   logic        payload_item;
   logic        payload_ended;
   logic        payload_broken;
   logic        discard;
   logic [31:0] payload_crc;
+  logic        crc_pending;
+  logic [31:0] crc_folded;
   logic        payload_take;
   logic        payload_available;
   logic [1:0]  payload_tag;
   logic [14:0] staged_quads;
   logic [15:0] staged_length;
+
+  assign item_length = item_header[63:48];
+
+  always_comb begin
+    case (item_step)
+      3'd1:    item_quad = item_header[31:0];
+      3'd2:    item_quad = item_header[63:32];
+      3'd3:    item_quad = item_header[95:64];
+      3'd4:    item_quad = link_control_word(item_header[111:96], item_sequence);
+      3'd5:    item_quad = item_replica ? {item_length, item_length} : OS_DPPSTART;
+      default: item_quad = OS_DPPSTART;
+    endcase
+
+    if (item_kind == ITEM_COMMAND) begin
+      item_quad = {command_word, command_word};
+    end else if (item_kind == ITEM_LRTY) begin
+      item_quad = {LRTY_WORD, LRTY_WORD};
+    end
+  end
+
+  assign command_pop = advance && phase == PHASE_HEADER && item_active && item_kind == ITEM_COMMAND;
+
+  // Each payload quad enters the CRC-32 in the cycle after it is loaded into
+  // txq_data, which keeps the payload queue read off the CRC path. The CRC
+  // quad folds in a last quad that is still pending.
+  assign crc_folded = crc_pending ? crc32_step(payload_crc, txq_data) : payload_crc;
+
+  always_ff @(posedge clk_d2) begin
+    if (clear) begin
+      crc_pending <= 1'b0;
+    end else begin
+      crc_pending <= payload_take;
+    end
+  end
 
   assign staged_length     = staged_word1[31:16];
   assign staged_quads      = 15'((17'(staged_length) + 17'd3) >> 2);
@@ -480,13 +554,14 @@ module hub_tx
   always_ff @(posedge clk_d2) begin
     if (clear) begin
       txq_valid      <= 1'b0;
-      header_count   <= 3'd0;
+      item_active    <= 1'b0;
       phase          <= PHASE_HEADER;
       payload_item   <= 1'b0;
       payload_ended  <= 1'b0;
       payload_broken <= 1'b0;
       discard        <= 1'b0;
     end else begin
+      payload_crc <= crc_folded;
 
       // Discard of the rest of a broken payload
       if (discard && payload_available && payload_tag[1]) begin
@@ -498,46 +573,54 @@ module hub_tx
 
           // Link commands and headers
           PHASE_HEADER: begin
-            if (header_count != 3'd0) begin
+            if (item_active) begin
               txq_valid <= 1'b1;
-              txq_data  <= header_quads[0];
-              for (int i = 0; i < 5; i++) begin
-                header_quads[i] <= header_quads[i+1];
-              end
-              header_count <= header_count - 3'd1;
-              if (header_count == 3'd1 && payload_item) begin
-                phase <= (remaining != 15'd0) ? PHASE_DATA : PHASE_CHECK;
+              txq_data  <= item_quad;
+              item_step <= item_step + 3'd1;
+              if (item_step == item_last) begin
+                item_active <= 1'b0;
+                if (payload_item && remaining != 15'd0) begin
+                  phase <= PHASE_DATA;
+                end else if (payload_item) begin
+                  phase <= PHASE_CHECK;
+                end
               end
             end else if (command_take || lrty_take) begin
-              txq_valid       <= 1'b1;
-              txq_data        <= OS_LCSTART;
-              header_quads[0] <= command_take ? {command_word, command_word} : {LRTY_WORD, LRTY_WORD};
-              header_count    <= 3'd1;
-              payload_item    <= 1'b0;
+              txq_valid    <= 1'b1;
+              txq_data     <= OS_LCSTART;
+              item_active  <= 1'b1;
+              item_kind    <= ITEM_LRTY;
+              item_step    <= 3'd1;
+              item_last    <= 3'd1;
+              payload_item <= 1'b0;
+              if (command_take) begin
+                item_kind <= ITEM_COMMAND;
+              end
             end else if (resend_take) begin
-              txq_valid       <= 1'b1;
-              txq_data        <= OS_HPSTART;
-              header_quads[0] <= resend_header[31:0];
-              header_quads[1] <= resend_header[63:32];
-              header_quads[2] <= resend_header[95:64];
-              header_quads[3] <= resend_header[127:96];
-              header_count    <= 3'd4;
-              payload_item    <= 1'b0;
+              txq_valid     <= 1'b1;
+              txq_data      <= OS_HPSTART;
+              item_active   <= 1'b1;
+              item_kind     <= ITEM_HEADER;
+              item_slot     <= resend_slot;
+              item_sequence <= resend_sequence;
+              item_step     <= 3'd1;
+              item_last     <= 3'd4;
+              payload_item  <= 1'b0;
             end else if (commit_new) begin
-              txq_valid       <= 1'b1;
-              txq_data        <= new_dphstart ? OS_DPHSTART : OS_HPSTART;
-              header_quads[0] <= staged_word0;
-              header_quads[1] <= staged_word1;
-              header_quads[2] <= staged_word2;
-              header_quads[3] <= link_control;
-              header_quads[4] <= new_dphstart ? {staged_length, staged_length} : OS_DPPSTART;
-              header_quads[5] <= OS_DPPSTART;
+              txq_valid      <= 1'b1;
+              txq_data       <= new_dphstart ? OS_DPHSTART : OS_HPSTART;
+              item_active    <= 1'b1;
+              item_kind      <= ITEM_HEADER;
+              item_slot      <= sequence_number[2:0];
+              item_sequence  <= sequence_number;
+              item_replica   <= new_dphstart;
+              item_step      <= 3'd1;
               if (!staged_data) begin
-                header_count <= 3'd4;
+                item_last <= 3'd4;
               end else if (gen2) begin
-                header_count <= 3'd6;
+                item_last <= 3'd6;
               end else begin
-                header_count <= 3'd5;
+                item_last <= 3'd5;
               end
               payload_item   <= staged_data;
               remaining      <= staged_quads;
@@ -553,8 +636,7 @@ module hub_tx
           PHASE_DATA: begin
             txq_valid <= 1'b1;
             if (payload_take) begin
-              txq_data    <= payload_head[31:0];
-              payload_crc <= crc32_step(payload_crc, payload_head[31:0]);
+              txq_data <= payload_head[31:0];
               if (payload_tag[1]) begin
                 payload_ended <= 1'b1;
                 if (payload_tag == TAG_ABORT || remaining != 15'd1) begin
@@ -581,7 +663,7 @@ module hub_tx
 
           PHASE_CHECK: begin
             txq_valid <= 1'b1;
-            txq_data  <= ~payload_crc;
+            txq_data  <= ~crc_folded;
             phase     <= PHASE_END;
           end
 

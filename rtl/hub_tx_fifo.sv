@@ -7,6 +7,7 @@ module hub_tx_fifo #(
 ) (
   input  logic             clk,
   input  logic             clear,
+  input  logic             scan_mode,
   input  logic [1:0]       write_count,
   input  logic [WIDTH-1:0] write_first,
   input  logic [WIDTH-1:0] write_second,
@@ -57,13 +58,38 @@ module hub_tx_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (even_write) begin
-      even_bank[even_row] <= even_data;
+  // Each row is written through its own clock gate in place of a hold
+  // multiplexer on every flop.
+  for (genvar r = 0; r < 32; r++) begin : g_row
+    logic             even_clock;
+    logic             odd_clock;
+    logic [WIDTH-1:0] even_stored;
+    logic [WIDTH-1:0] odd_stored;
+
+    hub_clock_gate u_even_gate (
+      .clk         (clk),
+      .enable      (even_write & even_row == 5'(r)),
+      .test_enable (scan_mode),
+      .gated_clk   (even_clock)
+    );
+
+    hub_clock_gate u_odd_gate (
+      .clk         (clk),
+      .enable      (odd_write & odd_row == 5'(r)),
+      .test_enable (scan_mode),
+      .gated_clk   (odd_clock)
+    );
+
+    always_ff @(posedge even_clock) begin
+      even_stored <= even_data;
     end
-    if (odd_write) begin
-      odd_bank[odd_row] <= odd_data;
+
+    always_ff @(posedge odd_clock) begin
+      odd_stored <= odd_data;
     end
+
+    assign even_bank[r] = even_stored;
+    assign odd_bank[r]  = odd_stored;
   end
 
   // ------------------------------------------------------------------------
@@ -73,7 +99,7 @@ module hub_tx_fifo #(
   // pointer, so the pop decision only drives enables.
   logic load;
 
-  assign load = (!head_valid || head_pop) && level != 7'd0;
+  assign load = (!head_valid || head_pop) && write_pointer != read_pointer;
 
   always_ff @(posedge clk) begin
     if (clear) begin

@@ -8,6 +8,7 @@ module hub_tx_queue #(
 ) (
   input  logic                     clk,
   input  logic                     clear,
+  input  logic                     scan_mode,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -21,12 +22,27 @@ module hub_tx_queue #(
   logic [INDEX-1:0] write_index;
   logic [INDEX-1:0] read_index;
 
-  // The user never pushes when full nor pops when empty
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_index] <= push_data;
+  // One clock gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clock;
+    logic [WIDTH-1:0] stored;
+
+    hub_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & write_index == INDEX'(i)),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= push_data;
     end
 
+    assign entries[i] = stored;
+  end
+
+  // The user never pushes when full nor pops when empty
+  always_ff @(posedge clk) begin
     if (clear) begin
       write_index <= '0;
       read_index  <= '0;

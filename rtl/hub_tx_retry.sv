@@ -5,9 +5,10 @@
 module hub_tx_retry (
   input  logic         clk,
   input  logic         clear,
+  input  logic         scan_mode,
   input  logic         gen2,
   input  logic         commit_valid,
-  input  logic [127:0] commit_header,
+  input  logic [111:0] commit_header,
   output logic [3:0]   next_sequence,
   output logic         room,
   input  logic         acknowledge_valid,
@@ -15,7 +16,10 @@ module hub_tx_retry (
   input  logic         retry_start,
   input  logic         resend_take,
   output logic         resend_valid,
-  output logic [127:0] resend_header
+  output logic [2:0]   resend_slot,
+  output logic [3:0]   resend_sequence,
+  input  logic [2:0]   read_slot,
+  output logic [111:0] read_header
 );
 
   // ------------------------------------------------------------------------
@@ -23,8 +27,9 @@ module hub_tx_retry (
   // ------------------------------------------------------------------------
   // Held headers carry consecutive sequence numbers from oldest_sequence,
   // and at most eight are held, so the low three bits of the number select
-  // a unique slot at either rate.
-  logic [127:0] slots [8];
+  // a unique slot at either rate. A slot keeps DW0 to DW2 and the CRC-16,
+  // because the rest of the link control word follows from the number.
+  logic [111:0] slots [8];
   logic [3:0]   oldest_sequence;
   logic [3:0]   sequence_mask;
   logic [3:0]   held;
@@ -35,11 +40,26 @@ module hub_tx_retry (
   assign limit         = gen2 ? 4'd8 : 4'd4;
   assign room          = held < limit;
 
-  always_ff @(posedge clk) begin
-    if (commit_valid) begin
-      slots[next_sequence[2:0]] <= commit_header;
+  // One clock gate per slot
+  for (genvar i = 0; i < 8; i++) begin : g_slot
+    logic         slot_clock;
+    logic [111:0] stored;
+
+    hub_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (commit_valid & next_sequence[2:0] == 3'(i)),
+      .test_enable (scan_mode),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      stored <= commit_header;
     end
+
+    assign slots[i] = stored;
   end
+
+  assign read_header = slots[read_slot];
 
   // ------------------------------------------------------------------------
   // Acknowledge
@@ -47,51 +67,74 @@ module hub_tx_retry (
   // LGOOD_n retires every held header up to and including number n, oldest
   // first. A number outside the held range is ignored.
   logic [3:0] distance;
-  logic       acknowledge_hit;
   logic [3:0] retired;
+  logic       acknowledge_hit;
   logic [3:0] oldest_next;
+  logic [3:0] held_after;
+  logic [3:0] next_sequence_next;
 
   assign distance        = (acknowledge_sequence - oldest_sequence) & sequence_mask;
+  assign retired         = distance + 4'd1;
   assign acknowledge_hit = acknowledge_valid && distance < held;
-  assign retired         = acknowledge_hit ? distance + 4'd1 : 4'd0;
   assign oldest_next     = acknowledge_hit ? (acknowledge_sequence + 4'd1) & sequence_mask : oldest_sequence;
+  assign held_after      = (next_sequence - oldest_next) & sequence_mask;
 
   // ------------------------------------------------------------------------
   // Resend progress
   // ------------------------------------------------------------------------
   // current counts the held headers, from the oldest, that need no resend.
+  // The resend flag, slot and number are registered from the next state, so
+  // they are exact in every cycle. Each is chosen among terms of the
+  // registered state, because the commit and resend strobes come late.
+  logic       step;
+  logic       overtaken;
   logic [3:0] current;
   logic [3:0] current_next;
-  logic [2:0] resend_index;
+  logic [3:0] current_kept;
+  logic [3:0] resend_base;
+  logic [3:0] resend_next;
+  logic       resend_valid_next;
+
+  assign step      = commit_valid || resend_take;
+  assign overtaken = acknowledge_hit && current <= distance;
+
+  assign current_kept = acknowledge_hit ? current - retired : current;
+  assign resend_base  = overtaken ? oldest_next : oldest_sequence + current;
 
   always_comb begin
-    current_next = (current > retired) ? current - retired : 4'd0;
-    if (commit_valid || resend_take) begin
-      current_next = current_next + 4'd1;
-    end
     if (retry_start) begin
-      current_next = 4'd0;
+      current_next      = 4'd0;
+      resend_next       = oldest_next;
+      resend_valid_next = held_after != 4'd0 || commit_valid;
+    end else if (overtaken) begin
+      current_next      = {3'd0, step};
+      resend_next       = (resend_base + {3'd0, step}) & sequence_mask;
+      resend_valid_next = resend_take ? retired + 4'd1 < held : retired < held;
+    end else begin
+      current_next      = current_kept + {3'd0, step};
+      resend_next       = (resend_base + {3'd0, step}) & sequence_mask;
+      resend_valid_next = resend_take ? current + 4'd1 < held : current < held;
     end
   end
 
-  assign resend_valid = current < held;
+  assign next_sequence_next = commit_valid ? (next_sequence + 4'd1) & sequence_mask : next_sequence;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       next_sequence   <= 4'd0;
       oldest_sequence <= 4'd0;
       current         <= 4'd0;
-      resend_index    <= 3'd0;
+      resend_valid    <= 1'b0;
+      resend_slot     <= 3'd0;
+      resend_sequence <= 4'd0;
     end else begin
-      if (commit_valid) begin
-        next_sequence <= (next_sequence + 4'd1) & sequence_mask;
-      end
+      next_sequence   <= next_sequence_next;
       oldest_sequence <= oldest_next;
       current         <= current_next;
-      resend_index    <= oldest_next[2:0] + current_next[2:0];
+      resend_valid    <= resend_valid_next;
+      resend_slot     <= resend_next[2:0];
+      resend_sequence <= resend_next;
     end
   end
-
-  assign resend_header = slots[resend_index];
 
 endmodule
