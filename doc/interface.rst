@@ -426,7 +426,8 @@ header packets, and the payloads that follow them, until it receives LRTY.
 Acknowledge. A receiver whose transmitter is idle starts LCSTART of the
 LGOOD within 14 CLK_D2 cycles of the header's last quad, counted at the
 partition's PCS pins. Link commands go out only between packets, ahead of any
-waiting packet.
+waiting packet, and in the order in which they were requested. An LRTY that
+arrives while no retry is awaited is ignored.
 
 Retry. The transmitter keeps each sent header in one of four retry slots of
 its class until the matching LGOOD arrives, and retires slots only in order.
@@ -437,21 +438,26 @@ receiver accepts a retried data packet header with LGOOD and drops the
 packet, counting a payload error, since its payload is not sent again.
 
 Credits. Each class has four credits, named A to D and used in that order.
-A transmitter starts with none and sends a header packet only while it holds
-a credit of its class. A receiver advertises a credit with LCRD1_x, LCRD2_x
+A transmitter starts with none and sends a new header packet only while it
+holds a credit and a free retry slot of its class. A credit is used only by a
+header accepted with LGOOD. A header answered with LBAD, or ignored until
+LRTY, leaves its credit outstanding. A receiver advertises a credit with LCRD1_x, LCRD2_x
 or LCRD_x, cycling x from A to D, only when all of these hold:
 
 - one of the class's four receive header slots is free beyond the credits
   already outstanding,
 - the descriptor queues that the class feeds have an entry free beyond the
-  packets already held and the credits outstanding,
+  packets already held (headers in receive header slots that will enter the
+  queue at their payload end included) and the credits outstanding; the
+  header-only queue has four entries,
 - each ring that the class feeds can hold a 128-word payload for every
   outstanding credit and the new one, beyond the words already reserved.
 
 A received data packet header reserves ceil(n/8) words of its ring from the
 moment it is accepted. The words are released when the top reports them
 freed on ``tx_free_*``, or at once when the packet is dropped. At Gen 1 the
-one class feeds both rings, so a credit needs room in both. A link command
+one class feeds both rings and one table of four receive header slots, so
+a credit needs room in both rings. A link command
 whose credit letter is not the next expected is ignored. A header that
 arrives with no credit outstanding for its class is acknowledged and
 dropped, and counts a header error.
