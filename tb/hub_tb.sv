@@ -1,0 +1,1719 @@
+// ==========================================================================
+// hub_tb.sv : self-checking top-level testbench of the hub
+// ==========================================================================
+`timescale 1ns/1ps
+
+`define HUB_TB_PCS(k) \
+  .pcs``k``_rx_data  (pcs_rx_data[k]),  \
+  .pcs``k``_rx_valid (pcs_rx_valid[k]), \
+  .pcs``k``_rx_start (pcs_rx_start[k]), \
+  .pcs``k``_rx_type  (pcs_rx_type[k]),  \
+  .pcs``k``_tx_data  (pcs_tx_data[k]),  \
+  .pcs``k``_tx_valid (pcs_tx_valid[k]), \
+  .pcs``k``_tx_start (pcs_tx_start[k]), \
+  .pcs``k``_tx_type  (pcs_tx_type[k]),  \
+  .pcs``k``_tx_ready (pcs_tx_ready[k]), \
+  .pcs``k``_link_up  (pcs_link_up[k]),  \
+  .pcs``k``_gen2     (pcs_gen2[k]),
+
+module hub_tb;
+
+  import hub_tb_pkg::*;
+
+  // ------------------------------------------------------------------------
+  // Clocks, resets and divider phase
+  // ------------------------------------------------------------------------
+
+  real         period_ns;
+  string       test_name;
+  int          seed;
+  logic        clk_core;
+  logic        hclk;
+  logic        rst_n;
+  logic        hresetn;
+  logic        div_sync;
+  int          edges_to_d4;
+  logic        d4_next;
+  bit          d4_edge_last;
+  longint      core_cycle;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    clk_core = 0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // HCLK is offset so that its edges never meet CLK_CORE edges
+  initial begin
+    hclk = 0;
+    #1.3;
+    forever #2.5 hclk = ~hclk;
+  end
+
+  // CLK_D4 rises four CLK_CORE edges after a sampled div_sync, then every
+  // four. The partners step on the falling edge before each rising one.
+  initial begin
+    edges_to_d4  = 1;
+    d4_next      = 0;
+    d4_edge_last = 0;
+    core_cycle   = 0;
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    d4_edge_last = edges_to_d4 == 1;
+    if (div_sync)
+      edges_to_d4 = 4;
+    else if (edges_to_d4 == 1)
+      edges_to_d4 = 4;
+    else
+      edges_to_d4 = edges_to_d4 - 1;
+    d4_next = edges_to_d4 == 1;
+  end
+
+  // ------------------------------------------------------------------------
+  // Design and models
+  // ------------------------------------------------------------------------
+
+  logic [63:0] pcs_rx_data  [8];
+  logic        pcs_rx_valid [8];
+  logic        pcs_rx_start [8];
+  logic        pcs_rx_type  [8];
+  logic [63:0] pcs_tx_data  [8];
+  logic        pcs_tx_valid [8];
+  logic        pcs_tx_start [8];
+  logic        pcs_tx_type  [8];
+  logic        pcs_tx_ready [8];
+  logic        pcs_link_up  [8];
+  logic        pcs_gen2     [8];
+
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic        ahb_irq;
+  logic [7:0]  scan_out;
+
+  hub dut (
+    .clk_core      (clk_core),
+    .hclk          (hclk),
+    .rst_n         (rst_n),
+    .hresetn       (hresetn),
+    .div_sync      (div_sync),
+    `HUB_TB_PCS(0)
+    `HUB_TB_PCS(1)
+    `HUB_TB_PCS(2)
+    `HUB_TB_PCS(3)
+    `HUB_TB_PCS(4)
+    `HUB_TB_PCS(5)
+    `HUB_TB_PCS(6)
+    `HUB_TB_PCS(7)
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_irq       (ahb_irq),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  for (genvar k = 0; k < 8; k++) begin : g_link
+    hub_link_partner u_partner (
+      .clk_core     (clk_core),
+      .d4_next      (d4_next),
+      .port_number  (4'(k)),
+      .pcs_rx_data  (pcs_rx_data[k]),
+      .pcs_rx_valid (pcs_rx_valid[k]),
+      .pcs_rx_start (pcs_rx_start[k]),
+      .pcs_rx_type  (pcs_rx_type[k]),
+      .pcs_tx_data  (pcs_tx_data[k]),
+      .pcs_tx_valid (pcs_tx_valid[k]),
+      .pcs_tx_start (pcs_tx_start[k]),
+      .pcs_tx_type  (pcs_tx_type[k]),
+      .pcs_tx_ready (pcs_tx_ready[k]),
+      .pcs_link_up  (pcs_link_up[k]),
+      .pcs_gen2     (pcs_gen2[k])
+    );
+  end
+
+  hub_ahb_master u_ahb (
+    .hclk          (hclk),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  // ------------------------------------------------------------------------
+  // PCS transmit phase monitor
+  // ------------------------------------------------------------------------
+
+  // Every change of a transmit block must follow a CLK_D4 rising edge of
+  // the specified phase, and no two such edges may be closer than four
+  // CLK_CORE cycles. After a late div_sync sampled at edge E, an edge of
+  // the old phase may already be committed before E+4. The new phase then
+  // starts at E+8, else at E+4.
+  bit          phase_watch;
+  longint      late_pulse;
+  longint      old_edge;
+  logic [7:0]  old_edge_seen;
+  logic [7:0]  new_edge_seen;
+  logic [7:0]  late_edge_seen;
+  logic [65:0] tx_sample     [8];
+  longint      tx_last_edge  [8];
+  int          phase_edges;
+
+  initial begin
+    phase_watch    = 0;
+    late_pulse     = -100;
+    old_edge       = -100;
+    old_edge_seen  = '0;
+    new_edge_seen  = '0;
+    late_edge_seen = '0;
+    phase_edges    = 0;
+    for (int k = 0; k < 8; k++) begin
+      tx_sample[k]    = '0;
+      tx_last_edge[k] = 0;
+    end
+  end
+
+  always @(negedge clk_core)
+    for (int k = 0; k < 8; k++) begin
+      logic [65:0] sample;
+      sample = {pcs_tx_valid[k], pcs_tx_start[k], pcs_tx_data[k]};
+      if (phase_watch && sample != tx_sample[k]) begin
+        phase_edges++;
+        if (core_cycle > late_pulse && core_cycle <= late_pulse + 8) begin
+          if (core_cycle == old_edge)
+            old_edge_seen[k] = 1;
+          else if (core_cycle == late_pulse + 4)
+            new_edge_seen[k] = 1;
+          else if (core_cycle == late_pulse + 8)
+            late_edge_seen[k] = 1;
+          else
+            fail($sformatf("port %0d: pcs_tx changed at CLK_CORE cycle %0d, %0d after a late div_sync", k,
+                           core_cycle, core_cycle - late_pulse));
+          if (k == 0)
+            $display("phase: port 0 transmit block changed at CLK_CORE cycle %0d", core_cycle);
+        end
+        else if (!d4_edge_last)
+          fail($sformatf("port %0d: pcs_tx changed at CLK_CORE cycle %0d, off the CLK_D4 phase", k, core_cycle));
+        if (tx_last_edge[k] != 0 && core_cycle - tx_last_edge[k] < 4)
+          fail($sformatf("port %0d: pcs_tx changed %0d CLK_CORE cycles after its previous change", k,
+                         core_cycle - tx_last_edge[k]));
+        tx_last_edge[k] = core_cycle;
+      end
+      tx_sample[k] = sample;
+
+      // First edge of the new phase
+      if (phase_watch && core_cycle == late_pulse + 9) begin
+        if (old_edge_seen[k] && (new_edge_seen[k] || !late_edge_seen[k]))
+          fail($sformatf("port %0d: after an edge of the old phase the new phase did not start at E+8", k));
+        if (!old_edge_seen[k] && !new_edge_seen[k])
+          fail($sformatf("port %0d: the new phase did not start at E+4 after a late div_sync", k));
+        old_edge_seen[k]  = 0;
+        new_edge_seen[k]  = 0;
+        late_edge_seen[k] = 0;
+      end
+    end
+
+  // ------------------------------------------------------------------------
+  // Bench state
+  // ------------------------------------------------------------------------
+
+  link_control link [8];
+  hub_board    scoreboard;
+  int          depth;
+  logic [7:0]  in_reset;
+  bit          mailbox_full;
+
+  initial begin
+    rst_n        = 0;
+    hresetn      = 0;
+    div_sync     = 0;
+    depth        = 0;
+    in_reset     = '0;
+    mailbox_full = 0;
+    for (int k = 0; k < 8; k++)
+      link[k] = control(k);
+    scoreboard = board();
+  end
+
+  // ------------------------------------------------------------------------
+  // Test sequences
+  // ------------------------------------------------------------------------
+
+  // The sequences live in a class so that the simulator builds each task
+  // once instead of copying it into every call.
+  class hub_sequencer;
+
+    // ----------------------------------------------------------------------
+    // Helpers
+    // ----------------------------------------------------------------------
+
+    task cycles(input int count);
+      repeat (count) @(negedge clk_core);
+    endtask
+
+    task reg_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                    input logic [2:0] size, output logic [31:0] read_data, output bit error);
+      ahb_request request;
+      request = new(write, address, value, size);
+      ahb_requests.push_back(request);
+      while (!request.done)
+        @(posedge hclk);
+      read_data = request.read_data;
+      error     = request.error;
+    endtask
+
+    task reg_read(input logic [11:0] address, output logic [31:0] value);
+      bit error;
+      reg_access(0, address, '0, 3'd2, value, error);
+      if (error)
+        fail($sformatf("AHB read of %h answered ERROR", address));
+    endtask
+
+    task reg_write(input logic [11:0] address, input logic [31:0] value);
+      logic [31:0] unused;
+      bit          error;
+      reg_access(1, address, value, 3'd2, unused, error);
+      if (error)
+        fail($sformatf("AHB write of %h to %h answered ERROR", value, address));
+    endtask
+
+    task reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                    input string what);
+      logic [31:0] value;
+      reg_read(address, value);
+      if ((value & mask) != (expected & mask))
+        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+    endtask
+
+    task port_errors_expect(input int port, input int header, input int payload, input int framing,
+                            input int retries, input string what);
+      reg_expect(REG_PORT_ERRORS + 12'(4 * port), {8'(retries), 8'(framing), 8'(payload), 8'(header)},
+                 32'hFFFFFFFF, $sformatf("%s: port %0d error counters", what, port));
+    endtask
+
+    task discards_expect(input string what);
+      reg_expect(REG_DISCARDS, {16'(scoreboard.expected_merge_discards), 16'(scoreboard.expected_router_discards)},
+                 32'hFFFFFFFF, what);
+    endtask
+
+    task set_port_reset(input logic [7:0] ports);
+      in_reset = ports;
+      reg_write(REG_PORT_RESET, {24'h0, ports});
+    endtask
+
+    function bit port_live(input int port);
+      return link[port].link_up && !in_reset[port];
+    endfunction
+
+    // Random packet and its fate
+    function hub_packet make(input int source, input int kind, input int length, input int destination,
+                             input int transfer);
+      hub_packet   packet;
+      logic [19:0] route;
+      int          nibble;
+
+      packet              = new;
+      packet.source       = source;
+      packet.dw0[4:0]     = 5'(kind);
+      packet.dw1[3:0]     = 4'($urandom_range(1, 3));
+      packet.dw1[4]       = 1'($urandom_range(0, 1));
+      packet.dw1[6:5]     = 2'(transfer);
+      packet.dw1[15:7]    = 9'($urandom);
+      if (kind == TYPE_DP)
+        packet.dw1[31:16] = 16'(length);
+      else
+        packet.dw1[31:16] = 16'($urandom);
+
+      if (kind == TYPE_ITP) begin
+        packet.dw0[31:5] = 27'($urandom);
+        packet.dw1       = $urandom;
+      end
+      else if (source == 0) begin
+        route = 20'($urandom);
+        route[4 * depth +: 4] = 4'(destination);
+        packet.dw0[24:5]  = route;
+        packet.dw0[31:25] = 7'(16 + destination);
+      end
+      else begin
+        if (kind == TYPE_DP)
+          packet.dw0[20:5] = 16'(link[source].weight_field);
+        packet.dw0[31:25] = 7'(32 + source);
+      end
+
+      if (kind == TYPE_DP)
+        for (int i = 0; i < (length + 3) / 4; i++) begin
+          logic [31:0] quad;
+          quad = $urandom;
+          if (i == (length + 3) / 4 - 1 && length % 4 != 0)
+            for (int b = length % 4; b < 4; b++)
+              quad[8 * b +: 8] = 8'h00;
+          packet.data.push_back(quad);
+        end
+
+      // Expected fate
+      packet.fate    = FATE_DELIVER;
+      packet.targets = '0;
+      if (kind == TYPE_LMP)
+        packet.fate = FATE_DROP;
+      else if (source != 0) begin
+        if (port_live(0))
+          packet.targets[0] = 1;
+        else
+          packet.fate = FATE_DISCARD;
+      end
+      else if (kind == TYPE_ITP) begin
+        for (int port = 1; port < 8; port++)
+          if (port_live(port))
+            packet.targets[port] = 1;
+        if (packet.targets == 0)
+          packet.fate = FATE_DISCARD;
+      end
+      else begin
+        nibble = destination;
+        if (nibble == 0) begin
+          if (mailbox_full || length > 64)
+            packet.fate = FATE_DISCARD;
+          else begin
+            packet.fate       = FATE_MAILBOX;
+            packet.targets[8] = 1;
+            mailbox_full      = 1;
+          end
+        end
+        else if (nibble >= 8 || !port_live(nibble))
+          packet.fate = FATE_DISCARD;
+        else
+          packet.targets[nibble] = 1;
+      end
+      return packet;
+    endfunction
+
+    task send(input hub_packet packet);
+      scoreboard.add(packet);
+      if (packet.inject == INJECT_CRC32 || packet.inject == INJECT_ABORT) begin
+        packet.fate = FATE_DROP;
+        scoreboard.expected_payload_errors[packet.source]++;
+      end
+      link[packet.source].send_queue.push_back(packet);
+    endtask
+
+    task send_new(input int source, input int kind, input int length, input int destination,
+                  input int transfer);
+      send(make(source, kind, length, destination, transfer));
+    endtask
+
+    function bit partners_idle();
+      for (int k = 0; k < 8; k++)
+        if (link[k].link_up && link[k].up && !link[k].idle())
+          return 0;
+      return 1;
+    endfunction
+
+    // Wait for every packet due
+    task drain(input int limit, input string what);
+      int waited;
+      waited = 0;
+      while ((scoreboard.pending() != 0 || !partners_idle()) && waited < limit) begin
+        cycles(200);
+        waited += 200;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("%s: traffic did not drain within %0d cycles", what, limit));
+        scoreboard.report_pending();
+      end
+      cycles(100);
+    endtask
+
+    task wait_idle(input int limit, input string what);
+      int waited;
+      waited = 0;
+      while (!partners_idle() && waited < limit) begin
+        cycles(20);
+        waited += 20;
+      end
+      if (!partners_idle())
+        fail($sformatf("%s: link partners still hold packets after %0d cycles", what, limit));
+    endtask
+
+    function bit links_started();
+      for (int k = 0; k < 8; k++)
+        if (link[k].link_up && !(link[k].up && link[k].credits_held[0] > 0))
+          return 0;
+      return 1;
+    endfunction
+
+    task wait_links(input string what);
+      int waited;
+      waited = 0;
+      while (!links_started() && waited < 4000) begin
+        cycles(20);
+        waited += 20;
+      end
+      if (!links_started())
+        for (int k = 0; k < 8; k++)
+          if (link[k].link_up && !(link[k].up && link[k].credits_held[0] > 0))
+            fail($sformatf("%s: port %0d link did not start (up %0d, credits %0d)", what, k, link[k].up,
+                           link[k].credits_held[0]));
+    endtask
+
+    function int mean_gap(input longint slots[$], input int skip);
+      longint total;
+      int     count;
+      total = 0;
+      count = 0;
+      for (int i = skip + 1; i < slots.size(); i++) begin
+        total += slots[i] - slots[i - 1];
+        count++;
+      end
+      if (count == 0)
+        return 0;
+      return int'((total + count / 2) / count);
+    endfunction
+
+    // Random mixed traffic
+    task mixed_traffic(input int count, input logic [7:0] ports);
+      for (int i = 0; i < count; i++) begin
+        int source;
+        int destination;
+        int choice;
+        int length;
+        source = $urandom_range(0, 7);
+        if (!ports[source])
+          continue;
+        destination = 0;
+        if (source == 0) begin
+          destination = $urandom_range(1, 7);
+          if (!ports[destination])
+            continue;
+        end
+        choice = $urandom_range(0, 9);
+        length = $urandom_range(0, 3) == 0 ? 1024 : $urandom_range(1, 600);
+        if (choice < 2)
+          send_new(source, TYPE_TP, 0, destination, XFER_BULK);
+        else if (choice < 4)
+          send_new(source, TYPE_DP, length, destination, XFER_INTERRUPT);
+        else
+          send_new(source, TYPE_DP, length, destination, XFER_BULK);
+      end
+    endtask
+
+    // Losses allowed on a reset
+    function void may_lose(input logic [7:0] ports);
+      foreach (scoreboard.packets[tag]) begin
+        hub_packet packet;
+        packet = scoreboard.packets[tag];
+        if ((packet.fate == FATE_DELIVER || packet.fate == FATE_MAILBOX) && packet.arrived != packet.targets)
+          if (ports[packet.source[2:0]] || (packet.targets[7:0] & ports) != 0)
+            packet.fate = FATE_MAYBE;
+      end
+    endfunction
+
+    // Port 0's partner stops returning credits and the hub spends those it
+    // holds. A maximum-size packet from port 1 then fills port 0's transmit
+    // FIFO, so the merge stalls in it and reads no other slice.
+    task block_port0();
+      link[0].withhold = 1;
+      for (int i = 0; i < 4; i++) begin
+        send_new(1, TYPE_DP, 8, 0, XFER_BULK);
+        if (link[0].gen2)
+          send_new(1, TYPE_TP, 0, 0, XFER_BULK);
+      end
+      drain(20000, "blocking port 0");
+      send_new(1, TYPE_DP, 1024, 0, XFER_BULK);
+      wait_idle(10000, "blocking port 0");
+      cycles(300);
+    endtask
+
+    // While another port still has packets waiting, round robin never
+    // serves one port twice in a row. The first arrivals may have been
+    // granted before every source had queued, so they are skipped.
+    function void round_robin_check(input int first, input int skip, input string what);
+      int sources[$];
+      for (int i = first; i < scoreboard.arrivals.size(); i++)
+        if (scoreboard.arrivals[i] / 256 == 0 && scoreboard.arrivals[i] % 256 != MAILBOX)
+          sources.push_back(scoreboard.arrivals[i] % 256);
+      for (int i = skip + 1; i < sources.size(); i++)
+        if (sources[i] == sources[i - 1]) begin
+          bit others_waiting;
+          others_waiting = 0;
+          for (int j = i + 1; j < sources.size(); j++)
+            if (sources[j] != sources[i])
+              others_waiting = 1;
+          if (others_waiting)
+            fail($sformatf("%s: port %0d served twice in a row at upstream packet %0d with others waiting", what,
+                           sources[i], i));
+        end
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Power on
+    // ----------------------------------------------------------------------
+
+    task power_on();
+      rst_n    = 0;
+      hresetn  = 0;
+      div_sync = 0;
+      cycles(7);
+      div_sync = 1;
+      cycles(1);
+      div_sync = 0;
+      cycles(24);
+      pcs_armed = 1;
+      #0.2;
+      hresetn = 1;
+      cycles(9);
+      rst_n = 1;
+      phase_watch = 1;
+      wait_links("power on");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=workload : sustained maximum-size traffic both ways
+    // ----------------------------------------------------------------------
+
+    task test_workload();
+      for (int round = 0; round < 6; round++)
+        for (int k = 1; k < 8; k++)
+          send_new(k, TYPE_DP, 1024, 0, XFER_BULK);
+      for (int round = 0; round < 3; round++)
+        for (int k = 1; k < 8; k++)
+          send_new(0, TYPE_DP, 1024, k, XFER_BULK);
+      drain(120000, "workload");
+
+      // Equal shares while backlogged
+      for (int k = 1; k < 8; k++) begin
+        int served;
+        int seen;
+        served = 0;
+        seen   = 0;
+        foreach (scoreboard.arrivals[i])
+          if (scoreboard.arrivals[i] / 256 == 0 && seen < 35) begin
+            seen++;
+            if (scoreboard.arrivals[i] % 256 == k)
+              served++;
+          end
+        if (served < 4 || served > 6)
+          fail($sformatf("workload: port %0d got %0d of the first 35 upstream packets, expected about 5", k, served));
+      end
+      round_robin_check(0, 7, "workload");
+
+      $display("FIGURE up_dp1024_cycles %0d", mean_gap(link[0].received_dp1024_slots, 1));
+      $display("FIGURE down_dp1024_cycles %0d", mean_gap(link[0].sent_dp1024_slots, 2));
+      $display("workload: %0d packets up at port 0, %0d sent down by port 0",
+               link[0].received_dp1024_slots.size(), link[0].sent_dp1024_slots.size());
+      if (link[0].received_dp1024_slots.size() != 42 || link[0].sent_dp1024_slots.size() != 21)
+        fail("workload: throughput samples missing");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=short : short packets back to back, acknowledge latency
+    // ----------------------------------------------------------------------
+
+    task test_short();
+      int checks;
+      for (int k = 0; k < 8; k++)
+        link[k].consume_delay = 1;
+
+      for (int i = 0; i < 48; i++)
+        send_new(2, i % 3 == 2 ? TYPE_TP : TYPE_DP, 8, 0, XFER_BULK);
+      for (int i = 0; i < 24; i++)
+        send_new(6, i % 2 ? TYPE_TP : TYPE_DP, 4, 0, XFER_INTERRUPT);
+      for (int i = 0; i < 32; i++)
+        send_new(0, i % 2 ? TYPE_TP : TYPE_DP, 16, 5, i % 4 < 2 ? XFER_BULK : XFER_INTERRUPT);
+      drain(60000, "short");
+
+      $display("FIGURE short_dp8_cycles %0d", mean_gap(link[2].sent_header_slots, 4));
+      checks = 0;
+      for (int k = 0; k < 8; k++) begin
+        checks += link[k].lgood_checks;
+        $display("short: port %0d LGOOD checks %0d worst %0d credits held at most %0d/%0d", k,
+                 link[k].lgood_checks, link[k].lgood_worst, link[k].max_credits_held[0],
+                 link[k].max_credits_held[1]);
+      end
+      if (checks < 40)
+        fail($sformatf("short: only %0d acknowledge latencies measured with the transmitter idle", checks));
+
+      // Retry slots with acknowledges held
+      for (int k = 0; k < 8; k++) begin
+        link[k].ack_delay        = 400;
+        link[k].consume_delay    = 450;
+        link[k].max_acks_pending = 0;
+      end
+      for (int k = 1; k < 8; k++)
+        for (int i = 0; i < 4; i++) begin
+          send_new(0, TYPE_TP, 0, k, XFER_BULK);
+          send_new(0, TYPE_DP, 16, k, XFER_BULK);
+        end
+      for (int k = 1; k < 8; k++)
+        for (int i = 0; i < 2; i++) begin
+          send_new(k, TYPE_TP, 0, 0, XFER_BULK);
+          send_new(k, TYPE_DP, 16, 0, XFER_BULK);
+        end
+      drain(60000, "acknowledges held back");
+      // Port 0 serves header-only packets first, so a TP waiting for a type 1
+      // credit may hold back data packets that have type 2 credits.
+      for (int k = 0; k < 8; k++) begin
+        $display("short: port %0d took %0d headers ahead of their acknowledges", k, link[k].max_acks_pending);
+        if ((k > 0 && link[k].max_acks_pending != 8) || link[k].max_acks_pending < 5)
+          fail($sformatf("short: port %0d sent %0d headers ahead of their acknowledges, expected 8", k,
+                         link[k].max_acks_pending));
+        link[k].ack_delay     = 0;
+        link[k].consume_delay = 1;
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=errors : injected link errors and their counters
+    // ----------------------------------------------------------------------
+
+    task test_errors();
+      hub_packet packet;
+
+      for (int k = 0; k < 8; k++)
+        port_errors_expect(k, 0, 0, 0, 0, "errors start");
+
+      // Header without a credit
+      block_port0();
+      for (int k = 1; k < 8; k++)
+        for (int i = 0; i < 2; i++)
+          send_new(k, TYPE_DP, 1024, 0, XFER_INTERRUPT);
+      wait_idle(20000, "periodic rings filled");
+      cycles(300);
+      for (int k = 1; k < 8; k++)
+        if (link[k].credits_held[0] != 0)
+          fail($sformatf("no credit: port %0d still holds %0d type 1 credits with its periodic ring full", k,
+                         link[k].credits_held[0]));
+        else begin
+          packet = make(k, TYPE_TP, 0, 0, XFER_BULK);
+          packet.inject = INJECT_NO_CREDIT;
+          packet.fate   = FATE_DROP;
+          send(packet);
+        end
+      wait_idle(20000, "headers without credit");
+      cycles(300);
+      for (int k = 1; k < 8; k++)
+        port_errors_expect(k, 1, 0, 0, 0, "header with no credit outstanding");
+      link[0].withhold = 0;
+      drain(40000, "periodic rings released");
+      reg_write(REG_STAT_CLEAR, 32'h0000_00FF);
+
+      // Bad CRC-16 on a header packet
+      packet = make(3, TYPE_TP, 0, 0, XFER_BULK);
+      packet.inject = INJECT_CRC16;
+      send(packet);
+      drain(20000, "bad CRC-16 on a TP");
+      if (link[3].lbad_seen != 1 || link[3].lrty_sent != 1)
+        fail($sformatf("bad CRC-16: port 3 saw %0d LBAD and sent %0d LRTY, expected 1 and 1", link[3].lbad_seen,
+                       link[3].lrty_sent));
+      port_errors_expect(3, 1, scoreboard.expected_payload_errors[3], 0, 0, "bad CRC-16 on a TP");
+
+      // Bad CRC-16 on a data packet
+      packet = make(3, TYPE_DP, 64, 0, XFER_BULK);
+      packet.inject = INJECT_CRC16;
+      send(packet);
+      cycles(400);
+      send_new(3, TYPE_TP, 0, 0, XFER_BULK);
+      drain(20000, "bad CRC-16 on a DP");
+      if (packet.fate != FATE_DROP)
+        fail("bad CRC-16 on a DP: the data packet header was never retried");
+      port_errors_expect(3, 2, scoreboard.expected_payload_errors[3], 0, 0, "bad CRC-16 on a DP");
+
+      // Bad CRC-32 and abort
+      packet = make(4, TYPE_DP, 200, 0, XFER_BULK);
+      packet.inject = INJECT_CRC32;
+      send(packet);
+      send_new(4, TYPE_DP, 200, 0, XFER_BULK);
+      packet = make(4, TYPE_DP, 96, 0, XFER_INTERRUPT);
+      packet.inject = INJECT_ABORT;
+      send(packet);
+      send_new(4, TYPE_DP, 96, 0, XFER_INTERRUPT);
+      packet = make(0, TYPE_DP, 300, 7, XFER_BULK);
+      packet.inject = INJECT_CRC32;
+      send(packet);
+      send_new(0, TYPE_DP, 300, 7, XFER_BULK);
+      drain(20000, "bad CRC-32");
+      port_errors_expect(4, 0, scoreboard.expected_payload_errors[4], 0, 0, "bad CRC-32 and abort");
+      port_errors_expect(0, 0, scoreboard.expected_payload_errors[0], 0, 0, "bad CRC-32 on port 0");
+
+      // One bad framing symbol
+      packet = make(5, TYPE_TP, 0, 0, XFER_BULK);
+      packet.inject = INJECT_FRAMING;
+      send(packet);
+      packet = make(5, TYPE_DP, 128, 0, XFER_BULK);
+      packet.inject = INJECT_FRAMING;
+      send(packet);
+      packet = make(5, TYPE_DP, 128, 0, XFER_BULK);
+      packet.inject = INJECT_PAYLOAD_FRAMING;
+      send(packet);
+      drain(20000, "bad framing symbol");
+      port_errors_expect(5, 0, 0, 3, 0, "one bad framing symbol");
+
+      // One bad link command copy
+      link[6].bad_copy_next_command = 1;
+      send_new(0, TYPE_TP, 0, 6, XFER_BULK);
+      drain(20000, "bad link command copy");
+      if (link[6].bad_copy_next_command)
+        fail("bad link command copy: port 6 sent no link command");
+      for (int i = 0; i < 6; i++) begin
+        send_new(0, TYPE_DP, 64, 6, XFER_BULK);
+        send_new(6, TYPE_DP, 64, 0, XFER_BULK);
+      end
+      drain(20000, "after a bad link command copy");
+      port_errors_expect(6, 0, 0, 1, 0, "one bad link command copy");
+
+      // LBAD to the hub
+      link[2].lbad_next_header = 1;
+      for (int i = 0; i < 3; i++)
+        send_new(0, TYPE_TP, 0, 2, XFER_BULK);
+      drain(20000, "retry");
+      if (link[2].lbad_sent != 1 || link[2].lrty_seen != 1 || link[2].retried_headers_received < 1)
+        fail($sformatf("retry: port 2 sent %0d LBAD, saw %0d LRTY and %0d retried headers", link[2].lbad_sent,
+                       link[2].lrty_seen, link[2].retried_headers_received));
+      port_errors_expect(2, 0, 0, 0, 1, "LBAD sent to port 2");
+
+      // Counter clear
+      reg_write(REG_STAT_CLEAR, 32'h0000_00FF);
+      for (int k = 0; k < 8; k++)
+        port_errors_expect(k, 0, 0, 0, 0, "after STAT_CLEAR");
+      discards_expect("errors: no discards");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=resets : each reset alone in mid-traffic
+    // ----------------------------------------------------------------------
+
+    task test_resets();
+      logic [31:0] value;
+      bit          error;
+      int          offered;
+
+      reg_write(REG_CTRL, 32'h0000_0100);
+
+      // hresetn alone
+      mixed_traffic(60, 8'hFF);
+      cycles(600);
+      @(posedge hclk);
+      #1;
+      hresetn = 0;
+      cycles(200);
+      @(posedge hclk);
+      #1;
+      hresetn = 1;
+      reg_access(0, REG_ID, '0, 3'd2, value, error);
+      if (!error && value != HUB_ID)
+        fail($sformatf("read of ID in the first HCLK cycle after hresetn rose: OKAY with %h, expected %h or ERROR",
+                       value, HUB_ID));
+      $display("resets: first access after hresetn %0s", error ? "ERROR" : "OKAY");
+      reg_expect(REG_ID, HUB_ID, 32'hFFFFFFFF, "after hresetn");
+      reg_expect(REG_CTRL, 32'h0000_0100, 32'hFFFFFFFF, "CTRL kept through hresetn");
+      drain(60000, "hresetn in mid-traffic");
+
+      // Downstream port reset
+      mixed_traffic(60, 8'hFF);
+      cycles(700);
+      may_lose(8'h10);
+      for (int k = 0; k < 8; k++)
+        foreach (link[k].send_queue[i])
+          if (link[k].send_queue[i].targets[4] || k == 4)
+            link[k].send_queue[i].fate = FATE_MAYBE;
+      set_port_reset(8'h10);
+      cycles(60);
+      offered = 0;
+      for (int i = 0; i < 100; i++) begin
+        cycles(1);
+        if (pcs_tx_valid[4])
+          offered++;
+      end
+      if (offered != 0)
+        fail($sformatf("port reset: port 4 offered %0d transmit blocks while in reset", offered));
+      if (link[4].up)
+        fail("port reset: the port 4 link partner still sees its link running");
+      set_port_reset(8'h00);
+      wait_links("after the port 4 reset");
+      drain(60000, "port 4 reset");
+      for (int i = 0; i < 4; i++) begin
+        send_new(4, TYPE_DP, 256, 0, XFER_BULK);
+        send_new(0, TYPE_DP, 256, 4, XFER_BULK);
+        send_new(0, TYPE_TP, 0, 4, XFER_BULK);
+      end
+      drain(60000, "after the port 4 reset");
+
+      // Upstream port reset
+      mixed_traffic(40, 8'hFF);
+      cycles(500);
+      may_lose(8'hFF);
+      set_port_reset(8'h01);
+      cycles(100);
+      set_port_reset(8'h00);
+      wait_links("after the port 0 reset");
+      drain(60000, "port 0 reset");
+      mixed_traffic(30, 8'hFF);
+      drain(60000, "after the port 0 reset");
+
+      // rst_n alone
+      mixed_traffic(60, 8'hFF);
+      cycles(600);
+      rst_n = 0;
+      may_lose(8'hFF);
+      for (int k = 0; k < 8; k++)
+        foreach (link[k].send_queue[i])
+          link[k].send_queue[i].fate = FATE_MAYBE;
+      cycles(30);
+      reg_access(0, REG_ID, '0, 3'd2, value, error);
+      if (!error)
+        fail($sformatf("AHB read while rst_n is low answered OKAY with %h", value));
+      cycles(30);
+      @(posedge hclk);
+      #1;
+      rst_n = 1;
+      in_reset = '0;
+      reg_access(0, REG_ID, '0, 3'd2, value, error);
+      if (!error && value != HUB_ID)
+        fail($sformatf("read of ID in the first HCLK cycle after rst_n rose: OKAY with %h, expected %h or ERROR",
+                       value, HUB_ID));
+      $display("resets: first access after rst_n %0s", error ? "ERROR" : "OKAY");
+      reg_expect(REG_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL cleared by rst_n");
+      reg_expect(REG_PORT_RESET, 32'h0, 32'hFFFFFFFF, "PORT_RESET cleared by rst_n");
+      wait_links("after rst_n");
+      drain(60000, "rst_n");
+      mixed_traffic(60, 8'hFF);
+      drain(60000, "after rst_n");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=routing : route string, ITP copies, TP priority, link drop
+    // ----------------------------------------------------------------------
+
+    // Payload lengths around quad, word and ring boundaries on every port
+    task length_sweep(input int count);
+      int lengths [10];
+      lengths = '{0, 509, 512, 5, 1021, 1, 4, 508, 513, 1020};
+      for (int i = 0; i < count; i++)
+        for (int k = 1; k < 8; k++) begin
+          send_new(k, TYPE_DP, lengths[i], 0, i % 2 ? XFER_INTERRUPT : XFER_BULK);
+          send_new(0, TYPE_DP, lengths[(i + k) % count], k, i % 2 ? XFER_BULK : XFER_ISOCH);
+        end
+      drain(60000, "payload lengths");
+    endtask
+
+    task test_routing();
+      int        headers_before [8];
+      hub_packet periodic_packet;
+      hub_packet tp_packet;
+      hub_packet long_packet;
+      int        count_before;
+      int        periodic_at;
+      int        tp_at;
+      int        waited;
+
+      // Depths 0 and 2
+      for (int d = 0; d < 3; d += 2) begin
+        reg_write(REG_CTRL, d);
+        depth = d;
+        for (int k = 1; k < 8; k++) begin
+          send_new(0, TYPE_DP, 20 * k, k, XFER_BULK);
+          send_new(0, TYPE_TP, 0, k, XFER_BULK);
+          send_new(0, TYPE_DP, 8 * k, k, XFER_ISOCH);
+        end
+        drain(30000, $sformatf("routing at depth %0d", d));
+      end
+      reg_write(REG_CTRL, 0);
+      depth = 0;
+
+      // Upstream TPs, ITPs and LMPs
+      for (int k = 1; k < 8; k++) begin
+        send_new(k, TYPE_TP, 0, 0, XFER_BULK);
+        send_new(k, TYPE_ITP, 0, 0, XFER_BULK);
+        send_new(k, TYPE_LMP, 0, 0, XFER_BULK);
+      end
+      send_new(0, TYPE_LMP, 0, 3, XFER_BULK);
+      drain(30000, "upstream header-only packets");
+
+      // ITP copies
+      link[2].link_up = 0;
+      link[6].link_up = 0;
+      set_port_reset(8'h10);
+      cycles(200);
+      reg_expect(REG_STATUS, 32'h0000_00BB, 32'h0000_00EF, "STATUS link up with ports 2 and 6 down");
+      for (int i = 0; i < 3; i++)
+        send_new(0, TYPE_ITP, 0, 0, XFER_BULK);
+      drain(30000, "ITPs with ports down");
+      link[2].link_up = 1;
+      link[6].link_up = 1;
+      set_port_reset(8'h00);
+      wait_links("ports back up");
+      reg_expect(REG_STATUS, 32'h0000_FFFF, 32'h0000_FFFF, "STATUS with all ports up");
+      for (int i = 0; i < 2; i++)
+        send_new(0, TYPE_ITP, 0, 0, XFER_BULK);
+      drain(30000, "ITPs with every port up");
+
+      // TP ahead of periodic data
+      link[0].ready_pattern = 2;
+      long_packet = make(1, TYPE_DP, 1024, 0, XFER_BULK);
+      send(long_packet);
+      count_before = link[0].headers_received;
+      waited = 0;
+      while (link[0].headers_received == count_before && waited < 20000) begin
+        cycles(10);
+        waited += 10;
+      end
+      periodic_packet = make(3, TYPE_DP, 64, 0, XFER_INTERRUPT);
+      tp_packet       = make(3, TYPE_TP, 0, 0, XFER_BULK);
+      send(periodic_packet);
+      send(tp_packet);
+      count_before = scoreboard.delivered;
+      periodic_at = -1;
+      tp_at       = -1;
+      waited      = 0;
+      while ((periodic_at < 0 || tp_at < 0) && waited < 40000) begin
+        cycles(2);
+        waited += 2;
+        if (periodic_at < 0 && periodic_packet.arrived[0])
+          periodic_at = waited;
+        if (tp_at < 0 && tp_packet.arrived[0])
+          tp_at = waited;
+      end
+      if (tp_at < 0 || periodic_at < 0 || tp_at > periodic_at)
+        fail($sformatf("TP behind a periodic data packet: TP at %0d, data packet at %0d", tp_at, periodic_at));
+      link[0].ready_pattern = 0;
+      drain(30000, "TP priority");
+
+      // Link drop in mid-packet
+      long_packet = make(0, TYPE_DP, 1024, 2, XFER_BULK);
+      send(long_packet);
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, TYPE_DP, 512, 1, XFER_BULK);
+        send_new(0, TYPE_DP, 256, 3, XFER_BULK);
+      end
+      count_before = link[2].headers_received;
+      waited = 0;
+      while (link[2].headers_received == count_before && waited < 20000) begin
+        cycles(4);
+        waited += 4;
+      end
+      cycles(100);
+      link[2].link_up = 0;
+      long_packet.fate = FATE_MAYBE;
+      drain(30000, "link drop in mid-packet");
+      link[2].link_up = 1;
+      wait_links("port 2 back up");
+      for (int i = 0; i < 3; i++)
+        send_new(0, TYPE_DP, 300, 2, XFER_BULK);
+      drain(30000, "after the link drop");
+
+      length_sweep(10);
+
+      // Every downstream link restarted
+      for (int k = 1; k < 8; k++)
+        link[k].link_up = 0;
+      cycles(200);
+      for (int k = 1; k < 8; k++)
+        link[k].link_up = 1;
+      wait_links("every downstream link back up");
+      mixed_traffic(40, 8'hFF);
+      drain(60000, "after every downstream link restarted");
+
+      // Odd links dropped in mid-packet
+      for (int k = 1; k < 8; k++) begin
+        link[k].ready_pattern = k % 2 == 1 ? 2 : 0;
+        headers_before[k]     = link[k].headers_received;
+        long_packet = make(0, TYPE_DP, 1024, k, XFER_BULK);
+        send(long_packet);
+        if (k % 2 == 1)
+          long_packet.fate = FATE_MAYBE;
+      end
+      waited = 0;
+      while (waited < 20000 && (link[1].link_up || link[3].link_up || link[5].link_up || link[7].link_up)) begin
+        cycles(10);
+        waited += 10;
+        for (int k = 1; k < 8; k += 2)
+          if (link[k].headers_received > headers_before[k])
+            link[k].link_up = 0;
+      end
+      for (int k = 1; k < 8; k += 2)
+        link[k].link_up = 0;
+      for (int i = 0; i < 3; i++)
+        for (int k = 2; k < 8; k += 2)
+          send_new(0, TYPE_DP, 256, k, XFER_BULK);
+      drain(60000, "odd links dropped in mid-packet");
+      for (int k = 1; k < 8; k++) begin
+        link[k].link_up       = 1;
+        link[k].ready_pattern = 0;
+      end
+      wait_links("odd links back up");
+      mixed_traffic(30, 8'hFF);
+      drain(60000, "after the odd links returned");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=weights : weight sums and a blocked merge
+    // ----------------------------------------------------------------------
+
+    task test_weights();
+      int waited;
+      int first_arrival;
+
+      // Seven weighted sources
+      block_port0();
+      for (int round = 0; round < 3; round++)
+        for (int k = 1; k < 8; k++)
+          send_new(k, TYPE_DP, 64, 0, XFER_BULK);
+      waited = 0;
+      while (!partners_idle() && waited < 20000) begin
+        cycles(20);
+        waited += 20;
+      end
+      cycles(200);
+      scoreboard.exact_weights = 1;
+      scoreboard.exact_skip    = 5;
+      link[0].withhold = 0;
+      drain(30000, "seven weighted sources");
+      scoreboard.exact_weights = 0;
+      $display("weights: %0d forwarded weights checked against the waiting ports", scoreboard.exact_weight_checks);
+
+      // Periodic round robin
+      block_port0();
+      first_arrival = scoreboard.arrivals.size();
+      for (int round = 0; round < 3; round++)
+        for (int k = 1; k < 8; k++)
+          send_new(k, TYPE_DP, 64, 0, XFER_INTERRUPT);
+      wait_idle(20000, "periodic sources queued");
+      cycles(200);
+      link[0].withhold = 0;
+      drain(30000, "periodic round robin");
+      round_robin_check(first_arrival + 1, 4, "periodic round robin");
+      if (scoreboard.exact_weight_checks < 14)
+        fail("weights: too few forwarded weights checked exactly");
+
+      // Blocked merge, four maximum-size packets
+      block_port0();
+      for (int i = 0; i < 4; i++)
+        send_new(5, TYPE_DP, 1024, 0, XFER_BULK);
+      cycles(3000);
+      $display("weights: port 5 holds %0d type 2 credits with the merge blocked, at most %0d", link[5].credits_held[1],
+               link[5].max_credits_held[1]);
+      link[0].withhold = 0;
+      drain(30000, "blocked merge");
+
+      // Rings part full
+      block_port0();
+      for (int k = 1; k < 8; k++) begin
+        send_new(k, TYPE_DP, 512, 0, k % 2 ? XFER_INTERRUPT : XFER_BULK);
+        for (int i = 0; i < 3; i++)
+          send_new(k, TYPE_DP, 1024, 0, k % 2 ? XFER_INTERRUPT : XFER_BULK);
+      end
+      cycles(3000);
+      link[0].withhold = 0;
+      drain(60000, "rings part full");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=gen1 : Gen 1 device through sequence wrap, rings nearly full
+    // ----------------------------------------------------------------------
+
+    task test_gen1();
+      int sizes [4];
+      sizes = '{1024, 512, 64, 3};
+
+      reg_expect(REG_STATUS, 32'h0000_22FF, 32'h0000_FFFF, "STATUS with Gen 2 links on ports 1 and 5 only");
+      for (int i = 0; i < 24; i++) begin
+        case (i % 4)
+          0: send_new(3, TYPE_DP, sizes[i % 4], 0, XFER_BULK);
+          1: send_new(3, TYPE_DP, sizes[(i / 4) % 4], 0, XFER_INTERRUPT);
+          2: send_new(3, TYPE_TP, 0, 0, XFER_BULK);
+          default: send_new(3, TYPE_DP, 100, 0, XFER_ISOCH);
+        endcase
+        case (i % 3)
+          0: send_new(0, TYPE_DP, sizes[(i / 3) % 4], 3, XFER_BULK);
+          1: send_new(0, TYPE_DP, 200, 3, XFER_INTERRUPT);
+          default: send_new(0, TYPE_TP, 0, 3, XFER_BULK);
+        endcase
+      end
+      drain(60000, "Gen 1 device");
+      if (link[3].headers_sent < 20 || link[3].headers_received < 20)
+        fail($sformatf("gen1: only %0d headers sent and %0d received on port 3", link[3].headers_sent,
+                       link[3].headers_received));
+      length_sweep(5);
+
+      // Rings nearly full
+      block_port0();
+      send_new(3, TYPE_DP, 1024, 0, XFER_BULK);
+      send_new(3, TYPE_DP, 1000, 0, XFER_BULK);
+      send_new(3, TYPE_DP, 512, 0, XFER_INTERRUPT);
+      send_new(3, TYPE_DP, 1024, 0, XFER_ISOCH);
+      send_new(3, TYPE_DP, 900, 0, XFER_BULK);
+      send_new(3, TYPE_DP, 1024, 0, XFER_INTERRUPT);
+      send_new(7, TYPE_DP, 1024, 0, XFER_BULK);
+      cycles(8000);
+      $display("gen1: port 3 credits held at most %0d with the merge blocked", link[3].max_credits_held[0]);
+      link[0].withhold = 0;
+      drain(60000, "Gen 1 rings nearly full");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=rings : ring wrap, discarded payloads, port reset with a packet held
+    // ----------------------------------------------------------------------
+
+    // A slice reset near the end of a packet's arrival may come before or
+    // after its grant. Once the header has left, the payload must end in
+    // DPPABORT.
+    task early_reset(input int source, input int destination, input int delay);
+      hub_packet packet;
+      int        headers_before;
+      int        aborts_before;
+      int        sent_before;
+      int        waited;
+
+      headers_before = link[destination].headers_received;
+      aborts_before  = link[destination].aborts_received;
+      sent_before    = link[source].headers_sent;
+      packet = make(source, TYPE_DP, 1024, destination, XFER_BULK);
+      send(packet);
+      packet.fate = FATE_NO_GOOD;
+      waited = 0;
+      while (link[source].headers_sent == sent_before && waited < 10000) begin
+        cycles(2);
+        waited += 2;
+      end
+      cycles(delay);
+      set_port_reset(8'(1 << source));
+      cycles(50);
+      set_port_reset(8'h00);
+      wait_links("after a reset near the grant");
+      waited = 0;
+      while (link[destination].aborts_received == aborts_before && waited < 1500) begin
+        cycles(20);
+        waited += 20;
+      end
+      if (link[destination].headers_received != headers_before
+          && link[destination].aborts_received != aborts_before + 1)
+        fail($sformatf("port %0d reset %0d cycles into a packet: port %0d ended its payload with %0d DPPABORT",
+                       source, delay, destination, link[destination].aborts_received - aborts_before));
+      if (link[destination].headers_received == headers_before
+          && link[destination].aborts_received != aborts_before)
+        fail($sformatf("port %0d reset %0d cycles into a packet: port %0d saw DPPABORT without a header",
+                       source, delay, destination));
+      $display("rings: port %0d reset %0d cycles into a packet, header %0s at port %0d", source, delay,
+               link[destination].headers_received != headers_before ? "sent" : "not sent", destination);
+    endtask
+
+    task test_rings();
+      hub_packet packet;
+      hub_packet old_packet;
+      int        waited;
+      int        count_before;
+      int        aborts_before;
+
+      // Ring wrap
+      for (int i = 0; i < 5; i++) begin
+        packet = make(4, TYPE_DP, 1024, 0, XFER_BULK);
+        if (i == 3)
+          packet.inject = INJECT_CRC32;
+        send(packet);
+        packet = make(4, TYPE_DP, 1000 - 8 * i, 0, XFER_ISOCH);
+        if (i == 2)
+          packet.inject = INJECT_ABORT;
+        send(packet);
+        packet = make(0, TYPE_DP, 1024, 1 + i % 2, XFER_BULK);
+        if (i == 4)
+          packet.inject = INJECT_CRC32;
+        send(packet);
+      end
+      drain(80000, "ring wrap");
+
+      // Port reset with a packet held
+      block_port0();
+      send_new(1, TYPE_DP, 1024, 0, XFER_BULK);
+      cycles(1500);
+      old_packet = make(6, TYPE_DP, 256, 0, XFER_BULK);
+      send(old_packet);
+      waited = 0;
+      while (!link[6].idle() && waited < 10000) begin
+        cycles(10);
+        waited += 10;
+      end
+      cycles(300);
+      old_packet.fate = FATE_NO_GOOD;
+      set_port_reset(8'h40);
+      cycles(100);
+      set_port_reset(8'h00);
+      wait_links("after the port 6 reset");
+      send_new(6, TYPE_DP, 256, 0, XFER_BULK);
+      send_new(6, TYPE_DP, 1024, 0, XFER_BULK);
+      cycles(1500);
+      link[0].withhold = 0;
+      drain(40000, "port reset with a packet held");
+
+      // Discarded payloads
+      for (int k = 0; k < 8; k++) begin
+        packet = make(k, TYPE_DP, 700, k == 0 ? 3 : 0, XFER_BULK);
+        packet.inject = INJECT_CRC32;
+        send(packet);
+        send_new(k, TYPE_DP, 1024, k == 0 ? 3 : 0, XFER_BULK);
+        packet = make(k, TYPE_DP, 300, k == 0 ? 6 : 0, XFER_INTERRUPT);
+        packet.inject = INJECT_CRC32;
+        send(packet);
+        send_new(k, TYPE_DP, 1024, k == 0 ? 6 : 0, XFER_INTERRUPT);
+      end
+      drain(80000, "discarded payloads on every port");
+
+      // Port 0 reset in mid-payload
+      for (int k = 1; k < 8; k++) begin
+        count_before  = link[k].headers_received;
+        aborts_before = link[k].aborts_received;
+        packet = make(0, TYPE_DP, 1024, k, XFER_BULK);
+        send(packet);
+        packet.fate = FATE_NO_GOOD;
+        waited = 0;
+        while (link[k].headers_received == count_before && waited < 10000) begin
+          cycles(10);
+          waited += 10;
+        end
+        cycles(40);
+        set_port_reset(8'h01);
+        cycles(50);
+        set_port_reset(8'h00);
+        wait_links("after a port 0 reset");
+        waited = 0;
+        while (link[k].aborts_received == aborts_before && !packet.arrived[k] && waited < 8000) begin
+          cycles(20);
+          waited += 20;
+        end
+        if (link[k].aborts_received != aborts_before + 1)
+          fail($sformatf("port 0 reset: port %0d ended the interrupted payload with %0d DPPABORT", k,
+                         link[k].aborts_received - aborts_before));
+      end
+
+      // Downstream resets in mid-payload
+      for (int k = 1; k < 8; k++) begin
+        count_before  = link[0].headers_received;
+        aborts_before = link[0].aborts_received;
+        packet = make(k, TYPE_DP, 1024, 0, XFER_BULK);
+        send(packet);
+        packet.fate = FATE_NO_GOOD;
+        waited = 0;
+        while (link[0].headers_received == count_before && waited < 10000) begin
+          cycles(10);
+          waited += 10;
+        end
+        cycles(40);
+        set_port_reset(8'(1 << k));
+        cycles(50);
+        set_port_reset(8'h00);
+        wait_links("after a downstream port reset");
+        waited = 0;
+        while (link[0].aborts_received == aborts_before && !packet.arrived[0] && waited < 8000) begin
+          cycles(20);
+          waited += 20;
+        end
+        if (link[0].aborts_received != aborts_before + 1)
+          fail($sformatf("port %0d reset: port 0 ended the interrupted payload with %0d DPPABORT", k,
+                         link[0].aborts_received - aborts_before));
+      end
+
+      // Resets swept across the grant
+      for (int k = 1; k < 8; k++) begin
+        early_reset(0, k, 520 + 4 * k);
+        early_reset(k, 0, 520 + 4 * k);
+      end
+      mixed_traffic(30, 8'hFF);
+      drain(60000, "after the resets in mid-payload");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=phase : late div_sync pulses, then rst_n alone
+    // ----------------------------------------------------------------------
+
+    task test_phase();
+      int edges_before;
+
+      mixed_traffic(40, 8'hFF);
+      drain(40000, "before the late div_sync");
+      reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000, "no phase error after power on");
+
+      // Agreeing late pulse
+      while (!d4_next)
+        cycles(1);
+      div_sync = 1;
+      cycles(1);
+      div_sync = 0;
+      cycles(200);
+      reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000, "no phase error after an agreeing div_sync");
+      mixed_traffic(30, 8'hFF);
+      drain(40000, "after an agreeing div_sync");
+
+      // Disagreeing late pulses
+      for (int offset = 1; offset < 4; offset++) begin
+        cycles(400);
+        edges_before = phase_edges;
+        while (!d4_next)
+          cycles(1);
+        cycles(offset);
+        $display("phase: div_sync sampled %0d edges after a CLK_D4 edge, at CLK_CORE cycle %0d", offset,
+                 core_cycle + 1);
+        late_pulse       = core_cycle + 1;
+        old_edge         = core_cycle + 5 - offset;
+        phase_transition = 1;
+        div_sync = 1;
+        cycles(1);
+        div_sync = 0;
+        cycles(12);
+        phase_transition = 0;
+        cycles(188);
+        reg_expect(REG_STATUS, 32'h00FF_0000, 32'h00FF_0000,
+                   $sformatf("phase error after a div_sync %0d edges late", offset));
+        if (phase_edges - edges_before < 100)
+          fail("phase: too few transmit block changes watched across the late div_sync");
+        mixed_traffic(20, 8'hFF);
+        drain(40000, $sformatf("after a div_sync %0d edges late", offset));
+      end
+
+      // rst_n alone, new phase kept
+      mixed_traffic(40, 8'hFF);
+      cycles(500);
+      rst_n = 0;
+      may_lose(8'hFF);
+      for (int k = 0; k < 8; k++)
+        foreach (link[k].send_queue[i])
+          link[k].send_queue[i].fate = FATE_MAYBE;
+      cycles(50);
+      rst_n = 1;
+      wait_links("after rst_n");
+      reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000, "phase error cleared by rst_n");
+      drain(40000, "rst_n after the new phase");
+      edges_before = phase_edges;
+      mixed_traffic(40, 8'hFF);
+      drain(40000, "after rst_n");
+      if (phase_edges - edges_before < 100)
+        fail("phase: too few transmit block changes watched after rst_n");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=pacing : line-rate transmit pacing
+    // ----------------------------------------------------------------------
+
+    task test_pacing();
+      link[0].ready_pattern = 1;
+      link[3].ready_pattern = 1;
+      link[5].ready_pattern = 3;
+      for (int k = 1; k < 8; k++) begin
+        send_new(k, TYPE_DP, 1024, 0, XFER_BULK);
+        send_new(k, TYPE_DP, 701, 0, XFER_INTERRUPT);
+        send_new(k, TYPE_TP, 0, 0, XFER_BULK);
+        send_new(k, TYPE_DP, 1024, 0, XFER_BULK);
+      end
+      for (int i = 0; i < 5; i++) begin
+        send_new(0, TYPE_DP, 1024, 3, XFER_BULK);
+        send_new(0, TYPE_DP, 517, 5, XFER_BULK);
+        send_new(0, TYPE_DP, 64, 5, XFER_ISOCH);
+        send_new(0, TYPE_DP, 256, 1 + i, XFER_BULK);
+      end
+      drain(120000, "line-rate pacing");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=mailbox : packets to the hub and responses from it
+    // ----------------------------------------------------------------------
+
+    task mailbox_check(input hub_packet packet, input string what);
+      logic [31:0] value;
+      int          waited;
+      waited = 0;
+      while (!ahb_irq && waited < 20000) begin
+        cycles(10);
+        waited += 10;
+      end
+      if (!ahb_irq)
+        fail($sformatf("%s: ahb_irq never rose", what));
+      reg_expect(REG_MB_STATUS, {16'(packet.length()), 15'h0, 1'b1}, 32'hFFFF_0001, what);
+      reg_expect(REG_STATUS, 32'h0100_0000, 32'h0100_0000, $sformatf("%s: STATUS mailbox full", what));
+      reg_expect(REG_MB_RX_DW0, packet.dw0, 32'hFFFFFFFF, $sformatf("%s: DW0", what));
+      reg_expect(REG_MB_RX_DW0 + 12'd4, packet.dw1, 32'hFFFFFFFF, $sformatf("%s: DW1", what));
+      reg_expect(REG_MB_RX_DW0 + 12'd8, packet.dw2, 32'hFFFFFFFF, $sformatf("%s: DW2", what));
+      foreach (packet.data[i])
+        reg_expect(REG_MB_RX_DATA + 12'(4 * i), packet.data[i], 32'hFFFFFFFF, $sformatf("%s: data %0d", what, i));
+      packet.arrived[8] = 1;
+    endtask
+
+    task mailbox_pop();
+      reg_write(REG_MB_POP, 32'h1);
+      mailbox_full = 0;
+      cycles(20);
+      if (ahb_irq)
+        fail("mailbox: ahb_irq still high after MB_POP");
+      reg_expect(REG_MB_STATUS, 32'h0, 32'h0000_0001, "mailbox empty after MB_POP");
+    endtask
+
+    task test_mailbox();
+      hub_packet   packet;
+      hub_packet   response;
+      logic [31:0] value;
+      bit          error;
+      int          waited;
+
+      // Map
+      reg_expect(REG_ID, HUB_ID, 32'hFFFFFFFF, "ID");
+      reg_access(0, REG_ID, '0, 3'd0, value, error);
+      if (error || value != HUB_ID)
+        fail($sformatf("byte read of ID gave %h", value));
+      reg_write(12'h3F0, 32'h1234_5678);
+      reg_expect(12'h3F0, 32'h0, 32'hFFFFFFFF, "unmapped address");
+      reg_write(REG_CTRL, 32'h0000_0100);
+
+      // Delivery, then full
+      packet = make(0, TYPE_DP, 48, 0, XFER_CONTROL);
+      send(packet);
+      mailbox_check(packet, "mailbox delivery");
+      send_new(0, TYPE_DP, 32, 0, XFER_CONTROL);
+      send_new(0, TYPE_DP, 64, 2, XFER_BULK);
+      send_new(0, TYPE_DP, 64, 5, XFER_BULK);
+      drain(30000, "mailbox full");
+      discards_expect("discard while the mailbox is full");
+      mailbox_pop();
+
+      // Payload size limit
+      send_new(0, TYPE_DP, 100, 0, XFER_CONTROL);
+      packet = make(0, TYPE_DP, 64, 0, XFER_CONTROL);
+      send(packet);
+      mailbox_check(packet, "64-byte mailbox delivery");
+      discards_expect("discard of a payload over 64 bytes");
+      mailbox_pop();
+
+      // Interrupt disabled
+      reg_write(REG_CTRL, 32'h0);
+      packet = make(0, TYPE_DP, 4, 0, XFER_CONTROL);
+      send(packet);
+      waited = 0;
+      do begin
+        cycles(200);
+        waited += 200;
+        reg_read(REG_MB_STATUS, value);
+      end while (!value[0] && waited < 20000);
+      if (ahb_irq)
+        fail("mailbox: ahb_irq high with the interrupt disabled");
+      packet.arrived[8] = 1;
+      mailbox_pop();
+
+      // Responses
+      for (int r = 0; r < 2; r++) begin
+        response        = new;
+        response.source = MAILBOX;
+        response.dw0    = r == 0 ? {7'd5, 20'h0, 5'(TYPE_DP)} : {7'd6, 20'h0, 5'(TYPE_TP)};
+        response.dw1    = r == 0 ? {16'd40, 9'h0, 2'(XFER_CONTROL), 1'b1, 4'd0} : {16'h0, 9'h0, 2'd0, 1'b1, 4'd0};
+        if (r == 0)
+          for (int i = 0; i < 10; i++)
+            response.data.push_back($urandom);
+        response.targets = 9'h001;
+        scoreboard.add(response);
+        for (int k = 1; k < 8; k++)
+          send_new(k, TYPE_DP, 512, 0, XFER_BULK);
+        reg_write(REG_MB_TX_DW0, response.dw0);
+        reg_write(REG_MB_TX_DW0 + 12'd4, response.dw1);
+        reg_write(REG_MB_TX_DW0 + 12'd8, response.dw2);
+        foreach (response.data[i])
+          reg_write(REG_MB_TX_DATA + 12'(4 * i), response.data[i]);
+        reg_write(REG_MB_TX_SEND, 32'h1);
+        waited = 0;
+        do begin
+          reg_read(REG_MB_TX_SEND, value);
+          waited++;
+        end while (value[0] && waited < 2000);
+        if (value[0])
+          fail("mailbox: MB_TX_SEND never cleared");
+        drain(40000, "mailbox response");
+      end
+
+      // Discard counter clear
+      reg_write(REG_STAT_CLEAR, 32'h0000_0100);
+      scoreboard.expected_router_discards = 0;
+      scoreboard.expected_merge_discards  = 0;
+      discards_expect("DISCARDS after STAT_CLEAR");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // test=discards : each discard with traffic queued behind it
+    // ----------------------------------------------------------------------
+
+    task traffic_behind(input logic [7:0] ports);
+      for (int k = 1; k < 8; k++)
+        if (ports[k]) begin
+          send_new(0, TYPE_DP, 128, k, XFER_BULK);
+          send_new(0, TYPE_TP, 0, k, XFER_BULK);
+        end
+    endtask
+
+    task test_discards();
+      int waited;
+
+      // Destination in reset
+      set_port_reset(8'h20);
+      cycles(100);
+      send_new(0, TYPE_DP, 512, 5, XFER_BULK);
+      send_new(0, TYPE_TP, 0, 5, XFER_BULK);
+      traffic_behind(8'hDE);
+      drain(30000, "destination in reset");
+      discards_expect("discards for a port in reset");
+      set_port_reset(8'h00);
+      wait_links("port 5 out of reset");
+      traffic_behind(8'hFE);
+      drain(30000, "after port 5 reset");
+
+      // Destination with its link down
+      link[6].link_up = 0;
+      cycles(200);
+      send_new(0, TYPE_DP, 1024, 6, XFER_BULK);
+      send_new(0, TYPE_DP, 64, 6, XFER_INTERRUPT);
+      traffic_behind(8'hBE);
+      drain(30000, "destination link down");
+      discards_expect("discards for a port with its link down");
+      link[6].link_up = 1;
+      wait_links("port 6 link up");
+
+      // Invalid routes
+      send_new(0, TYPE_DP, 256, 8, XFER_BULK);
+      send_new(0, TYPE_TP, 0, 15, XFER_BULK);
+      traffic_behind(8'hFE);
+      drain(30000, "invalid route");
+      discards_expect("discards for invalid routes");
+
+      // Mailbox full, and a payload over 64 bytes
+      send_new(0, TYPE_DP, 16, 0, XFER_CONTROL);
+      send_new(0, TYPE_DP, 16, 0, XFER_CONTROL);
+      traffic_behind(8'hFE);
+      send_new(0, TYPE_DP, 65, 0, XFER_CONTROL);
+      traffic_behind(8'hFE);
+      drain(30000, "mailbox full");
+      discards_expect("discards at the mailbox");
+      reg_write(REG_MB_POP, 32'h1);
+      mailbox_full = 0;
+      foreach (scoreboard.packets[tag])
+        if (scoreboard.packets[tag].fate == FATE_MAILBOX)
+          scoreboard.packets[tag].arrived[8] = 1;
+
+      // Port 0 link down: the merge discards
+      link[0].link_up = 0;
+      cycles(200);
+      for (int k = 1; k < 8; k++) begin
+        send_new(k, TYPE_DP, 200, 0, XFER_BULK);
+        send_new(k, k % 2 ? TYPE_TP : TYPE_DP, 40, 0, XFER_INTERRUPT);
+      end
+      waited = 0;
+      while (!partners_idle() && waited < 30000) begin
+        cycles(50);
+        waited += 50;
+      end
+      cycles(2000);
+      discards_expect("merge discards with port 0 link down");
+      link[0].link_up = 1;
+      wait_links("port 0 link up");
+      for (int k = 1; k < 8; k++)
+        send_new(k, TYPE_DP, 300, 0, XFER_BULK);
+      traffic_behind(8'hFE);
+      drain(30000, "after port 0 link up");
+      discards_expect("no discards after port 0 link up");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Test setup before reset
+    // ----------------------------------------------------------------------
+
+    task configure();
+      case (test_name)
+        "weights": begin
+          link[2].weight_field = 16;
+          link[5].weight_field = 24;
+          link[7].gen2         = 0;
+          link[5].credit_limit = 2;
+        end
+        "gen1":
+          for (int k = 0; k < 8; k++)
+            link[k].gen2 = k == 1 || k == 5;
+        "routing":
+          for (int k = 0; k < 8; k++)
+            link[k].ordered_set_gaps = 1;
+        default: ;
+      endcase
+    endtask
+
+    task run();
+      configure();
+      power_on();
+      $display("test %s: links up at %0t", test_name, $time);
+
+      case (test_name)
+        "workload": test_workload();
+        "short":    test_short();
+        "errors":   test_errors();
+        "resets":   test_resets();
+        "routing":  test_routing();
+        "weights":  test_weights();
+        "gen1":     test_gen1();
+        "rings":    test_rings();
+        "phase":    test_phase();
+        "pacing":   test_pacing();
+        "mailbox":  test_mailbox();
+        "discards": test_discards();
+        default:    fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
+
+  // ------------------------------------------------------------------------
+  // Run
+  // ------------------------------------------------------------------------
+
+  initial begin
+    hub_sequencer sequencer;
+    #0.05;
+    sequencer = new;
+    sequencer.run();
+    scoreboard.report_pending();
+    for (int k = 0; k < 8; k++)
+      $display("test %s: port %0d held at most %0d type 1 and %0d type 2 credits", test_name, k,
+               link[k].max_credits_held[0], link[k].max_credits_held[1]);
+    $display("test %s: %0d packets delivered, %0d checks failed, %0t", test_name, scoreboard.delivered, failures,
+             $time);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Watchdog at three times the longest run
+  initial begin
+    #200_000;
+    fail("watchdog: the test did not finish within 200 us");
+    scoreboard.report_pending();
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
