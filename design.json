@@ -58,7 +58,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

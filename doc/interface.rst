@@ -104,7 +104,10 @@ scan_out           out   8       CLK_CORE  scan chain outputs, one per slot
 ``rst_n`` resets the CLK_CORE domain of the top and, through each
 partition's synchronisers, the partitions' CLK_D2 and CLK_D4 domains. It
 leaves the divider phase and the HCLK domain alone. ``hresetn`` resets the
-AHB-Lite slave alone. Configuration lives in the CLK_CORE domain, so an
+AHB-Lite slave alone. As AHB-Lite requires, it is released on an HCLK edge,
+and the slave takes it as a synchronous reset, so a transfer whose address
+phase is in the first HCLK cycle after the release is served. Configuration
+lives in the CLK_CORE domain, so an
 ``hresetn`` alone never stops forwarding. A port reset (register PORT_RESET)
 resets one partition's CLK_D2 and CLK_D4 domains and its buffer slice in the
 top, in the sequence of section 6.3.

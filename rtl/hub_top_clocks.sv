@@ -35,11 +35,9 @@ module hub_top_clocks (
     .rst_out_n (core_rst_n)
   );
 
-  hub_reset_sync u_ahb_reset (
-    .clk       (hclk_root),
-    .rst_in_n  (hresetn),
-    .rst_out_n (ahb_rst_n)
-  );
+  // AHB-Lite releases HRESETn on an HCLK edge, so the slave takes it as a
+  // synchronous reset; a synchroniser here would drop the first transfer.
+  assign ahb_rst_n = hresetn;
 
   // The CLK_CORE half of the register handshake resets with the slave
   hub_reset_sync u_ahb_core_reset (
