@@ -53,8 +53,10 @@ Exactly one ``div_sync`` pulse must arrive while ``rst_n`` is low after power
 on. A later pulse that agrees with the running phase has no effect. A later
 pulse that disagrees holds both clock enables low until the new phase, so a
 divided-clock period can only lengthen, and it sets the port's
-``phase_error`` status bit. Neither ``rst_n`` nor a port reset changes the
-counter. Before the first ``div_sync`` the counter runs from an arbitrary
+``phase_error`` status bit. When the disagreeing pulse is sampled three
+edges after a CLK_D4 edge, the old phase's next edge is already enabled and
+still occurs, so the new phase starts at E+8 instead of E+4. Neither
+``rst_n`` nor a port reset changes the counter. Before the first ``div_sync`` the counter runs from an arbitrary
 state.
 
 ``clk_phase[1:0]`` shows the counter's value during the current CLK_CORE
@@ -508,7 +510,10 @@ packet, so the forwarding port is never held by it.
 
 Setting bit k of PORT_RESET puts partition k and slice k into reset. A
 packet that slice k is reading for another port ends at once with
-``tx_fwd_abort``, so its destination ends the payload with DPPABORT. A
+``tx_fwd_abort``, so its destination ends the payload with DPPABORT. When
+the reset cuts the packet before its header has left, the missing header
+quads are sent as zero and the payload ends with DPPABORT, so the receiver
+drops it. A
 packet that slice k is receiving for port k is dropped. Slice k's ring
 pointers and counts are cleared, and partition k clears its queues, headers
 and credits. Clearing the bit releases both together. While in reset the

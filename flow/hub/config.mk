@@ -1,44 +1,46 @@
 # ==========================================================================
-# config.mk : top-level synthesis settings for ORFS
+# config.mk : ORFS synthesis settings of the top level
 # ==========================================================================
 
-export HUB_ROOT        := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-
-export DESIGN_NAME      = hub
-export DESIGN_NICKNAME  = hub
-export PLATFORM         = asap7
-export WORK_HOME       ?= $(HUB_ROOT)/build/hub/orfs
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 
 # --------------------------------------------------------------------------
-# Sources and constraints
+# Design
 # --------------------------------------------------------------------------
-# The partition is read as a hardened macro, so its own RTL stays out.
-export VERILOG_FILES   ?= $(HUB_ROOT)/rtl/hub_pkg.sv \
-                          $(filter-out $(HUB_ROOT)/rtl/hub_pkg.sv $(HUB_ROOT)/rtl/hub_port.sv, \
-                                       $(sort $(wildcard $(HUB_ROOT)/rtl/*.sv)))
-export SDC_FILE        ?= $(HUB_ROOT)/sdc/hub.sdc
+export DESIGN_NAME     = hub
+export DESIGN_NICKNAME = hub
+export PLATFORM        = asap7
+
+# The design file lists the packages first. The partition stands in as a
+# hardened block, known by its timing view, so its module stays out.
+export VERILOG_FILES  ?= $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/hub_port.sv,$(shell jq -r '.files[]' $(PROJECT_ROOT)/design.json)))
+export SDC_FILE       ?= $(PROJECT_ROOT)/sdc/hub_func.sdc
 
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
-export HUB_PORT_LEF    ?= $(HUB_ROOT)/build/hub/abstract/hub_port.lef
-export HUB_PORT_LIB    ?= $(HUB_ROOT)/build/hub/abstract/hub_port_slow.lib
+export HUB_PORT_LEF   ?= $(PROJECT_ROOT)/build/hub/abstract/hub_port.lef
+export HUB_PORT_LIB   ?= $(PROJECT_ROOT)/build/hub/abstract/hub_port_slow.lib
 
-export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                          $(HUB_PORT_LEF)
-export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                          $(HUB_PORT_LIB)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(HUB_PORT_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(HUB_PORT_LIB)
+
+# --------------------------------------------------------------------------
+# Libraries and corners
+# --------------------------------------------------------------------------
+# LVT gives the flops and clock buffers, RVT and SLVT the rest by delay.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
 
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
-# Slow corner for mapping; LVT first gives the flops and clock buffers.
-export CORNER           = WC
-export ASAP7_USE_VT     = LVT RVT SLVT
-export ADDER_MAP_FILE   =
-export SYNTH_ARGS       = -noabc
-export SYNTH_HIERARCHICAL = 0
-
-# DFFHQx4 has no scan twin: it must be barred on make's command line,
-# because the platform sets DONT_USE_CELLS after this file is read.
-#   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000

@@ -1,49 +1,51 @@
 # ==========================================================================
-# floorplan.tcl : die, core rows and routing tracks of the top
+# floorplan.tcl : die, rows and tracks of the top
 # ==========================================================================
+source flow/hub/setup.tcl
 
-source flow/hub/views.tcl
-
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_libraries
+read_lef $::env(TECH_LEF)
 foreach vt {L R SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x64.lef
-read_lef $hub_port_lef
-
-if { [info exists ::env(HUB_NETLIST)] } {
-  read_verilog $::env(HUB_NETLIST)
-} else {
-  read_verilog build/hub/orfs/results/asap7/hub/base/1_2_yosys.v
-}
+read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
+read_lef $::env(PARTITION_LEF)
+read_verilog $::env(STAGE_INPUT)
 link_design hub
-read_sdc $hub_sdc
+read_constraints $::env(SDC_FUNC)
 
 # --------------------------------------------------------------------------
-# Die size from the partition row
+# Die
 # --------------------------------------------------------------------------
-# Slots of 47 x 1.728 um keep every partition on the M3, M5 and M7 tracks
-# and on the site grid. The end channels of 6 x 1.728 um keep the first
-# partition on the same tracks.
-set partition [[ord::get_db] findMaster hub_port]
-set port_width [ord::dbu_to_microns [$partition getWidth]]
-set slot_pitch 81.216
+# Eight slots of 47 x 1.728 um keep every partition on the M3, M5 and M7
+# tracks and on the site grid, and end channels of 6 x 1.728 um keep the
+# first one there too. The core stops two rows short of the south and north
+# edges, so the outer rails and their vias lie inside the die.
+set partition   [[ord::get_db] findMaster hub_port]
+set port_width  [ord::dbu_to_microns [$partition getWidth]]
+set slot_pitch  81.216
 set end_channel 10.368
-set die_width [expr { 2 * $end_channel + 7 * $slot_pitch + $port_width }]
+set die_width   [expr {2 * $end_channel + 7 * $slot_pitch + $port_width}]
+set die_height  189.0
+set core_inset  0.54
 
-# 700 rows of 0.27 um. The core stops two rows short of the south and
-# north edges, so that the outer rails stay inside the die and get vias.
-set die_height 189.0
-set core_inset 0.54
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_inset $die_width [expr {$die_height - $core_inset}]]
+source $::env(MAKE_TRACKS)
 
-initialize_floorplan \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $core_inset $die_width [expr { $die_height - $core_inset }]] \
-  -site asap7sc7p5t
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+set_routing_layers -signal M2-M7 -clock M2-M7
 
-source $platform_dir/openRoad/make_tracks.tcl
-
-# Synthesis buffers go; repair sizes the nets from placement
+# --------------------------------------------------------------------------
+# Netlist clean-up
+# --------------------------------------------------------------------------
+# Synthesis buffers go, since repair sizes the nets from placement.
 remove_buffers
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
-write_db build/hub/2_1_floorplan.odb
+report_design_area
+save_stage $::env(STAGE_OUTPUT)

@@ -1,11 +1,13 @@
 # ==========================================================================
 # pdn.tcl : top power grid over partitions and SRAMs
 # ==========================================================================
+source flow/hub/setup.tcl
 
-source flow/hub/views.tcl
-read_db build/hub/2_3_pins.odb
-read_sdc $hub_sdc
+open_stage $::env(STAGE_INPUT)
 
+# --------------------------------------------------------------------------
+# Supply nets
+# --------------------------------------------------------------------------
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -19,14 +21,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.184 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.184  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32   -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.368 -offset 1.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default V6 arrays put cuts 34 nm apart where the deck wants 45 nm
+# Default V6 arrays put cuts 34 nm apart, where the deck wants 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # --------------------------------------------------------------------------
@@ -45,4 +47,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-write_db build/hub/2_4_pdn.odb
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage $::env(STAGE_OUTPUT)

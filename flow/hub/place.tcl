@@ -1,35 +1,42 @@
 # ==========================================================================
-# place.tcl : global placement, repair and legalisation of the top
+# place.tcl : port buffers, repair and detailed placement of the top
 # ==========================================================================
+source flow/hub/setup.tcl
 
-source flow/hub/views.tcl
-read_db build/hub/2_5_scan_swap.odb
-read_sdc $hub_sdc
-source $platform_dir/setRC.tcl
-
-# DFFHQx4 has no scan twin; the rest is the platform's list
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
-
-# --------------------------------------------------------------------------
-# Global placement
-# --------------------------------------------------------------------------
-global_placement -density 0.60 -pad_left 1 -pad_right 1
-
-# --------------------------------------------------------------------------
-# Port buffers and electrical repair
-# --------------------------------------------------------------------------
+open_stage $::env(STAGE_INPUT)
+read_constraints $::env(SDC_FUNC)
+bar_cells
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
-repair_design
-report_design_area
 
 # --------------------------------------------------------------------------
-# Legalisation
+# Port buffers and design repair
+# --------------------------------------------------------------------------
+# Buffering skips ports and nets held by case analysis, so the test enables
+# are released while the design is repaired.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# --------------------------------------------------------------------------
+# Setup repair
 # --------------------------------------------------------------------------
 set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -max_passes 8
+
+# --------------------------------------------------------------------------
+# Detailed placement
+# --------------------------------------------------------------------------
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose
+estimate_parasitics -placement
 
-write_db build/hub/3_place.odb
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_design_area
+save_stage $::env(STAGE_OUTPUT)
