@@ -1,0 +1,163 @@
+# ==========================================================================
+# Makefile : Lutetium-HUB builds, flow stages and checks
+# ==========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
+SIGNOFF   ?= signoff
+
+# The platform lists these itself, so they are set on the command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The partition's sources are its design file's; the top's config.mk picks
+# its own, since the partition stands in it as a hardened block.
+RTL_hub_port ?= $(shell jq -r '.files[]' designs/hub_port.json 2>/dev/null)
+SOURCES_hub_port = $(RTL_hub_port)
+SOURCES_hub      = $(wildcard rtl/*.sv)
+
+.PHONY: all synth-hub_port synth-hub place-hub_port ci-flow early model \
+        check-floorplan bench signoff FORCE
+
+all: place-hub_port
+
+# ==========================================================================
+# Content stamps
+# ==========================================================================
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so a step reruns when the content of its inputs changes and not
+# when their dates do.
+define content_stamp
+	@mkdir -p $(@D)
+	@cat $(1) /dev/null | sha256sum > $@.new
+	@echo '$(2)' | sha256sum >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ==========================================================================
+# Synthesis (ORFS)
+# ==========================================================================
+define orfs
+	$(MAKE) -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  $(if $(RTL_$(1)),VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL_$(1)))") \
+	  WORK_HOME=$(CURDIR)/build/$(1) \
+	  RESULTS_DIR=$(CURDIR)/build/$(1)/results \
+	  LOG_DIR=$(CURDIR)/build/$(1)/logs \
+	  REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
+	  OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+	  SDC_FILE=$(CURDIR)/sdc/$(1)_func.sdc \
+	  NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(2)
+endef
+
+define synthesis
+build/$(1)/stamps/synth.sha: FORCE
+	$$(call content_stamp,$$(SOURCES_$(1)) flow/$(1)/config.mk sdc/$(1)_func.sdc,$$(DONT_USE_CELLS))
+
+build/$(1)/results/1_synth.odb: build/$(1)/stamps/synth.sha
+	rm -rf build/$(1)/results/1_* build/$(1)/logs/1_* build/$(1)/reports/synth_*
+	$$(call orfs,$(1),synth vars)
+
+synth-$(1): build/$(1)/results/1_synth.odb
+endef
+
+$(eval $(call synthesis,hub_port))
+$(eval $(call synthesis,hub))
+
+# ==========================================================================
+# Port partition stages (OpenROAD)
+# ==========================================================================
+PORT      := build/hub_port
+PORT_SDC  := sdc/hub_port_func.sdc
+COMMON    := $(wildcard flow/common/*.tcl)
+
+STAGE_ENV = ORFS_VARS=$(CURDIR)/$(PORT)/objects/vars.tcl \
+            FLOW_COMMON=$(CURDIR)/flow/common \
+            FLOW_HOME=$(FLOW_HOME) \
+            SDC_FUNC=$(CURDIR)/$(PORT_SDC) \
+            SDC_SHIFT=$(CURDIR)/sdc/hub_port_shift.sdc \
+            STAGE_REPORTS=$(CURDIR)/$(PORT)/reports
+
+# stage(script, output, input)
+define stage
+$(PORT)/stamps/$(2).sha: $(PORT)/results/$(3).odb FORCE
+	$$(call content_stamp,$(PORT)/results/$(3).odb flow/hub_port/$(1).tcl $(COMMON) $(PORT_SDC),$(1))
+
+$(PORT)/results/$(2).odb: $(PORT)/stamps/$(2).sha
+	@mkdir -p $(PORT)/logs
+	@start=$$$$(date +%s); \
+	$(STAGE_ENV) STAGE_INPUT=$(PORT)/results/$(3).odb STAGE_OUTPUT=$$@ \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/hub_port/$(1).tcl \
+	  2>&1 | tee $(PORT)/logs/$(2).log && \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(PORT)/logs/stage_times.txt
+endef
+
+$(eval $(call stage,floorplan,2_1_floorplan,1_synth))
+$(eval $(call stage,scan,2_2_scan,2_1_floorplan))
+$(eval $(call stage,pins,2_3_pins,2_2_scan))
+$(eval $(call stage,pdn,2_4_pdn,2_3_pins))
+$(eval $(call stage,global_place,3_1_global_place,2_4_pdn))
+$(eval $(call stage,place,3_2_place,3_1_global_place))
+
+place-hub_port: $(PORT)/results/3_2_place.odb $(PORT)/hub_port_place.png
+
+$(PORT)/hub_port_place.png: $(PORT)/results/3_2_place.odb flow/hub_port/image.tcl flow/hub_port/image.py
+	$(STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  $(OPENROAD) -no_init -exit flow/hub_port/image.tcl
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# CI flow: the partition through global placement
+# --------------------------------------------------------------------------
+# Functional mode only: in shift, OpenSTA passes no edge through a clock
+# gate whose test enable is held, so its registers look unclocked. The early
+# sign-off run times both modes.
+ci-flow: $(PORT)/results/3_1_global_place.odb
+	$(STAGE_ENV) STAGE_INPUT=$(PORT)/results/3_1_global_place.odb SDC=$(CURDIR)/$(PORT_SDC) \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/hub_port/ci_checks.tcl
+
+# --------------------------------------------------------------------------
+# Floorplan and scan targets on the placed partition
+# --------------------------------------------------------------------------
+# CI gives CHECK_DB=build/hub_port/results/3_1_global_place.odb.
+CHECK_DB ?= $(PORT)/results/3_2_place.odb
+
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# --------------------------------------------------------------------------
+# Early sign-off: constraints and taps before routing
+# --------------------------------------------------------------------------
+EARLY_hub_port ?= $(PORT)/results/3_1_global_place.odb
+EARLY_hub      ?= build/hub/results/1_2_yosys.v
+
+early:
+	$(SIGNOFF) run signoff/hub_port.toml --early $(EARLY_hub_port) --out build/signoff/hub_port.early
+	$(SIGNOFF) run signoff/hub.toml --early $(EARLY_hub) --out build/signoff/hub.early
+
+# --------------------------------------------------------------------------
+# Protocol models
+# --------------------------------------------------------------------------
+model:
+	formal/run_models.sh
+
+# --------------------------------------------------------------------------
+# Testbench and sign-off
+# --------------------------------------------------------------------------
+bench:
+	@echo "bench: no target yet" >&2
+	@false
+
+signoff:
+	@echo "signoff: no target yet" >&2
+	@false
+
+FORCE:

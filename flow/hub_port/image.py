@@ -1,0 +1,14 @@
+# ==========================================================================
+# image.py : KLayout picture of a placed DEF
+# ==========================================================================
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(png, 1000, 1443)

@@ -1,0 +1,142 @@
+# ==========================================================================
+# hub_func.sdc : top-level constraints, functional mode
+# ==========================================================================
+
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set ports      {0 1 2 3 4 5 6 7}
+
+# ==========================================================================
+# Clocks
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# CLK_CORE
+# --------------------------------------------------------------------------
+create_clock -name CLK_CORE -period 1000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks CLK_CORE]
+set_clock_uncertainty -hold  10 [get_clocks CLK_CORE]
+
+# --------------------------------------------------------------------------
+# CLK_D2 and CLK_D4
+# --------------------------------------------------------------------------
+# Each partition's clock gates drive its clock outputs, which the top joins
+# to its divided-clock inputs. The gate passes one CLK_CORE high phase per
+# divided period.
+set d2_outputs {}
+set d4_outputs {}
+foreach port $ports {
+  lappend d2_outputs [get_pins u_port$port/clk_d2_out]
+  lappend d4_outputs [get_pins u_port$port/clk_d4_out]
+}
+create_generated_clock -name CLK_D2 -source [get_ports clk_core] -edges {1 2 5} $d2_outputs
+create_generated_clock -name CLK_D4 -source [get_ports clk_core] -edges {1 2 9} $d4_outputs
+
+set_clock_uncertainty -setup 60  [get_clocks CLK_D2]
+set_clock_uncertainty -hold  10  [get_clocks CLK_D2]
+set_clock_uncertainty -setup 120 [get_clocks CLK_D4]
+set_clock_uncertainty -hold  10  [get_clocks CLK_D4]
+
+# --------------------------------------------------------------------------
+# HCLK
+# --------------------------------------------------------------------------
+create_clock -name HCLK -period 5000 [get_ports hclk]
+set_clock_uncertainty -setup 150 [get_clocks HCLK]
+set_clock_uncertainty -hold  10  [get_clocks HCLK]
+
+# ==========================================================================
+# Operating conditions
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+# Functional mode: the clock gates' test enables are released, the HCLK
+# root multiplexer selects hclk and the scan flops take their functional
+# inputs.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# On-chip variation
+# --------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so they carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# --------------------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5  [get_ports pcs*_tx_*]
+set_load 10 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq scan_out*}]
+
+# ==========================================================================
+# Insertion delay
+# ==========================================================================
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ==========================================================================
+# Interfaces
+# ==========================================================================
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------------------
+# PCS (CLK_D4)
+# --------------------------------------------------------------------------
+set pcs_clock [at_mean_arrival CLK_D4]
+set pcs_inputs  [get_ports {pcs*_rx_* pcs*_tx_ready pcs*_link_up pcs*_gen2}]
+set pcs_outputs [get_ports {pcs*_tx_data* pcs*_tx_valid pcs*_tx_start pcs*_tx_type}]
+set_input_delay  {*}$pcs_clock -max 1500 $pcs_inputs
+set_input_delay  {*}$pcs_clock -min 0    $pcs_inputs
+set_output_delay {*}$pcs_clock -max 1500 $pcs_outputs
+set_output_delay {*}$pcs_clock -min 0    $pcs_outputs
+
+# --------------------------------------------------------------------------
+# Divider sync and scan (CLK_CORE)
+# --------------------------------------------------------------------------
+set core_clock [at_mean_arrival CLK_CORE]
+set_input_delay  {*}$core_clock -max 450 [get_ports div_sync]
+set_input_delay  {*}$core_clock -min 0   [get_ports div_sync]
+set_input_delay  {*}$core_clock -max 250 [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 250 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+
+# --------------------------------------------------------------------------
+# AHB-Lite (HCLK)
+# --------------------------------------------------------------------------
+set ahb_clock [at_mean_arrival HCLK]
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq}]
+set_input_delay  {*}$ahb_clock -max 2500 $ahb_inputs
+set_input_delay  {*}$ahb_clock -min 0    $ahb_inputs
+set_output_delay {*}$ahb_clock -max 2500 $ahb_outputs
+set_output_delay {*}$ahb_clock -min 0    $ahb_outputs
+
+# --------------------------------------------------------------------------
+# Resets
+# --------------------------------------------------------------------------
+# rst_n and hresetn assert asynchronously into their synchronisers. They
+# are bounded like the HCLK crossings below and have no hold check.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$ahb_clock  0 [get_ports hresetn]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# ==========================================================================
+# HCLK crossings
+# ==========================================================================
+# HCLK is asynchronous to CLK_CORE. Every crossing passes a synchroniser or
+# held data, so each path is bounded to one CLK_CORE period and has no hold
+# check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks CLK_CORE]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks HCLK]
+set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK_CORE]
+set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks HCLK]
