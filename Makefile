@@ -20,7 +20,7 @@ SOURCES_hub_port = $(RTL_hub_port)
 SOURCES_hub      = $(wildcard rtl/*.sv)
 
 .PHONY: all synth-hub_port synth-hub place-hub_port ci-flow early model \
-        check-floorplan bench signoff FORCE
+        check-floorplan bench mutants reference ci signoff FORCE
 
 all: place-hub_port
 
@@ -153,11 +153,37 @@ model:
 # Testbench and sign-off
 # --------------------------------------------------------------------------
 bench:
-	@echo "bench: no target yet" >&2
-	@false
+	$(SIGNOFF) run signoff/hub.toml --only lock,design,bench --out build/signoff/hub.bench
+
+mutants:
+	$(SIGNOFF) run signoff/hub.toml --only mutants --out build/signoff/hub.mutants
+
+reference:
+	/usr/bin/python3 -m pytest -q tests
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+# The test runner's summary closes the run, so the reference model's tests
+# come last.
+ci:
+	$(SIGNOFF) run signoff/hub.toml --only lock,design,bench,mutants --out build/signoff/hub.ci
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan CHECK_DB=$(PORT)/results/3_1_global_place.odb
+	$(MAKE) synth-hub
+	$(MAKE) early
+	$(MAKE) reference
 
 signoff:
 	@echo "signoff: no target yet" >&2
 	@false
 
 FORCE:
+
+# ==========================================================================
+# Later stages and own checks
+# ==========================================================================
+-include flow/hub_port/backend.mk
+-include flow/hub/top.mk
+-include tests/checks.mk
+
