@@ -1,0 +1,52 @@
+# ==========================================================================
+# checks.mk : four-state, scan shift and flat timing checks
+# ==========================================================================
+
+CHECKS := build/checks
+
+.PHONY: xcheck scan-sim flat-timing
+
+# --------------------------------------------------------------------------
+# Four-state simulation after reset
+# --------------------------------------------------------------------------
+xcheck:
+	XCHECK_OUT=$(CHECKS)/xcheck tests/xcheck/run.sh
+
+# --------------------------------------------------------------------------
+# Scan shift through every chain
+# --------------------------------------------------------------------------
+SCAN_PORT_DB ?= build/hub_port/results/3_2_place.odb
+SCAN_TOP_DB  ?= build/hub/results/3_2_place.odb
+
+scan-sim:
+	SCAN_OUT=$(CHECKS)/scan SCAN_PORT_DB=$(SCAN_PORT_DB) FLOW_HOME=$(FLOW_HOME) \
+	  tests/scan/run.sh hub_port
+	SCAN_OUT=$(CHECKS)/scan SCAN_PORT_DB=$(SCAN_PORT_DB) SCAN_TOP_DB=$(SCAN_TOP_DB) FLOW_HOME=$(FLOW_HOME) \
+	  tests/scan/run.sh hub
+
+# --------------------------------------------------------------------------
+# Flat timing of the whole hierarchy
+# --------------------------------------------------------------------------
+# Each level's routed netlist and extracted parasitics, as sign-off writes
+# them. Every mode and corner runs, and any negative slack fails the rule.
+FLAT_PORT_LAYOUT ?= build/signoff/hub_port
+FLAT_TOP_LAYOUT  ?= build/signoff/hub
+FLAT_TREE_BUILT  ?= 1
+
+flat-timing:
+	mkdir -p $(CHECKS)
+	failed=0; \
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(CHECKS)/flat FLAT_TREE_BUILT=$(FLAT_TREE_BUILT) \
+	    FLAT_PORT_NETLIST=$(FLAT_PORT_LAYOUT)/layout/final.v \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_LAYOUT)/layout/final.v \
+	    FLAT_PORT_SPEF=$(FLAT_PORT_LAYOUT)/parasitics/$$corner.spef \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_LAYOUT)/parasitics/$$corner.spef \
+	    FLOW_HOME=$(FLOW_HOME) \
+	      sta -no_init -exit -threads 4 scripts/flat_timing.tcl \
+	      > $(CHECKS)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep '^FLAT' $(CHECKS)/flat_$${mode}_$$corner.log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
