@@ -600,25 +600,39 @@ Setup uncertainty is 3% of the capturing period and hold uncertainty 10 ps.
 -------------------
 
 The partition's port budgets are derived from the top's, with the top's
-share for its buffers and wires subtracted, as listed below.
+share for its buffers and wires subtracted, as listed below. The crossings
+are one CLK_CORE cycle of 1.0 ns, of which the top keeps 0.5 ns for its
+register, the wire from the partition's north pins to the slice logic and the
+skew.
 
-==================================== ======== ============= =========== ==================
-Ports                                Clock    Top's budget  Top's share Partition budget
-==================================== ======== ============= =========== ==================
-``pcs_`` inputs                      CLK_D4   1.5 ns input  0.2 ns      1.7 ns input
-``pcs_`` outputs                     CLK_D4   1.5 ns output 0.2 ns      1.7 ns output
-``rx_`` outputs                      CLK_CORE 1.0 ns cycle  0.6 ns      0.6 ns output
-``tx_`` inputs                       CLK_CORE 1.0 ns cycle  0.6 ns      0.6 ns input
-``rst_n``, ``div_sync``, ``cfg_`` in CLK_CORE 1.0 ns cycle  0.6 ns      0.6 ns input
-``stat_``, ``clk_phase`` outputs     CLK_CORE 1.0 ns cycle  0.6 ns      0.6 ns output
-==================================== ======== ============= =========== ==================
+=============================================== ======== ============ =========== ================= =========
+Ports                                           Clock    Top's budget Top's share Partition maximum Minimum
+=============================================== ======== ============ =========== ================= =========
+``pcs_rx_*``, ``pcs_tx_ready``, ``pcs_link_up`` CLK_D4   1.5 ns       50 ps       1.55 ns input     0
+``pcs_tx_*`` outputs                            CLK_D4   1.5 ns       50 ps       1.55 ns output    0
+``tx_`` inputs                                  CLK_CORE 1.0 ns cycle 0.5 ns      0.5 ns input      30 ps
+``rx_`` outputs                                 CLK_CORE 1.0 ns cycle 0.5 ns      0.5 ns output     -50 ps
+``rst_n``, ``div_sync``, ``cfg_``, ``scan_in``  CLK_CORE 1.0 ns cycle 0.5 ns      0.5 ns input      30 ps
+``stat_``, ``clk_phase``, ``scan_out``          CLK_CORE 1.0 ns cycle 0.5 ns      0.5 ns output     -50 ps
+all data ports in shift                         CLK_CORE 10 ns        \-          2.5 ns            0
+=============================================== ======== ============ =========== ================= =========
 
-The top's share of a ``pcs_`` path covers one buffer and the wire across
-the south channel. Its share of a crossing covers its register's
-clock-to-output delay or setup, the wire between the partition's north pins
-and the slice logic, and the skew. The partition keeps the remaining 0.4 ns
-of a crossing for its own register and the wire to its pin. Flat timing of
-the whole hierarchy checks the crossings and the PCS ports again.
+The top's share of a ``pcs_`` path covers one port buffer and the wire
+across a channel of at most 12 um. The minimum input delay of 30 ps is the
+top register's clock, at least 15 ps after the partition's mean CLK_CORE
+arrival (555 ps against 540 ps), plus at least 15 ps of clock-to-output
+delay. The minimum output delay of -50 ps allows a top capture up to 30 ps
+late, plus 10 ps of hold uncertainty and 10 ps of hold time. Drivers are
+``BUFx4_ASAP7_75t_R``, and loads are 5 fF on the ``pcs_`` outputs and 10 fF
+on the north edge. Flat timing of the whole hierarchy checks the crossings
+and the PCS ports again.
+
+Inside the partition, CLK_D2 and CLK_D4 are clocks on the ``clk_d2`` and
+``clk_d4`` inputs, with a source latency equal to the loop from the clock
+gates out through ``clk_d2_out`` and ``clk_d4_out`` and back: 120 ps before
+the tree, and the measured arrival at the outputs plus 20 ps of top wire
+after it. The clock gates' outputs carry the generated clocks CLK_D2_OUT and
+CLK_D4_OUT, which time the ``clk_d2_out`` and ``clk_d4_out`` ports.
 
 8.3 Exceptions
 --------------
@@ -633,7 +647,7 @@ Path                           Exception                     Qualifier          
 multicycle, any clock          none                          \-                            \-
 HCLK to CLK_CORE               1.0 ns maximum, no hold check request toggle, held data     crossing check, test=resets
 CLK_CORE to HCLK               1.0 ns maximum, no hold check acknowledge toggle, held data crossing check, test=mailbox
-``rst_n`` and ``hresetn`` pins false path from the pin       release through two flops     test=resets
+``rst_n``, ``hresetn`` to core  1.0 ns maximum, no hold check release through two flops     test=resets
 ============================== ============================= ============================= ============================
 
 A register access crosses from HCLK to CLK_CORE as a request toggle through
@@ -643,8 +657,10 @@ toggle with the read data held. Each crossing is bounded by
 These bounds lie between two asynchronous clocks and are not multicycle
 paths inside one clock. A reset pin asserts its synchroniser's flops
 asynchronously, and the release is retimed by the synchroniser's two flops.
-An exception added later goes into this table with the RTL enable that
-qualifies it and a testbench assertion.
+``hresetn`` is released on an HCLK edge and is timed with the AHB-Lite
+budget into the slave, which it resets synchronously. An exception added
+later goes into this table with the RTL enable that qualifies it and a
+testbench assertion.
 
 9 Power grid and IR drop
 ========================
