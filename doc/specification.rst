@@ -647,7 +647,7 @@ Path                           Exception                     Qualifier          
 multicycle, any clock          none                          \-                            \-
 HCLK to CLK_CORE               1.0 ns maximum, no hold check request toggle, held data     crossing check, test=resets
 CLK_CORE to HCLK               1.0 ns maximum, no hold check acknowledge toggle, held data crossing check, test=mailbox
-``rst_n``, ``hresetn`` to core  1.0 ns maximum, no hold check release through two flops     test=resets
+``rst_n``, ``hresetn`` to core 1.0 ns maximum, no hold check release through two flops     test=resets
 ============================== ============================= ============================= ============================
 
 A register access crosses from HCLK to CLK_CORE as a request toggle through
