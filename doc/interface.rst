@@ -152,14 +152,14 @@ The error counters in ``stat_errors`` each saturate at 255 and are cleared by
 reset and by ``cfg_stat_clear``. A clear and an increment in the same cycle
 leave the counter at 0. The counters are placed as follows.
 
-============= ================ ===========================================================
+============= ================ =============================================================================================
 Bits          Counter          Incremented once for each
-============= ================ ===========================================================
+============= ================ =============================================================================================
 7:0           header_errors    header with a bad CRC-16 or sequence number (LBAD sent)
 15:8          payload_errors   data packet dropped: bad CRC-32, bad end, aborted or missing payload
-23:16         framing_errors   start ordered set or link command taken with one bad symbol or copy
+23:16         framing_errors   ordered set or link command taken with one bad symbol or copy, or a credit letter out of order
 31:24         retries          LBAD received, which starts a retry
-============= ================ ===========================================================
+============= ================ =============================================================================================
 
 4.2 PCS interface
 -----------------
@@ -463,7 +463,8 @@ moment it is accepted. The words are released when the top reports them
 freed on ``tx_free_*``, or at once when the packet is dropped. At Gen 1 the
 one class feeds both rings and one table of four receive header slots, so
 a credit needs room in both rings. A link command
-whose credit letter is not the next expected is ignored. A header that
+whose credit letter is not the next expected is ignored and counts a
+framing error. A header that
 arrives with no credit outstanding for its class is acknowledged and
 dropped, and counts a header error.
 

@@ -20,72 +20,93 @@ module hub_ahb_master (
 
   localparam int WAIT_LIMIT = 400;
 
-  ahb_request request;
+  ahb_request address_phase;
+  ahb_request data_phase;
   bit         ready;
   bit         error_pending;
   int         waited;
   int         transfers;
 
   initial begin
-    ahb_hsel   = 0;
-    ahb_haddr  = '0;
-    ahb_htrans = 2'b00;
-    ahb_hwrite = 0;
-    ahb_hsize  = 3'd2;
-    ahb_hwdata = '0;
-    transfers  = 0;
+    ahb_hsel      = 0;
+    ahb_haddr     = '0;
+    ahb_htrans    = 2'b00;
+    ahb_hwrite    = 0;
+    ahb_hsize     = 3'd2;
+    ahb_hwdata    = '0;
+    address_phase = null;
+    data_phase    = null;
+    error_pending = 0;
+    waited        = 0;
+    transfers     = 0;
   end
 
   // Requests are picked up 1.5 ns after a rising edge, so one queued right
-  // after a reset release has its address phase in the first cycle.
-  // Signals are sampled 1 ns before the next edge to avoid racing the slave.
+  // after a reset release has its address phase in the first cycle. A
+  // queued request starts its address phase during the data phase of the
+  // one before it. Signals are sampled 1 ns before the next edge to avoid
+  // racing the slave.
   always begin
     @(posedge hclk);
     #1.5;
-    if (ahb_requests.size() > 0) begin
-      request = ahb_requests.pop_front();
 
-      // Address phase
+    // Address phase
+    if (address_phase == null && ahb_requests.size() > 0) begin
+      address_phase = ahb_requests.pop_front();
+      if (data_phase != null)
+        ahb_pipelined++;
+    end
+    if (address_phase != null) begin
       ahb_hsel   = 1;
-      ahb_haddr  = request.address;
+      ahb_haddr  = address_phase.address;
       ahb_htrans = 2'b10;
-      ahb_hwrite = request.write;
-      ahb_hsize  = request.size;
-      waited     = 0;
-      do begin
-        #2.5;
-        ready = ahb_hreadyout;
-        @(posedge hclk);
-        #1.5;
-        waited++;
-      end while (!ready && waited < WAIT_LIMIT);
+      ahb_hwrite = address_phase.write;
+      ahb_hsize  = address_phase.size;
+    end
+    else begin
+      ahb_hsel   = 0;
+      ahb_htrans = 2'b00;
+    end
 
-      // Data phase
-      ahb_hsel      = 0;
-      ahb_htrans    = 2'b00;
-      ahb_hwdata    = request.write_data;
+    // Data phase
+    if (data_phase != null)
+      ahb_hwdata = data_phase.write_data;
+
+    #2.5;
+    ready = ahb_hreadyout;
+    if (data_phase != null) begin
+      data_phase.read_data = ahb_hrdata;
+      data_phase.error     = ahb_hresp;
+      if (ahb_hresp && !ready)
+        error_pending = 1;
+      waited++;
+      if (ready || waited >= WAIT_LIMIT) begin
+        if (!ready)
+          fail($sformatf("AHB %s at %h never completed", data_phase.write ? "write" : "read", data_phase.address));
+        if (data_phase.error && !error_pending)
+          fail($sformatf("AHB ERROR at %h without its first low-ready cycle", data_phase.address));
+        transfers++;
+        data_phase.done = 1;
+        data_phase      = null;
+        ready           = 1;
+        waited          = 0;
+      end
+    end
+    else if (address_phase != null) begin
+      waited++;
+      if (waited >= WAIT_LIMIT) begin
+        fail($sformatf("AHB %s at %h never left its address phase", address_phase.write ? "write" : "read",
+                       address_phase.address));
+        address_phase.done = 1;
+        address_phase      = null;
+      end
+    end
+
+    if (ready && address_phase != null) begin
+      data_phase    = address_phase;
+      address_phase = null;
       error_pending = 0;
       waited        = 0;
-      do begin
-        #2.5;
-        ready             = ahb_hreadyout;
-        request.read_data = ahb_hrdata;
-        request.error     = ahb_hresp;
-        if (ahb_hresp && !ready)
-          error_pending = 1;
-        if (!ready) begin
-          @(posedge hclk);
-          #1.5;
-        end
-        waited++;
-      end while (!ready && waited < WAIT_LIMIT);
-
-      if (waited >= WAIT_LIMIT)
-        fail($sformatf("AHB %s at %h never completed", request.write ? "write" : "read", request.address));
-      if (request.error && !error_pending)
-        fail($sformatf("AHB ERROR at %h without its first low-ready cycle", request.address));
-      transfers++;
-      request.done = 1;
     end
   end
 

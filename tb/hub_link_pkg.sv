@@ -35,6 +35,7 @@ package hub_link_pkg;
     bit          unit_start_mark[$];
     bit          unit_header_start[$];
     logic [10:0] command_queue[$];
+    int          command_class[$];
     hub_packet   held_packets[$];
     int          held_sequence[$];
     longint      held_end_slot[$];
@@ -70,6 +71,11 @@ package hub_link_pkg;
     int          credit_due_class[$];
     longint      ack_due_tick[$];
     logic [10:0] ack_due_command[$];
+    int          ack_due_class[$];
+    int          lgood_count[2];
+    int          lcrd_count[2];
+    longint      last_command_slot;
+    int          lgood_run;
     bit          tx_start_expected;
     bit          tx_start_known;
     logic [66:0] offered_block;
@@ -113,6 +119,10 @@ package hub_link_pkg;
       credits_out       = '{0, 0};
       credit_letter_out = '{0, 0};
       credits_owed      = '{0, 0};
+      lgood_count       = '{0, 0};
+      lcrd_count        = '{0, 0};
+      last_command_slot = -10;
+      lgood_run         = 0;
       tx_start_expected = 1;
       tx_start_known    = 0;
       offered_block     = '0;
@@ -156,7 +166,9 @@ package hub_link_pkg;
       end
       group = control.gen2 ? credit_class + 1 : COMMAND_LCRD1;
       command_queue.push_back(command_code(group, credit_letter_out[credit_class]));
+      command_class.push_back(-1);
       credit_letter_out[credit_class] = (credit_letter_out[credit_class] + 1) % 4;
+      control.next_credit_letter[credit_class] = credit_letter_out[credit_class];
       credits_out[credit_class]++;
     endfunction
 
@@ -191,6 +203,7 @@ package hub_link_pkg;
       unit_start_mark.delete();
       unit_header_start.delete();
       command_queue.delete();
+      command_class.delete();
       held_packets.delete();
       held_sequence.delete();
       held_end_slot.delete();
@@ -201,7 +214,9 @@ package hub_link_pkg;
       credit_due_class.delete();
       ack_due_tick.delete();
       ack_due_command.delete();
-      control.acks_pending = 0;
+      ack_due_class.delete();
+      control.acks_pending   = 0;
+      control.unacknowledged = '{0, 0};
       payload_quads.delete();
       retry_pending  = 0;
       expect_lbad    = 0;
@@ -219,8 +234,11 @@ package hub_link_pkg;
       credit_letter_in  = '{0, 0};
       credit_letter_out = '{0, 0};
       credits_out       = '{0, 0};
+      control.next_credit_letter = '{0, 0};
       ignored_headers   = 0;
       retried_expected  = 0;
+      lgood_count       = '{0, 0};
+      lcrd_count        = '{0, 0};
       rx_start_toggle   = 1;
       tx_start_expected = 1;
       tx_start_known    = 1;
@@ -247,6 +265,10 @@ package hub_link_pkg;
         lcw[3]      = ~lcw[3];
         expect_lbad = 1;
       end
+      if (packet.inject == INJECT_SEQUENCE && !resend) begin
+        lcw = link_control_word(packet.dw0, packet.dw1, packet.dw2, (sequence_number + 1) % sequence_modulo);
+        expect_lbad = 1;
+      end
 
       dph   = packet.is_data() && control.gen2 && !resend;
       start = dph ? DPHSTART : HPSTART;
@@ -258,14 +280,18 @@ package hub_link_pkg;
       push_quad(packet.dw0, -1, 0, 0);
       push_quad(packet.dw1, -1, 0, 0);
       push_quad(packet.dw2, -1, 0, 0);
-      if (dph) begin
+      if (dph && packet.inject == INJECT_REPLICA) begin
+        push_quad(lcw, -1, 0, 0);
+        push_quad({2{16'(4 * packet.data.size())}}, sequence_number, 0, 0);
+      end
+      else if (dph) begin
         push_quad(lcw, -1, 0, 0);
         push_quad({packet.dw1[31:16], packet.dw1[31:16]}, sequence_number, 0, 0);
       end
       else
         push_quad(lcw, sequence_number, 0, 0);
 
-      if (!packet.is_data() || resend)
+      if (!packet.is_data() || resend || packet.inject == INJECT_NO_PAYLOAD)
         return;
 
       // Payload
@@ -291,8 +317,20 @@ package hub_link_pkg;
       int          credit_class;
       int          held_in_class;
 
+      // Link command quads made up by a test
+      if (control.raw_commands.size() > 0) begin
+        logic [63:0] raw;
+        raw = control.raw_commands.pop_front();
+        push_quad(raw[31:0], -1, 0, 0);
+        push_quad(raw[63:32], -1, 0, 0);
+        return;
+      end
+
       // Link commands first
       if (command_queue.size() > 0) begin
+        credit_class = command_class.pop_front();
+        if (credit_class >= 0)
+          control.unacknowledged[credit_class]--;
         command = command_queue.pop_front();
         word    = command_word(command);
         copy    = word;
@@ -401,6 +439,7 @@ package hub_link_pkg;
           fail($sformatf("port %0d: LGOOD_%0d started %0d CLK_D2 cycles after the header's last quad, over 14",
                          port, sequence_number, latency));
       end
+      lgood_count[class_of(held_packets[0].dw0, held_packets[0].dw1)]++;
       void'(held_packets.pop_front());
       void'(held_sequence.pop_front());
       void'(held_end_slot.pop_front());
@@ -432,6 +471,18 @@ package hub_link_pkg;
       if (command[6:4] != 0)
         fail($sformatf("port %0d: link command %h has bits 6:4 set", port, command));
 
+      // LGOODs among link commands sent back to back
+      if (slot != last_command_slot + 2)
+        lgood_run = 0;
+      last_command_slot = slot;
+      if (group == COMMAND_LGOOD) begin
+        lgood_run++;
+        if (lgood_run > control.max_lgood_run)
+          control.max_lgood_run = lgood_run;
+      end
+      else if ((group == COMMAND_LCRD1 || group == COMMAND_LCRD2) && lgood_run > 0)
+        control.lcrd_behind_lgoods++;
+
       case (group)
         COMMAND_LGOOD:
           retire(value, slot);
@@ -445,6 +496,12 @@ package hub_link_pkg;
           else begin
             credit_letter_in[credit_class] = (value + 1) % 4;
             control.credits_held[credit_class]++;
+
+            // A credit returned for a header leaves after that header's LGOOD
+            lcrd_count[credit_class]++;
+            if (lcrd_count[credit_class] - lgood_count[credit_class] > CREDITS_OUTSTANDING)
+              fail($sformatf("port %0d: LCRD %0d of class %0d arrived after only %0d LGOODs of the class", port,
+                             lcrd_count[credit_class], group, lgood_count[credit_class]));
             if (control.credits_held[credit_class] > control.max_credits_held[credit_class])
               control.max_credits_held[credit_class] = control.credits_held[credit_class];
             if (control.credits_held[credit_class] > control.credit_limit)
@@ -453,7 +510,9 @@ package hub_link_pkg;
           end
         end
         COMMAND_LRTY: begin
-          if (!receive_ignore)
+          if (!receive_ignore && control.lrty_allowed > 0)
+            control.lrty_allowed--;
+          else if (!receive_ignore)
             fail($sformatf("port %0d: LRTY with no LBAD sent", port));
           receive_ignore   = 0;
           retried_expected = ignored_headers;
@@ -522,17 +581,28 @@ package hub_link_pkg;
         control.lbad_sent++;
         ack_due_tick.push_back(ack_due_tick.size() > 0 ? ack_due_tick[$] : tick);
         ack_due_command.push_back(command_code(COMMAND_LBAD, 0));
+        ack_due_class.push_back(-1);
         control.acks_pending++;
         receive_ignore  = 1;
         ignored_headers = 1;
         packet_keep     = 0;
       end
       else begin
+        credit_class = class_of(dw0, dw1);
         ack_due_tick.push_back(tick + control.ack_delay);
         ack_due_command.push_back(command_code(COMMAND_LGOOD, sequence_number));
+        ack_due_class.push_back(credit_class);
         control.acks_pending++;
         if (control.acks_pending > control.max_acks_pending)
           control.max_acks_pending = control.acks_pending;
+
+        // Headers awaiting their LGOOD hold the hub's retry slots of the class
+        control.unacknowledged[credit_class]++;
+        if (control.unacknowledged[credit_class] > control.max_unacknowledged[credit_class])
+          control.max_unacknowledged[credit_class] = control.unacknowledged[credit_class];
+        if (control.unacknowledged[credit_class] > 4)
+          fail($sformatf("port %0d: hub sent a header of class %0d with its four retry slots held", port,
+                         credit_class + 1));
         expected_sequence = (sequence_number + 1) % sequence_modulo;
         control.headers_received++;
         if (retried_expected > 0) begin
@@ -541,7 +611,6 @@ package hub_link_pkg;
           if (header_dph)
             fail($sformatf("port %0d: retried header sent with DPHSTART", port));
         end
-        credit_class = class_of(dw0, dw1);
         if (credits_out[credit_class] == 0)
           fail($sformatf("port %0d: hub sent a header of class %0d with no credit outstanding", port,
                          credit_class + 1));
@@ -671,6 +740,8 @@ package hub_link_pkg;
           return tick % 4 == 0;
         3:
           return (tick % 96) < 48;
+        4:
+          return 0;
         default:
           return 1;
       endcase
@@ -727,6 +798,7 @@ package hub_link_pkg;
       while (ack_due_tick.size() > 0 && ack_due_tick[0] <= tick) begin
         void'(ack_due_tick.pop_front());
         command_queue.push_back(ack_due_command.pop_front());
+        command_class.push_back(ack_due_class.pop_front());
         control.acks_pending--;
       end
       while (credit_due_tick.size() > 0 && credit_due_tick[0] <= tick) begin

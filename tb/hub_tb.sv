@@ -416,7 +416,8 @@ module hub_tb;
 
     task send(input hub_packet packet);
       scoreboard.add(packet);
-      if (packet.inject == INJECT_CRC32 || packet.inject == INJECT_ABORT) begin
+      if (packet.inject == INJECT_CRC32 || packet.inject == INJECT_ABORT || packet.inject == INJECT_NO_PAYLOAD
+          || packet.inject == INJECT_REPLICA) begin
         packet.fate = FATE_DROP;
         scoreboard.expected_payload_errors[packet.source]++;
       end
@@ -435,6 +436,36 @@ module hub_tb;
       return 1;
     endfunction
 
+    // An empty port has returned every credit that its rings allow
+    function bit credits_home(input int port);
+      if (!link[port].link_up || !link[port].up || in_reset[port])
+        return 1;
+      if (link[port].credits_held[0] != CREDITS_OUTSTANDING)
+        return 0;
+      return !link[port].gen2 || link[port].credits_held[1] == CREDITS_OUTSTANDING;
+    endfunction
+
+    task credits_expect(input string what);
+      int waited;
+      waited = 0;
+      while (waited < 4000) begin
+        bit home;
+        home = 1;
+        for (int k = 0; k < 8; k++)
+          home &= credits_home(k);
+        if (home)
+          break;
+        cycles(20);
+        waited += 20;
+      end
+      if (waited > 0)
+        $display("%s: credits returned %0d cycles after the last packet", what, waited);
+      for (int k = 0; k < 8; k++)
+        if (!credits_home(k))
+          fail($sformatf("%s: idle port %0d has advertised %0d type 1 and %0d type 2 credits, expected %0d each",
+                         what, k, link[k].credits_held[0], link[k].credits_held[1], CREDITS_OUTSTANDING));
+    endtask
+
     // Wait for every packet due
     task drain(input int limit, input string what);
       int waited;
@@ -448,6 +479,7 @@ module hub_tb;
         scoreboard.report_pending();
       end
       cycles(100);
+      credits_expect(what);
     endtask
 
     task wait_idle(input int limit, input string what);
@@ -550,6 +582,16 @@ module hub_tb;
       cycles(300);
     endtask
 
+    // Port 0's PCS takes no block, so a periodic packet fills port 0's
+    // transmit FIFO and the merge stops granting. The async state of the
+    // merge is left as it was.
+    task stall_port0(input int port);
+      link[0].ready_pattern = 4;
+      send_new(port, TYPE_DP, 128, 0, XFER_INTERRUPT);
+      wait_idle(4000, "stalling port 0");
+      cycles(200);
+    endtask
+
     // While another port still has packets waiting, round robin never
     // serves one port twice in a row. The first arrivals may have been
     // granted before every source had queued, so they are skipped.
@@ -635,6 +677,42 @@ module hub_tb;
     // test=short : short packets back to back, acknowledge latency
     // ----------------------------------------------------------------------
 
+    // Port 4's partner sends short packets while the hub sends it a
+    // 1,024-byte payload, and the top frees their words at once. The LGOODs
+    // wait behind the payload, and the LCRDs that the freed words allow must
+    // follow them.
+    task backlog_behind_long_packet(input bit both_classes, input string what);
+      int headers_before;
+      int behind_before;
+      int waited;
+
+      link[4].max_lgood_run = 0;
+      behind_before  = link[4].lcrd_behind_lgoods;
+      headers_before = link[4].headers_received;
+      send_new(0, TYPE_DP, 1024, 4, XFER_BULK);
+      waited = 0;
+      while (link[4].headers_received == headers_before && waited < 10000) begin
+        cycles(2);
+        waited += 2;
+      end
+
+      send_new(4, TYPE_DP, 8, 0, XFER_BULK);
+      if (both_classes) begin
+        send_new(4, TYPE_TP, 0, 0, XFER_BULK);
+        send_new(4, TYPE_DP, 8, 0, XFER_INTERRUPT);
+      end
+      send_new(4, TYPE_DP, 8, 0, XFER_BULK);
+      drain(20000, what);
+
+      $display("%s: %0d LGOODs in one run of link commands after the long packet, %0d LCRDs behind LGOODs", what,
+               link[4].max_lgood_run, link[4].lcrd_behind_lgoods - behind_before);
+      if (link[4].max_lgood_run < (both_classes ? 4 : 2))
+        fail($sformatf("%s: port 4 received at most %0d LGOODs in one run of link commands after the long packet",
+                       what, link[4].max_lgood_run));
+      if (link[4].lcrd_behind_lgoods == behind_before)
+        fail($sformatf("%s: no LCRD was waiting behind the LGOODs", what));
+    endtask
+
     task test_short();
       int checks;
       for (int k = 0; k < 8; k++)
@@ -658,6 +736,9 @@ module hub_tb;
       end
       if (checks < 40)
         fail($sformatf("short: only %0d acknowledge latencies measured with the transmitter idle", checks));
+
+      backlog_behind_long_packet(0, "credit after LGOOD");
+      backlog_behind_long_packet(1, "LGOOD backlog");
 
       // Retry slots with acknowledges held
       for (int k = 0; k < 8; k++) begin
@@ -692,6 +773,124 @@ module hub_tb;
     // test=errors : injected link errors and their counters
     // ----------------------------------------------------------------------
 
+    // The partner returns credits ahead of its LGOODs, so the hub holds
+    // credits while the four retry slots of a class are full
+    task retry_slot_gate(input int port);
+      link[port].ack_delay          = 100;
+      link[port].consume_delay      = 1;
+      link[port].max_unacknowledged = '{0, 0};
+      for (int i = 0; i < 5; i++) begin
+        send_new(0, TYPE_TP, 0, port, XFER_BULK);
+        send_new(0, TYPE_DP, 16, port, XFER_BULK);
+      end
+      drain(20000, "retry slot gate");
+      link[port].ack_delay     = 0;
+      link[port].consume_delay = 2;
+      if (link[port].max_unacknowledged[0] != 4 || link[port].max_unacknowledged[1] != 4)
+        fail($sformatf("retry slot gate: port %0d held %0d and %0d headers awaiting LGOOD, expected 4 of each class",
+                       port, link[port].max_unacknowledged[0], link[port].max_unacknowledged[1]));
+    endtask
+
+    // Port 5's header-only queue is full behind a stalled port 0, so its
+    // TPs arrive with no credit. Sent while the hub sends port 5 a 1,024-byte
+    // payload, they and two data packets leave more acknowledges and credits
+    // waiting than the link command queue holds.
+    task command_backlog();
+      hub_packet packet;
+      int        headers_before;
+      int        waited;
+
+      stall_port0(1);
+      for (int i = 0; i < 4; i++)
+        send_new(5, TYPE_TP, 0, 0, XFER_BULK);
+      wait_idle(4000, "header-only queue filled");
+      link[5].max_lgood_run = 0;
+      headers_before = link[5].headers_received;
+      send_new(0, TYPE_DP, 1024, 5, XFER_BULK);
+      waited = 0;
+      while (link[5].headers_received == headers_before && waited < 10000) begin
+        cycles(2);
+        waited += 2;
+      end
+      send_new(5, TYPE_DP, 8, 0, XFER_BULK);
+      send_new(5, TYPE_DP, 8, 0, XFER_BULK);
+      for (int i = 0; i < 8; i++) begin
+        packet = make(5, TYPE_TP, 0, 0, XFER_BULK);
+        packet.inject = INJECT_NO_CREDIT;
+        packet.fate   = FATE_DROP;
+        send(packet);
+      end
+      waited = 0;
+      while (!link[5].idle() && waited < 10000) begin
+        cycles(20);
+        waited += 20;
+      end
+      link[0].ready_pattern = 0;
+      drain(20000, "link command backlog");
+      $display("errors: port 5 received %0d LGOODs in one run of link commands", link[5].max_lgood_run);
+      if (link[5].max_lgood_run < 10)
+        fail($sformatf("link command backlog: port 5 received at most %0d LGOODs in one run, expected 10",
+                       link[5].max_lgood_run));
+      port_errors_expect(5, 8, 0, 0, 0, "link command backlog");
+      reg_write(REG_STAT_CLEAR, 32'h0000_0020);
+    endtask
+
+    // The hub spends the four type 1 credits it holds, then receives a link
+    // command that must not give it another
+    task credit_refused(input int port, input logic [63:0] block, input string what);
+      int headers_before;
+      int waited;
+
+      link[port].withhold = 1;
+      headers_before = link[port].headers_received;
+      for (int i = 0; i < 6; i++)
+        send_new(0, TYPE_TP, 0, port, XFER_BULK);
+      waited = 0;
+      while (link[port].headers_received - headers_before < 4 && waited < 4000) begin
+        cycles(10);
+        waited += 10;
+      end
+      cycles(200);
+      if (link[port].headers_received - headers_before != 4)
+        fail($sformatf("%s: port %0d sent %0d headers on the four credits it held", what, port,
+                       link[port].headers_received - headers_before));
+
+      link[port].raw_commands.push_back(block);
+      cycles(300);
+      if (link[port].headers_received - headers_before != 4)
+        fail($sformatf("%s: port %0d sent a header after the refused credit", what, port));
+      link[port].withhold = 0;
+      drain(20000, what);
+    endtask
+
+    // STAT_CLEAR while port 2 counts a framing error in every CLK_D2 cycle.
+    // Each command has a bad start byte and a bad copy, so it counts two.
+    task clear_during_errors();
+      int          left_before;
+      int          left_after;
+      logic [31:0] value;
+
+      for (int i = 0; i < 150; i++)
+        link[2].raw_commands.push_back(command_block(COMMAND_LRTY, 0, 1, 1));
+      while (link[2].raw_commands.size() > 100)
+        cycles(4);
+      left_before = link[2].raw_commands.size();
+      reg_write(REG_STAT_CLEAR, 32'h0000_0004);
+      left_after = link[2].raw_commands.size();
+      while (link[2].raw_commands.size() > 0)
+        cycles(4);
+      cycles(100);
+
+      reg_read(REG_PORT_ERRORS + 12'd8, value);
+      $display("clear during errors: %0d framing errors after the clear, %0d to %0d expected", value[23:16],
+               2 * left_after, 2 * left_before);
+      if (value[23:16] + 4 < 2 * left_after || value[23:16] > 2 * left_before + 8 || value[23:16] == 8'hFF)
+        fail($sformatf("clear during errors: port 2 counted %0d framing errors after STAT_CLEAR, expected %0d to %0d",
+                       value[23:16], 2 * left_after, 2 * left_before));
+      if ({value[31:24], value[15:0]} != 0)
+        fail($sformatf("clear during errors: port 2 error counters %h", value));
+    endtask
+
     task test_errors();
       hub_packet packet;
 
@@ -709,19 +908,44 @@ module hub_tb;
         if (link[k].credits_held[0] != 0)
           fail($sformatf("no credit: port %0d still holds %0d type 1 credits with its periodic ring full", k,
                          link[k].credits_held[0]));
-        else begin
-          packet = make(k, TYPE_TP, 0, 0, XFER_BULK);
-          packet.inject = INJECT_NO_CREDIT;
-          packet.fate   = FATE_DROP;
-          send(packet);
-        end
-      wait_idle(20000, "headers without credit");
+        else
+          for (int i = 0; i < (k == 1 ? 260 : 1); i++) begin
+            packet = make(k, TYPE_TP, 0, 0, XFER_BULK);
+            packet.inject = INJECT_NO_CREDIT;
+            packet.fate   = FATE_DROP;
+            send(packet);
+          end
+
+      // Counters driven past 255 meanwhile. An LRTY that no retry awaits is
+      // ignored, so port 2's partner sends it with a bad start byte and a bad
+      // copy as two framing errors. Each LBAD to port 4 asks for an LRTY.
+      for (int i = 0; i < 130; i++)
+        link[2].raw_commands.push_back(command_block(COMMAND_LRTY, 0, 1, 1));
+      link[4].lrty_allowed = 260;
+      for (int i = 0; i < 260; i++)
+        link[4].raw_commands.push_back(command_block(COMMAND_LBAD, 0, 0, 0));
+      for (int i = 0; i < 260; i++) begin
+        packet = make(7, TYPE_DP, 16, 0, XFER_BULK);
+        packet.inject = INJECT_NO_PAYLOAD;
+        send(packet);
+      end
+      wait_idle(40000, "headers without credit");
       cycles(300);
-      for (int k = 1; k < 8; k++)
-        port_errors_expect(k, 1, 0, 0, 0, "header with no credit outstanding");
+      port_errors_expect(1, 255, 0, 0, 0, "header errors saturated");
+      port_errors_expect(2, 1, 0, 255, 0, "framing errors saturated");
+      port_errors_expect(4, 1, 0, 0, 255, "retries saturated");
+      port_errors_expect(7, 1, 255, 0, 0, "payload errors saturated");
+      for (int k = 3; k < 7; k++)
+        if (k != 4)
+          port_errors_expect(k, 1, 0, 0, 0, "header with no credit outstanding");
+      if (link[4].lrty_seen == 0)
+        fail("retries saturated: port 4 never answered LBAD with LRTY");
+      link[4].lrty_allowed = 0;
+      link[4].lrty_seen    = 0;
       link[0].withhold = 0;
       drain(40000, "periodic rings released");
       reg_write(REG_STAT_CLEAR, 32'h0000_00FF);
+      scoreboard.expected_payload_errors = '{default: 0};
 
       // Bad CRC-16 on a header packet
       packet = make(3, TYPE_TP, 0, 0, XFER_BULK);
@@ -743,6 +967,50 @@ module hub_tb;
       if (packet.fate != FATE_DROP)
         fail("bad CRC-16 on a DP: the data packet header was never retried");
       port_errors_expect(3, 2, scoreboard.expected_payload_errors[3], 0, 0, "bad CRC-16 on a DP");
+
+      // Bad CRC-16 ahead of headers of both classes
+      packet = make(1, TYPE_TP, 0, 0, XFER_BULK);
+      packet.inject = INJECT_CRC16;
+      send(packet);
+      send_new(1, TYPE_DP, 0, 0, XFER_INTERRUPT);
+      send_new(1, TYPE_DP, 0, 0, XFER_BULK);
+      send_new(1, TYPE_TP, 0, 0, XFER_BULK);
+      drain(20000, "credits kept on LBAD");
+      if (link[1].lbad_seen != 1 || scoreboard.expected_payload_errors[1] < 1)
+        fail($sformatf("credits kept on LBAD: port 1 saw %0d LBAD and resent %0d data packet headers",
+                       link[1].lbad_seen, scoreboard.expected_payload_errors[1]));
+      port_errors_expect(1, 1, scoreboard.expected_payload_errors[1], 0, 0, "credits kept on LBAD");
+
+      // Length replica that disagrees with DW1: the payload is framed by the
+      // replica and the ring reserved by DW1, so the packet is dropped
+      packet = make(2, TYPE_DP, 32, 0, XFER_BULK);
+      packet.dw1[31:16] = 16'd64;
+      packet.inject     = INJECT_REPLICA;
+      send(packet);
+      send_new(2, TYPE_DP, 64, 0, XFER_BULK);
+      send_new(2, TYPE_DP, 200, 0, XFER_BULK);
+      drain(20000, "length replica");
+      port_errors_expect(2, 0, scoreboard.expected_payload_errors[2], 0, 0, "length replica that disagrees with DW1");
+
+      // Length over 1,024 bytes in DW1 and replica: dropped at its end
+      packet = make(2, TYPE_DP, 64, 0, XFER_BULK);
+      packet.dw1[31:16] = 16'd2000;
+      send(packet);
+      packet.fate = FATE_DROP;
+      scoreboard.expected_payload_errors[2]++;
+      send_new(2, TYPE_DP, 64, 0, XFER_BULK);
+      drain(20000, "length over 1,024 bytes");
+      port_errors_expect(2, 0, scoreboard.expected_payload_errors[2], 0, 0, "length over 1,024 bytes");
+
+      // Header with the wrong sequence number
+      packet = make(7, TYPE_TP, 0, 0, XFER_BULK);
+      packet.inject = INJECT_SEQUENCE;
+      send(packet);
+      send_new(7, TYPE_DP, 32, 0, XFER_BULK);
+      drain(20000, "wrong sequence number");
+      if (link[7].lbad_seen != 1)
+        fail($sformatf("wrong sequence number: port 7 saw %0d LBAD, expected 1", link[7].lbad_seen));
+      port_errors_expect(7, 1, scoreboard.expected_payload_errors[7], 0, 0, "wrong sequence number");
 
       // Bad CRC-32 and abort
       packet = make(4, TYPE_DP, 200, 0, XFER_BULK);
@@ -795,13 +1063,24 @@ module hub_tb;
       if (link[2].lbad_sent != 1 || link[2].lrty_seen != 1 || link[2].retried_headers_received < 1)
         fail($sformatf("retry: port 2 sent %0d LBAD, saw %0d LRTY and %0d retried headers", link[2].lbad_sent,
                        link[2].lrty_seen, link[2].retried_headers_received));
-      port_errors_expect(2, 0, 0, 0, 1, "LBAD sent to port 2");
+      port_errors_expect(2, 0, scoreboard.expected_payload_errors[2], 0, 1, "LBAD sent to port 2");
 
       // Counter clear
       reg_write(REG_STAT_CLEAR, 32'h0000_00FF);
       for (int k = 0; k < 8; k++)
         port_errors_expect(k, 0, 0, 0, 0, "after STAT_CLEAR");
       discards_expect("errors: no discards");
+
+      command_backlog();
+      retry_slot_gate(6);
+      credit_refused(5, command_block(COMMAND_LCRD1, (link[5].next_credit_letter[0] + 1) % 4, 0, 0),
+                     "credit letter out of order");
+      clear_during_errors();
+
+      // An out-of-order credit letter is ignored and counts a framing error
+      for (int k = 0; k < 8; k++)
+        if (k != 2)
+          port_errors_expect(k, 0, 0, (k == 5) ? 1 : 0, 0, "after the last error cases");
     endtask
 
     // ----------------------------------------------------------------------
@@ -809,6 +1088,7 @@ module hub_tb;
     // ----------------------------------------------------------------------
 
     task test_resets();
+      ahb_request  request;
       logic [31:0] value;
       bit          error;
       int          offered;
@@ -876,14 +1156,26 @@ module hub_tb;
       mixed_traffic(30, 8'hFF);
       drain(60000, "after the port 0 reset");
 
-      // rst_n alone
+      // rst_n alone, falling while a read of ID waits for CLK_CORE
       mixed_traffic(60, 8'hFF);
       cycles(600);
+      request = new(0, REG_ID, '0, 3'd2);
+      ahb_requests.push_back(request);
+      while (!(ahb_hsel && ahb_htrans == 2'b10))
+        @(posedge hclk);
+      @(posedge hclk);
+      @(posedge hclk);
+      #0.5;
       rst_n = 0;
       may_lose(8'hFF);
       for (int k = 0; k < 8; k++)
         foreach (link[k].send_queue[i])
           link[k].send_queue[i].fate = FATE_MAYBE;
+      while (!request.done)
+        @(posedge hclk);
+      if (!request.error && request.read_data != HUB_ID)
+        fail($sformatf("read of ID cut by rst_n: OKAY with %h, expected %h or ERROR", request.read_data, HUB_ID));
+      $display("resets: read of ID cut by rst_n %0s", request.error ? "ERROR" : "OKAY");
       cycles(30);
       reg_access(0, REG_ID, '0, 3'd2, value, error);
       if (!error)
@@ -932,14 +1224,15 @@ module hub_tb;
       int        tp_at;
       int        waited;
 
-      // Depths 0 and 2
-      for (int d = 0; d < 3; d += 2) begin
+      // Depths 0 and 2, then 1, 3 and 4 with fewer packets
+      for (int d = 0; d < 5; d++) begin
         reg_write(REG_CTRL, d);
         depth = d;
         for (int k = 1; k < 8; k++) begin
-          send_new(0, TYPE_DP, 20 * k, k, XFER_BULK);
           send_new(0, TYPE_TP, 0, k, XFER_BULK);
           send_new(0, TYPE_DP, 8 * k, k, XFER_ISOCH);
+          if (d % 2 == 0 && d < 3)
+            send_new(0, TYPE_DP, 20 * k, k, XFER_BULK);
         end
         drain(30000, $sformatf("routing at depth %0d", d));
       end
@@ -960,7 +1253,7 @@ module hub_tb;
       link[6].link_up = 0;
       set_port_reset(8'h10);
       cycles(200);
-      reg_expect(REG_STATUS, 32'h0000_00BB, 32'h0000_00EF, "STATUS link up with ports 2 and 6 down");
+      reg_expect(REG_STATUS, 32'h0000_00AB, 32'h0000_00FF, "STATUS link up with ports 2 and 6 down, port 4 in reset");
       for (int i = 0; i < 3; i++)
         send_new(0, TYPE_ITP, 0, 0, XFER_BULK);
       drain(30000, "ITPs with ports down");
@@ -1075,17 +1368,149 @@ module hub_tb;
     // test=weights : weight sums and a blocked merge
     // ----------------------------------------------------------------------
 
+    // Async rounds from reset. Each phase queues its packets behind a
+    // stalled port 0, so the order follows from the weighted sum alone. The
+    // first three make the merge clear its counts after each of ports 1, 3,
+    // 4, 5, 6 and 7 with port 2 next in turn. The fourth clears the counts
+    // of ports 1 and 2, and the last is the example of ports of weights 8
+    // and 4, served 1, 2, 1, 2, 1, 2, 1, 2, 1, 1, 1, 1 and then 2.
+    task async_rounds();
+      int weights [5][8];
+      int counts  [5][8];
+      int filler  [5];
+      int kept    [8];
+      int service [8];
+      int last;
+      int expected[$];
+      int served[$];
+      int first;
+
+      weights = '{'{0, 1, 1, 1, 1, 2, 2, 2}, '{0, 1, 1, 1, 1, 2, 2, 2}, '{0, 1, 1, 1, 1, 2, 2, 2},
+                  '{0, 1, 1, 1, 1, 1, 1, 1}, '{0, 8, 4, 8, 8, 8, 8, 8}};
+      counts  = '{'{0, 1, 3, 3, 1, 0, 3, 2}, '{0, 2, 3, 3, 2, 1, 0, 1}, '{0, 2, 3, 0, 3, 3, 0, 0},
+                  '{0, 0, 0, 2, 0, 0, 0, 0}, '{0, 8, 5, 0, 0, 0, 0, 0}};
+      filler  = '{5, 6, 3, 4, 3};
+      service = '{default: 0};
+      last    = 0;
+      for (int k = 1; k < 8; k++)
+        kept[k] = link[k].weight_field;
+
+      for (int phase = 0; phase < 5; phase++) begin
+        int left [8];
+        int total;
+
+        // Expected order from the weighted sum
+        left  = counts[phase];
+        total = 0;
+        foreach (left[k])
+          total += left[k];
+        expected.delete();
+        for (int n = 0; n < total; n++) begin
+          bit below;
+          int pick;
+          below = 0;
+          for (int k = 1; k < 8; k++)
+            if (left[k] > 0 && service[k] < weights[phase][k])
+              below = 1;
+          if (!below)
+            service = '{default: 0};
+          pick = 0;
+          for (int i = 7; i >= 0; i--) begin
+            int k;
+            k = (last + 1 + i) % 8;
+            if (k != 0 && left[k] > 0 && service[k] < weights[phase][k])
+              pick = k;
+          end
+          service[pick]++;
+          last = pick;
+          left[pick]--;
+          expected.push_back(pick);
+        end
+
+        // Queued behind a stalled port 0, then released
+        for (int k = 1; k < 8; k++)
+          link[k].weight_field = weights[phase][k];
+        stall_port0(filler[phase]);
+        first = scoreboard.arrivals.size();
+        for (int k = 1; k < 8; k++)
+          for (int i = 0; i < counts[phase][k]; i++)
+            send_new(k, TYPE_DP, 8, 0, XFER_BULK);
+        wait_idle(8000, "async rounds");
+        cycles(100);
+        link[0].ready_pattern = 0;
+        drain(20000, "async rounds");
+
+        served.delete();
+        for (int i = first; i < scoreboard.arrivals.size(); i++)
+          if (scoreboard.arrivals[i] / 256 == 0 && scoreboard.arrivals[i] % 256 != filler[phase])
+            served.push_back(scoreboard.arrivals[i] % 256);
+        if (served != expected)
+          fail($sformatf("async rounds: phase %0d served ports %p, expected %p", phase, served, expected));
+      end
+
+      for (int k = 1; k < 8; k++)
+        link[k].weight_field = kept[k];
+    endtask
+
+    // Zero-length periodic packets behind a stalled merge: the credit rule
+    // counts the headers still awaiting their payload end, so the hub takes
+    // exactly DESCRIPTORS of them and never overruns the queue
+    task descriptor_open_payload(input int port);
+      int sent_before;
+      int taken;
+
+      stall_port0(1);
+      sent_before = link[port].headers_sent;
+      for (int i = 0; i < DESCRIPTORS + 4; i++)
+        send_new(port, TYPE_DP, 0, 0, XFER_INTERRUPT);
+      cycles(1000);
+      taken = link[port].headers_sent - sent_before;
+      $display("weights: port %0d took %0d zero-length periodic packets behind the stalled merge", port, taken);
+      if (taken != DESCRIPTORS || link[port].credits_held[0] != 0)
+        fail($sformatf("zero-length packets: port %0d took %0d and holds %0d type 1 credits, expected %0d and 0",
+                       port, taken, link[port].credits_held[0], DESCRIPTORS));
+      link[0].ready_pattern = 0;
+      drain(30000, "zero-length packets behind a stalled merge");
+    endtask
+
     task test_weights();
       int waited;
       int first_arrival;
+
+      async_rounds();
+
+      // Weight sum saturated
+      link[3].weight_field = 16'h9000;
+      link[4].weight_field = 16'h9000;
+      stall_port0(1);
+      for (int i = 0; i < 2; i++) begin
+        send_new(3, TYPE_DP, 8, 0, XFER_BULK);
+        send_new(4, TYPE_DP, 8, 0, XFER_BULK);
+      end
+      wait_idle(8000, "weight sum saturated");
+      cycles(100);
+      link[0].ready_pattern = 0;
+      drain(20000, "weight sum saturated");
+      if (scoreboard.saturated_weights == 0)
+        fail("weights: no upstream data packet carried the saturated sum 0xFFFF");
+      link[3].weight_field = 0;
+      link[4].weight_field = 0;
 
       // Seven weighted sources
       block_port0();
       for (int round = 0; round < 3; round++)
         for (int k = 1; k < 8; k++)
           send_new(k, TYPE_DP, 64, 0, XFER_BULK);
+      // Port 1's ring holds the blocking packet, so its partner keeps the
+      // packets that get no credit until the merge moves again
       waited = 0;
-      while (!partners_idle() && waited < 20000) begin
+      while (waited < 20000) begin
+        bit others_idle;
+        others_idle = 1;
+        for (int k = 2; k < 8; k++)
+          others_idle &= link[k].idle();
+        if (others_idle)
+          break;
         cycles(20);
         waited += 20;
       end
@@ -1131,6 +1556,8 @@ module hub_tb;
       cycles(3000);
       link[0].withhold = 0;
       drain(60000, "rings part full");
+
+      descriptor_open_payload(3);
     endtask
 
     // ----------------------------------------------------------------------
@@ -1138,7 +1565,8 @@ module hub_tb;
     // ----------------------------------------------------------------------
 
     task test_gen1();
-      int sizes [4];
+      hub_packet packet;
+      int        sizes [4];
       sizes = '{1024, 512, 64, 3};
 
       reg_expect(REG_STATUS, 32'h0000_22FF, 32'h0000_FFFF, "STATUS with Gen 2 links on ports 1 and 5 only");
@@ -1161,6 +1589,21 @@ module hub_tb;
                        link[3].headers_received));
       length_sweep(5);
 
+      // Retried data packet header at Gen 1: HPSTART and no DPPSTART
+      packet = make(3, TYPE_DP, 1024, 0, XFER_BULK);
+      packet.inject = INJECT_CRC16;
+      send(packet);
+      send_new(3, TYPE_TP, 0, 0, XFER_BULK);
+      drain(20000, "Gen 1 retried data packet header");
+      if (link[3].lbad_seen != 1 || scoreboard.expected_payload_errors[3] != 1)
+        fail($sformatf("gen1 retry: port 3 saw %0d LBAD and resent %0d data packet headers, expected 1 and 1",
+                       link[3].lbad_seen, scoreboard.expected_payload_errors[3]));
+      port_errors_expect(3, 1, 1, 0, 0, "Gen 1 retried data packet header");
+
+      // A link command with one bad copy is refused at Gen 1
+      credit_refused(6, command_block(COMMAND_LCRD1, link[6].next_credit_letter[0], 1, 0), "Gen 1 bad copy");
+      port_errors_expect(6, 0, 0, 0, 0, "Gen 1 bad copy");
+
       // Rings nearly full
       block_port0();
       send_new(3, TYPE_DP, 1024, 0, XFER_BULK);
@@ -1170,7 +1613,7 @@ module hub_tb;
       send_new(3, TYPE_DP, 900, 0, XFER_BULK);
       send_new(3, TYPE_DP, 1024, 0, XFER_INTERRUPT);
       send_new(7, TYPE_DP, 1024, 0, XFER_BULK);
-      cycles(8000);
+      cycles(4000);
       $display("gen1: port 3 credits held at most %0d with the merge blocked", link[3].max_credits_held[0]);
       link[0].withhold = 0;
       drain(60000, "Gen 1 rings nearly full");
@@ -1221,6 +1664,39 @@ module hub_tb;
                        source, delay, destination));
       $display("rings: port %0d reset %0d cycles into a packet, header %0s at port %0d", source, delay,
                link[destination].headers_received != headers_before ? "sent" : "not sent", destination);
+    endtask
+
+    // Port 0 reset swept in single cycles across the header beats of a
+    // zero-length data packet for the given port. A cut after DW0 and DW1
+    // sends DW2 as zero, and the payload must end with DPPABORT.
+    task header_cut_sweep(input int destination);
+      hub_packet packet;
+      int        sent_before;
+      int        aborts_before;
+      int        delivered;
+
+      aborts_before = link[destination].aborts_received;
+      delivered     = 0;
+      for (int delay = 14; delay < 28; delay++) begin
+        packet = make(0, TYPE_DP, 0, destination, XFER_BULK);
+        send(packet);
+        packet.fate = FATE_MAYBE;
+        sent_before = link[0].headers_sent;
+        while (link[0].headers_sent == sent_before)
+          cycles(1);
+        cycles(delay);
+        set_port_reset(8'h01);
+        cycles(20);
+        set_port_reset(8'h00);
+        wait_links("after a port 0 reset across a header");
+        cycles(100);
+        if (packet.arrived[destination])
+          delivered++;
+      end
+      $display("rings: port 0 reset across a header, %0d of 14 packets delivered, %0d aborted", delivered,
+               link[destination].aborts_received - aborts_before);
+      if (link[destination].aborts_received == aborts_before)
+        fail($sformatf("port 0 reset across a header: port %0d never received the cut packet", destination));
     endtask
 
     task test_rings();
@@ -1342,6 +1818,7 @@ module hub_tb;
         early_reset(0, k, 520 + 4 * k);
         early_reset(k, 0, 520 + 4 * k);
       end
+      header_cut_sweep(6);
       mixed_traffic(30, 8'hFF);
       drain(60000, "after the resets in mid-payload");
     endtask
@@ -1445,7 +1922,7 @@ module hub_tb;
       logic [31:0] value;
       int          waited;
       waited = 0;
-      while (!ahb_irq && waited < 20000) begin
+      while (!ahb_irq && waited < 4000) begin
         cycles(10);
         waited += 10;
       end
@@ -1470,6 +1947,140 @@ module hub_tb;
       reg_expect(REG_MB_STATUS, 32'h0, 32'h0000_0001, "mailbox empty after MB_POP");
     endtask
 
+    // Halfword accesses act on the whole word, and transfers queued together
+    // run back to back, each address phase in the data phase before it
+    task register_access_forms();
+      ahb_request  requests[$];
+      bit          writes    [8];
+      logic [11:0] addresses [8];
+      logic [31:0] values    [8];
+      logic [31:0] expected  [8];
+      logic [31:0] value;
+      bit          error;
+      int          pipelined_before;
+
+      reg_access(1, REG_CTRL, 32'h0000_0103, 3'd1, value, error);
+      if (error)
+        fail("halfword write of CTRL answered ERROR");
+      reg_expect(REG_CTRL, 32'h0000_0103, 32'hFFFFFFFF, "CTRL after a halfword write");
+      reg_access(0, REG_ID + 12'd2, '0, 3'd1, value, error);
+      if (error || value != HUB_ID)
+        fail($sformatf("halfword read at %h gave %h, expected the whole ID word %h", REG_ID + 12'd2, value, HUB_ID));
+      reg_write(REG_CTRL, 32'h0000_0100);
+
+      pipelined_before = ahb_pipelined;
+      writes    = '{1, 1, 0, 0, 1, 0, 0, 0};
+      addresses = '{REG_MB_TX_DW0, REG_MB_TX_DW0 + 12'd4, REG_MB_TX_DW0, REG_ID, REG_MB_TX_DW0 + 12'd8,
+                    REG_MB_TX_DW0 + 12'd4, REG_MB_TX_DW0 + 12'd8, REG_CTRL};
+      values    = '{32'h1111_0001, 32'h2222_0002, 0, 0, 32'h3333_0003, 0, 0, 0};
+      expected  = '{0, 0, 32'h1111_0001, HUB_ID, 0, 32'h2222_0002, 32'h3333_0003, 32'h0000_0100};
+      foreach (writes[i]) begin
+        ahb_request request;
+        request = new(writes[i], addresses[i], values[i], i == 4 ? 3'd0 : 3'd2);
+        requests.push_back(request);
+      end
+      foreach (requests[i])
+        ahb_requests.push_back(requests[i]);
+      while (!requests[$].done)
+        @(posedge hclk);
+      foreach (requests[i])
+        if (requests[i].error || (!requests[i].write && requests[i].read_data != expected[i]))
+          fail($sformatf("pipelined transfer %0d at %h: error %0d, read %h, expected %h", i, requests[i].address,
+                         requests[i].error, requests[i].read_data, expected[i]));
+      if (ahb_pipelined - pipelined_before != requests.size() - 1)
+        fail($sformatf("only %0d of %0d transfers started in the data phase before them",
+                       ahb_pipelined - pipelined_before, requests.size() - 1));
+    endtask
+
+    // Mailbox contents of one packet
+    task mailbox_holds(input hub_packet packet, input string what);
+      reg_expect(REG_MB_STATUS, {16'(packet.length()), 15'h0, 1'b1}, 32'hFFFF_0001, what);
+      reg_expect(REG_MB_RX_DW0, packet.dw0, 32'hFFFFFFFF, $sformatf("%s: DW0", what));
+      reg_expect(REG_MB_RX_DW0 + 12'd4, packet.dw1, 32'hFFFFFFFF, $sformatf("%s: DW1", what));
+      reg_expect(REG_MB_RX_DW0 + 12'd8, packet.dw2, 32'hFFFFFFFF, $sformatf("%s: DW2", what));
+      foreach (packet.data[i])
+        reg_expect(REG_MB_RX_DATA + 12'(4 * i), packet.data[i], 32'hFFFFFFFF, $sformatf("%s: data %0d", what, i));
+    endtask
+
+    // MB_POP swept across a delivery into the empty mailbox, then across the
+    // arrival of a packet at the full one. The new packet must end up held
+    // intact, or gone with the mailbox empty, and it may be discarded only
+    // when it met a full mailbox.
+    task mailbox_pop_sweep();
+      hub_packet   packet;
+      logic [31:0] status;
+      logic [31:0] discards;
+      int          sent_before;
+      int          arrival;
+      int          delay;
+      int          held;
+      string       what;
+
+      // Time from the header leaving port 0's partner to the interrupt
+      packet = make(0, TYPE_DP, 16, 0, XFER_CONTROL);
+      sent_before = link[0].headers_sent;
+      send(packet);
+      while (link[0].headers_sent == sent_before)
+        cycles(1);
+      arrival = 0;
+      while (!ahb_irq && arrival < 4000) begin
+        cycles(1);
+        arrival++;
+      end
+      packet.arrived[8] = 1;
+      held = 0;
+
+      for (int trial = 0; trial < 11; trial++) begin
+        bit full_before;
+        full_before = trial >= 6;
+        delay       = full_before ? arrival - 60 + 13 * (trial - 6) : arrival - 24 + 3 * trial;
+        if (full_before && !mailbox_full) begin
+          packet = make(0, TYPE_DP, 8, 0, XFER_CONTROL);
+          send(packet);
+          while (!ahb_irq)
+            cycles(10);
+          packet.arrived[8] = 1;
+        end
+        if (!full_before && mailbox_full)
+          mailbox_pop();
+        reg_read(REG_DISCARDS, discards);
+
+        packet = make(0, TYPE_DP, 16, 0, XFER_CONTROL);
+        packet.fate       = FATE_MAILBOX;
+        packet.targets[8] = 1;
+        sent_before = link[0].headers_sent;
+        send(packet);
+        while (link[0].headers_sent == sent_before)
+          cycles(1);
+        cycles(delay);
+        reg_write(REG_MB_POP, 32'h1);
+        cycles(arrival + 100 - delay);
+
+        reg_read(REG_MB_STATUS, status);
+        what = $sformatf("MB_POP %0d cycles after a packet to the %0s mailbox", delay, full_before ? "full" : "empty");
+        $display("mailbox: %s, packet %0s", what, status[0] ? "held" : "gone");
+        reg_expect(REG_DISCARDS, discards + (full_before && !status[0] ? 1 : 0), 32'hFFFFFFFF, what);
+        if (status[0]) begin
+          mailbox_holds(packet, what);
+          mailbox_full = 1;
+          held++;
+        end
+        else begin
+          mailbox_full = 0;
+          if (full_before) begin
+            packet.fate = FATE_DISCARD;
+            scoreboard.expected_router_discards++;
+          end
+        end
+        packet.arrived[8] = 1;
+      end
+      $display("mailbox: MB_POP swept across eleven arrivals, %0d left the new packet held", held);
+      if (held == 0 || held == 11)
+        fail("mailbox: the MB_POP sweep never crossed the arrival");
+      if (mailbox_full)
+        mailbox_pop();
+    endtask
+
     task test_mailbox();
       hub_packet   packet;
       hub_packet   response;
@@ -1484,7 +2095,10 @@ module hub_tb;
         fail($sformatf("byte read of ID gave %h", value));
       reg_write(12'h3F0, 32'h1234_5678);
       reg_expect(12'h3F0, 32'h0, 32'hFFFFFFFF, "unmapped address");
+      reg_expect(12'h054, 32'h0, 32'hFFFFFFFF, "unmapped address after MB_RX_DW2");
+      reg_expect(12'h0D0, 32'h0, 32'hFFFFFFFF, "unmapped address after MB_TX_SEND");
       reg_write(REG_CTRL, 32'h0000_0100);
+      register_access_forms();
 
       // Delivery, then full
       packet = make(0, TYPE_DP, 48, 0, XFER_CONTROL);
@@ -1496,6 +2110,9 @@ module hub_tb;
       drain(30000, "mailbox full");
       discards_expect("discard while the mailbox is full");
       mailbox_pop();
+
+      mailbox_pop_sweep();
+      discards_expect("after the MB_POP sweep");
 
       // Payload size limit
       send_new(0, TYPE_DP, 100, 0, XFER_CONTROL);
@@ -1525,9 +2142,9 @@ module hub_tb;
         response        = new;
         response.source = MAILBOX;
         response.dw0    = r == 0 ? {7'd5, 20'h0, 5'(TYPE_DP)} : {7'd6, 20'h0, 5'(TYPE_TP)};
-        response.dw1    = r == 0 ? {16'd40, 9'h0, 2'(XFER_CONTROL), 1'b1, 4'd0} : {16'h0, 9'h0, 2'd0, 1'b1, 4'd0};
+        response.dw1    = r == 0 ? {16'd36, 9'h0, 2'(XFER_CONTROL), 1'b1, 4'd0} : {16'h0, 9'h0, 2'd0, 1'b1, 4'd0};
         if (r == 0)
-          for (int i = 0; i < 10; i++)
+          for (int i = 0; i < 9; i++)
             response.data.push_back($urandom);
         response.targets = 9'h001;
         scoreboard.add(response);
@@ -1554,6 +2171,15 @@ module hub_tb;
       scoreboard.expected_router_discards = 0;
       scoreboard.expected_merge_discards  = 0;
       discards_expect("DISCARDS after STAT_CLEAR");
+
+      // TP addressed to the hub. DW1 bits 31:16 are no length in a TP.
+      reg_write(REG_CTRL, 32'h0000_0100);
+      packet = make(0, TYPE_TP, 0, 0, XFER_BULK);
+      packet.dw1[31:16] = 16'hFFFF;
+      send(packet);
+      mailbox_check(packet, "TP to the hub");
+      mailbox_pop();
+      discards_expect("no discard of a TP to the hub");
     endtask
 
     // ----------------------------------------------------------------------

@@ -65,15 +65,23 @@ package hub_tb_pkg;
   localparam int FATE_NO_GOOD = 4;   // never intact, an aborted copy allowed
   localparam int FATE_MAILBOX = 5;   // held by the mailbox
 
-  localparam int INJECT_NONE    = 0;
-  localparam int INJECT_CRC16   = 1;
-  localparam int INJECT_CRC32   = 2;
-  localparam int INJECT_FRAMING = 3;
-  localparam int INJECT_ABORT   = 4;
+  localparam int INJECT_NONE            = 0;
+  localparam int INJECT_CRC16           = 1;
+  localparam int INJECT_CRC32           = 2;
+  localparam int INJECT_FRAMING         = 3;
+  localparam int INJECT_ABORT           = 4;
   localparam int INJECT_PAYLOAD_FRAMING = 5;
-  localparam int INJECT_NO_CREDIT = 6;
+  localparam int INJECT_NO_CREDIT       = 6;
+  localparam int INJECT_SEQUENCE        = 7;   // header numbered one past the expected number
+  localparam int INJECT_NO_PAYLOAD      = 8;   // Gen 2 data packet header with no DPPSTART after it
+  localparam int INJECT_REPLICA         = 9;   // replica and payload of another length than DW1
 
   localparam int MAILBOX = 8;
+
+  // Credits of a class that the ring rule lets a port advertise at most, and
+  // the entries of each data descriptor queue (DESCRIPTORS in hub_port)
+  localparam int CREDITS_OUTSTANDING = 2;
+  localparam int DESCRIPTORS         = 8;
 
   // ------------------------------------------------------------------------
   // Check codes
@@ -133,6 +141,22 @@ package hub_tb_pkg;
     code[10:7] = 4'(group);
     code[3:0]  = 4'(value);
     return code;
+  endfunction
+
+  // LCSTART and its command quad, either with one bad byte or copy
+  function automatic logic [63:0] command_block(input int group, input int value, input bit bad_copy,
+                                                input bit bad_start);
+    logic [15:0] word;
+    logic [15:0] copy;
+    logic [31:0] start;
+    word  = command_word(command_code(group, value));
+    copy  = word;
+    start = LCSTART;
+    if (bad_copy)
+      copy[12] = ~copy[12];
+    if (bad_start)
+      start[15:8] = 8'h55;
+    return {copy, word, start};
   endfunction
 
   function automatic logic [31:0] link_control_word(input logic [31:0] dw0,
@@ -212,6 +236,8 @@ package hub_tb_pkg;
     // One-shot injections
     bit          lbad_next_header;
     bit          bad_copy_next_command;
+    logic [63:0] raw_commands[$];
+    int          lrty_allowed;
 
     // Stimulus
     hub_packet   send_queue[$];
@@ -233,6 +259,11 @@ package hub_tb_pkg;
     int          acks_pending;
     int          max_acks_pending;
     int          aborts_received;
+    int          unacknowledged[2];
+    int          max_unacknowledged[2];
+    int          max_lgood_run;
+    int          lcrd_behind_lgoods;
+    int          next_credit_letter[2];
     longint      sent_dp1024_slots[$];
     longint      received_dp1024_slots[$];
     longint      sent_header_slots[$];
@@ -249,6 +280,8 @@ package hub_tb_pkg;
       ordered_set_gaps         = 0;
       lbad_next_header         = 0;
       bad_copy_next_command    = 0;
+      lrty_allowed             = 0;
+      next_credit_letter       = '{0, 0};
       up                       = 0;
       credits_held             = '{0, 0};
       max_credits_held         = '{0, 0};
@@ -265,6 +298,10 @@ package hub_tb_pkg;
       acks_pending             = 0;
       max_acks_pending         = 0;
       aborts_received          = 0;
+      unacknowledged           = '{0, 0};
+      max_unacknowledged       = '{0, 0};
+      max_lgood_run            = 0;
+      lcrd_behind_lgoods       = 0;
     endfunction
 
     function int own_weight();
@@ -274,7 +311,7 @@ package hub_tb_pkg;
     endfunction
 
     function bit idle();
-      return send_queue.size() == 0 && packets_in_flight == 0;
+      return send_queue.size() == 0 && packets_in_flight == 0 && raw_commands.size() == 0;
     endfunction
   endclass
 
@@ -319,6 +356,9 @@ package hub_tb_pkg;
 
   ahb_request ahb_requests[$];
 
+  // Address phases that started during the data phase of another transfer
+  int         ahb_pipelined = 0;
+
   // ------------------------------------------------------------------------
   // Failure reporting
   // ------------------------------------------------------------------------
@@ -347,6 +387,7 @@ package hub_tb_pkg;
     int          exact_skip;
     int          upstream_delivered;
     int          exact_weight_checks;
+    int          saturated_weights;
     int          arrivals[$];
 
     function new();
@@ -359,6 +400,7 @@ package hub_tb_pkg;
       exact_skip               = 0;
       upstream_delivered       = 0;
       exact_weight_checks      = 0;
+      saturated_weights        = 0;
     endfunction
 
     function void add(hub_packet packet);
@@ -413,6 +455,8 @@ package hub_tb_pkg;
         for (int port = 1; port < 8; port++)
           if (subset[port])
             sum += control(port).own_weight();
+        if (sum > 16'hFFFF)
+          sum = 16'hFFFF;
         if (sum == weight)
           return 1;
       end
@@ -436,12 +480,14 @@ package hub_tb_pkg;
       for (int port = 1; port < 8; port++)
         if (busy[port])
           sum += control(port).own_weight();
-      return sum;
+      return sum > 16'hFFFF ? 16'hFFFF : sum;
     endfunction
 
     function void check_weight(input hub_packet packet, input int weight);
       if (packet.source == MAILBOX)
         return;
+      if (weight == 16'hFFFF)
+        saturated_weights++;
       if (!subset_weight(packet.source, weight))
         fail($sformatf("port 0 weight %0d of packet %h from port %0d is no sum of active ports including its own %0d",
                        weight, packet.tag, packet.source, control(packet.source).own_weight()));
