@@ -1,0 +1,101 @@
+# ==========================================================================
+# views.tcl : abstract, timing view, netlist and parasitics
+# ==========================================================================
+source $::env(ORFS_VARS)
+source $::env(PLATFORM_TCL)
+
+# One corner per session, so that each view gets its own corner's
+# clock-to-output delays.
+set corner $::env(VIEW_CORNER)
+set views  $::env(VIEW_DIR)
+file mkdir $views
+
+# --------------------------------------------------------------------------
+# Design and parasitics
+# --------------------------------------------------------------------------
+set libraries [dict get [dict create \
+  slow    $::env(SLOW_LIB_FILES) \
+  typical $::env(TC_NLDM_LIB_FILES) \
+  fast    $::env(FAST_LIB_FILES)] $corner]
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(STAGE_INPUT)
+source $::env(SET_RC_TCL)
+
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+set spef [file join $views hub_port.spef]
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(STAGE_INPUT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+read_spef $spef
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+# write_timing_model counts a clock port's driving cell into every arc, so
+# the view is timed from the functional SDC with the driving cell on data
+# inputs alone. The loop latency of CLK_D2 and CLK_D4 is the top's to time
+# through clk_d2_out and clk_d4_out, so every source latency is zeroed.
+set sdc_text [read [set channel [open $::env(SDC_FUNC)]]]
+close $channel
+set drivers [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc_text {\1[all_inputs -no_clocks]} sdc_text]
+if {$drivers != 1} {
+  error "expected one set_driving_cell on all_inputs in $::env(SDC_FUNC), found $drivers"
+}
+set view_sdc [file join $views hub_port_view.sdc]
+set channel [open $view_sdc w]
+puts -nonewline $channel $sdc_text
+close $channel
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [get_clocks {CLK_D2 CLK_D4}]
+
+# With generated clocks on the clock outputs, write_timing_model gives
+# clk_d2_out and clk_d4_out arcs from themselves alone. Without them the
+# arcs start at clk_core, so the top's generated clocks there get the
+# divider gates' latency.
+delete_generated_clock [get_clocks {CLK_D2_OUT CLK_D4_OUT}]
+
+# --------------------------------------------------------------------------
+# Timing view
+# --------------------------------------------------------------------------
+set liberty [file join $views hub_port_$corner.lib]
+write_timing_model -library_name hub_port_$corner -cell_name hub_port $liberty
+puts "saved $liberty"
+
+# Arcs of each clock pin, by the port groups that they time
+set text [read [set channel [open $liberty]]]
+close $channel
+set arcs {}
+foreach block [lrange [split [regsub -all {\n    (pin|bus)\(} $text "\x01("] "\x01"] 1 end] {
+  regexp {^\("([^"]+)"\)} $block -> port
+  set group [expr {[string match clk* $port] ? $port : [regsub {_.*} $port {_}]}]
+  foreach {-> clock} [regexp -all -inline {related_pin : "([^"]+)"} $block] {
+    dict set arcs $clock $group 1
+  }
+}
+dict for {clock groups} $arcs {
+  puts "arcs from $clock: [lsort [dict keys $groups]]"
+}
+
+# --------------------------------------------------------------------------
+# Abstract and netlist
+# --------------------------------------------------------------------------
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $views hub_port.lef]
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical [file join $views hub_port.v]
+  puts "saved abstract, netlist and parasitics in $views"
+}
