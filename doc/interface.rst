@@ -514,7 +514,7 @@ packet that slice k is reading for another port ends at once with
 ``tx_fwd_abort``, so its destination ends the payload with DPPABORT. When
 the reset cuts the packet before its header has left, the missing header
 quads are sent as zero and the payload ends with DPPABORT, so the receiver
-drops it. A
+drops it. A header-only packet cut before its header has left is not sent. A
 packet that slice k is receiving for port k is dropped. Slice k's ring
 pointers and counts are cleared, and partition k clears its queues, headers
 and credits. Clearing the bit releases both together. While in reset the

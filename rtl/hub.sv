@@ -685,7 +685,7 @@ module hub
   // Stage k of each chain is the register in slice k. Beats are carried as
   // packed vectors, because one synthesis front end mis-sizes unpacked arrays
   // of structures. The far ends of the chains stay open, and so do the head
-  // destinations of ports 1 to 7 and the weight of port 0.
+  // destinations of ports 1 to 7 and the weight and stale flag of port 0.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0][BEAT_WIDTH-1:0]  west_chain;
   logic [8:0][BEAT_WIDTH-1:0]  east_chain;
@@ -693,6 +693,7 @@ module hub
   logic [8:0][7:0]             hold_west_chain;
   logic [95:0]                 head_dest;
   logic [127:0]                head_weight;
+  logic [7:0]                  head_stale;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0][GRANT_WIDTH-1:0] slice_grant;
   logic [7:0]                  port_active;
@@ -772,6 +773,7 @@ module hub
       .cfg_port_reset        (cfg_port_reset[k]),
       .grant_in              (slice_grant[k]),
       .head_valid            (head_valid[3*k +: 3]),
+      .head_stale            (head_stale[k]),
       .head_weight           (head_weight[16*k +: 16]),
       .head_dest             (head_dest[12*k +: 12]),
       .port_active           (port_active[k]),
@@ -832,6 +834,7 @@ module hub
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .head_valid      (head_valid),
+    .head_stale      (head_stale[7:1]),
     .head_weight     (head_weight[127:16]),
     .port0_active    (port_active[0]),
     .port0_hold      (hold_east_chain[1]),

@@ -9,6 +9,7 @@ module hub_merge
   input  logic            rst_n,
 
   input  logic [23:0]     head_valid,
+  input  logic [7:1]      head_stale,
   input  logic [127:16]   head_weight,
   input  logic            port0_active,
   input  logic            port0_hold,
@@ -38,6 +39,7 @@ module hub_merge
   logic [7:0]  periodic_waiting;
   logic [7:0]  async_waiting;
   logic [15:0] weight [8];
+  logic        waiting_stale;
   logic        port0_active_q;
 
   // The weights come straight from the slices' crossing registers, because
@@ -52,6 +54,7 @@ module hub_merge
       header_waiting   <= 8'd0;
       periodic_waiting <= 8'd0;
       async_waiting    <= 8'd0;
+      waiting_stale    <= 1'b0;
       port0_active_q   <= 1'b0;
     end else begin
       header_waiting[0]   <= mailbox_pending;
@@ -62,6 +65,7 @@ module hub_merge
         periodic_waiting[k] <= head_valid[3*k+1];
         async_waiting[k]    <= head_valid[3*k+2];
       end
+      waiting_stale  <= head_stale != 7'd0;
       port0_active_q <= port0_active;
     end
   end
@@ -102,6 +106,7 @@ module hub_merge
   logic [7:0]  periodic_request;
   logic [7:0]  async_request;
   logic [7:0]  async_below;
+  logic        request_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,10 +114,12 @@ module hub_merge
       periodic_request <= 8'd0;
       async_request    <= 8'd0;
       async_below      <= 8'd0;
+      request_stale    <= 1'b0;
     end else begin
       header_request   <= header_waiting;
       periodic_request <= periodic_waiting;
       async_request    <= async_waiting;
+      request_stale    <= waiting_stale;
       for (int k = 0; k < 8; k++) begin
         async_below[k] <= async_waiting[k] && (service[k] < weight[k]);
       end
@@ -140,6 +147,7 @@ module hub_merge
   logic [3:0] periodic_pick;
   logic [3:0] async_pick;
   logic       async_clear;
+  logic       pick_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +155,9 @@ module hub_merge
       periodic_pick <= 4'd0;
       async_pick    <= 4'd0;
       async_clear   <= 1'b0;
+      pick_stale    <= 1'b0;
     end else begin
+      pick_stale    <= request_stale;
       header_pick   <= pick_after(header_request, last_header);
       periodic_pick <= pick_after(periodic_request, last_periodic);
       if (async_below != 8'd0) begin
@@ -167,6 +177,7 @@ module hub_merge
   logic [2:0] decision_source;
   logic [1:0] decision_queue;
   logic       decision_clear;
+  logic       decision_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,8 +185,10 @@ module hub_merge
       decision_source <= 3'd0;
       decision_queue  <= QUEUE_HEADER;
       decision_clear  <= 1'b0;
+      decision_stale  <= 1'b0;
     end else begin
       decision_valid <= header_pick[3] || periodic_pick[3] || async_pick[3];
+      decision_stale <= pick_stale;
       decision_clear <= 1'b0;
       if (header_pick[3]) begin
         decision_source <= header_pick[2:0];
@@ -196,8 +209,11 @@ module hub_merge
   // --------------------------------------------------------------------------
   // A decision is used only once it has been made from heads seen after the
   // previous grant, which takes QUIET_CYCLES through the slice and this
-  // pipeline. No grant is issued while port 0 holds, because the header
-  // beats of a granted packet do not wait for the hold.
+  // pipeline. It is also set aside while it rests on heads that a slice hid
+  // during a header readout, because a short packet can end before the next
+  // head of its port reaches the decision. No grant is issued while port 0
+  // holds, because the header beats of a granted packet do not wait for the
+  // hold.
   logic        in_flight;
   logic [3:0]  quiet;
   logic        issue;
@@ -205,7 +221,7 @@ module hub_merge
   logic [15:0] packet_weight;
   hub_beat_t   merge_in;
 
-  assign issue = decision_valid && !in_flight && quiet == 4'(QUIET_CYCLES) && !port0_hold;
+  assign issue = decision_valid && !decision_stale && !in_flight && quiet == 4'(QUIET_CYCLES) && !port0_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

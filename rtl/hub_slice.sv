@@ -46,6 +46,7 @@ module hub_slice
 
   input  hub_grant_t  grant_in,
   output logic [2:0]  head_valid,
+  output logic        head_stale,
   output logic [15:0] head_weight,
   output logic [11:0] head_dest,
   output logic        port_active,
@@ -121,7 +122,7 @@ module hub_slice
   logic       link_up_q;
   logic       in_reset_q;
   logic       hold_own;
-  logic       source_busy;
+  logic       header_busy;
 
   // The phase runs through every reset, and so does its copy here
   always_ff @(posedge clk) begin
@@ -155,9 +156,11 @@ module hub_slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid  <= 3'b000;
+      head_stale  <= 1'b0;
       port_active <= 1'b0;
     end else begin
-      head_valid  <= (slice_rst_n && !source_busy) ? head_valid_q : 3'b000;
+      head_valid  <= (slice_rst_n && !header_busy) ? head_valid_q : 3'b000;
+      head_stale  <= slice_rst_n && header_busy;
       port_active <= link_up_q && !in_reset_q;
     end
   end
@@ -242,7 +245,7 @@ module hub_slice
     .read_data       (read_ring ? periodic_read_data : async_read_data),
     .beat            (source_beat),
     .emit            (source_emit),
-    .busy            (source_busy),
+    .header_busy     (header_busy),
     .started         (source_started),
     .owing           (source_owing),
     .tx_grant        (tx_grant),

@@ -27,7 +27,7 @@ module hub_source
 
   output hub_beat_t   beat,
   output logic        emit,
-  output logic        busy,
+  output logic        header_busy,
   output logic        started,
   output logic        owing,
 
@@ -64,6 +64,7 @@ module hub_source
   logic [1:0]  settle;
   logic        free_pending;
   logic        end_due;
+  logic        header_end;
 
   // Read buffer
   logic [63:0] fifo_word [FIFO_DEPTH];
@@ -84,7 +85,7 @@ module hub_source
   assign length       = hd_data[31:16];
   assign length_words = 8'((17'(length) + 17'd7) >> 3);
   assign data_queue   = (queue != QUEUE_HEADER);
-  assign over_limit   = limit && (length > MAILBOX_BYTES);
+  assign over_limit   = limit && data_queue && (length > MAILBOX_BYTES);
   assign dw1_arrives  = active && take && hd_valid && !hd_last && header_count == 2'd1;
 
   // --------------------------------------------------------------------------
@@ -236,6 +237,8 @@ module hub_source
   assign want_payload = active && !dropping && beats_sent == 2'd2 && fifo_count != 2'd0;
   assign emit_paced   = !gap && (want_end || !held && want_payload);
 
+  assign header_end = active && take && hd_valid && hd_last;
+
   assign emit     = header1_now || header2_now || emit_paced;
   assign fifo_pop = emit_paced && !want_end;
   assign end_due  = header2_now && words == 8'd0 || emit_paced && (want_end || payload_left == 8'd1);
@@ -283,7 +286,7 @@ module hub_source
         payload_left <= payload_left - 8'd1;
       end
 
-      if (end_due) begin
+      if (header_end) begin
         settle <= 2'(SETTLE_CYCLES);
       end else if (settle != 2'd0) begin
         settle <= settle - 2'd1;
@@ -291,8 +294,11 @@ module hub_source
     end
   end
 
-  assign busy  = active || settle != 2'd0;
-  assign owing = active;
+  // The port's head is hidden from the grant until the next head has settled
+  // after the header's last quad, and stays visible while the payload is
+  // read, so that the next decision can be made during the last beats.
+  assign header_busy = active && header_count != 2'd3 || settle != 2'd0;
+  assign owing       = active;
 
   // --------------------------------------------------------------------------
   // Grant and free registers toward the partition

@@ -226,8 +226,11 @@ module hub_tx
           SORT_WORD1: begin
             sort_state <= SORT_WORD2;
           end
+          // A header-only packet cut by a port reset at its source ends
+          // with an aborted DW2 of zero. It has no payload to abort, so it
+          // is dropped here and never sent.
           SORT_WORD2: begin
-            staged_valid    <= 1'b1;
+            staged_valid    <= staged_data || fifo_tag != TAG_ABORT;
             staged_complete <= fifo_end;
             if (fifo_end) begin
               sort_state <= SORT_WORD0;
@@ -392,7 +395,7 @@ module hub_tx
   // Retry store
   // ------------------------------------------------------------------------
   logic [3:0]   sequence_number;
-  logic         retry_room;
+  logic [1:0]   retry_room;
   logic         resend_valid;
   logic [2:0]   resend_slot;
   logic [3:0]   resend_sequence;
@@ -406,6 +409,7 @@ module hub_tx
     .scan_mode            (scan_mode),
     .gen2                 (gen2),
     .commit_valid         (commit_new),
+    .commit_type2         (staged_type2),
     .commit_header        ({~staged_crc, staged_word2, staged_word1, staged_word0}),
     .next_sequence        (sequence_number),
     .room                 (retry_room),
@@ -461,7 +465,8 @@ module hub_tx
     if (clear) begin
       new_ready <= 1'b0;
     end else begin
-      new_ready <= staged_valid && !commit_new && start_ready && credit_ready && retry_room;
+      new_ready <= staged_valid && !commit_new && start_ready && credit_ready
+                   && retry_room[staged_type2];
     end
   end
 

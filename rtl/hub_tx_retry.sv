@@ -8,9 +8,10 @@ module hub_tx_retry (
   input  logic         scan_mode,
   input  logic         gen2,
   input  logic         commit_valid,
+  input  logic         commit_type2,
   input  logic [111:0] commit_header,
   output logic [3:0]   next_sequence,
-  output logic         room,
+  output logic [1:0]   room,
   input  logic         acknowledge_valid,
   input  logic [3:0]   acknowledge_sequence,
   input  logic         retry_start,
@@ -26,24 +27,24 @@ module hub_tx_retry (
   // Held headers
   // ------------------------------------------------------------------------
   // Held headers carry consecutive sequence numbers from oldest_sequence,
-  // and at most eight are held, so the low three bits of the number select
-  // a unique slot at either rate. A slot keeps DW0 to DW2 and the CRC-16,
-  // because the rest of the link control word follows from the number.
+  // and at most four of each class are held, so the low three bits of the
+  // number select a unique slot at either rate. A slot keeps DW0 to DW2,
+  // the CRC-16 and the class, because the rest of the link control word
+  // follows from the number.
   logic [111:0] slots [8];
+  logic [7:0]   slot_type2;
   logic [3:0]   oldest_sequence;
   logic [3:0]   sequence_mask;
   logic [3:0]   held;
-  logic [3:0]   limit;
 
   assign sequence_mask = gen2 ? 4'hF : 4'h7;
   assign held          = (next_sequence - oldest_sequence) & sequence_mask;
-  assign limit         = gen2 ? 4'd8 : 4'd4;
-  assign room          = held < limit;
 
   // One clock gate per slot
   for (genvar i = 0; i < 8; i++) begin : g_slot
     logic         slot_clock;
     logic [111:0] stored;
+    logic         stored_type2;
 
     hub_clock_gate u_gate (
       .clk         (clk),
@@ -53,11 +54,33 @@ module hub_tx_retry (
     );
 
     always_ff @(posedge slot_clock) begin
-      stored <= commit_header;
+      stored       <= commit_header;
+      stored_type2 <= commit_type2;
     end
 
-    assign slots[i] = stored;
+    assign slots[i]      = stored;
+    assign slot_type2[i] = stored_type2;
   end
+
+  // A slot outside the held range keeps the class of an old header, so
+  // only the held slots are counted. Both counts come from registers alone
+  // to keep them off the late commit strobe.
+  logic [7:0] slot_held;
+  logic [3:0] held_type1;
+  logic [3:0] held_type2;
+
+  always_comb begin
+    held_type1 = 4'd0;
+    held_type2 = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      slot_held[i] = {1'b0, 3'(3'(i) - oldest_sequence[2:0])} < held;
+      held_type1   = held_type1 + {3'd0, slot_held[i] & ~slot_type2[i]};
+      held_type2   = held_type2 + {3'd0, slot_held[i] & slot_type2[i]};
+    end
+  end
+
+  assign room[0] = held_type1 < 4'd4;
+  assign room[1] = held_type2 < 4'd4;
 
   assign read_header = slots[read_slot];
 
