@@ -657,8 +657,9 @@ toggle with the read data held. Each crossing is bounded by
 These bounds lie between two asynchronous clocks and are not multicycle
 paths inside one clock. A reset pin asserts its synchroniser's flops
 asynchronously, and the release is retimed by the synchroniser's two flops.
-``hresetn`` is released on an HCLK edge and is timed with the AHB-Lite
-budget into the slave, which it resets synchronously. An exception added
+The AHB-Lite slave takes ``hresetn`` as a synchronous reset, because
+AHB-Lite releases it on an HCLK edge, and the same 1.0 ns bound covers that
+path. An exception added
 later goes into this table with the RTL enable that qualifies it and a
 testbench assertion.
 

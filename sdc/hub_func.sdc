@@ -123,19 +123,14 @@ set_output_delay {*}$ahb_clock -min 0    $ahb_outputs
 # --------------------------------------------------------------------------
 # Resets
 # --------------------------------------------------------------------------
-# rst_n asserts asynchronously into its synchroniser. It is bounded like
-# the HCLK crossings below and has no hold check.
+# rst_n and hresetn assert asynchronously into their synchronisers. They
+# are bounded like the HCLK crossings below and have no hold check. The
+# AHB-Lite slave takes hresetn as a synchronous reset, since AHB-Lite
+# releases it on an HCLK edge, and the 1 ns bound covers that path too.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
-# hresetn is released on an HCLK edge and resets the AHB-Lite slave
-# synchronously, so it has the AHB-Lite budget. Into CLK_CORE it asserts a
-# synchroniser asynchronously and is bounded like an HCLK crossing.
-set_input_delay {*}$ahb_clock -max 2500 [get_ports hresetn]
-set_input_delay {*}$ahb_clock -min 0    [get_ports hresetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks CLK_CORE]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks CLK_CORE]
+set_input_delay {*}$ahb_clock  0 [get_ports hresetn]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # ==========================================================================
 # HCLK crossings

@@ -13,6 +13,13 @@ gds   = "build/hub/results/6_final.gds"
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# The hardened partition; its views come from its own flow
+[[macro]]
+name = "hub_port"
+lef  = "build/hub_port/views/hub_port.lef"
+gds  = "build/hub_port/results/6_final.gds"
+lib  = { slow = "build/hub_port/views/hub_port_slow.lib", fast = "build/hub_port/views/hub_port_fast.lib" }
+
 # ==========================================================================
 # Modes
 # ==========================================================================

@@ -10,10 +10,12 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set corner $::env(ABSTRACT_CORNER)
 if {$corner eq "slow"} {
   set libraries $::env(SLOW_LIB_FILES)
+} elseif {$corner eq "typical"} {
+  set libraries $::env(TC_NLDM_LIB_FILES)
 } elseif {$corner eq "fast"} {
   set libraries $::env(FAST_LIB_FILES)
 } else {
-  error "ABSTRACT_CORNER must be slow or fast"
+  error "ABSTRACT_CORNER must be slow, typical or fast"
 }
 foreach library $libraries {
   read_liberty $library

@@ -1,16 +1,19 @@
 # ==========================================================================
-# image.tcl : layout picture of the placed top
+# image.tcl : layout picture of the top
 # ==========================================================================
+source flow/hub/setup.tcl
 
-read_db build/hub/3_place.odb
+read_db $::env(STAGE_INPUT)
+set def [file rootname $::env(STAGE_OUTPUT)].def
+write_def $def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible true
-save_image -resolution 0.25 [file normalize build/hub/hub_place.png]
+set lefs [list $::env(TECH_LEF)]
+foreach vt {L R SL} {
+  lappend lefs $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lefs $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef $::env(PARTITION_LEF)
 
-exit
+exec klayout -zz -r flow/hub/image.py \
+  -rd def_file=$def -rd png=[file normalize $::env(STAGE_OUTPUT)] -rd lefs=[join $lefs]
+file delete $def
+puts "saved $::env(STAGE_OUTPUT)"

@@ -1,0 +1,239 @@
+# ==========================================================================
+# cts.tcl : core clock tree with macro clock pins on taps
+# ==========================================================================
+source flow/hub/setup.tcl
+
+open_stage $::env(STAGE_INPUT)
+read_constraints $::env(SDC_FUNC)
+bar_cells
+set block [ord::get_db_block]
+
+# Clock wires run on M5, whose resistance is a third of the platform's
+# estimate for clock nets.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Macro clock pins off the tree
+# --------------------------------------------------------------------------
+# The tree builder would put SRAMs and partitions on one macro tree and
+# clock the SRAMs well ahead of the slice registers. Both are taken off
+# while the register tree is built: the SRAMs then join the register tree
+# and the partitions a trunk of their own.
+set core_net [[$block findBTerm clk_core] getNet]
+set srams      {}
+set partitions {}
+foreach iterm [$core_net getITerms] {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$master eq "fakeram_256x64"} {
+    lappend srams $iterm
+  } elseif {$master eq "hub_port"} {
+    lappend partitions $iterm
+  }
+}
+foreach iterm [concat $srams $partitions] {
+  $iterm disconnect
+}
+
+# --------------------------------------------------------------------------
+# Register tree
+# --------------------------------------------------------------------------
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -apply_ndr none
+
+# The divided clocks have no source until the partitions are back on the
+# tree, so only the core clock is propagated for now.
+set_propagated_clock [get_clocks CLK_CORE]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Tree arrivals
+# --------------------------------------------------------------------------
+proc clock_arrival {pin} {
+  set arrivals {}
+  foreach vertex [[sta::find_pin $pin] vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      lappend arrivals [[$paths next] arrival]
+    }
+    $paths finish
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc center {box} {
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Every tree buffer with its output net, place, arrival and whether it
+# drives registers
+sta::worst_slack_cmd max
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set leaf 0
+  foreach sink [$net getITerms] {
+    if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  set arrival [clock_arrival "[$inst getName]/Y"]
+  if {$arrival eq ""} {
+    continue
+  }
+  lappend taps [list $net {*}[center [$inst getBBox]] $arrival $leaf]
+}
+
+# --------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# --------------------------------------------------------------------------
+# An SRAM input needs about 50 ps of hold, so each SRAM is clocked that much
+# ahead of the slice registers that write it: it joins the register tree
+# net within 60 um whose arrival, with 0.35 ps per um of wire, comes
+# nearest 60 ps before the nearest leaf. Its read data has the access time
+# to spare against the registers that capture it.
+set sram_lead 60.0
+set tap_wire  0.35
+foreach iterm $srams {
+  lassign [center [$iterm getBBox]] x y
+  set leaf_arrival 0.0
+  set leaf_distance 1e9
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival leaf
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$leaf && $distance < $leaf_distance} {
+      set leaf_arrival $arrival
+      set leaf_distance $distance
+    }
+  }
+  set target [expr {$leaf_arrival - $sram_lead}]
+  set best ""
+  set best_error 1e9
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival leaf
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > 60.0 || ![string match *clk_core_regs [$net getName]]} {
+      continue
+    }
+    set error [expr {abs($arrival + $tap_wire * $distance - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_arrival $arrival
+      set best_error $error
+    }
+  }
+  $iterm connect $best
+  puts [format "%-40s on %-30s %6.1f ps, leaf %6.1f ps" [[$iterm getInst] getName] [$best getName] $best_arrival $leaf_arrival]
+}
+
+# --------------------------------------------------------------------------
+# Partition clock trunk
+# --------------------------------------------------------------------------
+# The partitions' clock pins hang on a trunk of their own along the north
+# edge of the partition row: a root buffer at the middle, one buffer for
+# each half and one for each pair of slots, so every pin sees the same
+# three buffers and the same length of wire. A partition's registers lag
+# its pin by its own tree, and its divided-clock registers also by the
+# clock gate and the loop, so the trunk must reach the pins well before the
+# top's registers. The lags are read from the partition's slow view.
+set view [read [set file [open $::env(PARTITION_SLOW_LIB)]]]
+close $file
+
+proc view_value {view pin kind} {
+  set start [string first "pin(\"$pin\")" $view]
+  set start [string first "timing_type : $kind" $view $start]
+  regexp -start $start {values\("([-0-9.]+)"\)} $view -> value
+  return $value
+}
+
+set core_lag    [view_value $view clk_core max_clock_tree_path]
+set divided_lag [expr {[view_value $view clk_d2_out combinational] + [view_value $view clk_d2 max_clock_tree_path]}]
+set pin_lead    [expr {($core_lag + $divided_lag) / 2.0}]
+puts [format "partition lags: core %.1f ps, divided %.1f ps, pin lead %.1f ps" $core_lag $divided_lag $pin_lead]
+
+proc trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set pins {}
+foreach iterm $partitions {
+  regexp {u_port([0-7])} [[$iterm getInst] getName] -> k
+  dict set pins $k $iterm
+}
+set pin_y   [lindex [center [[dict get $pins 0] getBBox]] 1]
+set trunk_y [expr {$pin_y + 2.0}]
+
+proc pin_x {iterm} {
+  return [lindex [center [$iterm getBBox]] 0]
+}
+
+set pair_x {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  lappend pair_x [expr {([pin_x [dict get $pins [expr {2 * $pair}]]] + [pin_x [dict get $pins [expr {2 * $pair + 1}]]]) / 2.0}]
+}
+set half_x [list [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2.0}] \
+                 [expr {([lindex $pair_x 2] + [lindex $pair_x 3]) / 2.0}]]
+set root_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2.0}]
+
+set root_net [trunk_buffer clktrunk_root $root_x $trunk_y $core_net]
+for {set half 0} {$half < 2} {incr half} {
+  set half_net [trunk_buffer clktrunk_half$half [lindex $half_x $half] $trunk_y $root_net]
+  for {set pair [expr {2 * $half}]} {$pair < 2 * $half + 2} {incr pair} {
+    set pair_net [trunk_buffer clktrunk_pair$pair [lindex $pair_x $pair] $trunk_y $half_net]
+    foreach k [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      [dict get $pins $k] connect $pair_net
+    }
+  }
+}
+global_connect
+
+# --------------------------------------------------------------------------
+# Legalisation and reports
+# --------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew
+set total 0.0
+set flops [get_cells -filter "ref_name =~ SDFH*"]
+foreach flop $flops {
+  set total [expr {$total + [clock_arrival "[get_full_name $flop]/CLK"]}]
+}
+set registers [expr {$total / [llength $flops]}]
+puts [format "top registers %.1f ps, partition pins aimed at %.1f ps" $registers [expr {$registers - $pin_lead}]]
+foreach iterm $partitions {
+  set name "[[$iterm getInst] getName]/clk_core"
+  puts [format "%-20s %.1f ps" $name [clock_arrival $name]]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+save_stage $::env(STAGE_OUTPUT)

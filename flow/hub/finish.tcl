@@ -1,0 +1,37 @@
+# ==========================================================================
+# finish.tcl : extracted timing and the final database
+# ==========================================================================
+source flow/hub/setup.tcl
+
+open_stage $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+# --------------------------------------------------------------------------
+# Extracted timing
+# --------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(STAGE_OUTPUT)].spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end -corner slow > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end -corner fast > $reports/final_hold.rpt
+report_design_area
+
+# --------------------------------------------------------------------------
+# Database and DEF for the stream
+# --------------------------------------------------------------------------
+write_def [file rootname $::env(STAGE_OUTPUT)].def
+write_verilog [file rootname $::env(STAGE_OUTPUT)].v
+save_stage $::env(STAGE_OUTPUT)
