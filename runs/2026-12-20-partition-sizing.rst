@@ -33,15 +33,15 @@ removes the per-bit multiplexers. No storage that the specification requires
 was removed. The resend choice was registered and the credit unit's
 three-operand reserved-word update was split by a pre-sum stage.
 
-========================== ============ ============
-Figure                     Before       After
-========================== ============ ============
-cells, flattened           33,355       18,755
-area (um2)                 4,467        3,430
-worst CLK_D2 path, unplaced 2.03 ns     1.52 ns
-transmit FIFO cells        10,243       5,761
-async queue cells          4,436        1,632
-========================== ============ ============
+============================ ============ ============
+Figure                       Before       After
+============================ ============ ============
+cells, flattened             33,355       18,755
+area (um2)                   4,467        3,430
+worst CLK_D2 path, unplaced  2.03 ns      1.52 ns
+transmit FIFO cells          10,243       5,761
+async queue cells            4,436        1,632
+============================ ============ ============
 
 The flow's own synthesis (ORFS, commit b8b9bae, LVT, RVT and SLVT, don't-use
 list applied) then gave 24,770 cells, and placement 24,261 cells without

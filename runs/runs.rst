@@ -1,0 +1,37 @@
+.. ==========================================================================
+.. runs.rst : table of the project's runs
+.. ==========================================================================
+
+==================
+Lutetium-HUB Runs
+==================
+
+1 Run table
+===========
+
+Every run that decided something is listed below. Slacks are at SS for setup
+and at FF for hold, with 5% OCV and the specification's uncertainty. A dash
+means that the stage did not produce the figure. Records of single runs are
+in the files named in the last column.
+
+===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
+Run   Commit   Level      Stage reached     WNS (ps)   TNS (ps)   Hold (ps)    Overflow   DRC     Area or cells                    Record
+===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
+S1    96e6290  hub_port   synthesis         -121       -2,081     \-           \-         \-      33,355 cells                     2026-12-20-partition-sizing.rst
+S2    894a40a  hub_port   synthesis         \-         \-         \-           \-         \-      18,755 cells                     2026-12-20-partition-sizing.rst
+B1    988a642  hub        testbench         \-         \-         \-           \-         \-      11 of 12 runs pass               2026-12-20-bench-first.rst
+P1    b8b9bae  hub_port   placement         +140.6     0          -45.9        \-         \-      24,261 cells, 59.6%              2026-12-20-partition-place.rst
+M1    cb1821c  hub_port   model checks      \-         \-         \-           \-         \-      4 of 4 models pass               Lutetium-HUB Model Checks      
+T1    3d80544  hub        placement         +47.6      0          -37.1        \-         \-      39,975 cells, 59.5%              2026-12-20-top-place.rst
+T2    3d80544  hub        global route      -0.96      -0.96      -139.9       0          \-      48,262 cells                     2026-12-20-top-place.rst
+P2    00d5e91  hub_port   clock tree        +47.2      0          -4.8         0, then    \-      27,420 cells, 65%                2026-12-20-partition-cts.rst
+                                                                               1,471
+B2    ee83c58  hub        testbench         \-         \-         \-           \-         \-      12 of 12 runs pass               2026-12-20-bench-fixes.rst
+===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
+
+T2's hold leaves the ``tx_`` bus and the PCS inputs unrepaired, as its
+record explains. S1 and S2 are unplaced timing on the ASAP7 SS libraries, for the worst
+CLK_D2 path. P1 and T1 are after placement with ideal clocks, so their hold
+figures come before any hold repair. P2's hold is after the clock tree's
+repair. Its global route had no overflow before hold repair at global route
+added 2,241 buffers, and 1,471 after.
