@@ -55,6 +55,30 @@ outline is too small for 58% after routing: 59.6% before the clock tree
 projects to about 74% routed. Design review R12 foresaw this, and the
 outline is to be set at RTL freeze from the routed cell area.
 
+Repeat on the fixed RTL
+-----------------------
+
+Run P3 repeated the flow in a fresh clone of commit b132cd3, whose RTL
+carries the fixes of commit ee83c58, in 7 min 32 s with six threads.
+
+======================================= ==================================
+Figure                                  Value
+======================================= ==================================
+synthesis                               25,072 cells
+placed cells, taps excluded             24,536
+SLVT share after placement              4.5%
+utilization                             60%
+worst setup, CLK_D2                     +72.5 ps
+worst setup, CLK_CORE                   +130.2 ps
+worst setup, CLK_D4                     +1,334.0 ps
+worst hold at FF, before the tree       -33.6 ps
+======================================= ==================================
+
+The worst CLK_D2 path now runs from the CLK_D2 reset synchroniser's output
+to the transmit FIFO's write pointer, through the reset's fan-out, where P1's
+ran from ``upstream`` to ``rx_head_weight``. The cause of the move from
++243.7 ps to +72.5 ps was not traced further.
+
 Not checked
 -----------
 
