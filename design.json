@@ -91,7 +91,8 @@
   "spec": "doc/interface.rst",
   "model": "model/hub_reference.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "hub_port"
   ],
   "platform": "asap7",
   "flow": {
