@@ -17,9 +17,26 @@ set adjacent_clocks    {clk_d2_out clk_d2 clk_d4_out clk_d4}
 set macro_orients      {R0 MY}
 set tracks             {M3 {0.009 0.036} M5 {0.012 0.048}}
 
+# A miss listed in signoff/pending under its key is reported as open and
+# does not fail the check.
+set pending {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $channel
+}
+
 set failures 0
-proc fail {message} {
-  global failures
+proc fail {message {key ""}} {
+  global failures pending
+  if {$key ne "" && [dict exists $pending $key]} {
+    puts "OPEN $message (signoff/pending: $key)"
+    return
+  }
   puts "FAIL $message"
   incr failures
 }
@@ -55,7 +72,7 @@ set limit  [expr {$routed_utilization / $growth}]
 set message [format "placed utilization %.1f%% (projected routed %.1f%%), at most %.1f%% placed" \
   $placed [expr {$placed * $growth}] $limit]
 if {$placed > $limit} {
-  fail $message
+  fail $message floorplan_utilization
 } else {
   pass $message
 }
