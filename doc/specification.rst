@@ -467,8 +467,15 @@ credit. Eight entries therefore let six short packets wait while two credits
 are outstanding, and eight once those are used. Fewer entries hold fewer short
 packets at the same peak rate. The value is set within its range of 4 to 12 at
 the first synthesis so that a partition comes nearest to 25,000 placed cells.
-The header-only queue has four entries, one for each receive header slot of
-its class.
+It stays at 8: a partition then places at about 24,500 cells, each further
+entry per class adds about 420, and every larger value moves the total of
+the eight partitions and the top further above 217,000. The header-only
+queue has four entries, one for each receive header slot of its class.
+
+Each FIFO row, retry slot, descriptor entry and transmit queue entry is
+written through its own clock gate, 104 gates in each partition, so that
+storage needs no hold multiplexer on every bit. Their test enable is
+``scan_mode``, like the divider gates'.
 
 5.3 Transmit FIFO
 -----------------
