@@ -257,7 +257,10 @@ tx_free_ring       in    1       0 = async ring, 1 = periodic ring
 tx_free_words      in    8       number of words freed, 1 to 128
 ================== ===== ======= ====================================================
 
-A grant pops the head of the named queue. The partition sends that packet's
+A grant pops the head of the named queue. A packet that enters a queue in
+the same cycle as a grant pops that queue is kept, behind the popped head.
+When several sources wait at one merge or router decision, the order of
+section 6.1 decides, and no two grants leave in one cycle. The partition sends that packet's
 DW0, DW1 and DW2 on ``rx_hd_*`` in three consecutive cycles, the first no
 later than the second cycle after the grant, whether or not the grant drops
 it. The top issues no other grant to the same port until it has received the
