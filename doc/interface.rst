@@ -109,8 +109,8 @@ leaves the divider phase and the HCLK domain alone. ``hresetn`` resets the
 AHB-Lite slave alone. As AHB-Lite requires, it is released on an HCLK edge,
 and the slave takes it as a synchronous reset, so a transfer whose address
 phase is in the first HCLK cycle after the release is served. Configuration
-lives in the CLK_CORE domain, so an
-``hresetn`` alone never stops forwarding. A port reset (register PORT_RESET)
+lives in the CLK_CORE domain, so an ``hresetn`` alone never stops
+forwarding. A port reset (register PORT_RESET)
 resets one partition's CLK_D2 and CLK_D4 domains and its buffer slice in the
 top, in the sequence of section 6.3.
 
@@ -260,8 +260,8 @@ tx_free_words      in    8       number of words freed, 1 to 128
 A grant pops the head of the named queue. A packet that enters a queue in
 the same cycle as a grant pops that queue is kept, behind the popped head.
 When several sources wait at one merge or router decision, the order of
-section 6.1 decides, and no two grants leave in one cycle. The partition sends that packet's
-DW0, DW1 and DW2 on ``rx_hd_*`` in three consecutive cycles, the first no
+section 6.1 decides, and no two grants leave in one cycle. The partition
+sends that packet's DW0, DW1 and DW2 on ``rx_hd_*`` in three consecutive cycles, the first no
 later than the second cycle after the grant, whether or not the grant drops
 it. The top issues no other grant to the same port until it has received the
 third quad. ``rx_head_*`` shows the next head from the cycle after the third
