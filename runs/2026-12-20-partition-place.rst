@@ -58,8 +58,8 @@ outline is to be set at RTL freeze from the routed cell area.
 Repeat on the fixed RTL
 -----------------------
 
-Run P3 repeated the flow in a fresh clone of commit b132cd3, whose RTL
-carries the fixes of commit ee83c58, in 7 min 32 s with six threads.
+Run P3 repeated the flow in a fresh clone of commit ee83c58, whose RTL
+carries the fixes of the second bench run, in 7 min 32 s with six threads.
 
 ======================================= ==================================
 Figure                                  Value

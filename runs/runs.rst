@@ -26,7 +26,7 @@ T1    3d80544  hub        placement         +47.6      0          -37.1        \
 T2    3d80544  hub        global route      -0.96      -0.96      -139.9       0          \-      48,262 cells                     2026-12-20-top-place.rst
 P2    00d5e91  hub_port   clock tree        +47.2      0          -4.8         0, then    \-      27,420 cells, 65%                2026-12-20-partition-cts.rst
                                                                                1,471
-P3    b132cd3  hub_port   placement         +72.5      0          -33.6        \-         \-      24,536 cells, 60%                2026-12-20-partition-place.rst
+P3    ee83c58  hub_port   placement         +72.5      0          -33.6        \-         \-      24,536 cells, 60%                2026-12-20-partition-place.rst
 B2    ee83c58  hub        testbench         \-         \-         \-           \-         \-      12 of 12 runs pass               2026-12-20-bench-fixes.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 

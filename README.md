@@ -25,10 +25,10 @@ routing and GDS.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Partition setup at SS after placement (scan, clock gates, 5% OCV, uncertainty) | within about 5% of 1.0 ns | +72.5 ps | P3, b132cd3 |
+| Partition setup at SS after placement (scan, clock gates, 5% OCV, uncertainty) | within about 5% of 1.0 ns | +72.5 ps | P3, ee83c58 |
 | Top setup at SS after placement | within about 5% of 1.0 ns | +47.6 ps | T1, 3d80544 |
 | Partition utilization | 58% after routing | 60% placed (P3), 65% after the clock tree (P2) | P3, P2 |
-| Partition cells (`DESCRIPTORS` = 8) | about 25,000 | 24,536 placed | P3, b132cd3 |
+| Partition cells (`DESCRIPTORS` = 8) | about 25,000 | 24,536 placed | P3, ee83c58 |
 | Top's own cells | about 17,000, at most 34,000 | 40,405 synthesized in the flow | T1, 3d80544 |
 | CLK_CORE insertion at SS, partition registers with the top's 270 ps | 600 ps | 563 ps (placement parasitics) | P2, 00d5e91 |
 | Divided-clock insertion at SS, with the top's 270 ps | 710 ps | 650 ps (CLK_D2), 628 ps (CLK_D4) | P2, 00d5e91 |
