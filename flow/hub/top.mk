@@ -40,6 +40,9 @@ $(ABSTRACT)/hub_port_typical.lib: $(ABSTRACT)/stamp.sha
 abstract-hub: $(ABSTRACT)/hub_port.lef $(ABSTRACT)/hub_port_slow.lib $(ABSTRACT)/hub_port_fast.lib \
               $(ABSTRACT)/hub_port_typical.lib
 
+# Synthesis reads the partition's LEF and slow view as a hardened block.
+$(TOP)/results/1_synth.odb: $(PARTITION_LEF) $(PARTITION_SLOW_LIB)
+
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
