@@ -61,6 +61,17 @@ left unrepaired and open.
 The longest RTL paths after global route are the merge's service-count
 search and increment (+6.2 ps) and the register read multiplexer (+17 ps).
 
+Repeat on the fixed RTL
+-----------------------
+
+Run T3 repeated synthesis and placement in a fresh clone of commit 2a36682,
+with the RTL of commit ee83c58 and an abstract of the partition's run P3.
+After placement, setup at SS has a worst slack of +38.1 ps and no negative
+total, hold before repair -36.4 ps, with 39,918 standard cells, 59.5% core
+utilization with the macros, an SLVT share of 3.0%, and channels of 10.368
+and 11.232 um between partitions and 8.640 um along the south edge. The
+worst partition-to-slice crossing has +632 ps.
+
 Not run
 -------
 

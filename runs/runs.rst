@@ -27,6 +27,7 @@ T2    3d80544  hub        global route      -0.96      -0.96      -139.9       0
 P2    00d5e91  hub_port   clock tree        +47.2      0          -4.8         0, then    \-      27,420 cells, 65%                2026-12-20-partition-cts.rst
                                                                                1,471
 P3    ee83c58  hub_port   placement         +72.5      0          -33.6        \-         \-      24,536 cells, 60%                2026-12-20-partition-place.rst
+T3    2a36682  hub        placement         +38.1      0          -36.4        \-         \-      39,918 cells, 59.5%              2026-12-20-top-place.rst
 B2    ee83c58  hub        testbench         \-         \-         \-           \-         \-      12 of 12 runs pass               2026-12-20-bench-fixes.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 

@@ -12,7 +12,7 @@ hub controller's mailbox.
 ![Top level after placement: eight partitions along the south edge, each
 with its two SRAMs behind it](runs/images/hub_place.png)
 
-The picture is the top level after placement (run T1 of
+The picture is the top level after placement (run T3 of
 [runs/runs.rst](runs/runs.rst)): the eight partitions stand along the south
 edge in port order, and each slice's two SRAMs stand behind its partition.
 
@@ -26,14 +26,15 @@ routing and GDS.
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Partition setup at SS after placement (scan, clock gates, 5% OCV, uncertainty) | within about 5% of 1.0 ns | +72.5 ps | P3, ee83c58 |
-| Top setup at SS after placement | within about 5% of 1.0 ns | +47.6 ps | T1, 3d80544 |
+| Top setup at SS after placement | within about 5% of 1.0 ns | +38.1 ps | T3, 2a36682 |
 | Partition utilization | 58% after routing | 60% placed (P3), 65% after the clock tree (P2) | P3, P2 |
 | Partition cells (`DESCRIPTORS` = 8) | about 25,000 | 24,536 placed | P3, ee83c58 |
-| Top's own cells | about 17,000, at most 34,000 | 40,405 synthesized in the flow | T1, 3d80544 |
+| Top's own cells | about 17,000, at most 34,000 | 39,918 placed | T3, 2a36682 |
+| Top channels | at most 12 um | 11.232 um between partitions, 8.640 um south | T3, 2a36682 |
 | CLK_CORE insertion at SS, partition registers with the top's 270 ps | 600 ps | 563 ps (placement parasitics) | P2, 00d5e91 |
 | Divided-clock insertion at SS, with the top's 270 ps | 710 ps | 650 ps (CLK_D2), 628 ps (CLK_D4) | P2, 00d5e91 |
 | Skew within a domain and at crossing pairs | 100 ps | 54 ps within CLK_D2, 67 ps at crossings | P2, 00d5e91 |
-| SLVT share of cells | at most 32% | 4.4% (partition) | P2, 00d5e91 |
+| SLVT share of cells | at most 32% | 4.4% (partition), 3.0% (top) | P2, 00d5e91; T3, 2a36682 |
 | Upstream 1,024-byte packets, CLK_D2 cycles each | 264 | 267 | B2, ee83c58 |
 | Downstream 1,024-byte packets, CLK_D2 cycles each | 264 | 387 | B2, ee83c58 |
 | Testbench runs | 12 passing | 12 of 12 | B2, ee83c58 |
