@@ -12,7 +12,7 @@ hub controller's mailbox.
 ![Top level after placement: eight partitions along the south edge, each
 with its two SRAMs behind it](runs/images/hub_place.png)
 
-The picture is the top level after placement (run T3 of
+The picture is the top level after placement (run T1 of
 [runs/runs.rst](runs/runs.rst)): the eight partitions stand along the south
 edge in port order, and each slice's two SRAMs stand behind its partition.
 
