@@ -75,6 +75,7 @@ worst partition-to-slice crossing has +632 ps.
 Not run
 -------
 
-Detailed routing was still running when this record was written, on a
-database whose RTL and SDC predate commits ee83c58 and 5d023c7. No GDS, DRC
-or sign-off figure exists for the top.
+Detailed routing was started on that global route, whose RTL and SDC
+predate commits ee83c58 and 5d023c7, and stopped before it finished: its
+first pass left 15,660 markers, and its second pass had 8,458 at 40%. No
+GDS, DRC or sign-off figure exists for the top.

@@ -55,7 +55,8 @@ Open:
 - Routing, GDS, hand-off views and a whole `signoff` run at both levels. The
   partition has a clock tree within its budgets, but its hold repair
   overflows global routing in the transmit FIFO corner. The top has a tree
-  and a global route on the placed partition's abstract.
+  and a global route with no overflow on the placed partition's abstract,
+  and its detailed routing was stopped unfinished.
 - The partition outline: placement fills 59.6% of the planned 69.984 x
   100.98 um, so the routed partition will exceed 58%. The outline is to be
   set from the routed cell area (design review R12).
