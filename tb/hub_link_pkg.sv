@@ -139,7 +139,7 @@ package hub_link_pkg;
     endfunction
 
     // ----------------------------------------------------------------------
-    // Helpers
+    // Common tasks
     // ----------------------------------------------------------------------
 
     function int class_of(input logic [31:0] dw0, input logic [31:0] dw1);

@@ -15,7 +15,7 @@ import hub_reference as ref  # noqa: E402
 
 
 # --------------------------------------------------------------------------
-# Helpers
+# Common functions
 # --------------------------------------------------------------------------
 def pattern(length, seed):
     return bytes((seed * 37 + i) & 0xFF for i in range(length))
