@@ -174,9 +174,14 @@ ci:
 	$(MAKE) early
 	$(MAKE) reference
 
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# then the project's own checks. The partition runs whole before the top.
 signoff:
-	@echo "signoff: no target yet" >&2
-	@false
+	$(MAKE) route-hub_port views-hub_port
+	$(SIGNOFF) run signoff/hub_port.toml --out build/signoff/hub_port
+	$(MAKE) final-hub
+	$(SIGNOFF) run signoff/hub.toml --out build/signoff/hub
+	$(MAKE) xcheck scan-sim flat-timing
 
 FORCE:
 
