@@ -29,7 +29,7 @@ routing and GDS.
 | Top setup at SS after placement | within about 5% of 1.0 ns | +38.1 ps | T3, 2a36682 |
 | Partition utilization | 58% after routing | 60% placed (P3), 65% after the clock tree (P2) | P3, P2 |
 | Partition cells (`DESCRIPTORS` = 8) | about 25,000 | 24,536 placed | P3, ee83c58 |
-| Top's own cells | about 17,000, at most 34,000 | 39,918 placed | T3, 2a36682 |
+| Top's own cells | about 17,000, at most 34,000 | 39,918 placed, over both | T3, 2a36682 |
 | Top channels | at most 12 um | 11.232 um between partitions, 8.640 um south | T3, 2a36682 |
 | CLK_CORE insertion at SS, partition registers with the top's 270 ps | 600 ps | 563 ps (placement parasitics) | P2, 00d5e91 |
 | Divided-clock insertion at SS, with the top's 270 ps | 710 ps | 650 ps (CLK_D2), 628 ps (CLK_D4) | P2, 00d5e91 |
@@ -57,13 +57,18 @@ Open:
   overflows global routing in the transmit FIFO corner. The top has a tree
   and a global route with no overflow on the placed partition's abstract,
   and its detailed routing was stopped unfinished.
-- The partition outline: placement fills 59.6% of the planned 69.984 x
+- The partition outline: placement fills 60% of the planned 69.984 x
   100.98 um, so the routed partition will exceed 58%. The outline is to be
   set from the routed cell area (design review R12).
 - Throughput: 267 and 387 CLK_D2 cycles against 264 (signoff/pending).
-- The top's scan chains fail the scan shift simulation: the old `scan_out`
-  net keeps its name after stitching, so the written netlist drives each
-  `scan_out` twice.
+- The top's scan chains failed the scan shift simulation on run T1's
+  database, because the old `scan_out` net kept its name after stitching and
+  the written netlist drove each `scan_out` twice. The stitching stage now
+  renames that net, and the simulation has not been run again.
+- The top's own logic is 39,918 placed cells, over the plan of 17,000 and
+  the limits file's 34,000, so the whole design comes to about 236,000 cells
+  against 217,000.
+- Coverage is measured but not yet part of CI.
 - Flat timing has run on placed views only. It misses hold by 13.8 ps at FF
   on an SRAM write enable before hold repair.
 - No recovery request for a lost link command (specification, section 3.7).
@@ -76,7 +81,8 @@ packages. It runs, in order: `signoff run signoff/hub.toml --only
 lock,design,bench,mutants`; the partition flow through global placement with
 its checks for unconstrained endpoints, unmatched constraints, illegal
 macros and unconnected supplies; the floorplan and scan check on the placed
-partition; the top's synthesis; `signoff run --early` on both levels; and the
+partition; the partition's placement, its first abstract and the top's
+synthesis; `signoff run --early` on both levels; and the
 reference model's tests.
 
 Other targets:
