@@ -29,11 +29,17 @@ P2    00d5e91  hub_port   clock tree        +47.2      0          -4.8         0
 P3    ee83c58  hub_port   placement         +72.5      0          -33.6        \-         \-      24,536 cells, 60%                2026-12-20-partition-place.rst
 T3    2a36682  hub        placement         +38.1      0          -36.4        \-         \-      39,918 cells, 59.5%              2026-12-20-top-place.rst
 B2    ee83c58  hub        testbench         \-         \-         \-           \-         \-      12 of 12 runs pass               2026-12-20-bench-fixes.rst
+C1    2a36682  both       CI                \-         \-         \-           \-         \-      passed in 24 min 27 s            \-
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
-T2's hold leaves the ``tx_`` bus and the PCS inputs unrepaired, as its
-record explains. S1 and S2 are unplaced timing on the ASAP7 SS libraries, for the worst
-CLK_D2 path. P1 and T1 are after placement with ideal clocks, so their hold
-figures come before any hold repair. P2's hold is after the clock tree's
-repair. Its global route had no overflow before hold repair at global route
-added 2,241 buffers, and 1,471 after.
+C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
+mutants, the partition through global placement and placement, the
+floorplan check, the top's synthesis, both early sign-off runs and the
+reference model's 42 tests.
+
+S1 and S2 are unplaced timing on the ASAP7 SS libraries, for the worst
+CLK_D2 path. P1, P3, T1 and T3 are after placement with ideal clocks, so
+their hold figures come before any hold repair. P2's hold is after the clock
+tree's repair. Its global route had no overflow before hold repair at global
+route added 2,241 buffers, and 1,471 after. T2's hold leaves the ``tx_`` bus
+and the PCS inputs unrepaired, as its record explains.
