@@ -17,16 +17,16 @@ read_constraints $::env(SDC_FUNC)
 # --------------------------------------------------------------------------
 # Die
 # --------------------------------------------------------------------------
-# Eight slots of 47 x 1.728 um keep every partition on the M3, M5 and M7
+# Eight slots of 49 x 1.728 um keep every partition on the M3, M5 and M7
 # tracks and on the site grid, and end channels of 6 x 1.728 um keep the
 # first one there too. The core stops two rows short of the south and north
 # edges, so the outer rails and their vias lie inside the die.
 set partition   [[ord::get_db] findMaster hub_port]
 set port_width  [ord::dbu_to_microns [$partition getWidth]]
-set slot_pitch  81.216
+set slot_pitch  84.672
 set end_channel 10.368
 set die_width   [expr {2 * $end_channel + 7 * $slot_pitch + $port_width}]
-set die_height  189.0
+set die_height  199.8
 set core_inset  0.54
 
 initialize_floorplan -site asap7sc7p5t \

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # --------------------------------------------------------------------------
 # Port k stands in slot k from the west, unmirrored, because mirroring
 # would reverse the PCS bit order.
-set slot_pitch    81.216
+set slot_pitch    84.672
 set end_channel   10.368
 set south_channel 8.64
 
@@ -39,7 +39,7 @@ if {[dict size $ports] != 8} {
 # west end of the slot and the periodic SRAM sits at the east end. A base
 # on a multiple of 2.16 um puts every SRAM pin on an M4 track and the SRAM
 # on the row grid.
-set sram_y 116.64
+set sram_y 127.44
 set srams  0
 
 foreach inst [$block getInsts] {
