@@ -167,7 +167,7 @@ reference:
 # The test runner's summary closes the run, so the reference model's tests
 # come last.
 ci:
-	$(SIGNOFF) run signoff/hub.toml --only lock,design,bench,mutants --out build/signoff/hub.ci
+	$(SIGNOFF) run signoff/hub.toml --only lock,design,bench,coverage,mutants --out build/signoff/hub.ci
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_DB=$(PORT)/results/3_1_global_place.odb
 	$(MAKE) synth-hub

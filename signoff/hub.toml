@@ -18,7 +18,11 @@ model = ["models/fakeram_256x64.sv"]
 name = "hub_port"
 lef  = "build/hub_port/views/hub_port.lef"
 gds  = "build/hub_port/results/6_final.gds"
-lib  = { slow = "build/hub_port/views/hub_port_slow.lib", fast = "build/hub_port/views/hub_port_fast.lib" }
+
+[macro.lib]
+slow    = "build/hub_port/views/hub_port_slow.lib"
+typical = "build/hub_port/views/hub_port_typical.lib"
+fast    = "build/hub_port/views/hub_port_fast.lib"
 
 # ==========================================================================
 # Modes
@@ -66,27 +70,30 @@ load_ff   = 10
 # ==========================================================================
 # Crossings
 # ==========================================================================
+# Shift mode needs no entries of its own. With scan_en held at 1 it only
+# shifts the chains, and sign-off searches no crossing in it.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
+to     = ["u_clocks.u_*_reset.*", "u_ahb.u_*_sync.*"]
 modes  = ["func"]
-reason = "chip and AHB-Lite resets, asynchronous at the pins (Lutetium-HUB Interface Specification, section 3.2)"
+reason = "both resets assert asynchronously at the pins and clear only two-flop synchroniser chains, whose outputs change on their own clocks once released (Lutetium-HUB Specification, section 4.3)"
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "hresetn"]
-modes  = ["shift"]
-reason = "in scan shift the resets are timed inputs on CLK_CORE, and the HCLK domain runs on CLK_CORE"
+from   = ["hresetn"]
+modes  = ["func"]
+reason = "hresetn is released on an HCLK edge, as AHB-Lite requires, and the slave's HCLK registers take it as a synchronous reset. The SDC bounds the pin by a 1 ns maximum delay without a hold check, so these paths count as crossings"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb.request_toggle", "u_ahb.ack_toggle", "u_ahb.irq_level", "u_clocks.core_rst_n"]
+from   = ["u_ahb.request_toggle", "u_ahb.ack_toggle", "u_regs.irq_level", "u_clocks.u_core_reset.*"]
 reason = "toggle handshake of a register access, interrupt level and core reset status between HCLK and CLK_CORE"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb.*"]
-reason = "address, write data and read data held steady while the handshake toggles cross"
+from   = ["u_ahb.*", "u_regs.response_data"]
+reason = "address and write data held on HCLK, and read data held on CLK_CORE, while the handshake toggles cross"
 
 # ==========================================================================
 # Scan
@@ -96,3 +103,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after global placement"
+
+# ==========================================================================
+# Structure
+# ==========================================================================
+[[allow]]
+what   = "latch"
+names  = ["scan_slot*_lockup_*"]
+reason = "lockup latches where a slot's chain passes from one clock tree to the next, open while the launching clock is low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hsize", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every access moves a whole word and BUSY counts as IDLE, so the size, the byte address and the low transfer type bit are not read"
+
+# ==========================================================================
+# Power and IR drop
+# ==========================================================================
+# The IR-drop target holds at SS. The partitions draw their own run's
+# power, so both levels use that corner.
+[power]
+workload = "test=workload"
+mode     = "func"
+corner   = "SS"

@@ -4,6 +4,10 @@
 include = "signoff/hub_port.limits.toml"
 design = "designs/hub_port.json"
 
+# The top's bench runs all eight copies of the netlist in gate simulation,
+# so every time-out is doubled.
+patience = 2
+
 # The divided clocks are rooted at the clock inputs, which the top drives
 # from the partition's own clock gates on CLK_CORE.
 related_clocks = [["CLK_CORE", "CLK_D2", "CLK_D4"]]
@@ -123,3 +127,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and their chains stitched after global placement"
+
+# ==========================================================================
+# Structure
+# ==========================================================================
+[[allow]]
+what   = "latch"
+names  = ["scan_chain*_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to the next, open while the launching clock is low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pcs_rx_start", "tx_grant_drop"]
+reason = "the receive path aligns on framing symbols and not on the 128-bit block start, and a dropped head leaves on rx_hd_ as any granted head does, so neither flag is read"
+
+# ==========================================================================
+# Power and IR drop
+# ==========================================================================
+# The top's M6 straps cross the M5 supply pins every 4.32 um, so the pins
+# are fed over their length. The top counts each copy at this run's power,
+# so both levels use the SS corner of the IR-drop target.
+[power]
+workload = "test=workload"
+mode     = "func"
+corner   = "SS"
