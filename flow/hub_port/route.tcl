@@ -18,7 +18,7 @@ if {![grt::have_routes]} {
 # Detailed route
 # --------------------------------------------------------------------------
 set_routing_layers -signal M2-M5 -clock M4-M5
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+detailed_route \
   -droute_end_iter 64 -verbose 1 \
   -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 \
   -output_maze $reports/route_maze.log

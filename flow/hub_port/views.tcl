@@ -62,6 +62,22 @@ set_clock_latency -source 0 [get_clocks {CLK_D2 CLK_D4}]
 delete_generated_clock [get_clocks {CLK_D2_OUT CLK_D4_OUT}]
 
 # --------------------------------------------------------------------------
+# Divided-clock insertion after the clock pins
+# --------------------------------------------------------------------------
+# The top counts its PCS ports from the partition's CLK_D4 registers, which
+# it can't see, so it adds their mean arrival after the clk_d4 pin.
+foreach {clock port} {CLK_D2 clk_d2 CLK_D4 clk_d4} {
+  set pin_arrival [get_property [get_ports $port] arrival_max_rise]
+  set sum 0.0
+  set pins [all_registers -clock $clock -clock_pins]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
+  }
+  set inside [expr {$sum / (2 * [llength $pins]) - $pin_arrival}]
+  puts [format "insertion %s %s: registers %.1f ps after %s" $corner $clock $inside $port]
+}
+
+# --------------------------------------------------------------------------
 # Timing view
 # --------------------------------------------------------------------------
 set liberty [file join $views hub_port_$corner.lib]
