@@ -80,7 +80,7 @@ Port               Dir   Width   Clock     Description
 clk_core           in    1                 core clock, 1.0 GHz
 hclk               in    1                 AHB-Lite clock, 200 MHz
 rst_n              in    1       async     chip reset, active low, synchronised inside
-hresetn            in    1       async     AHB-Lite reset, active low, synchronised inside
+hresetn            in    1       HCLK      AHB-Lite reset, active low, released on an HCLK edge
 div_sync           in    1       CLK_CORE  divider phase pulse (section 2.2)
 pcs<k>_*           \-    \-      CLK_D4    PCS interface of port k (section 4.2)
 ahb_hsel           in    1       HCLK      slave select

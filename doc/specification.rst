@@ -393,11 +393,10 @@ The end of each reset is seen at the ports as follows:
   access in the first HCLK cycle after ``rst_n`` rises therefore gets ERROR
   and has no effect. An access that starts eight or more HCLK cycles after
   ``rst_n`` rises is served normally.
-- The slave's synchronised reset ends on the second HCLK rising edge after
-  ``hresetn`` rises, so its first address phase is sampled on the third. A
-  transfer whose address phase is sampled on that edge or later is served
-  normally, and the end of ``hresetn`` never starts a register access by
-  itself.
+- The slave takes ``hresetn`` as a synchronous reset, so a transfer whose
+  address phase is sampled on the first HCLK rising edge after ``hresetn``
+  rises, or later, is served normally. The end of ``hresetn`` never starts
+  a register access by itself.
 - A port's PCS interface has left reset, after ``rst_n`` or a port reset, in
   the CLK_D4 cycle in which ``pcs_tx_valid`` first rises with the link up. A
   block received from that cycle on is taken.
