@@ -176,10 +176,14 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks. The partition runs whole before the top.
+ROUTED_VIEWS := PARTITION_LEF=$(PORT)/views/hub_port.lef \
+                PARTITION_SLOW_LIB=$(PORT)/views/hub_port_slow.lib \
+                PARTITION_FAST_LIB=$(PORT)/views/hub_port_fast.lib
+
 signoff:
 	$(MAKE) route-hub_port views-hub_port
 	$(SIGNOFF) run signoff/hub_port.toml --out build/signoff/hub_port
-	$(MAKE) final-hub
+	$(MAKE) final-hub $(ROUTED_VIEWS)
 	$(SIGNOFF) run signoff/hub.toml --out build/signoff/hub
 	$(MAKE) xcheck scan-sim flat-timing
 

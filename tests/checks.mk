@@ -15,8 +15,8 @@ xcheck:
 # --------------------------------------------------------------------------
 # Scan shift through every chain
 # --------------------------------------------------------------------------
-SCAN_PORT_DB ?= build/hub_port/results/3_2_place.odb
-SCAN_TOP_DB  ?= build/hub/results/3_2_place.odb
+SCAN_PORT_DB ?= build/hub_port/results/6_final.odb
+SCAN_TOP_DB  ?= build/hub/results/6_final.odb
 
 scan-sim:
 	SCAN_OUT=$(CHECKS)/scan SCAN_PORT_DB=$(SCAN_PORT_DB) FLOW_HOME=$(FLOW_HOME) \

@@ -42,6 +42,8 @@ abstract-hub: $(ABSTRACT)/hub_port.lef $(ABSTRACT)/hub_port_slow.lib $(ABSTRACT)
 
 # Synthesis reads the partition's LEF and slow view as a hardened block.
 $(TOP)/results/1_synth.odb: $(PARTITION_LEF) $(PARTITION_SLOW_LIB)
+$(TOP)/results/1_synth.odb: export HUB_PORT_LEF = $(CURDIR)/$(PARTITION_LEF)
+$(TOP)/results/1_synth.odb: export HUB_PORT_LIB = $(CURDIR)/$(PARTITION_SLOW_LIB)
 
 # --------------------------------------------------------------------------
 # Stages

@@ -57,6 +57,10 @@ $(eval $(call view,slow,))
 $(eval $(call view,typical,$(PORT_VIEWS)/hub_port_slow.lib))
 $(eval $(call view,fast,$(PORT_VIEWS)/hub_port_slow.lib))
 
+# The slow session writes the abstract, the netlist and the SPEF.
+$(PORT_VIEWS)/hub_port.lef $(PORT_VIEWS)/hub_port.v $(PORT_VIEWS)/hub_port.spef: $(PORT_VIEWS)/hub_port_slow.lib
+	@test -f $@
+
 views-hub_port: $(foreach corner,slow typical fast,$(PORT_VIEWS)/hub_port_$(corner).lib)
 
 # ==========================================================================

@@ -53,8 +53,8 @@ if {[info exists ::env(SCAN_PARTITION_CHAINS)]} {
 # Tracing
 # --------------------------------------------------------------------------
 # From a net, the next chain element is the one scan input, block scan
-# input or scan output reached through buffers and inverters alone. Any
-# other count means a broken or forked chain.
+# input or scan output reached through buffers, inverters and lockup
+# latches alone. Any other count means a broken or forked chain.
 proc next_element {net} {
   set found {}
   set pending [list [list $net 0]]
@@ -79,6 +79,8 @@ proc next_element {net} {
         lappend found [list block $iterm $inversions]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         lappend pending [list [[$inst findITerm Y] getNet] $inversions]
+      } elseif {[regexp {^DLL} $master] && $pin eq "D"} {
+        lappend pending [list [[$inst findITerm Q] getNet] $inversions]
       } elseif {[regexp {^INV} $master]} {
         lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
       }
