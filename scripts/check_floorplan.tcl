@@ -63,13 +63,25 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![$master isBlock] && ![string match FILLER* [$master getName]]} {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
+
+# A routed database is held to the routed figure itself
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set growth 1.0
+}
 set placed [expr {100.0 * $cell_area / $core_area}]
 set limit  [expr {$routed_utilization / $growth}]
-set message [format "placed utilization %.1f%% (projected routed %.1f%%), at most %.1f%% placed" \
+set message [format "utilization %.1f%% (projected routed %.1f%%), at most %.1f%% at this stage" \
   $placed [expr {$placed * $growth}] $limit]
 if {$placed > $limit} {
   fail $message floorplan_utilization

@@ -90,13 +90,24 @@ source /opt/signoff/sdc.tcl
 # --------------------------------------------------------------------------
 # PCS (CLK_D4)
 # --------------------------------------------------------------------------
-set pcs_clock [at_mean_arrival CLK_D4]
-set pcs_inputs  [get_ports {pcs*_rx_* pcs*_tx_ready pcs*_link_up pcs*_gen2}]
-set pcs_outputs [get_ports {pcs*_tx_data* pcs*_tx_valid pcs*_tx_start pcs*_tx_type}]
-set_input_delay  {*}$pcs_clock -max 1500 $pcs_inputs
-set_input_delay  {*}$pcs_clock -min 0    $pcs_inputs
-set_output_delay {*}$pcs_clock -max 1500 $pcs_outputs
-set_output_delay {*}$pcs_clock -min 0    $pcs_outputs
+# The PCS registers are clocked to match the partition's CLK_D4 registers,
+# which sit inside the hardened block where at_mean_arrival does not look.
+# Each port's PCS pins therefore count from its partition's clk_d4 pin plus
+# the mean register insertion behind that pin, as the partition's views
+# report it (197.5 ps at SS and 123.0 ps at FF): the slow corner's for
+# maximum delays, the fast corner's for minimum delays.
+set pcs_inside_late  198
+set pcs_inside_early 123
+
+foreach port $ports {
+  set pcs_clock   [list -clock CLK_D4 -reference_pin [get_pins u_port$port/clk_d4]]
+  set pcs_inputs  [get_ports "pcs${port}_rx_* pcs${port}_tx_ready pcs${port}_link_up pcs${port}_gen2"]
+  set pcs_outputs [get_ports "pcs${port}_tx_data* pcs${port}_tx_valid pcs${port}_tx_start pcs${port}_tx_type"]
+  set_input_delay  {*}$pcs_clock -max [expr {1500 + $pcs_inside_late}]  $pcs_inputs
+  set_input_delay  {*}$pcs_clock -min [expr {0 + $pcs_inside_early}]    $pcs_inputs
+  set_output_delay {*}$pcs_clock -max [expr {1500 - $pcs_inside_early}] $pcs_outputs
+  set_output_delay {*}$pcs_clock -min [expr {0 - $pcs_inside_late}]     $pcs_outputs
+}
 
 # --------------------------------------------------------------------------
 # Divider sync and scan (CLK_CORE)

@@ -146,10 +146,11 @@ foreach iterm $srams {
 # The partitions' clock pins hang on a trunk of their own along the north
 # edge of the partition row: a root buffer at the middle, one buffer for
 # each half and one for each pair of slots, so every pin sees the same
-# three buffers and the same length of wire. A partition's registers lag
-# its pin by its own tree, and its divided-clock registers also by the
-# clock gate and the loop, so the trunk must reach the pins well before the
-# top's registers. The lags are read from the partition's slow view.
+# three buffers and the same length of wire. The rx_ and tx_ buses meet
+# the partition's CLK_D2 registers, which lag its clk_core pin by the clock
+# gate, the loop and their own tree, so the pins lead the top's registers
+# by that lag, read from the partition's slow view. The few cfg_ and stat_
+# bits meet its CLK_CORE registers, which lag less.
 set view [read [set file [open $::env(PARTITION_SLOW_LIB)]]]
 close $file
 
@@ -162,7 +163,7 @@ proc view_value {view pin kind} {
 
 set core_lag    [view_value $view clk_core max_clock_tree_path]
 set divided_lag [expr {[view_value $view clk_d2_out combinational] + [view_value $view clk_d2 max_clock_tree_path]}]
-set pin_lead    [expr {($core_lag + $divided_lag) / 2.0}]
+set pin_lead    $divided_lag
 puts [format "partition lags: core %.1f ps, divided %.1f ps, pin lead %.1f ps" $core_lag $divided_lag $pin_lead]
 
 proc trunk_buffer {name x y input} {
@@ -210,10 +211,61 @@ for {set half 0} {$half < 2} {incr half} {
 global_connect
 
 # --------------------------------------------------------------------------
-# Legalisation and reports
+# Register tree delay
 # --------------------------------------------------------------------------
+# The trunk reaches the partition pins sooner than the pin lead asks, so
+# the top's registers, with the SRAMs on their tree, are delayed at the
+# register tree's root until they meet the partitions' CLK_D2 registers.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+proc mean_pin_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no clock arrives at [lindex $pins 0] and the rest"
+  }
+  return [expr {$total / $count}]
+}
+
+set flop_pins {}
+foreach pin [all_registers -clock CLK_CORE -clock_pins] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_pins [get_full_name $pin]
+  }
+}
+set port_pins [lmap iterm $partitions {string cat [[$iterm getInst] getName] /clk_core}]
+set target [expr {[mean_pin_arrival $port_pins] + $pin_lead}]
+set register_roots {}
+foreach iterm [$core_net getITerms] {
+  if {[[$iterm getInst] getName] ne "clktrunk_root"} {
+    lappend register_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set stages 0
+set root_inst [$block findInst [get_full_name [get_cells -of_objects [lindex $register_roots 0]]]]
+set location [lmap coordinate [$root_inst getLocation] {ord::dbu_to_microns $coordinate}]
+while {[mean_pin_arrival $flop_pins] < $target - 15.0 && $stages < 12} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_roots \
+    -buffer_name clk_core_delay -net_name clk_core_delay_net -location $location
+  estimate_parasitics -placement
+  incr stages
+}
+puts [format "register tree: %d delay stages, registers %.1f ps against %.1f ps" \
+  $stages [mean_pin_arrival $flop_pins] $target]
+
+# --------------------------------------------------------------------------
+# Legalisation and reports
+# --------------------------------------------------------------------------
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

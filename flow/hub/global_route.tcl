@@ -7,13 +7,6 @@ open_stage $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 bar_cells
-leave_pcs_hold
-
-# The partitions' divided-clock registers lag their clk_core pins by far
-# more than their core registers in the first views, so no single tap
-# suits both. Hold into the tx_ pins waits for balanced partition trees
-# rather than a quarter nanosecond of buffers on every bit.
-set_false_path -hold -to [get_pins u_port*/tx_*]
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
 

@@ -19,7 +19,10 @@ detailed_route \
 # --------------------------------------------------------------------------
 # Filler cells
 # --------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
+# Plain fillers of every Vt close the rows, since a filler must match its
+# neighbours' implant. Decap cells are left out, because their M1 can break
+# spacing to wires that are already routed.
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
 

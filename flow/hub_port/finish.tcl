@@ -12,11 +12,26 @@ set block [ord::get_db_block]
 # --------------------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------------------
-# Plain fillers close every row. Decap cells are left out, because their
-# M1 can break spacing to wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of every Vt close the rows, since a filler must match its
+# neighbours' implant. Decap cells are left out, because their M1 can break
+# spacing to wires that are already routed.
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 check_placement -verbose
 global_connect
+
+# --------------------------------------------------------------------------
+# Net names
+# --------------------------------------------------------------------------
+# The clock balance gave its delay buffers and their nets the same names,
+# and SPEF then reads a node of such a net as a pin of the buffer.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that shared a cell's name"
 
 # --------------------------------------------------------------------------
 # Final checks

@@ -65,15 +65,15 @@ delete_generated_clock [get_clocks {CLK_D2_OUT CLK_D4_OUT}]
 # Divided-clock insertion after the clock pins
 # --------------------------------------------------------------------------
 # The top counts its PCS ports from the partition's CLK_D4 registers, which
-# it can't see, so it adds their mean arrival after the clk_d4 pin.
+# it can't see, so it adds their mean arrival after the clk_d4 pin. With no
+# source latency, the arrival at a register is that insertion.
 foreach {clock port} {CLK_D2 clk_d2 CLK_D4 clk_d4} {
-  set pin_arrival [get_property [get_ports $port] arrival_max_rise]
   set sum 0.0
   set pins [all_registers -clock $clock -clock_pins]
   foreach pin $pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
   }
-  set inside [expr {$sum / (2 * [llength $pins]) - $pin_arrival}]
+  set inside [expr {$sum / (2 * [llength $pins])}]
   puts [format "insertion %s %s: registers %.1f ps after %s" $corner $clock $inside $port]
 }
 
