@@ -239,8 +239,9 @@ if {$high} {
 # Scan chains
 # --------------------------------------------------------------------------
 # Each chain is traced from its scan input through SI and QN to its scan
-# output, across the buffers and inverters that repair inserts. Every scan
-# flop is on exactly one chain, the chains are balanced, and no flop with an
+# output, across the buffers and inverters that repair inserts and the
+# lockup latches where a chain changes clock tree. Every scan flop is on
+# exactly one chain, the chains are balanced, and no flop with an
 # asynchronous reset (a synchroniser's) is on one.
 proc next_on_chain {net scan_out} {
   set nets [list $net]
@@ -258,7 +259,8 @@ proc next_on_chain {net scan_out} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list flop $inst]
         }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master] || ([regexp {^DLL} $master] && [[$iterm getMTerm] getName] eq "D")} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend buffered [$output getNet]
