@@ -161,10 +161,9 @@ proc view_value {view pin kind} {
   return $value
 }
 
-set core_lag    [view_value $view clk_core max_clock_tree_path]
-set divided_lag [expr {[view_value $view clk_d2_out combinational] + [view_value $view clk_d2 max_clock_tree_path]}]
-set pin_lead    $divided_lag
-puts [format "partition lags: core %.1f ps, divided %.1f ps, pin lead %.1f ps" $core_lag $divided_lag $pin_lead]
+set core_lag [view_value $view clk_core max_clock_tree_path]
+set d2_tree  [view_value $view clk_d2 max_clock_tree_path]
+puts [format "partition trees: CLK_CORE %.1f ps, CLK_D2 %.1f ps after their pins" $core_lag $d2_tree]
 
 proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
@@ -236,6 +235,17 @@ proc mean_pin_arrival {pins} {
   }
   return [expr {$total / $count}]
 }
+
+# A partition's CLK_D2 registers lag its clk_d2 pin by their tree, and the
+# pin lags clk_core by the divider gate and the loop through the top.
+sta::worst_slack_cmd max
+set lags {}
+foreach iterm $partitions {
+  set port [[$iterm getInst] getName]
+  lappend lags [expr {[clock_arrival $port/clk_d2] - [clock_arrival $port/clk_core] + $d2_tree}]
+}
+set pin_lead [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}]
+puts [format "partition CLK_D2 registers %.1f ps after the clk_core pin" $pin_lead]
 
 set flop_pins {}
 foreach pin [all_registers -clock CLK_CORE -clock_pins] {

@@ -27,7 +27,8 @@ $(PORT)/results/$(2).odb: $(PORT)/stamps/$(2).sha
 endef
 
 $(eval $(call backend_stage,cts,4_cts,3_2_place))
-$(eval $(call backend_stage,global_route,5_1_grt,4_cts))
+$(eval $(call backend_stage,shift_hold,4_2_shift_hold,4_cts))
+$(eval $(call backend_stage,global_route,5_1_grt,4_2_shift_hold))
 $(eval $(call backend_stage,route,5_2_route,5_1_grt))
 $(eval $(call backend_stage,finish,6_final,5_2_route))
 
