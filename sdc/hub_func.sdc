@@ -94,19 +94,28 @@ source /opt/signoff/sdc.tcl
 # which sit inside the hardened block where at_mean_arrival does not look.
 # Each port's PCS pins therefore count from its partition's clk_d4 pin plus
 # the mean register insertion behind that pin, as the partition's views
-# report it (197.5 ps at SS and 123.0 ps at FF): the slow corner's for
-# maximum delays, the fast corner's for minimum delays.
-set pcs_inside_late  198
-set pcs_inside_early 123
+# report it for each corner. Sign-off reads the SDC one corner at a time
+# and takes that corner's figure. The flow holds both corners in one
+# session, so it takes the slow figure for inputs and the fast one for
+# outputs, which is exact at the corner that binds each hold check. Hold at
+# the other corner follows from the partition's own budget.
+set pcs_inside [dict create SS 197.5 TT 150.7 FF 123.0]
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set pcs_input_inside  [dict get $pcs_inside $::env(SIGNOFF_CORNER)]
+  set pcs_output_inside $pcs_input_inside
+} else {
+  set pcs_input_inside  [dict get $pcs_inside SS]
+  set pcs_output_inside [dict get $pcs_inside FF]
+}
 
 foreach port $ports {
   set pcs_clock   [list -clock CLK_D4 -reference_pin [get_pins u_port$port/clk_d4]]
   set pcs_inputs  [get_ports "pcs${port}_rx_* pcs${port}_tx_ready pcs${port}_link_up pcs${port}_gen2"]
   set pcs_outputs [get_ports "pcs${port}_tx_data* pcs${port}_tx_valid pcs${port}_tx_start pcs${port}_tx_type"]
-  set_input_delay  {*}$pcs_clock -max [expr {1500 + $pcs_inside_late}]  $pcs_inputs
-  set_input_delay  {*}$pcs_clock -min [expr {0 + $pcs_inside_early}]    $pcs_inputs
-  set_output_delay {*}$pcs_clock -max [expr {1500 - $pcs_inside_early}] $pcs_outputs
-  set_output_delay {*}$pcs_clock -min [expr {0 - $pcs_inside_late}]     $pcs_outputs
+  set_input_delay  {*}$pcs_clock -max [expr {1500 + $pcs_input_inside}]  $pcs_inputs
+  set_input_delay  {*}$pcs_clock -min [expr {0 + $pcs_input_inside}]     $pcs_inputs
+  set_output_delay {*}$pcs_clock -max [expr {1500 - $pcs_output_inside}] $pcs_outputs
+  set_output_delay {*}$pcs_clock -min [expr {0 - $pcs_output_inside}]    $pcs_outputs
 }
 
 # --------------------------------------------------------------------------

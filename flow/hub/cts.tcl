@@ -254,7 +254,11 @@ foreach pin [all_registers -clock CLK_CORE -clock_pins] {
   }
 }
 set port_pins [lmap iterm $partitions {string cat [[$iterm getInst] getName] /clk_core}]
-set target [expr {[mean_pin_arrival $port_pins] + $pin_lead}]
+# The top's registers stop at 580 ps, within the 600 ps limit on CLK_CORE
+# insertion with the late derate in, and the rx_ and tx_ buses take the
+# rest of the skew to the partitions' CLK_D2 registers.
+set insertion_cap 580.0
+set target [expr {min([mean_pin_arrival $port_pins] + $pin_lead, $insertion_cap)}]
 set register_roots {}
 foreach iterm [$core_net getITerms] {
   if {[[$iterm getInst] getName] ne "clktrunk_root"} {
