@@ -27,10 +27,10 @@ $(PORT)/results/$(2).odb: $(PORT)/stamps/$(2).sha
 endef
 
 $(eval $(call backend_stage,cts,4_cts,3_2_place))
-$(eval $(call backend_stage,shift_hold,4_2_shift_hold,4_cts))
-$(eval $(call backend_stage,global_route,5_1_grt,4_2_shift_hold))
-$(eval $(call backend_stage,route,5_2_route,5_1_grt))
-$(eval $(call backend_stage,finish,6_final,5_2_route))
+$(eval $(call backend_stage,global_route,5_1_grt,4_cts))
+$(eval $(call backend_stage,shift_hold,5_2_shift_hold,5_1_grt))
+$(eval $(call backend_stage,route,5_3_route,5_2_shift_hold))
+$(eval $(call backend_stage,finish,6_final,5_3_route))
 
 # The finish stage streams the GDS beside its database.
 $(PORT)/results/6_final.gds: $(PORT)/results/6_final.odb

@@ -51,10 +51,11 @@ foreach gate $divider_gates {
 # --------------------------------------------------------------------------
 # Far clock sinks
 # --------------------------------------------------------------------------
-# The tree builder can put a few registers on a leaf tens of microns away,
-# such as the CLK_D4 reset synchroniser by the north edge on a leaf among
-# the PCS registers, which breaks the clock slew limit. Such sinks get a
-# buffer of their own beside them.
+# The tree builder can put a register on a leaf tens of microns away, such
+# as the CLK_D4 reset synchroniser, placed by the rst_n pin on the north
+# edge but clocked from a leaf among the PCS registers, which breaks the
+# clock slew limit. Such a register moves next to its leaf buffer, where
+# its own domain's registers are, and legalization finds it a site.
 set far_limit 30.0
 foreach net [$block getNets] {
   set driver ""
@@ -67,26 +68,16 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getLocation] driver_x driver_y
-  set far {}
-  set sum_x 0
-  set sum_y 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$inst getLocation] x y
     if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $far_limit} {
-      lappend far [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      incr sum_x $x
-      incr sum_y $y
+      $inst setLocation $driver_x $driver_y
+      puts "moved [$inst getName] beside [$driver getName]"
     }
-  }
-  if {[llength $far]} {
-    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] \
-                       [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far \
-      -buffer_name far_clock -net_name far_clock_net -location $location
-    puts "[llength $far] far sinks of [$net getName] on their own buffer"
   }
 }
 

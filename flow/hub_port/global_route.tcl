@@ -47,7 +47,7 @@ estimate_parasitics -global_routing
 # flat timing.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_utilization 75
 repair_timing -hold -hold_margin 15 -max_utilization 75 -max_buffer_percent 40
 detailed_placement
