@@ -863,6 +863,58 @@ module hub_tb;
       drain(20000, what);
     endtask
 
+    // LBAD behind an LCSTART with one bad symbol, in each of its four places,
+    // is taken and answered with LRTY. With two bad symbols the quad is no
+    // ordered set, so the LBAD behind it must not start a retry.
+    task command_start_symbols(input int port);
+      logic [63:0] block;
+      int          lrty_before;
+
+      lrty_before = link[port].lrty_seen;
+      link[port].lrty_allowed = 4;
+      for (int bad = 0; bad < 8; bad++) begin
+        block = command_block(COMMAND_LBAD, 0, 0, 0);
+        block[8 * (bad % 4) +: 8] = 8'h55;
+        if (bad >= 4)
+          block[8 * ((bad + 1) % 4) +: 8] = 8'h55;
+        link[port].raw_commands.push_back(block);
+        while (link[port].raw_commands.size() > 0)
+          cycles(4);
+        cycles(200);
+      end
+
+      if (link[port].lrty_seen - lrty_before != 4)
+        fail($sformatf("LCSTART symbols: port %0d answered %0d of 8 LBADs with LRTY, expected 4", port,
+                       link[port].lrty_seen - lrty_before));
+      link[port].lrty_allowed = 0;
+      port_errors_expect(port, 0, 0, 4, 4, "LBAD behind LCSTART with one or two bad symbols");
+      reg_write(REG_STAT_CLEAR, 32'(1 << port));
+    endtask
+
+    // Every ordered set, whole and with one bad symbol, as payload data in
+    // both directions. The receiver looks for ordered sets only where one
+    // may start, so these quads must arrive as sent.
+    task symbols_as_data();
+      logic [31:0] sets [6];
+      logic [31:0] near;
+      hub_packet   packet;
+
+      sets = '{HPSTART, DPHSTART, LCSTART, DPPSTART, DPPEND, DPPABORT};
+      for (int k = 1; k < 8; k++)
+        for (int down = 0; down < 2; down++) begin
+          packet = make(down ? 0 : k, TYPE_DP, 48, down ? k : 0, XFER_BULK);
+          packet.data.delete();
+          foreach (sets[i]) begin
+            near = sets[i];
+            near[8 * ((i + k) % 4) +: 8] = 8'h00;
+            packet.data.push_back(sets[i]);
+            packet.data.push_back(near);
+          end
+          send(packet);
+        end
+      drain(20000, "ordered sets as payload data");
+    endtask
+
     // STAT_CLEAR while port 2 counts a framing error in every CLK_D2 cycle.
     // Each command has a bad start byte and a bad copy, so it counts two.
     task clear_during_errors();
@@ -1002,6 +1054,18 @@ module hub_tb;
       drain(20000, "length over 1,024 bytes");
       port_errors_expect(2, 0, scoreboard.expected_payload_errors[2], 0, 0, "length over 1,024 bytes");
 
+      // Length over 1,024 bytes and an aborted payload: the DPPABORT ends it,
+      // so the packets right behind it are framed
+      packet = make(2, TYPE_DP, 64, 0, XFER_BULK);
+      packet.dw1[31:16] = 16'd2000;
+      packet.inject     = INJECT_ABORT;
+      send(packet);
+      send_new(2, TYPE_DP, 64, 0, XFER_BULK);
+      send_new(2, TYPE_TP, 0, 0, XFER_BULK);
+      send_new(2, TYPE_DP, 8, 0, XFER_INTERRUPT);
+      drain(20000, "aborted payload over 1,024 bytes");
+      port_errors_expect(2, 0, scoreboard.expected_payload_errors[2], 0, 0, "aborted payload over 1,024 bytes");
+
       // Header with the wrong sequence number
       packet = make(7, TYPE_TP, 0, 0, XFER_BULK);
       packet.inject = INJECT_SEQUENCE;
@@ -1042,6 +1106,8 @@ module hub_tb;
       drain(20000, "bad framing symbol");
       port_errors_expect(5, 0, 0, 3, 0, "one bad framing symbol");
 
+      symbols_as_data();
+
       // One bad link command copy
       link[6].bad_copy_next_command = 1;
       send_new(0, TYPE_TP, 0, 6, XFER_BULK);
@@ -1071,6 +1137,7 @@ module hub_tb;
         port_errors_expect(k, 0, 0, 0, 0, "after STAT_CLEAR");
       discards_expect("errors: no discards");
 
+      command_start_symbols(3);
       command_backlog();
       retry_slot_gate(6);
       credit_refused(5, command_block(COMMAND_LCRD1, (link[5].next_credit_letter[0] + 1) % 4, 0, 0),
