@@ -99,7 +99,7 @@ source /opt/signoff/sdc.tcl
 # session, so it takes the slow figure for inputs and the fast one for
 # outputs, which is exact at the corner that binds each hold check. Hold at
 # the other corner follows from the partition's own budget.
-set pcs_inside [dict create SS 197.5 TT 150.5 FF 122.9]
+set pcs_inside [dict create SS 197.0 TT 150.1 FF 122.5]
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set pcs_input_inside  [dict get $pcs_inside $::env(SIGNOFF_CORNER)]
   set pcs_output_inside $pcs_input_inside

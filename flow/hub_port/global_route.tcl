@@ -42,14 +42,14 @@ estimate_parasitics -global_routing
 # Each repair moves cells, so the nets it touches are routed again
 # incrementally after detailed placement.
 # Both test enables are released, so that repair_design also buffers the
-# scan_mode net to the clock gates' SE pins. Hold keeps 15 ps for the
+# scan_mode net to the clock gates' SE pins. Hold keeps 8 ps for the
 # difference between these estimates and extraction, and for the top's
-# flat timing.
+# flat timing; 15 ps put 3,134 endpoints under repair.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_utilization 75
-repair_timing -hold -hold_margin 15 -max_utilization 75 -max_buffer_percent 40
+repair_timing -hold -hold_margin 8 -max_utilization 75 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 set_case_analysis 0 [get_ports {scan_mode scan_en}]

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.15
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 5
+repair_timing -hold -hold_margin 8 -max_utilization 75 -max_buffer_percent 5
 
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
