@@ -227,7 +227,10 @@ bytes, and occupies ceil(n/8) words of 64 bits in its ring. Each payload
 starts on a word boundary, and its first quad is bits 31:0 of its first word.
 A zero-length payload has ``rx_pl_first`` and ``rx_pl_end`` without data and
 occupies no word. When ``rx_pl_good`` is 0 the top rewinds the ring's write
-pointer to the start of that payload.
+pointer to the start of that payload. A link that drops after the start
+marker but before the first quad ends the payload with ``rx_pl_end`` and
+``rx_pl_good`` low but without ``rx_pl_first``. Nothing of it was written,
+so the top leaves the write pointer where it is.
 
 ``rx_head_dest`` is meaningful on port 0 only and is 0 elsewhere. Its codes
 are: 0 the hub itself (mailbox), 1 to 7 a downstream port, 8 an invalid

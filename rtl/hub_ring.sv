@@ -34,6 +34,7 @@ module hub_ring (
   logic [7:0]  read_pointer  [2];
   logic [31:0] low_quad;
   logic        low_pending;
+  logic        payload_open;
   logic        write_ring;
   logic        write_pending;
   logic [7:0]  write_address;
@@ -65,6 +66,7 @@ module hub_ring (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       low_pending   <= 1'b0;
+      payload_open  <= 1'b0;
       write_ring    <= 1'b0;
       write_pending <= 1'b0;
       write_address <= 8'd0;
@@ -78,6 +80,7 @@ module hub_ring (
       if (payload_first) begin
         start_pointer[payload_ring] <= write_pointer[payload_ring];
         write_ring                  <= payload_ring;
+        payload_open                <= 1'b1;
       end
 
       if (payload_valid) begin
@@ -91,9 +94,13 @@ module hub_ring (
         write_pointer[write_ring] <= write_pointer[write_ring] + 8'd1;
       end
 
+      // A link that drops between the start marker and the first quad ends
+      // a payload that never opened. Nothing of it was written, so the
+      // previous payload's start must not be taken for its own.
       if (payload_end) begin
-        low_pending <= 1'b0;
-        if (!payload_good) begin
+        low_pending  <= 1'b0;
+        payload_open <= 1'b0;
+        if (!payload_good && (payload_open || payload_first)) begin
           write_pointer[write_ring] <= start_pointer[write_ring];
         end
       end

@@ -818,6 +818,13 @@ package hub_link_pkg;
       end
       low          = next_quad(slot);
       high         = next_quad(slot + 1);
+
+      // Link lost right after a payload start
+      if (control.drop_after_payload_start && high == DPPSTART) begin
+        control.drop_after_payload_start = 0;
+        control.link_up                  = 0;
+      end
+
       pcs_rx_data  = {high, low};
       pcs_rx_valid = 1;
       pcs_rx_type  = 1;

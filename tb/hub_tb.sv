@@ -1766,6 +1766,38 @@ module hub_tb;
         fail($sformatf("port 0 reset across a header: port %0d never received the cut packet", destination));
     endtask
 
+    // The partner's link goes down after a block whose last quad is DPPSTART,
+    // so the payload ends before its first quad reaches the top. The packets
+    // that the port takes after the link returns must keep their payloads.
+    task link_drop_after_payload_start(input int port);
+      int attempts;
+
+      send_new(port, TYPE_DP, 64, 0, XFER_BULK);
+      drain(20000, "before the link drop after DPPSTART");
+
+      // A TP ahead of every other packet moves DPPSTART by one quad
+      link[port].drop_after_payload_start = 1;
+      attempts = 0;
+      while (link[port].link_up && attempts < 8) begin
+        if (attempts % 2)
+          send_new(port, TYPE_TP, 0, 0, XFER_BULK);
+        send_new(port, TYPE_DP, 64 + 4 * attempts, 0, XFER_BULK);
+        wait_idle(4000, "packets ahead of the link drop");
+        cycles(100);
+        attempts++;
+      end
+      link[port].drop_after_payload_start = 0;
+      if (link[port].link_up)
+        fail($sformatf("link drop after DPPSTART: no DPPSTART of port %0d ended a block", port));
+
+      cycles(200);
+      link[port].link_up = 1;
+      wait_links("after the link drop after DPPSTART");
+      for (int i = 0; i < 4; i++)
+        send_new(port, TYPE_DP, 48 + 40 * i, 0, XFER_BULK);
+      drain(20000, "after the link drop after DPPSTART");
+    endtask
+
     task test_rings();
       hub_packet packet;
       hub_packet old_packet;
@@ -1888,6 +1920,8 @@ module hub_tb;
       header_cut_sweep(6);
       mixed_traffic(30, 8'hFF);
       drain(60000, "after the resets in mid-payload");
+
+      link_drop_after_payload_start(3);
     endtask
 
     // ----------------------------------------------------------------------

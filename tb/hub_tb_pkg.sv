@@ -236,6 +236,7 @@ package hub_tb_pkg;
     // One-shot injections
     bit          lbad_next_header;
     bit          bad_copy_next_command;
+    bit          drop_after_payload_start;
     logic [63:0] raw_commands[$];
     int          lrty_allowed;
 
@@ -280,6 +281,7 @@ package hub_tb_pkg;
       ordered_set_gaps         = 0;
       lbad_next_header         = 0;
       bad_copy_next_command    = 0;
+      drop_after_payload_start = 0;
       lrty_allowed             = 0;
       next_credit_letter       = '{0, 0};
       up                       = 0;
