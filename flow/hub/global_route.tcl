@@ -21,16 +21,13 @@ global_route -congestion_iterations 30 \
   -congestion_report_file $reports/congestion.rpt -verbose
 
 # --------------------------------------------------------------------------
-# Repair on global-route parasitics
+# Design repair
 # --------------------------------------------------------------------------
+# Slew and capacitance are repaired here; hold and setup follow in
+# sessions of one corner each (repair.tcl).
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
-repair_design
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -max_passes 5
-
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose

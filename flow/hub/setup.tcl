@@ -13,3 +13,14 @@ lappend ::env(FAST_LIB_FILES) $sram_lib $::env(PARTITION_FAST_LIB)
 proc bar_cells {} {
   set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 }
+
+# One corner alone where TOP_CORNER names it (slow or fast)
+if {[info exists ::env(TOP_CORNER)]} {
+  proc read_libraries {} {
+    set corner $::env(TOP_CORNER)
+    define_corners $corner
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $library
+    }
+  }
+}

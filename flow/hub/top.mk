@@ -58,15 +58,15 @@ TOP_ENV = ORFS_VARS=$(CURDIR)/$(TOP)/objects/vars.tcl \
           PARTITION_SLOW_LIB=$(CURDIR)/$(PARTITION_SLOW_LIB) \
           PARTITION_FAST_LIB=$(CURDIR)/$(PARTITION_FAST_LIB)
 
-# top_stage(script, output, input file)
+# top_stage(script, output, input file, stage settings)
 define top_stage
 $(TOP)/stamps/$(2).sha: $(3) $(PARTITION_VIEWS) FORCE
-	$$(call content_stamp,$(3) flow/hub/$(1).tcl $(TOP_TCL) $(TOP_SDC) $(PARTITION_VIEWS),$(1))
+	$$(call content_stamp,$(3) flow/hub/$(1).tcl $(TOP_TCL) $(TOP_SDC) $(PARTITION_VIEWS),$(1) $(4))
 
 $(TOP)/results/$(2).odb: $(TOP)/stamps/$(2).sha
 	@mkdir -p $(TOP)/logs
 	@start=$$$$(date +%s); \
-	$(TOP_ENV) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ \
+	$(TOP_ENV) $(4) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/hub/$(1).tcl \
 	  2>&1 | tee $(TOP)/logs/$(2).log && \
 	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(TOP)/logs/stage_times.txt
@@ -82,15 +82,18 @@ $(eval $(call top_stage,scan,2_5_scan,$(TOP)/results/2_4_pdn.odb))
 $(eval $(call top_stage,global_place,3_1_global_place,$(TOP)/results/2_5_scan.odb))
 $(eval $(call top_stage,place,3_2_place,$(TOP)/results/3_1_global_place.odb))
 $(eval $(call top_stage,cts,4_1_cts,$(TOP)/results/3_2_place.odb))
-$(eval $(call top_stage,cts_repair,4_2_cts_repair,$(TOP)/results/4_1_cts.odb))
-$(eval $(call top_stage,global_route,5_1_global_route,$(TOP)/results/4_2_cts_repair.odb))
-$(eval $(call top_stage,route,5_2_route,$(TOP)/results/5_1_global_route.odb))
-$(eval $(call top_stage,finish,6_final,$(TOP)/results/5_2_route.odb))
+$(eval $(call top_stage,repair,4_2_cts_hold,$(TOP)/results/4_1_cts.odb,TOP_CORNER=fast REPAIR_KIND=hold REPAIR_PARASITICS=placement))
+$(eval $(call top_stage,repair,4_3_cts_setup,$(TOP)/results/4_2_cts_hold.odb,TOP_CORNER=slow REPAIR_KIND=setup REPAIR_PARASITICS=placement))
+$(eval $(call top_stage,global_route,5_1_global_route,$(TOP)/results/4_3_cts_setup.odb))
+$(eval $(call top_stage,repair,5_2_grt_hold,$(TOP)/results/5_1_global_route.odb,TOP_CORNER=fast REPAIR_KIND=hold REPAIR_PARASITICS=global_routing))
+$(eval $(call top_stage,repair,5_3_grt_setup,$(TOP)/results/5_2_grt_hold.odb,TOP_CORNER=slow REPAIR_KIND=setup REPAIR_PARASITICS=global_routing))
+$(eval $(call top_stage,route,5_4_route,$(TOP)/results/5_3_grt_setup.odb))
+$(eval $(call top_stage,finish,6_final,$(TOP)/results/5_4_route.odb))
 
 .PHONY: abstract-hub place-hub route-hub final-hub report-place-hub
 
 place-hub: $(TOP)/results/3_2_place.odb
-route-hub: $(TOP)/results/5_2_route.odb
+route-hub: $(TOP)/results/5_4_route.odb
 final-hub: $(TOP)/results/6_final.gds $(TOP)/reports/6_final.rpt $(TOP)/6_final.png
 
 # --------------------------------------------------------------------------
