@@ -544,20 +544,21 @@ The dimensions are listed below. ASAP7's site is 0.054 um by 0.270 um.
 Item                       Value                 Derivation
 ========================== ===================== ==================================================
 slot grid                  1.728 um              32 sites, 48 M3, 36 M5 and 27 M7 tracks
-slot pitch                 81.216 um             47 grid steps
-partition outline          69.984 x 100.98 um    1,296 sites by 374 rows
+slot pitch                 84.672 um             49 grid steps
+partition outline          73.44 x 111.78 um     1,360 sites by 414 rows
 channel between partitions 11.232 um             slot pitch less the partition width
-eight slots                649.728 um            8 slot pitches
-die                        about 661 x 189 um    3.5:1, 88.02 um beside the partition for the bands
-SRAM pair per slot         33.44 um of 81.216 um two macros of 16.72 x 42.0 um
+eight slots                677.376 um            8 slot pitches
+die                        686.88 x 199.8 um     3.44:1, 88.02 um beside the partition for the bands
+SRAM pair per slot         33.44 um of 84.672 um two macros of 16.72 x 42.0 um
 ========================== ===================== ==================================================
 
-A partition's cell area after synthesis, scan flops included, is estimated at
-3,300 um2. The plan allows for the upper end of the 8% to 24% growth that
-ASAP7 shows on the way to routing. The routed area is then about 4,100 um2,
-which is 58% of the outline's 7,067 um2. The outline is set at RTL freeze from
-the partition's routed cell area, with scan, clock tree and repair included,
-so that the routed partition lands at 58%.
+The outline was set from the routed partition. Its cell area, with scan,
+clock tree, repair and taps and without fillers, is 4,514 um2, which is
+55.7% of the 8,169 um2 core (run P6). The first estimate of 69.984 x
+100.98 um held the placed partition at 60% and left no room for the clock
+tree and hold repair, so the outline grew by 64 rows and the slot pitch by
+two grid steps. The die grew with it, keeping the south channel, the end
+channels and the bands.
 
 7 Clock tree
 ============
@@ -705,13 +706,16 @@ Run           Covers
 ============= ==================================================================================
 test=workload sustained 1,024-byte traffic both ways, FIGURE lines, activity for power
 test=short    short packets back to back, the 14-cycle acknowledge by assertion
-test=errors   bad CRC-16, CRC-32, framing symbol and link command copy, retry, counters
+test=errors   bad CRC-16, CRC-32, framing symbol and link command copy, retry, counters,
+              aborted payload behind a bad length, link command starts with one and two
+              bad bytes, ordered sets inside payloads
 test=resets   ``rst_n``, ``hresetn`` and a port reset alone in mid-traffic, an access after each
 test=routing  route nibble at two depths, ITP copies, TP ahead of a periodic data packet,
               destination link lost in mid-packet
 test=weights  weight sums of seven sources, four maximum-size packets behind a blocked merge
 test=gen1     Gen 1 device through sequence wrap, mixed payloads with one ring nearly full
-test=rings    ring wrap, discarded payloads, port reset with an unread packet in the ring
+test=rings    ring wrap, discarded payloads, port reset with an unread packet in the ring,
+              link dropped between the start marker and the first payload quad
 test=phase    late ``div_sync`` pulses, ``rst_n`` alone with the PCS phase kept
 test=pacing   line-rate pacing on port 0 and a downstream port, no quad lost or repeated
 test=mailbox  delivery, mailbox full, payload over 64 bytes, responses, interrupt
