@@ -30,6 +30,11 @@ P3    ee83c58  hub_port   placement         +72.5      0          -33.6        \
 T3    2a36682  hub        placement         +38.1      0          -36.4        \-         \-      39,918 cells, 59.5%              2026-12-20-top-place.rst
 B2    ee83c58  hub        testbench         \-         \-         \-           \-         \-      12 of 12 runs pass               2026-12-20-bench-fixes.rst
 C1    2a36682  both       CI                \-         \-         \-           \-         \-      passed in 24 min 27 s            \-
+P4    7b61346  hub_port   sign-off          +57.9      0          -28.5        0          0       26,461 cells, 55.3%              2026-12-20-partition-route.rst
+P5    b5c8ada  hub_port   sign-off          +30.1      0          -10.4        0          0       29,321 cells, 59.0%              2026-12-20-partition-route.rst
+P6    5af639d  hub_port   sign-off          +51.6      0          +2.9         0          0       26,693 cells, 55.7%              2026-12-20-partition-route.rst
+B3    a470012  hub        testbench         \-         \-         \-           \-         \-      12 of 12 runs pass               \-
+P7    5e9fd53  hub_port   sign-off          +51.6      0          +2.9         0          0       PASS, P6's layout                2026-12-20-partition-route.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -43,3 +48,9 @@ their hold figures come before any hold repair. P2's hold is after the clock
 tree's repair. Its global route had no overflow before hold repair at global
 route added 2,241 buffers, and 1,471 after. T2's hold leaves the ``tx_`` bus
 and the PCS inputs unrepaired, as its record explains.
+
+P4 to P7 give sign-off's own figures, on its extraction: setup at SS and
+hold at the worst corner of both modes. Their overflow is global
+routing's and their DRC count is the deck's, in the rules it judges. B3 is
+the bench after the ring fix of commit a470012, with the hub's mutant check
+at 27 of 30 and 17 of 20.
