@@ -46,6 +46,10 @@ foreach port $ports {
 # FLAT_TREE_BUILT is 0 for placed views, which have no tree and are timed
 # with ideal clocks.
 set ::clock_tree_built $::env(FLAT_TREE_BUILT)
+
+# The top's SDC takes the partition's CLK_D4 insertion for the PCS ports
+# at the corner that sign-off names
+set ::env(SIGNOFF_CORNER) $corner
 read_sdc sdc/hub_$mode.sdc
 
 # --------------------------------------------------------------------------
