@@ -188,3 +188,39 @@ same way. The cases found are listed below with their status.
        a hardened block (section 9). To be checked at the first IR run of
        the top.
      - IR check of the top's sign-off run
+
+3 Runs for the physical findings
+================================
+
+The findings R11 to R14 each named a run. Their results are listed below,
+with the run of the Lutetium-HUB Runs table that gave them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Finding
+     - Result
+     - Run
+   * - R11
+     - The partition's views, one corner per session, have arcs from
+       ``clk_core`` to ``clk_d2_out``, ``clk_d4_out``, ``cfg_``,
+       ``stat_`` and ``clk_phase``, from ``clk_d2`` to the ``rx_``,
+       ``tx_`` and ``cfg_`` pins, and from ``clk_d4`` to the ``pcs_``
+       pins. R11_TOP
+     - P6, P7; R11_RUN
+   * - R12
+     - The outline grew to 1,360 sites by 414 rows. The routed partition
+       fills 55.7% of it, against 58%.
+     - P6
+   * - R13
+     - At SS with derates the partition's CLK_CORE registers lie 286 ps and
+       its CLK_D2 registers 383 ps after its ``clk_core`` pin, which the
+       top reaches at 291 ps: 577 ps and 674 ps against 600 ps and 710 ps.
+       The top's registers stop at 581 ps, where its tree stage caps them.
+     - P6, R13_RUN
+   * - R14
+     - The slot pitch is 49 grid steps of 1.728 um (84.672 um). The floorplan
+       check finds every partition pin on its M3 or M5 track, and the top's
+       macro check finds every partition and SRAM legal on the grid.
+     - P6, R14_RUN

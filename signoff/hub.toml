@@ -4,6 +4,9 @@
 include = "signoff/hub.limits.toml"
 design = "design.json"
 
+# Time-outs stretched for the top's size, about 250,000 cells with its partitions
+patience = 3
+
 [files]
 synth = "build/hub/results/1_2_yosys.v"
 odb   = "build/hub/results/6_final.odb"

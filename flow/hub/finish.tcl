@@ -10,6 +10,21 @@ set reports $::env(STAGE_REPORTS)
 file mkdir $reports
 
 # --------------------------------------------------------------------------
+# Net names
+# --------------------------------------------------------------------------
+# The trunk's buffers and their nets share names, which a Verilog reader
+# refuses and SPEF reads as pins, so those nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that shared a cell's name"
+
+# --------------------------------------------------------------------------
 # Extracted timing
 # --------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X

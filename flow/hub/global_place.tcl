@@ -51,4 +51,7 @@ for {set k 0} {$k < 8} {incr k} {
   puts "chain $k: [llength $order] top flops after u_port$k, $lockups lockup latches"
 }
 
+
+# The lockup latches join the supply nets
+global_connect
 save_stage $::env(STAGE_OUTPUT)

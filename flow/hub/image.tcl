@@ -13,7 +13,16 @@ foreach vt {L R SL} {
 }
 lappend lefs $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef $::env(PARTITION_LEF)
 
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 exec klayout -zz -r flow/hub/image.py \
-  -rd def_file=$def -rd png=[file normalize $::env(STAGE_OUTPUT)] -rd lefs=[join $lefs]
+  -rd def_file=$def -rd png=[file normalize $::env(STAGE_OUTPUT)] -rd lefs=[join $lefs] \
+  -rd routed=$routed
 file delete $def
 puts "saved $::env(STAGE_OUTPUT)"

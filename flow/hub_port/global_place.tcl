@@ -58,4 +58,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "chain $chain: [llength $flops] flops, $lockups lockup latches"
 }
 
+
+# The lockup latches join the supply nets
+global_connect
 save_stage $::env(STAGE_OUTPUT)
