@@ -185,8 +185,8 @@ same way. The cases found are listed below with their status.
      - The top's IR-drop run had no stated load for the eight partitions.
      - Handled by configuration. Each ``hub_port`` instance is loaded with
        the power of the partition's own run, the sign-off tool's default for
-       a hardened block (section 9). To be checked at the first IR run of
-       the top.
+       a hardened block (section 9). The top's first IR run (T4) counted
+       3.236 mW for each partition and found VSS at 3.78%, over its 2%.
      - IR check of the top's sign-off run
 
 3 Runs for the physical findings
@@ -207,8 +207,10 @@ with the run of the Lutetium-HUB Runs table that gave them.
        ``clk_core`` to ``clk_d2_out``, ``clk_d4_out``, ``cfg_``,
        ``stat_`` and ``clk_phase``, from ``clk_d2`` to the ``rx_``,
        ``tx_`` and ``cfg_`` pins, and from ``clk_d4`` to the ``pcs_``
-       pins. R11_TOP
-     - P6, P7; R11_RUN
+       pins. The top's whole sign-off run passed its corner and crossing
+       checks on these views; its constraint checks had not reported when
+       the run was recorded.
+     - P6, P7; T4
    * - R12
      - The outline grew to 1,360 sites by 414 rows. The routed partition
        fills 55.7% of it, against 58%.
@@ -218,9 +220,9 @@ with the run of the Lutetium-HUB Runs table that gave them.
        its CLK_D2 registers 383 ps after its ``clk_core`` pin, which the
        top reaches at 291 ps: 577 ps and 674 ps against 600 ps and 710 ps.
        The top's registers stop at 581 ps, where its tree stage caps them.
-     - P6, R13_RUN
+     - P6, T4
    * - R14
      - The slot pitch is 49 grid steps of 1.728 um (84.672 um). The floorplan
        check finds every partition pin on its M3 or M5 track, and the top's
        macro check finds every partition and SRAM legal on the grid.
-     - P6, R14_RUN
+     - P6, T4

@@ -35,6 +35,7 @@ P5    b5c8ada  hub_port   sign-off          +30.1      0          -10.4        0
 P6    5af639d  hub_port   sign-off          +51.6      0          +2.9         0          0       26,693 cells, 55.7%              2026-12-20-partition-route.rst
 B3    a470012  hub        testbench         \-         \-         \-           \-         \-      12 of 12 runs pass               \-
 P7    5e9fd53  hub_port   sign-off          +51.6      0          +2.9         0          0       PASS, P6's layout                2026-12-20-partition-route.rst
+T4    39daaca  hub        sign-off          -15.5      -49.2      -206         0          34,878  46,266 cells, 61.2%              2026-12-20-top-route.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -53,4 +54,5 @@ P4 to P7 give sign-off's own figures, on its extraction: setup at SS and
 hold at the worst corner of both modes. Their overflow is global
 routing's and their DRC count is the deck's, in the rules it judges. B3 is
 the bench after the ring fix of commit a470012, with the hub's mutant check
-at 27 of 30 and 17 of 20.
+at 27 of 30 and 17 of 20. T4's hold is the worst of both modes (removal in
+shift), and its DRC count sums the three rules that failed.

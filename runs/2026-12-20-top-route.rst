@@ -1,0 +1,111 @@
+.. ==========================================================================
+.. 2026-12-20-top-route.rst : top level to GDS and its sign-off run
+.. ==========================================================================
+
+===========================================
+Run record: top level routing and sign-off
+===========================================
+
+Run
+---
+
+Run T4 took the top from synthesis to GDS on the partition views of run P6
+(commits f636764 to 39daaca; the RTL of a470012), with 8 threads, and then
+ran ``signoff run signoff/hub.toml --record``. Two trial runs on earlier
+partition views came before it and were stopped at the clock tree and at
+global route; what they showed is below.
+
+Clock tree
+----------
+
+The partitions hang on a trunk of three buffers along their north edges,
+which reaches every ``clk_core`` pin at 291 ps at SS. Behind it, the
+partitions' CLK_D2 registers lag the pin by 320 ps (the divider gate, the
+loop through the top and their own tree). Meeting them put the top's
+registers at 607 ps in the first trial, over the 600 ps limit, so the
+stage now delays the register tree only up to 580 ps::
+
+    partition CLK_D2 registers 320.5 ps after the clk_core pin
+    register tree: 4 delay stages, registers 580.1 ps against 580.0 ps
+
+The remaining 30 ps of skew to the partitions' CLK_D2 registers falls on
+the ``tx_`` and ``rx_`` buses, which have 500 ps each side.
+
+Repair with one corner at a time
+--------------------------------
+
+With both corners loaded, hold repair after the tree inserted 12,790
+buffers. Most sat on the ``tx_`` bus and the PCS outputs, whose checks
+against the divided clocks took the slow corner's latency up to the
+dividers at the fast corner as well, and so looked about 100 ps short.
+Repair now runs in sessions of one corner: hold at FF, then setup at SS,
+after the tree and again after global route.
+
+============================= ===================== =====================
+Figure                        Both corners loaded   One corner a session
+============================= ===================== =====================
+hold buffers after the tree   12,790                3,754
+hold buffers at global route  (stopped)             789
+setup after repair, SS        -4.6 ps               +1.9 ps (global route)
+hold after repair, FF         -0.4 ps               +4.7 ps (global route)
+============================= ===================== =====================
+
+PCS ports
+---------
+
+``at_mean_arrival`` skips hardened blocks, so the top had counted its PCS
+ports from the ideal CLK_D4 edge while the partitions' PCS registers lag it
+by some 500 ps. Each port's PCS pins now count from its partition's
+``clk_d4`` pin plus the mean register insertion that the partition's views
+report for the corner (197.0 ps at SS, 150.1 ps at TT, 122.5 ps at FF).
+
+Results
+-------
+
+Global routing had no overflow (7.4% usage on M2 to M7), and detailed
+routing ended with no violation after 30 minutes. The finish stage renamed
+seven trunk nets that carried their buffers' names, on which sign-off's
+netlist reader had stopped.
+
+The sign-off run's checks, as far as they had reported when this record
+was written:
+
+============================== ========= ==============================================================
+Check                          Verdict   Figure or first item
+============================== ========= ==============================================================
+lock, design, size, structure  PASS
+bench, coverage, mutants       PASS      12 runs; 98.8% lines, 98.1% branches; 27 of 30, 17 of 20
+gatesim, equiv, rtl            PASS
+placement, grid, parasitics    PASS
+corners, power                 PASS      partitions at 3.236 mW each, from their own run
+crossings                      FAIL      chains of slots 3 and 4 end on HCLK registers that drive
+                                         ``scan_out[3]`` and ``scan_out[4]``; listed since, and a run
+                                         of this check alone then passed
+slack                          FAIL      setup -15.5 ps (6 endpoints); hold -5.7 ps at FF (6);
+                                         shift: removal -206 ps at hresetn's synchronisers, hold
+                                         -176 ps on 87 AHB-Lite input paths
+electrical                     FAIL      31 pins up to 0.347 ns of slew against 0.32 ns
+ir                             FAIL      VSS 3.78% against 2%; VDD within
+drc                            FAIL      M2.S.6 380, M3.S.6 2,881, V1.M2.EN.2 31,617 markers
+lvs                            FAIL      13 M2 wires or vias of the database missing from the GDS
+============================== ========= ==============================================================
+
+The top has no shift hold stage yet, unlike the partition, which explains
+the shift misses. The functional misses are a few picoseconds beyond what
+the repair saw on global-route estimates, and call for an ECO on the
+routed database. The DRC markers fall in rules that the partition's GDS,
+streamed by the project's own finish stage, does not show, while the top's
+GDS comes from the flow's stream target; that and the 13 missing wires
+point at the stream, which is still to be examined.
+
+The project's scan shift simulation flushed all eight top-level chains,
+each through its partition's four chains and the slot's top registers
+(7,366 to 9,118 bits).
+
+What was not checked
+--------------------
+
+The sign-off run had not reported its clock, constraint, exception,
+routing, levels and goal checks when this record was written. Flat timing
+of the whole hierarchy was started on the sign-off runs' netlists and
+parasitics and had not finished either.

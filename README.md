@@ -9,96 +9,118 @@ sixteen 256 x 64 SRAMs, merges upstream traffic by weighted sum, routes
 downstream traffic by route string and holds the AHB-Lite registers and the
 hub controller's mailbox.
 
-![Top level after placement: eight partitions along the south edge, each
-with its two SRAMs behind it](runs/images/hub_place.png)
+![The routed top level: eight partitions along the south edge, the SRAM
+pairs behind them and the top's routing over both](runs/images/hub_final.png)
 
-The picture is the top level after placement (run T1 of
-[runs/runs.rst](runs/runs.rst)): the eight partitions stand along the south
-edge in port order, and each slice's two SRAMs stand behind its partition.
+The picture is the routed top level (run T4 of
+[runs/runs.rst](runs/runs.rst)), drawn by its signal layers M2 to M7: the
+eight partitions stand along the south edge in port order, each slice's two
+SRAMs stand behind its partition, and the north band holds the clock entry,
+the AHB-Lite slave and the mailbox. The routed partition alone is in
+[runs/images/hub_port_final.png](runs/images/hub_port_final.png).
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
 figures. Each figure names its run in [runs/runs.rst](runs/runs.rst) and the
-commit it was measured on. Nothing is signed off yet: no level has reached
-routing and GDS.
+commit it was measured on. The partition is signed off (run P7). The top
+has reached GDS and a whole sign-off run (run T4), which failed on the
+items listed in signoff/pending, so the design as a whole is not signed
+off.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Partition setup at SS after placement (scan, clock gates, 5% OCV, uncertainty) | within about 5% of 1.0 ns | +72.5 ps | P3, ee83c58 |
-| Top setup at SS after placement | within about 5% of 1.0 ns | +38.1 ps | T3, 2a36682 |
-| Partition utilization | 58% after routing | 60% placed (P3), 65% after the clock tree (P2) | P3, P2 |
-| Partition cells (`DESCRIPTORS` = 8) | about 25,000 | 24,536 placed | P3, ee83c58 |
-| Top's own cells | about 17,000, at most 34,000 | 39,918 placed, over both | T3, 2a36682 |
-| Top channels | at most 12 um | 11.232 um between partitions, 8.640 um south | T3, 2a36682 |
-| CLK_CORE insertion at SS, partition registers with the top's 270 ps | 600 ps | 563 ps (placement parasitics) | P2, 00d5e91 |
-| Divided-clock insertion at SS, with the top's 270 ps | 710 ps | 650 ps (CLK_D2), 628 ps (CLK_D4) | P2, 00d5e91 |
-| Skew within a domain and at crossing pairs | 100 ps | 54 ps within CLK_D2, 67 ps at crossings | P2, 00d5e91 |
-| SLVT share of cells | at most 32% | 4.4% (partition), 3.0% (top) | P2, 00d5e91; T3, 2a36682 |
-| Upstream 1,024-byte packets, CLK_D2 cycles each | 264 | 267 | B2, ee83c58 |
-| Downstream 1,024-byte packets, CLK_D2 cycles each | 264 | 387 | B2, ee83c58 |
-| Testbench runs | 12 passing | 12 of 12 | B2, ee83c58 |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 85% | B2, ee83c58 |
-| Line and branch coverage | 90% | 98.7%, 97.9% | B2, 673e465 (with four checks off) |
+| Partition sign-off (`signoff run signoff/hub_port.toml`) | SIGNOFF PASS | PASS, 26 checks | P7, 5e9fd53 |
+| Partition setup at SS, sign-off's extraction, 5% OCV | 0 or more | +51.6 ps | P7, 5e9fd53 |
+| Partition hold, worst corner and mode | 0 or more | +2.9 ps | P7, 5e9fd53 |
+| Partition utilization after routing | 58% | 55.7% of 73.44 x 111.78 um | P6, 5af639d |
+| Partition cells (`DESCRIPTORS` = 8) | about 25,000 | 26,693 placed, 25,072 synthesized | P6, 5af639d |
+| CLK_CORE insertion at SS with derates, partition registers | 600 ps | 577 ps (286 ps inside, pin at 291 ps) | P6, T4 |
+| Divided-clock insertion at SS with derates | 710 ps | 674 ps (CLK_D2), 618 ps (CLK_D4) | P6, T4 |
+| Skew within a domain and at crossing pairs, partition | 100 ps | 59 ps within CLK_D2, 69 ps at crossings | P6, 5af639d |
+| Top registers' insertion at SS | 600 ps | 581 ps | T4, 39daaca |
+| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL: slack, electrical, IR, DRC, LVS wires (crossings fixed after the run) | T4, 39daaca |
+| Top setup at SS, sign-off's extraction | 0 or more | -15.5 ps on 6 endpoints | T4, 39daaca |
+| Top hold, functional mode, FF | 0 or more | -5.7 ps on 6 endpoints | T4, 39daaca |
+| Top hold, shift | 0 or more | -206 ps (no shift repair at the top yet) | T4, 39daaca |
+| Static IR drop at the top, SS | 2% | 3.78% on VSS, VDD within | T4, 39daaca |
+| Top channels | at most 12 um | 11.232 um between partitions, 8.640 um south | T4, 39daaca |
+| SLVT share of cells | at most 32% | 6.4% (partition), 5.9% (top) | P6; T4 |
+| Top's own cells | about 17,000, at most 34,000 | 46,266 placed, over both | T4, 39daaca |
+| Upstream 1,024-byte packets, CLK_D2 cycles each | 264 | 267 | B3, a470012 |
+| Downstream 1,024-byte packets, CLK_D2 cycles each | 264 | 387 | B3, a470012 |
+| Testbench runs | 12 passing | 12 of 12 | B3, a470012 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 90%, 85% | B3, a470012 |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 90%, 95% | P7, 5e9fd53 |
+| Line and branch coverage | 90% | 98.8%, 98.1% (top); 97.7%, 96.5% (partition) | P7; CI |
 
 ## Status
+
+RTL freeze is declared at commit a470012. Later RTL changes need a reason
+from a report, a review or a failing test, written in the commit.
 
 Closed:
 - The specification, interface specification, design review tables and
   model checks (doc/).
 - The whole RTL and its self-checking testbench, all twelve runs passing,
-  with mutants above their bars.
-- Constraints for both levels and both modes, and both levels placed at
-  1.0 GHz.
+  with mutants above their bars and coverage in CI.
+- The partition from synthesis to GDS, its LEF, Liberty for each corner,
+  netlist and SPEF, and its sign-off run: SIGNOFF PASS (run P7).
+- Scan chains stitched by clock branch with lockup latches at both levels,
+  flushed by the scan shift simulation.
 
 Open:
-- Routing, GDS, hand-off views and a whole `signoff` run at both levels. The
-  partition has a clock tree within its budgets, but its hold repair
-  overflows global routing in the transmit FIFO corner. The top has a tree
-  and a global route with no overflow on the placed partition's abstract,
-  and its detailed routing was stopped unfinished.
-- The partition outline: placement fills 60% of the planned 69.984 x
-  100.98 um, so the routed partition will exceed 58%. The outline is to be
-  set from the routed cell area (design review R12).
+- The top's sign-off (run T4): shift hold and removal (no shift repair
+  stage at the top yet), six setup and six hold endpoints of a few ps, 31
+  slew pins, VSS drop of 3.78%, DRC markers in three rules that the
+  partition's GDS does not show, and 13 wires missing from the top's GDS.
+  Each is a row of signoff/pending with its figure.
+- Flat timing of the whole hierarchy has not run on the final netlists.
 - Throughput: 267 and 387 CLK_D2 cycles against 264 (signoff/pending).
-- The top's scan chains failed the scan shift simulation on run T1's
-  database, because the old `scan_out` net kept its name after stitching and
-  the written netlist drove each `scan_out` twice. The stitching stage now
-  renames that net, and the simulation has not been run again.
-- The top's own logic is 39,918 placed cells, over the plan of 17,000 and
-  the limits file's 34,000, so the whole design comes to about 236,000 cells
-  against 217,000.
-- Coverage is measured but not yet part of CI.
-- Flat timing has run on placed views only. It misses hold by 13.8 ps at FF
-  on an SRAM write enable before hold repair.
+- The top's own logic is 46,266 placed cells, over the plan of 17,000 and
+  the limits file's 34,000.
 - No recovery request for a lost link command (specification, section 3.7).
-- RTL freeze is not declared.
+- Sign-off counts clock latency only at the top's own registers, so the
+  top's PCS ports are constrained from each partition's `clk_d4` pin plus
+  the insertion that its views report for each corner (sdc/hub_func.sdc).
+  Those figures must be taken again whenever the partition is rebuilt.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs, in order: `signoff run signoff/hub.toml --only
-lock,design,bench,mutants`; the partition flow through global placement with
-its checks for unconstrained endpoints, unmatched constraints, illegal
-macros and unconnected supplies; the floorplan and scan check on the placed
-partition; the partition's placement, its first abstract and the top's
-synthesis; `signoff run --early` on both levels; and the
-reference model's tests.
+lock,design,bench,coverage,mutants`; the partition flow through global
+placement with its checks for unconstrained endpoints, unmatched
+constraints, illegal macros and unconnected supplies; the floorplan and scan
+check on the placed partition; the partition's placement, its first
+abstract and the top's synthesis; `signoff run --early` on both levels; and
+the reference model's tests.
+
+`make signoff` rebuilds every level from a clean checkout: the partition to
+GDS and its views, its sign-off run, the top to GDS on those views, the
+top's sign-off run, and then the four-state simulation, the scan shift
+simulation and flat timing. It takes about three hours on 8 threads.
 
 Other targets:
 
 | Target | What it does |
 | --- | --- |
 | `make place-hub_port` | partition synthesis and placement, a database after each stage |
+| `make route-hub_port views-hub_port` | partition clock tree, routing, GDS, LEF, Liberty per corner, netlist and SPEF |
+| `make final-hub` | the top from synthesis to GDS, with its report and picture |
 | `make bench`, `make mutants` | the testbench and mutant checks |
 | `make model` | the Murphi models of the link protocol (outside CI, needs `rumur`) |
 | `make xcheck` | four-state Icarus simulation after reset |
-| `make scan-sim` | scan shift through every chain of the placed databases |
-| `make flat-timing` | timing of the whole hierarchy from both levels' netlists |
-| `make check-floorplan` | floorplan and scan targets on a placed partition |
+| `make scan-sim` | scan shift through every chain of both levels' final databases |
+| `make flat-timing` | timing of the whole hierarchy from both levels' netlists and SPEF |
+| `make check-floorplan` | floorplan and scan targets on a placed or routed partition |
+| `make clock-report-hub_port` | insertion and skew of the routed partition's trees against their limits |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
-result and can be deleted.
+result and can be deleted. The top's stages read the partition's views from
+`PARTITION_LEF`, `PARTITION_SLOW_LIB` and `PARTITION_FAST_LIB`, which `make
+signoff` points at the routed views and CI leaves on the placed partition's
+abstract.
 
 ## Tools
 
