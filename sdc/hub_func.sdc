@@ -92,30 +92,29 @@ source /opt/signoff/sdc.tcl
 # --------------------------------------------------------------------------
 # The PCS registers are clocked to match the partition's CLK_D4 registers,
 # which sit inside the hardened block where at_mean_arrival does not look.
-# Each port's PCS pins therefore count from its partition's clk_d4 pin plus
-# the mean register insertion behind that pin, as the partition's views
-# report it for each corner. Sign-off reads the SDC one corner at a time
-# and takes that corner's figure. The flow holds both corners in one
-# session, so it takes the slow figure for inputs and the fast one for
-# outputs, which is exact at the corner that binds each hold check. Hold at
-# the other corner follows from the partition's own budget.
+# Each port's PCS pins therefore count from its partition's clk_d4 pin.
+# The mean register insertion behind that pin, as the partition's views
+# report it for each corner, is added where it makes the check harder and
+# left out where it would make it easier: the PHY's input launch is taken
+# as late as its registers for setup and at the pin for hold, and its
+# output capture at its registers for hold and at the pin for setup. Sign-off
+# reads the SDC one corner at a time and takes that corner's figure; the
+# flow, with both corners loaded, takes the slow figure, exact for setup.
 set pcs_inside [dict create SS 197.0 TT 150.1 FF 122.5]
 if {[info exists ::env(SIGNOFF_CORNER)]} {
-  set pcs_input_inside  [dict get $pcs_inside $::env(SIGNOFF_CORNER)]
-  set pcs_output_inside $pcs_input_inside
+  set pcs_insertion [dict get $pcs_inside $::env(SIGNOFF_CORNER)]
 } else {
-  set pcs_input_inside  [dict get $pcs_inside SS]
-  set pcs_output_inside [dict get $pcs_inside FF]
+  set pcs_insertion [dict get $pcs_inside SS]
 }
 
 foreach port $ports {
   set pcs_clock   [list -clock CLK_D4 -reference_pin [get_pins u_port$port/clk_d4]]
   set pcs_inputs  [get_ports "pcs${port}_rx_* pcs${port}_tx_ready pcs${port}_link_up pcs${port}_gen2"]
   set pcs_outputs [get_ports "pcs${port}_tx_data* pcs${port}_tx_valid pcs${port}_tx_start pcs${port}_tx_type"]
-  set_input_delay  {*}$pcs_clock -max [expr {1500 + $pcs_input_inside}]  $pcs_inputs
-  set_input_delay  {*}$pcs_clock -min [expr {0 + $pcs_input_inside}]     $pcs_inputs
-  set_output_delay {*}$pcs_clock -max [expr {1500 - $pcs_output_inside}] $pcs_outputs
-  set_output_delay {*}$pcs_clock -min [expr {0 - $pcs_output_inside}]    $pcs_outputs
+  set_input_delay  {*}$pcs_clock -max [expr {1500 + $pcs_insertion}] $pcs_inputs
+  set_input_delay  {*}$pcs_clock -min 0                                $pcs_inputs
+  set_output_delay {*}$pcs_clock -max 1500                             $pcs_outputs
+  set_output_delay {*}$pcs_clock -min [expr {0 - $pcs_insertion}]    $pcs_outputs
 }
 
 # --------------------------------------------------------------------------
