@@ -106,6 +106,21 @@ What was not checked
 --------------------
 
 The sign-off run had not reported its clock, constraint, exception,
-routing, levels and goal checks when this record was written. Flat timing
-of the whole hierarchy was started on the sign-off runs' netlists and
-parasitics and had not finished either.
+routing, levels and goal checks when this record was written. T4 was timed
+with the PCS constraints of commit 39daaca, which added the partition
+insertion to both bounds; sign-off's constraint check reads them as
+written, and commit 5e1eb74 keeps each bound at least as hard instead, so
+T4's PCS input hold and output setup were judged less harshly than they
+are now.
+
+Flat timing of the whole hierarchy ran on the sign-off runs' netlists and
+parasitics. Its functional session at SS crashed in ``sta`` with a
+segmentation fault, which counts as a failure. The shift session at SS
+gave::
+
+    FLAT shift SS hold                          -361.5 ps  FAIL
+    FLAT shift SS partition D2 to top hold      -323.7 ps  FAIL
+    FLAT shift SS PCS outputs hold              -194.3 ps  FAIL
+
+which the missing shift repair at the top explains. The FF sessions had
+not finished.

@@ -75,7 +75,11 @@ Open:
   slew pins, VSS drop of 3.78%, DRC markers in three rules that the
   partition's GDS does not show, and 13 wires missing from the top's GDS.
   Each is a row of signoff/pending with its figure.
-- Flat timing of the whole hierarchy has not run on the final netlists.
+- Flat timing of the whole hierarchy on the final netlists and sign-off's
+  parasitics: the functional SS session crashed in `sta` (segmentation
+  fault) and counts as failed; shift at SS ran and misses hold by 361.5 ps,
+  as the top's own shift timing does. The FF sessions had not finished
+  when this was written.
 - Throughput: 267 and 387 CLK_D2 cycles against 264 (signoff/pending).
 - The top's own logic is 46,266 placed cells, over the plan of 17,000 and
   the limits file's 34,000.
