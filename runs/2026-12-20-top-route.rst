@@ -114,9 +114,21 @@ T4's PCS input hold and output setup were judged less harshly than they
 are now.
 
 Flat timing of the whole hierarchy ran on the sign-off runs' netlists and
-parasitics. Its functional session at SS crashed in ``sta`` with a
-segmentation fault, which counts as a failure. The shift session at SS
-gave::
+parasitics. Its first functional session at SS crashed in ``sta`` with a
+segmentation fault while reading constraints that name the partitions'
+``clk_d4`` pins as reference pins. Flat timing sees the partitions'
+registers, so the SDC now counts the PCS ports from their mean arrival
+there, and the session gave::
+
+    FLAT func  SS setup                          -49.6 ps  FAIL
+    FLAT func  SS hold                             7.4 ps  ok
+    FLAT func  SS top to partition D2 setup      -49.6 ps  FAIL
+    FLAT func  SS PCS inputs hold                111.8 ps  ok
+    FLAT func  SS PCS outputs hold                79.6 ps  ok
+
+The setup miss is on the ``tx_`` bus into the partitions' CLK_D2
+registers, which the top's own run, timing the partitions by their views,
+read 34 ps better. The shift session at SS gave::
 
     FLAT shift SS hold                          -361.5 ps  FAIL
     FLAT shift SS partition D2 to top hold      -323.7 ps  FAIL

@@ -50,6 +50,7 @@ set ::clock_tree_built $::env(FLAT_TREE_BUILT)
 # The top's SDC takes the partition's CLK_D4 insertion for the PCS ports
 # at the corner that sign-off names
 set ::env(SIGNOFF_CORNER) $corner
+set ::flat_hierarchy 1
 read_sdc sdc/hub_$mode.sdc
 
 # --------------------------------------------------------------------------

@@ -76,10 +76,14 @@ Open:
   partition's GDS does not show, and 13 wires missing from the top's GDS.
   Each is a row of signoff/pending with its figure.
 - Flat timing of the whole hierarchy on the final netlists and sign-off's
-  parasitics: the functional SS session crashed in `sta` (segmentation
-  fault) and counts as failed; shift at SS ran and misses hold by 361.5 ps,
-  as the top's own shift timing does. The FF sessions had not finished
-  when this was written.
+  parasitics (run T4): functional SS misses setup by 49.6 ps on the `tx_`
+  bus from the top's registers into the partitions' CLK_D2 registers, and
+  meets hold (+7.4 ps) and every PCS bound counted from the partitions'
+  registers; shift at SS misses hold by 361.5 ps, as the top's own shift
+  timing does. A first functional session crashed in `sta` on the
+  partition pins named as reference pins; flat timing now counts the PCS
+  ports from the partitions' registers directly. The FF sessions had not
+  finished when this was written.
 - Throughput: 267 and 387 CLK_D2 cycles against 264 (signoff/pending).
 - The top's own logic is 46,266 placed cells, over the plan of 17,000 and
   the limits file's 34,000.
