@@ -207,9 +207,9 @@ with the run of the Lutetium-HUB Runs table that gave them.
        ``clk_core`` to ``clk_d2_out``, ``clk_d4_out``, ``cfg_``,
        ``stat_`` and ``clk_phase``, from ``clk_d2`` to the ``rx_``,
        ``tx_`` and ``cfg_`` pins, and from ``clk_d4`` to the ``pcs_``
-       pins. The top's whole sign-off run passed its corner and crossing
-       checks on these views; its constraint checks had not reported when
-       the run was recorded.
+       pins. The top's whole sign-off run on these views passed its
+       constrained check, with no unconstrained endpoint, and its clock
+       and exception checks.
      - P6, P7; T4
    * - R12
      - The outline grew to 1,360 sites by 414 rows. The routed partition

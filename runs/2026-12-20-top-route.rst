@@ -77,7 +77,12 @@ lock, design, size, structure  PASS
 bench, coverage, mutants       PASS      12 runs; 98.8% lines, 98.1% branches; 27 of 30, 17 of 20
 gatesim, equiv, rtl            PASS
 placement, grid, parasitics    PASS
-corners, power                 PASS      partitions at 3.236 mW each, from their own run
+corners, power, macros         PASS      partitions at 3.236 mW each, from their own run
+clocks, constrained,           PASS      no unconstrained endpoint
+exceptions
+sdc                            FAIL      the PCS delays as written, [0.197, 1.697] ns in and
+                                         [-0.197, 1.303] ns out at SS; changed since, and the
+                                         top's early run then passed this check
 crossings                      FAIL      chains of slots 3 and 4 end on HCLK registers that drive
                                          ``scan_out[3]`` and ``scan_out[4]``; listed since, and a run
                                          of this check alone then passed
@@ -105,8 +110,8 @@ each through its partition's four chains and the slot's top registers
 What was not checked
 --------------------
 
-The sign-off run had not reported its clock, constraint, exception,
-routing, levels and goal checks when this record was written. T4 was timed
+The sign-off run had not reported its routing, levels and goal checks
+when this record was written. T4 was timed
 with the PCS constraints of commit 39daaca, which added the partition
 insertion to both bounds; sign-off's constraint check reads them as
 written, and commit 5e1eb74 keeps each bound at least as hard instead, so
