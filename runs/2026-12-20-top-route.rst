@@ -91,6 +91,11 @@ slack                          FAIL      setup -15.5 ps (6 endpoints); hold -5.7
                                          -176 ps on 87 AHB-Lite input paths
 electrical                     FAIL      31 pins up to 0.347 ns of slew against 0.32 ns
 ir                             FAIL      VSS 3.78% against 2%; VDD within
+routing                        FAIL      corner spacing on M2 to M6 (4,423), minimum area on M2 to
+                                         M6 (36,814) and six end-of-line markers on two nets, in the
+                                         routed database
+levels                         PASS      the partition's run P7
+goals                          OPEN      267 and 387 cycles against 264, as listed
 drc                            FAIL      M2.S.6 380, M3.S.6 2,881, V1.M2.EN.2 31,617 markers
 lvs                            FAIL      13 M2 wires or vias of the database missing from the GDS
 ============================== ========= ==============================================================
@@ -98,10 +103,11 @@ lvs                            FAIL      13 M2 wires or vias of the database mis
 The top has no shift hold stage yet, unlike the partition, which explains
 the shift misses. The functional misses are a few picoseconds beyond what
 the repair saw on global-route estimates, and call for an ECO on the
-routed database. The DRC markers fall in rules that the partition's GDS,
-streamed by the project's own finish stage, does not show, while the top's
-GDS comes from the flow's stream target; that and the 13 missing wires
-point at the stream, which is still to be examined.
+routed database. The routing check finds corner-spacing and minimum-area
+violations in the routed database itself, in the classes that the deck
+reports in the GDS, although the detailed router ended with none; the
+partition, routed by the same stage, shows none. The cause is not found
+yet.
 
 The project's scan shift simulation flushed all eight top-level chains,
 each through its partition's four chains and the slot's top registers
@@ -110,8 +116,9 @@ each through its partition's four chains and the slot's top registers
 What was not checked
 --------------------
 
-The sign-off run had not reported its routing, levels and goal checks
-when this record was written. T4 was timed
+The run ended ``SIGNOFF FAIL hub (not signed off): 20 passed; failed:
+crossings, routing, ir, drc, lvs, slack, electrical, sdc; open: goals``,
+and wrote the top's rows of ``runs/signoff.csv``. T4 was timed
 with the PCS constraints of commit 39daaca, which added the partition
 insertion to both bounds; sign-off's constraint check reads them as
 written, and commit 5e1eb74 keeps each bound at least as hard instead, so
@@ -139,5 +146,7 @@ read 34 ps better. The shift session at SS gave::
     FLAT shift SS partition D2 to top hold      -323.7 ps  FAIL
     FLAT shift SS PCS outputs hold              -194.3 ps  FAIL
 
-which the missing shift repair at the top explains. The FF sessions had
-not finished.
+which the missing shift repair at the top explains. At FF the functional
+session meets setup (+287.6 ps) and misses hold by 5.7 ps on the same
+endpoints as the top's own run, with every PCS bound met; shift misses
+hold by 249.9 ps.

@@ -39,7 +39,7 @@ off.
 | Divided-clock insertion at SS with derates | 710 ps | 674 ps (CLK_D2), 618 ps (CLK_D4) | P6, T4 |
 | Skew within a domain and at crossing pairs, partition | 100 ps | 59 ps within CLK_D2, 69 ps at crossings | P6, 5af639d |
 | Top registers' insertion at SS | 600 ps | 581 ps | T4, 39daaca |
-| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL: slack, electrical, IR, DRC, LVS wires (crossings fixed after the run) | T4, 39daaca |
+| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL: slack, electrical, IR, routing, DRC, LVS wires (crossings and sdc fixed after the run) | T4, 39daaca |
 | Top setup at SS, sign-off's extraction | 0 or more | -15.5 ps on 6 endpoints | T4, 39daaca |
 | Top hold, functional mode, FF | 0 or more | -5.7 ps on 6 endpoints | T4, 39daaca |
 | Top hold, shift | 0 or more | -206 ps (no shift repair at the top yet) | T4, 39daaca |
@@ -72,9 +72,10 @@ Closed:
 Open:
 - The top's sign-off (run T4): shift hold and removal (no shift repair
   stage at the top yet), six setup and six hold endpoints of a few ps, 31
-  slew pins, VSS drop of 3.78%, DRC markers in three rules that the
-  partition's GDS does not show, and 13 wires missing from the top's GDS.
-  Each is a row of signoff/pending with its figure.
+  slew pins, VSS drop of 3.78%, corner-spacing and minimum-area violations
+  in the routed database (which the router did not report) and the same
+  classes in the GDS, and 13 wires missing from the GDS. Each is a row of
+  signoff/pending with its figure.
 - Flat timing of the whole hierarchy on the final netlists and sign-off's
   parasitics (run T4): functional SS misses setup by 49.6 ps on the `tx_`
   bus from the top's registers into the partitions' CLK_D2 registers, and
@@ -82,8 +83,8 @@ Open:
   registers; shift at SS misses hold by 361.5 ps, as the top's own shift
   timing does. A first functional session crashed in `sta` on the
   partition pins named as reference pins; flat timing now counts the PCS
-  ports from the partitions' registers directly. The FF sessions had not
-  finished when this was written.
+  ports from the partitions' registers directly. At FF, functional hold
+  misses by 5.7 ps, as the top's own run does, and shift hold by 249.9 ps.
 - Throughput: 267 and 387 CLK_D2 cycles against 264 (signoff/pending).
 - The top's own logic is 46,266 placed cells, over the plan of 17,000 and
   the limits file's 34,000.
