@@ -36,6 +36,7 @@ P6    5af639d  hub_port   sign-off          +51.6      0          +2.9         0
 B3    a470012  hub        testbench         \-         \-         \-           \-         \-      12 of 12 runs pass               \-
 P7    5e9fd53  hub_port   sign-off          +51.6      0          +2.9         0          0       PASS, P6's layout                2026-12-20-partition-route.rst
 T4    39daaca  hub        sign-off          -15.5      -49.2      -206         0          34,878  46,266 cells, 61.2%              2026-12-20-top-route.rst
+C2    5e1eb74  both       CI                \-         \-         \-           \-         \-      passed in under 19 min           \-
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
