@@ -26,7 +26,7 @@ set port_width  [ord::dbu_to_microns [$partition getWidth]]
 set slot_pitch  84.672
 set end_channel 10.368
 set die_width   [expr {2 * $end_channel + 7 * $slot_pitch + $port_width}]
-set die_height  199.8
+set die_height  195.48
 set core_inset  0.54
 
 initialize_floorplan -site asap7sc7p5t \

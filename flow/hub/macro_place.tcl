@@ -39,7 +39,7 @@ if {[dict size $ports] != 8} {
 # west end of the slot and the periodic SRAM sits at the east end. A base
 # on a multiple of 2.16 um puts every SRAM pin on an M4 track and the SRAM
 # on the row grid.
-set sram_y 127.44
+set sram_y 123.12
 set srams  0
 
 foreach inst [$block getInsts] {

@@ -9,14 +9,14 @@ read_constraints $::env(SDC_FUNC)
 # --------------------------------------------------------------------------
 # Outline
 # --------------------------------------------------------------------------
-# The outline is 1,360 sites by 414 rows, on the site and row grid. The
+# The outline is 1,360 sites by 398 rows, on the site and row grid. The
 # outer row at the north and south edges holds no cells, so the boundary
 # rails and their vias lie inside the outline.
 set site       asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set sites      1360
-set rows       414
+set rows       398
 set width      [expr {$sites * $site_width}]
 set height     [expr {$rows * $row_height}]
 
