@@ -89,13 +89,6 @@ modes  = ["func"]
 reason = "hresetn is released on an HCLK edge, as AHB-Lite requires, and the slave's HCLK registers take it as a synchronous reset. The SDC bounds the pin by a 1 ns maximum delay without a hold check, so these paths count as crossings"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_ahb.held_write", "u_ahb.ack_seen"]
-to     = ["scan_out[3]", "scan_out[4]"]
-modes  = ["func"]
-reason = "the scan chains of slots 3 and 4 end on these HCLK registers, whose outputs drive the scan outputs directly; the scan outputs are read only in shift, where every register runs on clk_core"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb.request_toggle", "u_ahb.ack_toggle", "u_regs.irq_level", "u_clocks.u_core_reset.*"]
 reason = "toggle handshake of a register access, interrupt level and core reset status between HCLK and CLK_CORE"

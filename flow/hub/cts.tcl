@@ -171,7 +171,7 @@ proc trunk_buffer {name x y input} {
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   return $net

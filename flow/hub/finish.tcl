@@ -12,17 +12,25 @@ file mkdir $reports
 # --------------------------------------------------------------------------
 # Net names
 # --------------------------------------------------------------------------
-# The trunk's buffers and their nets share names, which a Verilog reader
-# refuses and SPEF reads as pins, so those nets are renamed.
+# A net that shares a cell's name is refused by a Verilog reader and read
+# as a pin in SPEF. The tree scripts name their nets apart.
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
+set clashes [lsearch -all -inline -not [lmap net [$block getNets] {
+  expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : ""}
+}] {}]
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share a cell's name: [lrange $clashes 0 9]"
 }
-puts "renamed $renamed nets that shared a cell's name"
+
+# --------------------------------------------------------------------------
+# Database, DEF and netlist
+# --------------------------------------------------------------------------
+# These are written before extraction, which rewrites the routed wires:
+# a database saved after extract_parasitics held 28,036 corner-spacing and
+# minimum-area markers in a 30 x 50 um window where the routed one had none.
+write_def [file rootname $::env(STAGE_OUTPUT)].def
+write_verilog [file rootname $::env(STAGE_OUTPUT)].v
+save_stage $::env(STAGE_OUTPUT)
 
 # --------------------------------------------------------------------------
 # Extracted timing
@@ -43,10 +51,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end -corner slow > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end -corner fast > $reports/final_hold.rpt
 report_design_area
-
-# --------------------------------------------------------------------------
-# Database and DEF for the stream
-# --------------------------------------------------------------------------
-write_def [file rootname $::env(STAGE_OUTPUT)].def
-write_verilog [file rootname $::env(STAGE_OUTPUT)].v
-save_stage $::env(STAGE_OUTPUT)

@@ -36,8 +36,19 @@ foreach inst [scan::flops] {
   dict lappend slots $slot $inst
 }
 
+# Every chain ends on the CLK_CORE tree, so that no scan output is launched
+# by HCLK: the other trees come first, each entered once.
+set trees {}
+foreach inst [scan::flops] {
+  set tree [scan::tree_of [scan::clock_net $inst]]
+  if {$tree ni $trees && $tree ne "clk_core"} {
+    lappend trees $tree
+  }
+}
+lappend trees clk_core
+
 for {set k 0} {$k < 8} {incr k} {
-  set order [scan::order_by_branch [dict get $slots $k] {} 20.0]
+  set order [scan::order_by_branch [dict get $slots $k] $trees 20.0]
 
   # The port's net from the partition's last chain becomes the first link.
   # The old net keeps the port's name after the port leaves it, and

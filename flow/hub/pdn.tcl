@@ -36,13 +36,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # --------------------------------------------------------------------------
 # The partitions' supply pins are their M5 straps, reached from the M6
 # straps above. The SRAMs' pins are M4 straps, reached from the M5 straps
-# that cross them.
+# that cross them. The grids' halo is half the rows' keep-out of 1.08 um,
+# so the core's M5 straps reach past the outer rail of the rows beside a
+# macro. With the full keep-out they ended on that rail and gave it no via,
+# and the VSS rail north of each partition was fed only from the channels.
 define_pdn_grid -macro -cells hub_port -name partition -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid partition -layers {M5 M6}
 
 define_pdn_grid -macro -cells fakeram_256x64 -name sram -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

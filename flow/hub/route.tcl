@@ -25,5 +25,12 @@ detailed_route \
 filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 global_connect
 check_placement -verbose
-
 save_stage $::env(STAGE_OUTPUT)
+
+# --------------------------------------------------------------------------
+# Parasitics for the ECO stages
+# --------------------------------------------------------------------------
+# Extraction rewrites the routed wires, so it follows the save.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file rootname $::env(STAGE_OUTPUT)].spef

@@ -4,7 +4,7 @@
 
 TOP      := build/hub
 TOP_SDC  := sdc/hub_func.sdc
-TOP_TCL  := flow/hub/setup.tcl $(COMMON)
+TOP_TCL  := flow/hub/setup.tcl $(COMMON) sdc/hub_shift.sdc
 
 # --------------------------------------------------------------------------
 # Partition views
@@ -86,14 +86,17 @@ $(eval $(call top_stage,repair,4_2_cts_hold,$(TOP)/results/4_1_cts.odb,TOP_CORNE
 $(eval $(call top_stage,repair,4_3_cts_setup,$(TOP)/results/4_2_cts_hold.odb,TOP_CORNER=slow REPAIR_KIND=setup REPAIR_PARASITICS=placement))
 $(eval $(call top_stage,global_route,5_1_global_route,$(TOP)/results/4_3_cts_setup.odb))
 $(eval $(call top_stage,repair,5_2_grt_hold,$(TOP)/results/5_1_global_route.odb,TOP_CORNER=fast REPAIR_KIND=hold REPAIR_PARASITICS=global_routing))
-$(eval $(call top_stage,repair,5_3_grt_setup,$(TOP)/results/5_2_grt_hold.odb,TOP_CORNER=slow REPAIR_KIND=setup REPAIR_PARASITICS=global_routing))
-$(eval $(call top_stage,route,5_4_route,$(TOP)/results/5_3_grt_setup.odb))
-$(eval $(call top_stage,finish,6_final,$(TOP)/results/5_4_route.odb))
+$(eval $(call top_stage,shift_hold,5_3_shift_hold,$(TOP)/results/5_2_grt_hold.odb,TOP_CORNER=fast))
+$(eval $(call top_stage,repair,5_4_grt_setup,$(TOP)/results/5_3_shift_hold.odb,TOP_CORNER=slow REPAIR_KIND=setup REPAIR_PARASITICS=global_routing))
+$(eval $(call top_stage,route,5_5_route,$(TOP)/results/5_4_grt_setup.odb))
+$(eval $(call top_stage,eco,5_6_eco_hold,$(TOP)/results/5_5_route.odb,TOP_CORNER=fast ECO_KIND=hold))
+$(eval $(call top_stage,eco,5_7_eco_setup,$(TOP)/results/5_6_eco_hold.odb,TOP_CORNER=slow ECO_KIND=setup))
+$(eval $(call top_stage,finish,6_final,$(TOP)/results/5_7_eco_setup.odb))
 
 .PHONY: abstract-hub place-hub route-hub final-hub report-place-hub
 
 place-hub: $(TOP)/results/3_2_place.odb
-route-hub: $(TOP)/results/5_4_route.odb
+route-hub: $(TOP)/results/5_5_route.odb
 final-hub: $(TOP)/results/6_final.gds $(TOP)/reports/6_final.rpt $(TOP)/6_final.png
 
 # --------------------------------------------------------------------------

@@ -116,7 +116,7 @@ proc delay_branch {loads clock target} {
     }
     set name [string tolower ${clock}]_delay
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-      -buffer_name $name -net_name $name \
+      -buffer_name $name -net_name ${name}_net \
       -location [lmap coordinate $location {ord::dbu_to_microns $coordinate}]
     estimate_parasitics -placement
     incr stages

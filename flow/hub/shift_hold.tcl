@@ -1,0 +1,52 @@
+# ==========================================================================
+# shift_hold.tcl : hold and removal repair in scan shift
+# ==========================================================================
+source flow/hub/setup.tcl
+
+open_stage $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_SHIFT)
+bar_cells
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+estimate_parasitics -global_routing
+
+report_worst_slack -min
+report_tns -min
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+# Shift times the AHB-Lite inputs, hresetn and scan_in from the mean
+# CLK_CORE arrival with no minimum delay, while the registers behind the
+# HCLK mux and the top's delayed register tree capture up to 580 ps later.
+# The functional repair does not see these paths. Only new and resized
+# cells move, and only their nets are routed again.
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+
+foreach inst $placed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+report_worst_slack -min
+report_tns -min
+report_design_area
+save_stage $::env(STAGE_OUTPUT)
