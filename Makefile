@@ -196,3 +196,26 @@ FORCE:
 -include flow/hub/top.mk
 -include tests/checks.mk
 
+
+# ==========================================================================
+# Partition insertion for the top's PCS ports
+# ==========================================================================
+# The top's functional SDC sources the partition's CLK_D4 insertion at each
+# corner from a generated file. It is taken again from the routed views
+# whenever they change. The top's stages wait for it only when they read
+# those views, so CI, on the placed partition's abstract, keeps the
+# committed figures.
+INSERTION := sdc/hub_port_insertion.tcl
+
+$(INSERTION): $(PORT_VIEWS)/hub_port_slow.lib $(PORT_VIEWS)/hub_port_typical.lib \
+              $(PORT_VIEWS)/hub_port_fast.lib $(PORT_VIEWS)/hub_port.spef \
+              scripts/partition_insertion.sh scripts/partition_insertion.tcl
+	INSERTION_VIEWS=$(PORT_VIEWS) INSERTION_LOGS=build/checks/insertion FLOW_HOME=$(FLOW_HOME) \
+	  scripts/partition_insertion.sh $@
+
+.PHONY: partition-insertion
+partition-insertion: $(INSERTION)
+
+ifneq ($(filter $(PORT_VIEWS)/%,$(PARTITION_SLOW_LIB)),)
+$(TOP)/stamps/synth.sha: $(INSERTION)
+endif

@@ -124,6 +124,7 @@ Other targets:
 | `make flat-timing` | timing of the whole hierarchy from both levels' netlists and SPEF |
 | `make check-floorplan` | floorplan and scan targets on a placed or routed partition |
 | `make clock-report-hub_port` | insertion and skew of the routed partition's trees against their limits |
+| `make partition-insertion` | the partition's CLK_D4 insertion at SS, TT and FF from its routed views, written to `sdc/hub_port_insertion.tcl` for the top's PCS constraints |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 result and can be deleted. The top's stages read the partition's views from
