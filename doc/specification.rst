@@ -33,11 +33,13 @@ sizes. The partition is hardened once and placed eight times, unmirrored.
 Level     Module       Instances                      Own cells Contents
 ========= ============ ============================== ========= ================================================
 partition ``hub_port`` 8 (``u_port0`` to ``u_port7``) 25,000    dividers, link layer, header state, queues
-top       ``hub``      1                              17,000    slices, SRAMs, merge, router, mailbox, registers
+top       ``hub``      1                              46,266    slices, SRAMs, merge, router, mailbox, registers
 ========= ============ ============================== ========= ================================================
 
-Unique logic is about 42,000 cells and the placed total about 217,000 cells.
-All counts are estimates until the first synthesis. The strap ``upstream`` is
+The top's count is its placed count in run T4, which replaces the first
+estimate of 17,000 (section 1.6). The partition's count is an estimate. Unique
+logic is therefore about 71,000 cells and the placed total about 246,000,
+against the requirement's estimate of 217,000. The strap ``upstream`` is
 tied high on ``u_port0`` and low on the others. It selects the direction that
 a port's descriptor queues serve and whether the port tags weights or
 destinations.
@@ -131,6 +133,78 @@ merge and router decision made during the last beats of the current packet
 No crossing between a partition and the top carries logic between its two
 registers. The SRAM's address, data and output are registered in the slice,
 because its access of 218 ps takes about a fifth of the CLK_CORE cycle.
+
+1.6 Top size
+------------
+
+The top's own logic placed at 46,266 cells in run T4. The breakdown by unit
+below comes from a hierarchical synthesis of the top's RTL at commit 651e2e4,
+which holds the RTL of a470012. It is the flow's own synthesis of the top
+with ``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0`` added, so
+that every instance stays a module of its own and the partitions and SRAMs
+are blackboxes from their views. Yosys ``stat`` counted the ASAP7 cells of
+each module. The unit ``hub_ahb_slave`` includes its four ``hub_sync2``
+synchronisers, and ``hub_top_clocks`` its reset synchronisers and clock
+multiplexer.
+
+========================= ========= ============== ========== =========
+Unit                      Instances Cells each     Cells      Registers
+========================= ========= ============== ========== =========
+``hub_source``            8         1,414 to 1,430 11,363     1,880
+``hub_slice`` (own logic) 8         1,146 to 1,149 9,189      2,399
+``hub_mailbox``           1         9,154          9,154      1,277
+``hub_ring``              8         970            7,760      1,432
+``hub_sink``              8         631            5,048      1,120
+``hub_merge``             1         2,781          2,781      421
+``hub_regs``              1         1,197          1,197      119
+``hub_ahb_slave``         1         572            572        138
+``hub_router``            1         239            239        55
+``hub_top_clocks``        1         15             15         5
+tie cells                 \-        \-             2          0
+**total**                                          **47,320** **8,846**
+========================= ========= ============== ========== =========
+
+The four slice units make up 33,360 cells, 70% of the total, and the
+mailbox another 19%. Their size follows from their register bits. The
+flip-flop that synthesis maps to (``DFFHQNx1``) has an inverted output and
+neither an enable nor a reset, so a register bit that holds its value and
+resets synchronously costs the flip-flop, an inverter and one or two gates.
+The top, unlike the partition, puts no clock gate on its storage. The
+register bits of the largest units are listed below.
+
+=============== ============= ==================================================================
+Unit            Register bits Held in them, for one instance
+=============== ============= ==================================================================
+``hub_slice``   300           a 77-bit forward bus stage in each direction, the 103-bit ``rx_``
+                              crossing and the 13-bit grant
+``hub_source``  235           a read buffer of two 64-bit words, the header's DW0 and the counts
+                              of the packet being read
+``hub_ring``    179           the 64-bit write word, the 32-bit quad that waits for its pair,
+                              three 8-bit pointers per ring and the SRAM addresses
+``hub_sink``    140           the 69-bit beat held while the destination holds, and the 64-bit
+                              ``tx_fwd`` data
+``hub_mailbox`` 1,277         a received header and 64-byte payload and a response of the same
+                              size (1,216 bits), read through a 32-bit multiplexer of 40 words
+``hub_merge``   421           a 16-bit service count for each of ports 1 to 7, the outgoing beat
+                              and the pipelined weight sum
+=============== ============= ==================================================================
+
+The hierarchical count is higher than the flow's flat synthesis, because
+constants and duplicate registers are not shared across module boundaries
+and each module's outputs get their own buffers. The counts along the flow
+are listed below.
+
+========================== ====== ==================================================================
+Stage                      Cells  Of which
+========================== ====== ==================================================================
+hierarchical synthesis     47,320 8,846 registers, 6,179 buffers
+flat synthesis (run T4)    40,582 8,283 registers, 4,448 buffers
+placed and routed (run T4) 46,266 36,163 logic cells and registers, 4,011 repair buffers, 4,543 hold
+                                  buffers, 1,549 clock tree cells
+========================== ====== ==================================================================
+
+The placed count is the flat synthesis with its buffers replaced by those of
+repair, plus the hold buffers and the clock tree.
 
 2 Link format
 =============
