@@ -744,6 +744,127 @@ path. An exception added
 later goes into this table with the RTL enable that qualifies it and a
 testbench assertion.
 
+8.4 Exception table
+-------------------
+
+Every timing exception of both levels and both modes is listed below with
+its reason, written exactly as it stands in the SDC of its level and mode.
+Case analysis is listed too, because it removes paths from timing. No false
+path or clock group is set among CLK_CORE, CLK_D2 and CLK_D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 38 46
+
+   * - Level
+     - Mode
+     - Constraint
+     - Reason
+   * - all
+     - all
+     - none: ``set_multicycle_path``
+     - No multicycle path is planned, and every path within and among
+       CLK_CORE, CLK_D2 and CLK_D4 is a single-cycle path. A multicycle path
+       added later gets a row here that names the RTL enable qualifying it,
+       and a testbench assertion.
+   * - all
+     - all
+     - none: ``set_clock_groups``
+     - CLK_CORE, CLK_D2 and CLK_D4 are timed together. HCLK is bounded by the
+       maximum delays below instead of being cut from the others.
+   * - ``hub_port``
+     - func
+     - ``set_case_analysis 0 [get_ports scan_mode]``
+     - Functional mode. The divider gates and the storage gates take their
+       functional enables, and the reset synchronisers retime their resets.
+   * - ``hub_port``
+     - func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - The scan flops take their functional inputs. The scan paths are timed
+       in shift mode.
+   * - ``hub_port``
+     - shift
+     - ``set_case_analysis 1 [get_ports scan_mode]``
+     - Scan shift. Every clock gate's test enable is forced, so CLK_D2 and
+       CLK_D4 pass every CLK_CORE edge, and the reset synchronisers pass
+       their input reset directly.
+   * - ``hub_port``
+     - shift
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - Every scan flop takes its scan input, so only the shift paths are
+       timed.
+   * - ``hub``
+     - func
+     - ``set_case_analysis 0 [get_ports scan_mode]``
+     - Functional mode, as in the partition. The HCLK root multiplexer also
+       selects ``hclk``.
+   * - ``hub``
+     - func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - The scan flops take their functional inputs. The scan paths are timed
+       in shift mode.
+   * - ``hub``
+     - func
+     - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]``
+     - ``rst_n`` asserts the flops of its synchronisers asynchronously, and
+       their two flops retime its release, so the pin has no cycle relation
+       to a clock. The bound holds the wire from the pin to every
+       synchroniser to one CLK_CORE period. ``hresetn`` is bounded the same
+       way, which covers its synchronous use in the AHB-Lite slave. That part
+       is being changed: ``hresetn`` is to be timed as an HCLK input with
+       setup and hold, or released through a synchroniser on HCLK, and then
+       leaves this row.
+   * - ``hub``
+     - func
+     - ``set_false_path -hold -from [get_ports {rst_n hresetn}]``
+     - Assertion is asynchronous and release is retimed by the synchronisers,
+       so a hold check at the pin guards nothing. The ``hresetn`` part is
+       being changed as in the row above.
+   * - ``hub``
+     - func
+     - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks CLK_CORE]``
+     - HCLK is asynchronous to CLK_CORE. Every path passes a ``hub_sync2``
+       toggle synchroniser or data held stable while its toggle crosses, and
+       the bound of one CLK_CORE period keeps the held data ahead of its
+       synchronised toggle.
+   * - ``hub``
+     - func
+     - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks HCLK]``
+     - The acknowledge toggle, the interrupt level and the read data held on
+       CLK_CORE cross back in the same way, with the same bound.
+   * - ``hub``
+     - func
+     - ``set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK_CORE]``
+     - The clocks are asynchronous, so no hold relation exists. Held data
+       stays stable until the synchronised toggle has been used.
+   * - ``hub``
+     - func
+     - ``set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks HCLK]``
+     - As the row above, for the return crossing.
+   * - ``hub``
+     - shift
+     - ``set_case_analysis 1 [get_ports scan_mode]``
+     - Scan shift. The test enables in every partition are forced and the
+       HCLK root multiplexer selects ``clk_core``, so every register runs
+       from the ``clk_core`` pin.
+   * - ``hub``
+     - shift
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - Every scan flop takes its scan input, so only the shift paths are
+       timed.
+   * - ``hub``
+     - shift
+     - ``set_case_analysis 0 [get_ports hclk]``
+     - The tester holds ``hclk`` low through shift, so no second clock
+       reaches the HCLK root multiplexer.
+
+The table and the constraints are compared by ``scripts/check_exceptions.py``.
+It reads every exception command in ``sdc/`` and every row above, and fails
+on a command that has no row, a row whose command is not in its SDC, a row
+without a reason, a multicycle path or clock group, or a false path between
+two of the synchronous clocks. Sign-off counts the same 4 exceptions in the
+partition and 11 in the top (runs P7 and T4).
+
 9 Power grid and IR drop
 ========================
 
