@@ -171,6 +171,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_DB=$(PORT)/results/3_1_global_place.odb
 	$(MAKE) synth-hub
+	$(MAKE) check-floorplan-hub
 	$(MAKE) early
 	$(MAKE) reference
 

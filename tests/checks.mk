@@ -1,10 +1,10 @@
 # ==========================================================================
-# checks.mk : four-state, scan shift and flat timing checks
+# checks.mk : simulations, flat timing, clocks and the top's floorplan
 # ==========================================================================
 
 CHECKS := build/checks
 
-.PHONY: xcheck scan-sim flat-timing
+.PHONY: xcheck scan-sim flat-timing clock-report check-floorplan-hub
 
 # --------------------------------------------------------------------------
 # Four-state simulation after reset
@@ -50,3 +50,25 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$failed
+
+# --------------------------------------------------------------------------
+# Clock insertion and skew across the hierarchy
+# --------------------------------------------------------------------------
+# The same netlists and SPEF as flat timing, at SS in functional mode.
+clock-report:
+	mkdir -p $(CHECKS)
+	CLOCK_OUT=$(CHECKS)/clock FLOW_HOME=$(FLOW_HOME) \
+	CLOCK_PORT_NETLIST=$(FLAT_PORT_LAYOUT)/layout/final.v \
+	CLOCK_TOP_NETLIST=$(FLAT_TOP_LAYOUT)/layout/final.v \
+	CLOCK_PORT_SPEF=$(FLAT_PORT_LAYOUT)/parasitics/SS.spef \
+	CLOCK_TOP_SPEF=$(FLAT_TOP_LAYOUT)/parasitics/SS.spef \
+	  sta -no_init -exit -threads 4 scripts/flat_clock_report.tcl 2>&1 | tee $(CHECKS)/clock_report.log | grep '^CLOCK\|^flat_clock'
+
+# --------------------------------------------------------------------------
+# Top floorplan, pins and layers
+# --------------------------------------------------------------------------
+# The pdn stage is the first with macros, pins and the grid in place.
+CHECK_TOP_DB ?= $(TOP)/results/2_4_pdn.odb
+
+check-floorplan-hub: $(CHECK_TOP_DB)
+	CHECK_TOP_DB=$(CHECK_TOP_DB) $(OPENROAD) -no_init -exit scripts/check_top_floorplan.tcl

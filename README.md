@@ -102,8 +102,9 @@ lock,design,bench,coverage,mutants`; the partition flow through global
 placement with its checks for unconstrained endpoints, unmatched
 constraints, illegal macros and unconnected supplies; the floorplan and scan
 check on the placed partition; the partition's placement, its first
-abstract and the top's synthesis; `signoff run --early` on both levels; and
-the reference model's tests.
+abstract and the top's synthesis; the top's floorplan, pin and layer check
+on its power-grid stage; `signoff run --early` on both levels; and the
+reference model's tests.
 
 `make signoff` rebuilds every level from a clean checkout: the partition to
 GDS and its views, its sign-off run, the top to GDS on those views, the
@@ -123,6 +124,7 @@ Other targets:
 | `make scan-sim` | scan shift through every chain of both levels' final databases |
 | `make flat-timing` | timing of the whole hierarchy from both levels' netlists and SPEF |
 | `make check-floorplan` | floorplan and scan targets on a placed or routed partition |
+| `make check-floorplan-hub` | the top's channels, partition order, SRAM orientation, pin edges, PCS pin order and routing layers on its power-grid stage |
 | `make clock-report-hub_port` | insertion and skew of the routed partition's trees against their limits |
 | `make partition-insertion` | the partition's CLK_D4 insertion at SS, TT and FF from its routed views, written to `sdc/hub_port_insertion.tcl` for the top's PCS constraints |
 
