@@ -762,14 +762,14 @@ path or clock group is set among CLK_CORE, CLK_D2 and CLK_D4.
      - Reason
    * - all
      - all
-     - none: ``set_multicycle_path``
+     - none (``set_multicycle_path``)
      - No multicycle path is planned, and every path within and among
        CLK_CORE, CLK_D2 and CLK_D4 is a single-cycle path. A multicycle path
        added later gets a row here that names the RTL enable qualifying it,
        and a testbench assertion.
    * - all
      - all
-     - none: ``set_clock_groups``
+     - none (``set_clock_groups``)
      - CLK_CORE, CLK_D2 and CLK_D4 are timed together. HCLK is bounded by the
        maximum delays below instead of being cut from the others.
    * - ``hub_port``
@@ -811,9 +811,9 @@ path or clock group is set among CLK_CORE, CLK_D2 and CLK_D4.
        to a clock. The bound holds the wire from the pin to every
        synchroniser to one CLK_CORE period. ``hresetn`` is bounded the same
        way, which covers its synchronous use in the AHB-Lite slave. That part
-       is being changed: ``hresetn`` is to be timed as an HCLK input with
-       setup and hold, or released through a synchroniser on HCLK, and then
-       leaves this row.
+       is being changed so that ``hresetn`` is timed as an HCLK input with
+       setup and hold, or released through a synchroniser on HCLK, and it
+       then leaves this row.
    * - ``hub``
      - func
      - ``set_false_path -hold -from [get_ports {rst_n hresetn}]``
@@ -862,7 +862,7 @@ The table and the constraints are compared by ``scripts/check_exceptions.py``.
 It reads every exception command in ``sdc/`` and every row above, and fails
 on a command that has no row, a row whose command is not in its SDC, a row
 without a reason, a multicycle path or clock group, or a false path between
-two of the synchronous clocks. Sign-off counts the same 4 exceptions in the
+two of the synchronous clocks. Sign-off also counts 4 exceptions in the
 partition and 11 in the top (runs P7 and T4).
 
 9 Power grid and IR drop
