@@ -100,7 +100,8 @@ source /opt/signoff/sdc.tcl
 # output capture at its registers for hold and at the pin for setup. Sign-off
 # reads the SDC one corner at a time and takes that corner's figure; the
 # flow, with both corners loaded, takes the slow figure, exact for setup.
-set pcs_inside [dict create SS 197.0 TT 150.1 FF 122.5]
+# The figures are generated from the partition's routed views.
+source [file join [file dirname [file normalize [info script]]] hub_port_insertion.tcl]
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set pcs_insertion [dict get $pcs_inside $::env(SIGNOFF_CORNER)]
 } else {

@@ -60,9 +60,7 @@ set_placement_padding -global -left 1 -right 1
 
 if {$kind eq "hold"} {
   unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 4 -max_buffer_percent 2
-  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin 4 -max_buffer_percent 5
 } else {
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 3 -max_passes 10

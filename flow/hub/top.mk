@@ -4,7 +4,7 @@
 
 TOP      := build/hub
 TOP_SDC  := sdc/hub_func.sdc
-TOP_TCL  := flow/hub/setup.tcl $(COMMON) sdc/hub_shift.sdc
+TOP_TCL  := flow/hub/setup.tcl $(COMMON) sdc/hub_shift.sdc sdc/hub_port_insertion.tcl
 
 # --------------------------------------------------------------------------
 # Partition views
