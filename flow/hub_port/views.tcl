@@ -67,13 +67,15 @@ delete_generated_clock [get_clocks {CLK_D2_OUT CLK_D4_OUT}]
 # The top counts its PCS ports from the partition's CLK_D4 registers, which
 # it can't see, so it adds their mean arrival after the clk_d4 pin. With no
 # source latency, the arrival at a register is that insertion.
-foreach {clock port} {CLK_D2 clk_d2 CLK_D4 clk_d4} {
+set insertion {}
+foreach {clock port} {CLK_CORE clk_core CLK_D2 clk_d2 CLK_D4 clk_d4} {
   set sum 0.0
   set pins [all_registers -clock $clock -clock_pins]
   foreach pin $pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
   }
   set inside [expr {$sum / (2 * [llength $pins])}]
+  dict set insertion $port $inside
   puts [format "insertion %s %s: registers %.1f ps after %s" $corner $clock $inside $port]
 }
 
@@ -83,6 +85,51 @@ foreach {clock port} {CLK_D2 clk_d2 CLK_D4 clk_d4} {
 set liberty [file join $views hub_port_$corner.lib]
 write_timing_model -library_name hub_port_$corner -cell_name hub_port $liberty
 puts "saved $liberty"
+
+# write_timing_model leaves out set_timing_derate, so its setup and hold
+# arcs came out 5% of the inner data and clock paths kinder than flat
+# timing (34 ps on the tx_ bus). The top derates the view's delay arcs
+# itself, but not its checks. Each check is therefore made harder by 5% of
+# the data path D and the register's clock insertion C after the clock
+# pin. The data path is taken back from the check, with the register's
+# own setup or hold time left out: D = V + C for setup and D = C - V for
+# hold, so setup becomes V + 0.05 (V + 2C) and hold V + 0.05 (2C - V).
+set ocv 0.05
+set text [read [set channel [open $liberty]]]
+close $channel
+set out {}
+set related ""
+set kind ""
+set derated 0
+foreach line [split $text "\n"] {
+  if {[string match "*timing() \{*" $line]} {
+    set kind ""
+  }
+  regexp {related_pin : "([^"]+)"} $line -> related
+  regexp {timing_type : (\w+)} $line -> kind
+  if {[regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]
+      && $kind in {setup_rising hold_rising}} {
+    if {![dict exists $insertion $related]} {
+      error "no insertion for the check's clock pin $related"
+    }
+    set inside [dict get $insertion $related]
+    if {$kind eq "setup_rising"} {
+      set value [expr {$value + $ocv * ($value + 2 * $inside)}]
+    } else {
+      set value [expr {$value + $ocv * (2 * $inside - $value)}]
+    }
+    set line [format "%s%.5f%s" $head $value $tail]
+    incr derated
+  }
+  lappend out $line
+}
+if {$derated == 0} {
+  error "no setup or hold check found in $liberty"
+}
+set channel [open $liberty w]
+puts -nonewline $channel [join $out "\n"]
+close $channel
+puts "derated $derated check values in $liberty"
 
 # Arcs of each clock pin, by the port groups that they time
 set text [read [set channel [open $liberty]]]
