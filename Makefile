@@ -177,6 +177,8 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks. The partition runs whole before the top.
+# The checks run on the routed views, so that the top's floorplan check
+# finds its stages current, and each runs even when another fails.
 ROUTED_VIEWS := PARTITION_LEF=$(PORT)/views/hub_port.lef \
                 PARTITION_SLOW_LIB=$(PORT)/views/hub_port_slow.lib \
                 PARTITION_FAST_LIB=$(PORT)/views/hub_port_fast.lib
@@ -186,7 +188,8 @@ signoff:
 	$(SIGNOFF) run signoff/hub_port.toml --out build/signoff/hub_port
 	$(MAKE) final-hub $(ROUTED_VIEWS)
 	$(SIGNOFF) run signoff/hub.toml --out build/signoff/hub
-	$(MAKE) xcheck scan-sim flat-timing
+	$(MAKE) -k xcheck scan-sim flat-timing clock-report check-floorplan check-floorplan-hub \
+	  CHECK_DB=$(PORT)/results/6_final.odb $(ROUTED_VIEWS)
 
 FORCE:
 
@@ -220,3 +223,103 @@ partition-insertion: $(INSERTION)
 ifneq ($(filter $(PORT_VIEWS)/%,$(PARTITION_SLOW_LIB)),)
 $(TOP)/stamps/synth.sha: $(INSERTION)
 endif
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+# Both levels from their final databases, the top's ECO stages included.
+# make handoff runs on the routed partition views, as make signoff builds
+# the top, so that no stage of the top is rebuilt on the placed abstract.
+HANDOFF            ?= build/handoff
+HANDOFF_LOGS       ?= build/checks/handoff
+HANDOFF_PORT_VIEWS ?= $(PORT_VIEWS)
+HANDOFF_PORT_GDS   ?= $(PORT)/results/6_final.gds
+HANDOFF_TOP_DB     ?= $(TOP)/results/6_final.odb
+HANDOFF_TOP_GDS    ?= $(TOP)/results/6_final.gds
+
+HANDOFF_CORNERS := SS TT FF
+VIEW_NAME_SS    := slow
+VIEW_NAME_TT    := typical
+VIEW_NAME_FF    := fast
+
+.PHONY: handoff handoff-views
+
+handoff:
+	$(MAKE) handoff-views $(ROUTED_VIEWS)
+
+# --------------------------------------------------------------------------
+# Partition
+# --------------------------------------------------------------------------
+HANDOFF_PORT := $(HANDOFF)/hub_port
+
+$(HANDOFF_PORT)/hub_port.gds: $(HANDOFF_PORT_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PORT)/hub_port.lef $(HANDOFF_PORT)/hub_port.v: $(HANDOFF_PORT)/%: $(HANDOFF_PORT_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT)/hub_port_$(corner).lib): \
+$(HANDOFF_PORT)/hub_port_%.lib: $(HANDOFF_PORT_VIEWS)/hub_port_slow.lib \
+                                $(HANDOFF_PORT_VIEWS)/hub_port_typical.lib \
+                                $(HANDOFF_PORT_VIEWS)/hub_port_fast.lib
+	@mkdir -p $(@D)
+	cp $(HANDOFF_PORT_VIEWS)/hub_port_$(VIEW_NAME_$*).lib $@
+
+$(HANDOFF_PORT)/hub_port_%.spef: $(HANDOFF_PORT_VIEWS)/hub_port.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PORT)/hub_port_%.sdc: sdc/hub_port_%.sdc $(HANDOFF_PORT)/hub_port.v \
+                                $(HANDOFF_PORT)/hub_port_SS.spef scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_LEVEL=hub_port HANDOFF_MODE=$* HANDOFF_DIR=$(@D) FLOW_HOME=$(FLOW_HOME) \
+	HANDOFF_NETLIST=$(HANDOFF_PORT)/hub_port.v HANDOFF_SPEF=$(HANDOFF_PORT)/hub_port_SS.spef \
+	  sta -no_init -exit -threads 4 scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(notdir $(@D))_sdc_$*.log 2>&1
+
+# --------------------------------------------------------------------------
+# Top
+# --------------------------------------------------------------------------
+# One session per corner. The SS session also extracts the parasitics and
+# writes the abstract and the netlist, which the other corners wait for.
+HANDOFF_HUB := $(HANDOFF)/hub
+HANDOFF_ENV  = ORFS_VARS=$(CURDIR)/$(TOP)/objects/vars.tcl FLOW_HOME=$(FLOW_HOME) \
+               HANDOFF_DIR=$(HANDOFF_HUB) HANDOFF_DB=$(HANDOFF_TOP_DB) SDC_FUNC=$(TOP_SDC)
+
+$(HANDOFF_HUB)/hub.gds: $(HANDOFF_TOP_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_HUB)/hub_SS.lib $(HANDOFF_HUB)/hub_SS.spef $(HANDOFF_HUB)/hub.lef $(HANDOFF_HUB)/hub.v &: \
+    $(HANDOFF_TOP_DB) $(HANDOFF_PORT)/hub_port_SS.lib $(TOP_SDC) scripts/handoff_top.tcl
+	@mkdir -p $(HANDOFF_HUB) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) HANDOFF_CORNER=SS HANDOFF_PARTITION_LIB=$(HANDOFF_PORT)/hub_port_SS.lib \
+	  $(OPENROAD) -threads 4 -no_init -exit scripts/handoff_top.tcl > $(HANDOFF_LOGS)/hub_views_SS.log 2>&1
+
+$(HANDOFF_HUB)/hub_TT.lib $(HANDOFF_HUB)/hub_FF.lib: $(HANDOFF_HUB)/hub_%.lib: \
+    $(HANDOFF_HUB)/hub_SS.spef $(HANDOFF_PORT)/hub_port_%.lib $(TOP_SDC) scripts/handoff_top.tcl
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_PARTITION_LIB=$(HANDOFF_PORT)/hub_port_$*.lib \
+	  $(OPENROAD) -threads 4 -no_init -exit scripts/handoff_top.tcl > $(HANDOFF_LOGS)/hub_views_$*.log 2>&1
+
+$(HANDOFF_HUB)/hub_TT.spef $(HANDOFF_HUB)/hub_FF.spef: $(HANDOFF_HUB)/hub_SS.spef
+	cp $< $@
+
+$(HANDOFF_HUB)/hub_%.sdc: sdc/hub_%.sdc $(HANDOFF_HUB)/hub.v $(HANDOFF_HUB)/hub_SS.spef \
+                          $(HANDOFF_PORT)/hub_port_SS.lib scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_LEVEL=hub HANDOFF_MODE=$* HANDOFF_DIR=$(@D) FLOW_HOME=$(FLOW_HOME) \
+	HANDOFF_NETLIST=$(HANDOFF_HUB)/hub.v HANDOFF_SPEF=$(HANDOFF_HUB)/hub_SS.spef \
+	HANDOFF_PARTITION_LIB=$(HANDOFF_PORT)/hub_port_SS.lib \
+	  sta -no_init -exit -threads 4 scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(notdir $(@D))_sdc_$*.log 2>&1
+
+# --------------------------------------------------------------------------
+# Folder
+# --------------------------------------------------------------------------
+HANDOFF_FILES := $(foreach level,hub_port hub, \
+                   $(addprefix $(HANDOFF)/$(level)/$(level), \
+                     .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                     _func.sdc _shift.sdc))
+
+handoff-views: $(HANDOFF_FILES) scripts/handoff_readme.sh
+	scripts/handoff_readme.sh $(HANDOFF)

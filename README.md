@@ -109,7 +109,9 @@ reference model's tests.
 `make signoff` rebuilds every level from a clean checkout: the partition to
 GDS and its views, its sign-off run, the top to GDS on those views, the
 top's sign-off run, and then the four-state simulation, the scan shift
-simulation and flat timing. It takes about three hours on 8 threads.
+simulation, flat timing, the clock report across the hierarchy and the
+floorplan checks of both levels. Each check runs even when an earlier one
+fails. It takes about three hours on 8 threads.
 
 Other targets:
 
@@ -123,10 +125,29 @@ Other targets:
 | `make xcheck` | four-state Icarus simulation after reset |
 | `make scan-sim` | scan shift through every chain of both levels' final databases |
 | `make flat-timing` | timing of the whole hierarchy from both levels' netlists and SPEF |
+| `make clock-report` | insertion from the `clk_core` pin of every register of both levels at SS, skew in each domain and at every CLK_CORE to divided-clock crossing pair, from the same netlists and SPEF |
 | `make check-floorplan` | floorplan and scan targets on a placed or routed partition |
 | `make check-floorplan-hub` | the top's channels, partition order, SRAM orientation, pin edges, PCS pin order and routing layers on its power-grid stage |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode for both levels, in `build/handoff/` |
 | `make clock-report-hub_port` | insertion and skew of the routed partition's trees against their limits |
 | `make partition-insertion` | the partition's CLK_D4 insertion at SS, TT and FF from its routed views, written to `sdc/hub_port_insertion.tcl` for the top's PCS constraints |
+
+`make handoff` writes the views that chip integration receives into
+`build/handoff/`, one folder for each level, from the final routed
+databases (the top's ECO stages included). It runs on the routed partition
+views, as `make signoff` builds the top. The databases can be given by
+`HANDOFF_TOP_DB`, `HANDOFF_TOP_GDS`, `HANDOFF_PORT_VIEWS` and
+`HANDOFF_PORT_GDS`. Each folder holds the views below, and a generated
+`README.md` lists every file with its hash and marks the estimates.
+
+| View | `hub_port/` | `hub/` |
+| --- | --- | --- |
+| Layout | `hub_port.gds` | `hub.gds` (SRAMs as empty cells) |
+| Abstract | `hub_port.lef` | `hub.lef` |
+| Netlist | `hub_port.v` | `hub.v` |
+| Timing at SS, TT and FF | `hub_port_SS.lib`, `_TT.lib`, `_FF.lib` | `hub_SS.lib`, `_TT.lib`, `_FF.lib` (estimates on SRAM paths, no PCS arcs) |
+| Parasitics at SS, TT and FF | `hub_port_SS.spef`, `_TT.spef`, `_FF.spef` | `hub_SS.spef`, `_TT.spef`, `_FF.spef` |
+| Constraints by mode | `hub_port_func.sdc`, `hub_port_shift.sdc` | `hub_func.sdc`, `hub_shift.sdc` |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 result and can be deleted. The top's stages read the partition's views from
