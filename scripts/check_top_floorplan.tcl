@@ -178,6 +178,7 @@ proc matches {name patterns} {
 
 set before $failures
 set pcs_x {}
+set north_found {}
 set counted 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -198,6 +199,11 @@ foreach bterm [$block getBTerms] {
     dict set pcs_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
   } elseif {[matches $name $north_pins]} {
     set wanted north
+    foreach pattern $north_pins {
+      if {[string match $pattern $name]} {
+        dict incr north_found $pattern
+      }
+    }
   } else {
     fail "pin $name belongs to no pin group"
     continue
@@ -208,6 +214,14 @@ foreach bterm [$block getBTerms] {
   if {[$layer getRoutingLevel] > [[$tech findLayer $top_layer] getRoutingLevel]} {
     fail "pin $name is on [$layer getName], above $top_layer"
   }
+}
+foreach pattern $north_pins {
+  if {![dict exists $north_found $pattern]} {
+    fail "no pin matches $pattern"
+  }
+}
+if {![dict size $pcs_x]} {
+  fail "no PCS pins"
 }
 if {$failures == $before} {
   pass "$counted pins: PCS south, clocks, resets, sync, scan and AHB-Lite north"
