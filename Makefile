@@ -18,6 +18,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 RTL_hub_port ?= $(shell jq -r '.files[]' designs/hub_port.json 2>/dev/null)
 SOURCES_hub_port = $(RTL_hub_port)
 SOURCES_hub      = $(wildcard rtl/*.sv)
+SYNTH_EXTRA_hub  = sdc/hub_port_insertion.tcl
 
 .PHONY: all synth-hub_port synth-hub place-hub_port ci-flow early model \
         check-floorplan bench mutants reference ci signoff FORCE
@@ -57,7 +58,7 @@ endef
 
 define synthesis
 build/$(1)/stamps/synth.sha: FORCE
-	$$(call content_stamp,$$(SOURCES_$(1)) flow/$(1)/config.mk sdc/$(1)_func.sdc,$$(DONT_USE_CELLS))
+	$$(call content_stamp,$$(SOURCES_$(1)) flow/$(1)/config.mk sdc/$(1)_func.sdc $$(SYNTH_EXTRA_$(1)),$$(DONT_USE_CELLS))
 
 build/$(1)/results/1_synth.odb: build/$(1)/stamps/synth.sha
 	rm -rf build/$(1)/results/1_* build/$(1)/logs/1_* build/$(1)/reports/synth_*

@@ -100,8 +100,13 @@ source /opt/signoff/sdc.tcl
 # output capture at its registers for hold and at the pin for setup. Sign-off
 # reads the SDC one corner at a time and takes that corner's figure; the
 # flow, with both corners loaded, takes the slow figure, exact for setup.
-# The figures are generated from the partition's routed views.
-source [file join [file dirname [file normalize [info script]]] hub_port_insertion.tcl]
+# The figures are generated from the partition's routed views. Synthesis
+# reads a copy of this file elsewhere, and finds them through SDC_FILE.
+set insertion_file [file join [file dirname [file normalize [info script]]] hub_port_insertion.tcl]
+if {![file exists $insertion_file] && [info exists ::env(SDC_FILE)]} {
+  set insertion_file [file join [file dirname $::env(SDC_FILE)] hub_port_insertion.tcl]
+}
+source $insertion_file
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set pcs_insertion [dict get $pcs_inside $::env(SIGNOFF_CORNER)]
 } else {
