@@ -1,9 +1,13 @@
 # ==========================================================================
-# eco.tcl : hold or setup ECO on the routed database
+# eco.tcl : threshold-voltage ECO on the routed database
 # ==========================================================================
-# One corner a session (TOP_CORNER), as in repair.tcl. Timing comes from
-# the SPEF extracted beside the input database, written after it was saved,
-# because extraction rewrites the routed wires of the session's database.
+# The ECO only swaps cells between Vt flavours. Their layouts differ in the
+# implant alone, so no wire moves and no routing is needed. A trial with
+# hold buffers on run T4's routed database stopped twice in detailed routing
+# on pins of untouched flops (DRT-1231). One corner a session (TOP_CORNER),
+# as in repair.tcl. Timing comes from the SPEF extracted beside the input
+# database, written after that database was saved, because extraction
+# rewrites the routed wires of the session's database.
 source flow/hub/setup.tcl
 
 open_stage $::env(STAGE_INPUT)
@@ -12,110 +16,73 @@ read_constraints $::env(SDC_FUNC)
 bar_cells
 set corner $::env(TOP_CORNER)
 set kind   $::env(ECO_KIND)
-set reports $::env(STAGE_REPORTS)
-file mkdir $reports
 read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-report_check_types -max_slew -max_capacitance -violators
 
 # --------------------------------------------------------------------------
-# Connections before the edits
+# Setup: faster flavours on the failing paths
 # --------------------------------------------------------------------------
-# A net is routed again when any cell on it was added, moved or resized.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-      [$inst getOrient] [[$iterm getMTerm] getName]]
-  }
-  return [lsort $pins]
-}
-
-set block [ord::get_db_block]
-set before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set before [$net getName] [net_pins $net]
-  }
+if {$kind eq "setup"} {
+  repair_timing -setup -setup_margin 3 -sequence vt_swap -max_passes 10
 }
 
 # --------------------------------------------------------------------------
-# Edits
+# Hold: slower flavours on the failing paths
 # --------------------------------------------------------------------------
-remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
-set_routing_layers -signal M2-M7 -clock M2-M7
-global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
-
+# Each data cell on a failing path moves one flavour slower (SLVT to LVT,
+# LVT to RVT), round by round. The launching and capturing registers and
+# the clock network stay as they are.
+set slower {_SL _L _L _R}
 if {$kind eq "hold"} {
-  unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-  repair_timing -hold -hold_margin 4 -max_buffer_percent 5
-} else {
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 3 -max_passes 10
-}
-
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -global -left 0 -right 0
-check_placement -verbose
-
-# --------------------------------------------------------------------------
-# Routing of the changed nets
-# --------------------------------------------------------------------------
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  for {set round 1} {$round <= 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      break
     }
-    incr changed
+    set swapped {}
+    foreach end $ends {
+      set points [get_property $end points]
+      foreach point [lrange $points 1 end-1] {
+        if {[catch {[sta::sta_to_db_pin [get_property $point pin]] getInst} inst]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[dict exists $swapped [$inst getName]] || [string match *DFF* $master]
+            || [string match SDF* $master] || [string match ICG* $master] || [string match DLL* $master]} {
+          continue
+        }
+        if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> base flavour]} {
+          continue
+        }
+        set target "${base}[dict get $slower $flavour]"
+        if {[[ord::get_db] findMaster $target] eq "NULL"} {
+          continue
+        }
+        replace_cell [$inst getName] [get_lib_cells */$target]
+        dict set swapped [$inst getName] 1
+      }
+    }
+    puts "eco hold round $round: [llength $ends] endpoints, [dict size $swapped] cells slower"
+    if {![dict size $swapped]} {
+      break
+    }
   }
 }
-puts "eco: $changed nets to route again"
 
-global_route -end_incremental
-detailed_route \
-  -output_drc $reports/eco_${kind}_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
-}
-filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
-global_connect
-check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
 save_stage $::env(STAGE_OUTPUT)
 
 # --------------------------------------------------------------------------
 # Parasitics of the result
 # --------------------------------------------------------------------------
+# Extraction rewrites the routed wires, so it follows the save.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file rootname $::env(STAGE_OUTPUT)].spef
-read_spef -corner $corner [file rootname $::env(STAGE_OUTPUT)].spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-report_check_types -max_slew -max_capacitance -violators
