@@ -182,6 +182,7 @@ pcs_tx_type        out   1       1 = data block
 pcs_tx_ready       in    1       the PCS takes the offered block in this cycle
 pcs_link_up        in    1       link in U0, quasi-static
 pcs_gen2           in    1       1 = Gen 2 (SuperSpeedPlus rules), 0 = Gen 1
+pcs_recovery       out   1       request to take the link through recovery
 ================== ===== ======= ================================================
 
 A received data block holds two quads: bits 31:0 are the first, bits 63:32
@@ -192,6 +193,20 @@ quads (all zero) where it has nothing to send, and holds the same block until
 ``pcs_tx_ready`` takes it. ``pcs_tx_start`` alternates, starting at 1 after
 reset. The PCS at the Gen 2 line rate takes about 20 blocks in 33 CLK_D4
 cycles. When it takes every block, each port moves one quad per CLK_D2 cycle.
+
+While CTRL bit 9 is set, a Gen 2 PCS must take at least 19 blocks in any 33
+consecutive CLK_D4 cycles while ``pcs_link_up`` is high, which its line
+rate in U0 meets with SKP blocks. The top's early free report (section 4.4)
+relies on this pacing floor. A PCS that can stop taking blocks for longer
+while its link is up must be run with CTRL bit 9 clear. No floor applies at
+Gen 1.
+
+``pcs_recovery`` is registered on CLK_D4 at the pin. It rises in the CLK_D4
+cycle after an acknowledge or credit timeout expires (section 5.7) and stays
+high until ``pcs_link_up`` is sampled low, or the port is reset. The PCS
+answers it by taking the link through recovery, which it shows by lowering
+``pcs_link_up`` until the link is back in U0. A request that the PCS never
+answers leaves the link layer running as before.
 
 ``pcs_gen2`` and ``pcs_link_up`` are sampled by the link layer. While
 ``pcs_link_up`` is low the link layer is held in its initial state, sends no
@@ -284,7 +299,20 @@ more quads without loss, and the top must send no more than that until
 when it holds more than 24.
 
 ``tx_free_*`` reports words of the port's own rings that the top has read or
-discarded. The partition uses it for its credit rule (section 5.6).
+discarded, or that it will read before a new payload can reach them. The
+partition uses it for its credit rule (section 5.6) and treats both alike.
+The top reports a payload's words once, in one of three cycles:
+
+- at the grant, for a discarded packet,
+- after its last read,
+- early, in the cycle after the read that leaves at most 36 of its words
+  unread with at least 40 read, while every destination of the payload is a
+  Gen 2 port with its link up and CTRL bit 9 is set, as judged when the read
+  starts.
+
+A payload of fewer than 76 words is therefore never reported early. The
+early report is safe only under the pacing floor of section 4.2, and the
+Lutetium-HUB Specification derives its point.
 
 5 Link format on the PCS interface
 ==================================
@@ -436,9 +464,13 @@ header packets, and the payloads that follow them, until it receives LRTY.
 
 Acknowledge. A receiver whose transmitter is idle starts LCSTART of the
 LGOOD within 14 CLK_D2 cycles of the header's last quad, counted at the
-partition's PCS pins. Link commands go out only between packets, ahead of any
-waiting packet, and in the order in which they were requested. An LRTY that
-arrives while no retry is awaited is ignored.
+partition's PCS pins. Link commands go out only between packets, never
+inside a header packet or a payload nor between a data packet header and its
+payload, and in the order in which they were requested. A link command
+requested before the cycle in which the transmitter offers the last quad of
+its current item leaves right after that item, ahead of any waiting packet,
+so it waits at most for the packet in progress. An LRTY that arrives while
+no retry is awaited is ignored.
 
 Retry. The transmitter keeps each sent header in one of four retry slots of
 its class until the matching LGOOD arrives, and retires slots only in order.
@@ -473,6 +505,35 @@ whose credit letter is not the next expected is ignored and counts a
 framing error. A header that
 arrives with no credit outstanding for its class is acknowledged and
 dropped, and counts a header error.
+
+5.7 Timeouts and recovery
+-------------------------
+
+Each credit class of a transmitter has an acknowledge timer and a credit
+timer, both counted in CLK_D2 cycles and both cleared while the link is
+down or the port is in reset. They are defined as follows.
+
+=============== =========================================== ============================================ =======
+Timer           Counts while                                Restarts at                                  Expires
+=============== =========================================== ============================================ =======
+acknowledge     a sent header of the class has no LGOOD     every LGOOD or LBAD taken for the class      1,500
+credit          a header of the class is ready to be sent   every LCRD of the class taken in order       2,500
+                and no credit of the class is held
+=============== =========================================== ============================================ =======
+
+An LBAD counts for every class, because it starts a retry of both. A header
+is ready to be sent when it waits only for a credit. A timer that expires
+raises ``pcs_recovery`` (section 4.2) and stops until the link is down. The
+link layer goes on sending and receiving while the request is high.
+
+While ``pcs_link_up`` is low the link layer is held in its initial state, as
+section 4.2 states. Headers in the receive header slots and the words they
+reserve are kept, and a payload cut by the drop is dropped and counted in
+``payload_errors``. Headers in the retry slots are dropped. When
+``pcs_link_up`` rises, both partners start from sequence number 0 with no
+credit, and the port advertises every credit that the rule of section 5.6
+allows, from letter A of each class. No header is sent again. The packets
+whose headers were dropped from the retry slots are lost to the link layer.
 
 6 Top-level behaviour seen at the ports
 =======================================
@@ -547,7 +608,7 @@ The registers are 32 bits wide and are listed below.
 Offset  Name            Access Fields
 ======= =============== ====== ==================================================================
 0x000   ID              RO     0x4C550001
-0x004   CTRL            RW     [2:0] hub depth, [8] interrupt enable
+0x004   CTRL            RW     [2:0] hub depth, [8] interrupt enable, [9] early free report (reset 1)
 0x008   PORT_RESET      RW     [7:0] port k held in reset while bit k is 1
 0x00C   STATUS          RO     [7:0] link up, [15:8] Gen 2, [23:16] phase error, [24] mailbox full, [25] mailbox send busy
 0x010   DISCARDS        RO     [15:0] router discards, [31:16] merge discards, each saturating

@@ -217,8 +217,17 @@ packets that will use them. A third maximum-size packet is credited when the
 top frees the words of the first. Four outstanding credits per class would
 need 512 words per ring. The number of cycles per packet that this allows,
 for maximum-size and for short packets, is measured by the testbench and
-recorded (section 10). The shortage against the four credits that the
+recorded (section 5.8). The shortage against the four credits that the
 requirement counts on is referred to the requirement's owner.
+
+A word counts as free from the cycle in which the top reports it on
+``tx_free_*``. The top reports a payload's words when it has read the last
+of them, or earlier, once so few words are left unread that its read will
+have passed them before any new payload can reach them. That early report
+is made only where the destination is known to drain the payload at a
+bounded rate, and its point is derived in section 5.6. The partition's
+credit rule is the same for both reports, so a credit advertised on an
+early report is counted exactly as any other.
 
 3.3 Downstream routing
 ----------------------
@@ -317,13 +326,41 @@ and the destination ends the payload with DPPABORT.
 3.7 Lost link commands
 ----------------------
 
-The block has no timeout on acknowledges or credits and no request for link
-recovery. A lost LGOOD leaves its header in a retry slot, and a lost LCRD
-leaves the partner a credit short. The next credit letter is then out of order
-and is ignored. The class can therefore stop until the link is retrained or
-the port is reset. Link training and recovery are outside this block. A
-timeout and a recovery request output would change the interface at both
-levels, and that point is open (section 11).
+A link command whose two copies are both spoiled is lost, and its class
+then stops. A lost LGOOD leaves its header in a retry slot, a lost LCRD
+leaves every later letter out of order, and a lost LBAD or LRTY leaves a
+retry that never starts or never ends. Each class of the transmitter
+therefore has two timers, defined in the Lutetium-HUB Interface
+Specification, section 5.7:
+
+- the acknowledge timer runs while the class holds a sent header that has
+  no LGOOD yet, and expires after 1,500 CLK_D2 cycles without an LGOOD or
+  LBAD of the class,
+- the credit timer runs while a header of the class is ready to be sent but
+  the transmitter holds no credit of the class, and expires after 2,500
+  CLK_D2 cycles without an LCRD of the class.
+
+When a timer expires, the partition raises ``pcs_recovery``, and the PCS
+takes the link through recovery. The PCS shows this by lowering
+``pcs_link_up``, which clears the request. Link training and recovery
+themselves are outside this block.
+
+While the link is down, the port behaves as after any link drop
+(section 3.6). Its descriptor queues and the payloads in its slice's rings
+wait. A header already in a receive header slot moves to its queue when its
+payload has ended, and a payload cut by the drop is dropped and counted. A
+packet that the top is forwarding to the port loses its rest, and the
+router and the merge discard new packets for the port and count them.
+
+When ``pcs_link_up`` rises again, both partners start their link layers
+afresh, as after link up. The port expects sequence number 0, numbers its
+own headers from 0 and holds no credit. It advertises again, from letter A
+of each class, every credit that its credit rule allows, counting the
+headers still held in its receive header slots and the ring words still
+reserved. No header is resent. The headers that waited in the retry slots
+are dropped with the link, because a data packet's payload leaves the ring
+as it is sent and cannot be sent again. Their transfers are repeated by the
+protocol layer of the host or the device.
 
 4 Clocks, resets and modes
 ==========================
@@ -445,6 +482,9 @@ transmit FIFO                  64 quads, hold above 24 hold round trip
 acknowledge                    14 CLK_D2 cycles        requirement
 crossing                       1 ns                    one CLK_CORE cycle
 static IR drop                 1% partition, 2% top    3% per rail in all
+early free report              36 words left unread    pacing floor, credit path
+acknowledge timeout            1,500 CLK_D2 cycles     longest legal LGOOD wait
+credit timeout                 2,500 CLK_D2 cycles     longest legal LCRD wait
 ============================== ======================= ===========================
 
 5.1 Rings
@@ -517,6 +557,139 @@ coincide. A ``tx_`` register in the top is loaded only on the CLK_CORE edge
 halfway between two CLK_D2 edges, which the top finds from ``clk_phase``, so
 its value settles a whole CLK_CORE cycle before the CLK_D2 edge that samples
 it. The split of the 1 ns between the levels is given in section 8.2.
+
+5.6 Early free report
+---------------------
+
+The top may report the words of the payload that it is reading before it
+has read them all, because a new payload written into the same ring needs
+time to reach them. The report is safe when every word still unread is read
+before the new payload's writer arrives at it, which the terms below bound.
+
+======== ========================================================= ==============
+Term     Meaning                                                   Value
+======== ========================================================= ==============
+L        report on ``tx_free_*`` to the first word of a new        20 CLK_D2
+         payload in the ring, at least
+W        new payload written, at most                              one word per
+                                                                   2 CLK_D2
+Q        payload quads read from the ring but not yet taken by     76 quads
+         the destination's PCS, at most
+F        pacing floor of a Gen 2 PCS                               19 blocks in
+                                                                   any 33 CLK_D4
+R        words left unread at the report, at most                  36 words
+======== ========================================================= ==============
+
+L is the sum of the credit path and the new packet's own length. The report
+crosses into the partition and updates the reserved words in 3 CLK_D2
+cycles, the registered credit rule takes 1, the LCRD waits at least 1 in the
+link command queue and takes 2 to leave, and the gearboxes and the receive
+framing take at least 5. The new packet then needs 7 quads of header and
+DPPSTART and 2 payload quads before its first word is written, which gives
+21 cycles with a link partner that answers at once. Q is the transmit FIFO
+with its stages (64 quads, section 5.3), the source slice's read buffer (4),
+the payload queue behind the sorter (4), the transmit register (1) and the
+transmit gearbox (3). F lies just below the Gen 2 line rate of about 20
+blocks in 33, which leaves room for SKP blocks.
+
+In the worst case the ring holds 128 other words, so the new payload meets
+the first unread word after 128 - R words. Its word that meets unread word
+j is written no earlier than L + 2(128 - R + j) cycles after the report.
+The destination's PCS takes at least 38 quads in every 66 CLK_D2 cycles, so
+the reader, which is never more than Q quads ahead of it and never behind
+it, has read word j within 66 ceil((Q + 2j + 2) / 38) cycles. The bound is
+tightest at j = R - 1, where (76 + 72) / 38 rounds up to 4 windows of 66
+cycles: 264 cycles against L + 254 = 274. With R = 40 it would take 5
+windows and fail.
+
+The report is made when at least 40 words of the payload have been read and
+at most 36 are left. With 40 words read, more than Q quads of the payload
+have left the ring, so the destination's transmitter has already started
+the payload. No link command, retry or earlier packet can then pass in
+front of it, because the link rules place nothing inside a payload. The
+cases are listed below.
+
+=========================================== ================================ ===========================================
+Destination while the payload is read       Words reported                   Reason
+=========================================== ================================ ===========================================
+Gen 2, link up, CTRL bit 9 set              all, at 36 left and 40 read      pacing floor F, as derived above
+Gen 1                                       all, after the last read         the PCS takes one block in four
+CTRL bit 9 clear                            all, after the last read         a PCS that may stop below the floor
+link drops or port reset after the report   as reported                      the rest is read without hold, faster
+discarded packet                            all, at the grant                nothing is read
+mailbox                                     all, after the last read         at most 8 words
+payload of fewer than 76 words              all, after the last read         36 left and 40 read never hold together
+=========================================== ================================ ===========================================
+
+A destination is judged when the top starts to read the payload. The
+derivation needs the floor only from the report on, and a link that drops
+or a port that enters reset after the report only speeds the read. The
+floor is the Gen 2 line rate with its SKP blocks, which is the rate of the
+PCS in U0. A PCS that can stop taking blocks for longer while it reports
+its link up must run with CTRL bit 9 clear.
+
+5.7 Link command timeouts
+-------------------------
+
+The longest legal wait for an LGOOD is that for a header sent just after the
+partner started a maximum-size packet. The partner sends that packet's 265
+quads at the pacing floor (about 440 cycles), then may send up to eight
+queued link commands and a retry of four headers (38 quads, 63 cycles), and
+then answers within its 14 cycles. That sum is about 520 CLK_D2 cycles, and
+the acknowledge timeout of 1,500 cycles leaves about three times as much.
+
+An LCRD can legally wait longer, because a receiver advertises a credit only
+when its buffers have room. The credit timeout of 2,500 cycles (5 us) is
+the time in which a partner must return a credit while the hub has a header
+waiting. It covers the forwarding of three maximum-size packets at the
+pacing floor out of a full receive buffer. A partner that holds its credits
+longer, because its own downstream path is stopped, causes a recovery.
+
+5.8 Throughput
+--------------
+
+The cycles of one 1,024-byte packet in each direction were taken from the
+trace of the workload run (test=workload) at the RTL freeze, which measured
+387 CLK_D2 cycles per downstream packet and 267 per upstream packet. The
+downstream budget below follows one LCRD2 of port 0 from its departure to
+the departure of the LCRD2 that its payload's ring words make possible. It
+is counted at the partition's registers, so the PCS and the link partner
+add their own latencies.
+
+=============================================================== ============ =======
+Event (downstream, port 0)                                      CLK_D2 cycle Step
+=============================================================== ============ =======
+LCRD2 leaves port 0's transmitter                               0            \-
+partner's header accepted, LGOOD requested                      12           12
+first payload quad to the top                                   16           4
+payload end (``rx_pl_end``)                                     272          256
+router's grant, read starts at the top                          278          6
+last word read, ``tx_free`` at the partition                    536          258
+credit rule met, LCRD2 requested                                540          4
+port 0's transmitter finishes its upstream packet               803          263
+LCRD2 leaves                                                    803          0
+=============================================================== ============ =======
+
+Two credits are in flight, so one such loop carries two packets, and the
+wait for the upstream packet in progress sets the rate. That wait was from
+0 to 265 cycles, and the loop closed in 540 cycles plus the wait. The read
+of the payload takes 258 cycles because it follows the destination's
+transmitter, and the freed words then wait for a boundary between port 0's
+upstream packets, since a link command is never sent inside a packet.
+
+Upstream, port 0's transmitter sends each 265-quad packet with no idle quad
+between packets, and between them the link commands of the downstream flow,
+one LGOOD and one LCRD2 of 2 quads each for every downstream packet. With
+both directions loaded at their limit, each direction therefore needs
+265 + 4 = 269 CLK_D2 cycles per 1,024-byte packet, because each partner
+must send the link commands for the other direction's packets. That is the
+floor of the format and the link rules, against the requirement's 264. The
+upstream figure of 267 lies below 269 only because the downstream flow ran
+slower. The early free report of section 5.6 moves the credit decision
+about 70 cycles ahead of the end of the read, to about cycle 470 of the
+budget. That is below two upstream packet times (538 cycles), so the LCRD2
+leaves at the boundary after the next upstream packet, and the downstream
+flow can reach the same floor.
 
 6 Floorplan
 ===========
@@ -730,10 +903,11 @@ under the credit rule of section 3.2.
 The reference model (``model/hub_reference.py``) holds the routing, ITP
 copies, merge order, weight sums, credit rule and discards at packet level,
 and its tests (``tests/test_reference.py``) run the cases of sections 3 and
-4.3. The link protocol's sequence, retry and credit rules are model-checked
-as the Lutetium-HUB Model Checks describe. A scan shift simulation flushes
-every chain, and a short four-state simulation shows no control output
-unknown after reset.
+4.3, the early free report and the link command timeouts included. The
+link protocol's sequence, retry and credit rules and the early free report
+are model-checked as the Lutetium-HUB Model Checks describe. A scan shift
+simulation flushes every chain, and a short four-state simulation shows no
+control output unknown after reset.
 
 11 Open points
 ==============
@@ -743,8 +917,12 @@ The points below are still open.
 ============================================== ============================================= =========================
 Point                                          Status                                        Measured or checked by
 ============================================== ============================================= =========================
-1,024-byte packet takes 265 quads against 264  referred to the requirement's owner           test=workload
+1,024-byte packet takes 269 cycles, not 264    referred to the requirement's owner           test=workload
 two outstanding credits per class, not four    referred to the requirement's owner           test=workload, test=short
-no timeout or recovery for a lost link command needs an interface change at both levels      \-
+early free report relies on the pacing floor   stated for the PCS, CTRL bit 9 turns it off   ring model, test=pacing
 partition power in the top's IR run            tool default, checked at the first top IR run IR check of the top
 ============================================== ============================================= =========================
+
+The 269 cycles are the 265 quads of the format and the 4 quads of link
+commands that each partner sends for every packet of the other direction
+(section 5.8).
