@@ -40,27 +40,40 @@ HCLK       pin ``hclk``                              5.0 ns   AHB-Lite slave
 -----------------
 
 Each partition holds a two-bit phase counter that advances on every CLK_CORE
-edge and is loaded only from ``div_sync``. CLK_D4 rises on the CLK_CORE edges
-at which the counter enters phase 0. CLK_D2 rises on the edges at which it
-enters phase 0 or 2.
-
-When ``div_sync`` is sampled high at the top's ``div_sync`` pin on CLK_CORE
-edge E, CLK_D4 rises at edges E+4, E+8, E+12 and so on, and CLK_D2 at E+2,
-E+4, E+6 and so on. This latency of four edges includes the top's register
-on the pin and its distribution to the partitions.
-
-Exactly one ``div_sync`` pulse must arrive while ``rst_n`` is low after power
-on. A later pulse that agrees with the running phase has no effect. A later
-pulse that disagrees holds both clock enables low until the new phase, so a
-divided-clock period can only lengthen, and it sets the port's
-``phase_error`` status bit. When the disagreeing pulse is sampled three
-edges after a CLK_D4 edge, the old phase's next edge is already enabled and
-still occurs, so the new phase starts at E+8 instead of E+4. Neither
-``rst_n`` nor a port reset changes the counter. Before the first ``div_sync`` the counter runs from an arbitrary
-state.
-
+edge. CLK_D4 rises on the CLK_CORE edges at which the counter enters phase
+0, and CLK_D2 on the edges at which it enters phase 0 or 2.
 ``clk_phase[1:0]`` shows the counter's value during the current CLK_CORE
 cycle, so it equals 0 in the cycle that starts with a CLK_D4 rising edge.
+Neither ``rst_n`` nor a port reset clears the counter, and before the first
+``div_sync`` is taken it runs from an arbitrary state.
+
+``div_sync`` sets the phase, and it is taken only during the chip reset. A
+pulse sampled high at the ``div_sync`` pin on CLK_CORE edge E is taken when
+the top's CLK_CORE domain is in reset at edge E+1. That domain enters reset
+as ``rst_n`` falls and leaves it on the second CLK_CORE edge that samples
+``rst_n`` high. A pulse is therefore taken from the last edge before
+``rst_n`` falls up to and including the first edge R that samples ``rst_n``
+high, and ignored on every later edge.
+
+A taken pulse makes CLK_D4 rise at edges E+4, E+8, E+12 and so on, and
+CLK_D2 at E+2, E+4, E+6 and so on. This latency of four edges includes the
+top's register on the pin and its distribution to the partitions. A pulse
+agrees with the running phase when E is itself a CLK_D4 rising edge, and
+then changes nothing. A taken pulse that disagrees holds both clock enables
+low until the new phase, so a divided-clock period can only lengthen. When
+it is sampled three edges after a CLK_D4 edge, the old phase's next edge at
+E+1 is already enabled and still occurs, so the new phase starts at E+8
+instead of E+4.
+
+At least one pulse must be taken after power on, the last of them sampled
+no later than edge R-8, so that the divided clocks run in their new phase
+before any domain leaves reset.
+
+A pulse sampled after R changes neither the counter nor any clock edge, so
+traffic goes on undisturbed. When such a pulse disagrees with the running
+phase, every partition sets its ``stat_phase_error`` bit (STATUS bits
+23:16), which stays set until ``rst_n``. A PCS that has moved its own phase
+is brought back in step only by a chip reset with a new pulse.
 
 In scan shift (``scan_mode`` high) both clock gates pass every CLK_CORE edge.
 
@@ -80,7 +93,7 @@ Port               Dir   Width   Clock     Description
 clk_core           in    1                 core clock, 1.0 GHz
 hclk               in    1                 AHB-Lite clock, 200 MHz
 rst_n              in    1       async     chip reset, active low, synchronised inside
-hresetn            in    1       HCLK      AHB-Lite reset, active low, released on an HCLK edge
+hresetn            in    1       HCLK      AHB-Lite reset, active low, synchronous (section 3.2)
 div_sync           in    1       CLK_CORE  divider phase pulse (section 2.2)
 pcs<k>_*           \-    \-      CLK_D4    PCS interface of port k (section 4.2)
 ahb_hsel           in    1       HCLK      slave select
@@ -105,14 +118,53 @@ scan_out           out   8       CLK_CORE  scan chain outputs, one per slot
 
 ``rst_n`` resets the CLK_CORE domain of the top and, through each
 partition's synchronisers, the partitions' CLK_D2 and CLK_D4 domains. It
-leaves the divider phase and the HCLK domain alone. ``hresetn`` resets the
-AHB-Lite slave alone. As AHB-Lite requires, it is released on an HCLK edge,
-and the slave takes it as a synchronous reset, so a transfer whose address
-phase is in the first HCLK cycle after the release is served. Configuration
-lives in the CLK_CORE domain, so an ``hresetn`` alone never stops
-forwarding. A port reset (register PORT_RESET)
-resets one partition's CLK_D2 and CLK_D4 domains and its buffer slice in the
-top, in the sequence of section 6.3.
+may change at any time. It asserts the domains at once and releases them
+through two-flop synchronisers, and it leaves the HCLK domain alone. The
+divider phase runs through it, and it is the only time at which
+``div_sync`` is taken (section 2.2).
+
+``hresetn`` resets the AHB-Lite slave alone. It is an HCLK input with the
+input delay of the other AHB-Lite inputs (section 3.3), so it must meet
+their setup and hold, and HCLK must run for at least two cycles while it is
+low. The slave takes it as a synchronous reset. A transfer whose address
+phase is sampled on the first HCLK edge after ``hresetn`` rises is
+therefore served, and it ends with ERROR only when the CLK_CORE domain is
+also in reset. The CLK_CORE half of the register handshake resets with the
+slave, from an HCLK register of ``hresetn`` through a two-flop synchroniser.
+Configuration lives in the CLK_CORE domain, so an ``hresetn`` alone never
+stops forwarding and clears no register.
+
+A port reset (register PORT_RESET) resets one partition's CLK_D2 and CLK_D4
+domains and its buffer slice in the top, in the sequence of section 6.3.
+
+3.3 Port timing
+---------------
+
+The top's ports are timed as listed below. The budgets apply at SS 0.63 V
+100 C with 5% OCV, with hold checked at FF too. The CLK_D4 of a
+``pcs<k>_`` port is that of partition k, because the PHY's registers are
+clocked to match the partition's CLK_D4 registers.
+
+================================================ ========= =============== ===============
+Ports                                            Clock     Input delay     Output delay
+                                                           max / min       max / min
+================================================ ========= =============== ===============
+``pcs<k>_`` inputs                               CLK_D4    1.5 ns / 0      \-
+``pcs<k>_`` outputs                              CLK_D4    \-              1.5 ns / 0
+``div_sync``                                     CLK_CORE  0.45 ns / 0     \-
+``hresetn`` and the ``ahb_`` inputs              HCLK      2.5 ns / 0      \-
+the ``ahb_`` outputs                             HCLK      \-              2.5 ns / 0
+``scan_in``                                      CLK_CORE  0.25 ns / 0     \-
+``scan_out``                                     CLK_CORE  \-              0.25 ns / 0
+``rst_n``                                        none      asynchronous    \-
+``scan_en``, ``scan_mode``                       none      0 in func       \-
+================================================ ========= =============== ===============
+
+``rst_n`` has no clock. It reaches only synchronisers, within 1.0 ns of the
+pin. In scan shift every data port is timed on CLK_CORE at 100 MHz, with an
+input and output delay of 2.5 ns and a minimum of 0. Inputs are driven by a
+``BUFx4_ASAP7_75t_R``, the ``pcs<k>_`` outputs drive 5 fF and the north-edge
+outputs 10 fF.
 
 4 Partition ``hub_port``
 ========================
@@ -144,7 +196,7 @@ stat_errors        out   32      CLK_CORE  saturating error counters (table belo
 stat_link_up       out   1       CLK_CORE  ``pcs_link_up`` as seen by the link layer
 stat_gen2          out   1       CLK_CORE  ``pcs_gen2`` as seen by the link layer
 stat_in_reset      out   1       CLK_CORE  the CLK_D2 logic is in reset
-stat_phase_error   out   1       CLK_CORE  a disagreeing ``div_sync`` was seen, sticky until ``rst_n``
+stat_phase_error   out   1       CLK_CORE  an ignored ``div_sync`` disagreed, sticky until ``rst_n``
 clk_phase          out   2       CLK_CORE  divider phase (section 2.2)
 ================== ===== ======= ========= ================================================
 

@@ -388,19 +388,27 @@ only through synchronisers and held data (section 8.3).
 -----------------
 
 Each partition's two-bit phase counter is loaded only by ``div_sync``.
-Neither ``rst_n`` nor a port reset changes it, so the divided clocks run
+Neither ``rst_n`` nor a port reset clears it, so the divided clocks run
 through every reset and keep the phase of the PCS. When ``div_sync`` is
-sampled high at the top's pin on CLK_CORE edge E, CLK_D4 and CLK_D2 next
-rise at edge E+4, as the Lutetium-HUB Interface Specification, section 2.2,
-states. This latency of four CLK_CORE edges is fixed. It includes the top's
-register on the pin and the distribution to the partitions, whose
-``div_sync`` input follows the pin by one CLK_CORE cycle.
+taken on CLK_CORE edge E, CLK_D4 and CLK_D2 next rise at edge E+4, as the
+Lutetium-HUB Interface Specification, section 2.2, states. This latency of
+four CLK_CORE edges is fixed. It includes the top's register on the pin and
+the distribution to the partitions, whose ``div_sync`` input follows the
+pin by one CLK_CORE cycle. A load that disagrees with the running count
+holds both clock enables off until the new phase, so a divided-clock period
+can only lengthen, never shorten below the timed one.
 
-One ``div_sync`` must arrive during power-on reset. A later pulse that
-disagrees with the running phase holds both clock enables off until the new
-phase, so a divided-clock period can only lengthen, never shorten below the
-timed one. The event sets the port's phase error bit (STATUS bits 23:16),
-which stays set until ``rst_n``.
+A pulse is taken only while the partition's ``rst_n`` input is low, that is
+while the chip reset holds every domain, and must come at least eight
+CLK_CORE cycles before that reset ends. A later pulse is ignored. The top
+finds the CLK_D2 edges from ``clk_phase``, one cycle late, and each slice's
+crossing registers, rings and forward bus stages follow that cadence, so a
+phase moved under traffic corrupts payloads at the crossings.
+Ignoring the pulse costs one gate in each partition, and a PCS that has
+moved its own phase is brought back in step by a chip reset with a new
+pulse. An ignored pulse that disagrees with the running count sets the
+port's phase error bit (STATUS bits 23:16), which stays set until
+``rst_n``. A pulse that agrees is ignored without a trace.
 
 4.3 Resets
 ----------
@@ -763,16 +771,10 @@ first view is written.
 8.1 Top ports
 -------------
 
-The top's port budgets come from the requirements and are listed below. All
-apply at SS 0.63 V 100 C with 5% OCV, with hold checked at FF too.
-
-============ ======== =========== =============
-Ports        Clock    Input delay Output delay
-============ ======== =========== =============
-``pcs<k>_*`` CLK_D4   1.5 ns      1.5 ns
-``div_sync`` CLK_CORE 0.45 ns     \-
-``ahb_*``    HCLK     2.5 ns      2.5 ns
-============ ======== =========== =============
+The top's port budgets come from the requirements. They are listed, with
+the drivers and loads, in the Lutetium-HUB Interface Specification, section
+3.3, and apply at SS 0.63 V 100 C with 5% OCV, with hold checked at FF too.
+``hresetn`` is timed with the AHB-Lite inputs.
 
 Setup uncertainty is 3% of the capturing period and hold uncertainty 10 ps.
 
@@ -827,7 +829,7 @@ Path                           Exception                     Qualifier          
 multicycle, any clock          none                          \-                            \-
 HCLK to CLK_CORE               1.0 ns maximum, no hold check request toggle, held data     crossing check, test=resets
 CLK_CORE to HCLK               1.0 ns maximum, no hold check acknowledge toggle, held data crossing check, test=mailbox
-``rst_n``, ``hresetn`` to core 1.0 ns maximum, no hold check release through two flops     test=resets
+``rst_n`` to its synchronisers 1.0 ns maximum, no hold check release through two flops     crossing check, test=resets
 ============================== ============================= ============================= ============================
 
 A register access crosses from HCLK to CLK_CORE as a request toggle through
@@ -837,9 +839,10 @@ toggle with the read data held. Each crossing is bounded by
 These bounds lie between two asynchronous clocks and are not multicycle
 paths inside one clock. A reset pin asserts its synchroniser's flops
 asynchronously, and the release is retimed by the synchroniser's two flops.
-The AHB-Lite slave takes ``hresetn`` as a synchronous reset, because
-AHB-Lite releases it on an HCLK edge, and the same 1.0 ns bound covers that
-path. An exception added
+``hresetn`` has no exception. It is timed as an AHB-Lite input on HCLK,
+with setup and hold, and the slave takes it as a synchronous reset. Its copy
+on an HCLK register clears the CLK_CORE synchroniser of the register
+handshake under the HCLK to CLK_CORE bound. An exception added
 later goes into this table with the RTL enable that qualifies it and a
 testbench assertion.
 
