@@ -34,6 +34,9 @@ package hub_link_pkg;
     int          unit_end_sequence[$];
     bit          unit_start_mark[$];
     bit          unit_header_start[$];
+    hub_packet   unit_payload[$];
+    bit          unit_payload_end[$];
+    hub_packet   open_payloads[$];
     logic [10:0] command_queue[$];
     int          command_class[$];
     hub_packet   held_packets[$];
@@ -156,6 +159,15 @@ package hub_link_pkg;
       unit_end_sequence.push_back(end_sequence);
       unit_start_mark.push_back(start_mark);
       unit_header_start.push_back(header_start);
+      unit_payload.push_back(null);
+      unit_payload_end.push_back(0);
+    endfunction
+
+    // A payload quad, or with payload_end the quad that ends the payload
+    function void push_payload_quad(input logic [31:0] quad, input hub_packet packet, input bit payload_end);
+      push_quad(quad, -1, 0, 0);
+      unit_payload[$]     = payload_end ? null : packet;
+      unit_payload_end[$] = payload_end;
     endfunction
 
     function void queue_credit(input int credit_class);
@@ -202,6 +214,13 @@ package hub_link_pkg;
       unit_end_sequence.delete();
       unit_start_mark.delete();
       unit_header_start.delete();
+      unit_payload.delete();
+      unit_payload_end.delete();
+
+      // A payload cut by the link loss is rewound in its ring
+      foreach (open_payloads[i])
+        open_payloads[i].cut = 1;
+      open_payloads.delete();
       command_queue.delete();
       command_class.delete();
       held_packets.delete();
@@ -298,15 +317,17 @@ package hub_link_pkg;
       dpp_start = DPPSTART;
       if (packet.inject == INJECT_PAYLOAD_FRAMING)
         dpp_start[23:16] = 8'h00;
+      rings().add(packet);
+      open_payloads.push_back(packet);
       push_quad(dpp_start, -1, 0, 0);
       foreach (packet.data[i])
-        push_quad(packet.data[i], -1, 0, 0);
+        push_payload_quad(packet.data[i], packet, 0);
       check = crc32_quads(packet.data);
       if (packet.inject == INJECT_CRC32)
         check[17] = ~check[17];
       push_quad(check, -1, 0, 0);
       end_set = packet.inject == INJECT_ABORT ? DPPABORT : DPPEND;
-      push_quad(end_set, -1, 0, 0);
+      push_payload_quad(end_set, packet, 1);
     endfunction
 
     function void start_unit();
@@ -395,6 +416,7 @@ package hub_link_pkg;
     function logic [31:0] next_quad(input longint slot);
       logic [31:0] quad;
       int          end_sequence;
+      hub_packet   payload;
       if (unit_quads.size() == 0)
         start_unit();
       if (unit_quads.size() == 0)
@@ -406,6 +428,11 @@ package hub_link_pkg;
       if (unit_header_start.pop_front()) begin
         control.sent_header_slots.push_back(slot);
       end
+      payload = unit_payload.pop_front();
+      if (payload != null)
+        payload.quad_slots.push_back(slot);
+      if (unit_payload_end.pop_front())
+        void'(open_payloads.pop_front());
       if (end_sequence >= 0)
         foreach (held_sequence[i])
           if (held_sequence[i] == end_sequence && held_end_slot[i] < 0) begin
@@ -440,6 +467,7 @@ package hub_link_pkg;
                          port, sequence_number, latency));
       end
       lgood_count[class_of(held_packets[0].dw0, held_packets[0].dw1)]++;
+      held_packets[0].accepted = 1;
       void'(held_packets.pop_front());
       void'(held_sequence.pop_front());
       void'(held_end_slot.pop_front());
@@ -695,6 +723,8 @@ package hub_link_pkg;
         end
         RX_DATA: begin
           payload_quads.push_back(quad);
+          if (board().packets.exists(header_quads[2]))
+            board().packets[header_quads[2]].quads_out++;
           if (payload_quads.size() == payload_needed)
             receive_state = RX_CRC;
         end

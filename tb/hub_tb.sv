@@ -263,6 +263,25 @@ module hub_tb;
   end
 
   // ------------------------------------------------------------------------
+  // Ring overrun watch
+  // ------------------------------------------------------------------------
+
+  // A reset clears the rings of the ports it covers. The watch runs in
+  // every test, once in four CLK_D4 cycles, on the partners' time base.
+  longint d4_ticks = 0;
+
+  always @(negedge clk_core) begin
+    for (int k = 0; k < 8; k++)
+      if (!rst_n || in_reset[k])
+        rings().clear(k);
+    if (d4_next) begin
+      d4_ticks++;
+      if (pcs_armed && d4_ticks % 4 == 0)
+        rings().check(2 * d4_ticks);
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Test sequences
   // ------------------------------------------------------------------------
 
@@ -2422,6 +2441,7 @@ module hub_tb;
     sequencer = new;
     sequencer.run();
     scoreboard.report_pending();
+    rings().report();
     for (int k = 0; k < 8; k++)
       $display("test %s: port %0d held at most %0d type 1 and %0d type 2 credits", test_name, k,
                link[k].max_credits_held[0], link[k].max_credits_held[1]);

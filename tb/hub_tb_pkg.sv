@@ -83,6 +83,15 @@ package hub_tb_pkg;
   localparam int CREDITS_OUTSTANDING = 2;
   localparam int DESCRIPTORS         = 8;
 
+  // Ring size in words, and the bounds that let the ports show a lower
+  // limit of each ring's content: a payload quad is in its ring this many
+  // CLK_D2 cycles after the partner sends it, and a destination holds at
+  // most this many words read from a ring but not yet at its PCS pins
+  // (transmit FIFO, hold round trip, gearbox and bus stages)
+  localparam int RING_WORDS      = 256;
+  localparam int RING_WRITE_LAG  = 40;
+  localparam int RING_READ_AHEAD = 48;
+
   // ------------------------------------------------------------------------
   // Check codes
   // ------------------------------------------------------------------------
@@ -187,6 +196,13 @@ package hub_tb_pkg;
     logic [8:0]  targets;
     logic [8:0]  arrived;
 
+    // Ring occupancy
+    longint      quad_slots[$];
+    int          quads_written;
+    int          quads_out;
+    bit          accepted;
+    bit          cut;
+
     function new();
       tag     = 0;
       source  = 0;
@@ -197,6 +213,10 @@ package hub_tb_pkg;
       fate    = FATE_DELIVER;
       targets = '0;
       arrived = '0;
+      quads_written = 0;
+      quads_out     = 0;
+      accepted      = 0;
+      cut           = 0;
     endfunction
 
     function int kind();
@@ -213,6 +233,17 @@ package hub_tb_pkg;
 
     function int length();
       return is_data() ? int'(dw1[31:16]) : 0;
+    endfunction
+
+    function int words();
+      return (data.size() + 1) / 2;
+    endfunction
+
+    function int destination();
+      for (int port = 1; port < 8; port++)
+        if (targets[port])
+          return port;
+      return 0;
     endfunction
   endclass
 
@@ -597,6 +628,122 @@ package hub_tb_pkg;
         packets[dw2].fate = FATE_DROP;
     endfunction
   endclass
+
+  // ------------------------------------------------------------------------
+  // Ring watch
+  // ------------------------------------------------------------------------
+
+  // Each ring holds its payloads in the order their partner sent them, and
+  // the top reads them in that order. A payload counts once its header has
+  // had its LGOOD, from the quads sent at least RING_WRITE_LAG cycles ago.
+  // Reads are bounded from above by the quads seen at the destination plus
+  // RING_READ_AHEAD words per destination, taken in ring order. The sum of
+  // written less read words is then a lower limit of what the ring holds,
+  // and it must never exceed RING_WORDS.
+  class ring_watch;
+    hub_packet payloads[16][$];
+    int        most[16];
+    longint    checks;
+
+    function new();
+      most   = '{default: 0};
+      checks = 0;
+    endfunction
+
+    function void add(input hub_packet packet);
+      if (packet.is_data() && packet.data.size() > 0)
+        payloads[2 * packet.source + int'(packet.periodic())].push_back(packet);
+    endfunction
+
+    function void clear(input int port);
+      payloads[2 * port].delete();
+      payloads[2 * port + 1].delete();
+    endfunction
+
+    function int held(input int ring, input longint slot);
+      int  ahead [8];
+      bit  stopped;
+      int  total;
+      ahead   = '{default: RING_READ_AHEAD};
+      stopped = 0;
+      total   = 0;
+      foreach (payloads[ring][i]) begin
+        hub_packet packet;
+        int        written;
+        int        read;
+        int        seen;
+        int        destination;
+        packet = payloads[ring][i];
+        while (packet.quads_written < packet.quad_slots.size()
+               && packet.quad_slots[packet.quads_written] <= slot - RING_WRITE_LAG)
+          packet.quads_written++;
+        if (packet.fate != FATE_DELIVER || !packet.accepted || packet.cut)
+          continue;
+        written     = packet.quads_written / 2;
+        seen        = (packet.quads_out + 1) / 2;
+        destination = packet.destination();
+        if (packet.arrived == packet.targets)
+          read = packet.words();
+        else if (stopped)
+          read = 0;
+        else begin
+          read = seen + ahead[destination];
+          if (read > packet.words())
+            read = packet.words();
+          ahead[destination] -= read - seen;
+          stopped = read < packet.words();
+        end
+        if (written > read)
+          total += written - read;
+      end
+      return total;
+    endfunction
+
+    function string name(input int ring);
+      if (ring % 2)
+        return $sformatf("port %0d periodic ring", ring / 2);
+      return $sformatf("port %0d async ring", ring / 2);
+    endfunction
+
+    function void check(input longint slot);
+      checks++;
+      for (int ring = 0; ring < 16; ring++) begin
+        int words;
+
+        // Payloads read out in full no longer count
+        while (payloads[ring].size() > 0
+               && (payloads[ring][0].fate != FATE_DELIVER && payloads[ring][0].fate != FATE_MAILBOX
+                   || payloads[ring][0].arrived == payloads[ring][0].targets)
+               && payloads[ring][0].quads_written == payloads[ring][0].quad_slots.size())
+          void'(payloads[ring].pop_front());
+
+        words = held(ring, slot);
+        if (words > most[ring])
+          most[ring] = words;
+        if (words > RING_WORDS)
+          fail($sformatf("ring overrun: the %s holds at least %0d words, more than %0d", name(ring), words,
+                         RING_WORDS));
+      end
+    endfunction
+
+    function void report();
+      int fullest;
+      fullest = 0;
+      for (int ring = 1; ring < 16; ring++)
+        if (most[ring] > most[fullest])
+          fullest = ring;
+      $display("ring watch: %0d checks, the fullest ring (%s) held at least %0d of %0d words", checks,
+               name(fullest), most[fullest], RING_WORDS);
+    endfunction
+  endclass
+
+  ring_watch rings_instance;
+
+  function automatic ring_watch rings();
+    if (rings_instance == null)
+      rings_instance = new;
+    return rings_instance;
+  endfunction
 
   hub_board board_instance;
 
