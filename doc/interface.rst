@@ -246,11 +246,11 @@ quads (all zero) where it has nothing to send, and holds the same block until
 reset. The PCS at the Gen 2 line rate takes about 20 blocks in 33 CLK_D4
 cycles. When it takes every block, each port moves one quad per CLK_D2 cycle.
 
-While CTRL bit 9 is set, a Gen 2 PCS must take at least 19 blocks in any 33
+While CTRL bit 9 is clear, a Gen 2 PCS must take at least 19 blocks in any 33
 consecutive CLK_D4 cycles while ``pcs_link_up`` is high, which its line
 rate in U0 meets with SKP blocks. The top's early free report (section 4.4)
 relies on this pacing floor. A PCS that can stop taking blocks for longer
-while its link is up must be run with CTRL bit 9 clear. No floor applies at
+while its link is up must be run with CTRL bit 9 set. No floor applies at
 Gen 1.
 
 ``pcs_recovery`` is registered on CLK_D4 at the pin. It rises in the CLK_D4
@@ -359,7 +359,7 @@ The top reports a payload's words once, in one of three cycles:
 - after its last read,
 - early, in the cycle after the read that leaves at most 36 of its words
   unread with at least 40 read, while every destination of the payload is a
-  Gen 2 port with its link up and CTRL bit 9 is set, as judged when the read
+  Gen 2 port with its link up and CTRL bit 9 is clear, as judged when the read
   starts.
 
 A payload of fewer than 76 words is therefore never reported early. The
@@ -660,7 +660,7 @@ The registers are 32 bits wide and are listed below.
 Offset  Name            Access Fields
 ======= =============== ====== ==================================================================
 0x000   ID              RO     0x4C550001
-0x004   CTRL            RW     [2:0] hub depth, [8] interrupt enable, [9] early free report (reset 1)
+0x004   CTRL            RW     [2:0] hub depth, [8] interrupt enable, [9] early free report off
 0x008   PORT_RESET      RW     [7:0] port k held in reset while bit k is 1
 0x00C   STATUS          RO     [7:0] link up, [15:8] Gen 2, [23:16] phase error, [24] mailbox full, [25] mailbox send busy
 0x010   DISCARDS        RO     [15:0] router discards, [31:16] merge discards, each saturating

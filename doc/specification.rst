@@ -620,9 +620,9 @@ cases are listed below.
 =========================================== ================================ ===========================================
 Destination while the payload is read       Words reported                   Reason
 =========================================== ================================ ===========================================
-Gen 2, link up, CTRL bit 9 set              all, at 36 left and 40 read      pacing floor F, as derived above
+Gen 2, link up, CTRL bit 9 clear            all, at 36 left and 40 read      pacing floor F, as derived above
 Gen 1                                       all, after the last read         the PCS takes one block in four
-CTRL bit 9 clear                            all, after the last read         a PCS that may stop below the floor
+CTRL bit 9 set                              all, after the last read         a PCS that may stop below the floor
 link drops or port reset after the report   as reported                      the rest is read without hold, faster
 discarded packet                            all, at the grant                nothing is read
 mailbox                                     all, after the last read         at most 8 words
@@ -634,7 +634,7 @@ derivation needs the floor only from the report on, and a link that drops
 or a port that enters reset after the report only speeds the read. The
 floor is the Gen 2 line rate with its SKP blocks, which is the rate of the
 PCS in U0. A PCS that can stop taking blocks for longer while it reports
-its link up must run with CTRL bit 9 clear.
+its link up must run with CTRL bit 9 set.
 
 5.7 Link command timeouts
 -------------------------
@@ -698,6 +698,24 @@ about 70 cycles ahead of the end of the read, to about cycle 470 of the
 budget. That is below two upstream packet times (538 cycles), so the LCRD2
 leaves at the boundary after the next upstream packet, and the downstream
 flow can reach the same floor.
+
+The changes made for throughput are listed below with the figures of the
+workload run.
+
+========= ============================== ======================================= ==== ====
+Attempt   Change                         Cause addressed                         Down Up
+========= ============================== ======================================= ==== ====
+freeze    none                           \-                                      387  267
+1         early free report, section 5.6 LCRD2 waited for the read's last word   269  267
+                                         and then for an upstream packet
+========= ============================== ======================================= ==== ====
+
+With the early free report the downstream flow runs at the floor of 269
+cycles. The upstream figure stays at 267, below the floor, because the
+workload sends 21 packets downstream and 42 upstream, so port 0's
+transmitter sends the downstream flow's link commands only during the
+first half of its run. Both figures are at the floor that the format and the
+link rules set, so no further attempt can reach 264.
 
 6 Floorplan
 ===========

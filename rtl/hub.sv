@@ -192,6 +192,7 @@ module hub
   logic [1:0]  clk_phase        [8];
   logic        cfg_port_reset   [8];
   logic [2:0]  hub_depth;
+  logic        early_free_off;
   logic [7:0]  port_reset;
   logic [7:0]  stat_clear;
   logic [31:0] stat_errors      [8];
@@ -697,6 +698,7 @@ module hub
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0][GRANT_WIDTH-1:0] slice_grant;
   logic [7:0]                  port_active;
+  logic [7:0]                  port_fast;
   logic [23:0]                 head_valid;
   hub_beat_t                   merge_out;
   hub_grant_t                  router_grant;
@@ -769,8 +771,12 @@ module hub
       .tx_free_words         (tx_free_words[k]),
       .clk_phase             (clk_phase[k]),
       .stat_link_up          (stat_link_up[k]),
+      .stat_gen2             (stat_gen2[k]),
       .stat_in_reset         (stat_in_reset[k]),
       .cfg_port_reset        (cfg_port_reset[k]),
+      .early_free_off        (early_free_off),
+      .fast_ports            (port_fast),
+      .port_fast             (port_fast[k]),
       .grant_in              (slice_grant[k]),
       .head_valid            (head_valid[3*k +: 3]),
       .head_stale            (head_stale[k]),
@@ -911,6 +917,7 @@ module hub
     .response_data     (response_data),
     .mailbox_read_data (mailbox_read_data),
     .hub_depth         (hub_depth),
+    .early_free_off    (early_free_off),
     .port_reset        (port_reset),
     .stat_clear        (stat_clear),
     .irq_level         (irq_level),

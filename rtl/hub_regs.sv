@@ -17,6 +17,7 @@ module hub_regs (
   input  logic [31:0]  mailbox_read_data,
 
   output logic [2:0]   hub_depth,
+  output logic         early_free_off,
   output logic [7:0]   port_reset,
   output logic [7:0]   stat_clear,
   output logic         irq_level,
@@ -58,16 +59,18 @@ module hub_regs (
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hub_depth  <= 3'd0;
-      irq_enable <= 1'b0;
-      port_reset <= 8'd0;
-      stat_clear <= 8'd0;
+      hub_depth      <= 3'd0;
+      irq_enable     <= 1'b0;
+      early_free_off <= 1'b0;
+      port_reset     <= 8'd0;
+      stat_clear     <= 8'd0;
     end else begin
       stat_clear <= 8'd0;
 
       if (write && access_word == WORD_CTRL) begin
-        hub_depth  <= access_data[2:0];
-        irq_enable <= access_data[8];
+        hub_depth      <= access_data[2:0];
+        irq_enable     <= access_data[8];
+        early_free_off <= access_data[9];
       end
 
       if (write && access_word == WORD_PORT_RESET) begin
@@ -127,7 +130,7 @@ module hub_regs (
       end else begin
         case (access_word)
           WORD_ID:         local_read_data <= ID_VALUE;
-          WORD_CTRL:       local_read_data <= {23'd0, irq_enable, 5'd0, hub_depth};
+          WORD_CTRL:       local_read_data <= {22'd0, early_free_off, irq_enable, 5'd0, hub_depth};
           WORD_PORT_RESET: local_read_data <= {24'd0, port_reset};
           WORD_STATUS:     local_read_data <= {6'd0, mailbox_busy, mailbox_full, phase_error, gen2, link_up};
           WORD_DISCARDS:   local_read_data <= {merge_discards, router_discards};

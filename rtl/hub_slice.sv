@@ -41,8 +41,12 @@ module hub_slice
   input  logic [1:0]  clk_phase,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        stat_link_up,
+  input  logic        stat_gen2,
   input  logic        stat_in_reset,
   output logic        cfg_port_reset,
+  input  logic        early_free_off,
+  input  logic [7:0]  fast_ports,
+  output logic        port_fast,
 
   input  hub_grant_t  grant_in,
   output logic [2:0]  head_valid,
@@ -120,6 +124,7 @@ module hub_slice
   logic       port_reset_q;
   logic       slice_rst_n;
   logic       link_up_q;
+  logic       gen2_q;
   logic       in_reset_q;
   logic       hold_own;
   logic       header_busy;
@@ -134,11 +139,13 @@ module hub_slice
       port_reset_q <= 1'b0;
       slice_rst_n  <= 1'b0;
       link_up_q    <= 1'b0;
+      gen2_q       <= 1'b0;
       in_reset_q   <= 1'b1;
     end else begin
       port_reset_q <= port_reset;
       slice_rst_n  <= !port_reset_q;
       link_up_q    <= stat_link_up;
+      gen2_q       <= stat_gen2;
       in_reset_q   <= stat_in_reset || port_reset_q;
     end
   end
@@ -158,10 +165,12 @@ module hub_slice
       head_valid  <= 3'b000;
       head_stale  <= 1'b0;
       port_active <= 1'b0;
+      port_fast   <= 1'b0;
     end else begin
       head_valid  <= (slice_rst_n && !header_busy) ? head_valid_q : 3'b000;
       head_stale  <= slice_rst_n && header_busy;
       port_active <= link_up_q && !in_reset_q;
+      port_fast   <= link_up_q && gen2_q && !in_reset_q;
     end
   end
 
@@ -216,11 +225,18 @@ module hub_slice
   logic       source_owing;
   logic [7:0] source_hold;
 
+  logic       early_enable;
+  logic [7:0] fast_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q <= GRANT_IDLE;
+      grant_q      <= GRANT_IDLE;
+      early_enable <= 1'b0;
+      fast_q       <= 8'd0;
     end else begin
-      grant_q <= grant_in;
+      grant_q      <= grant_in;
+      early_enable <= !early_free_off;
+      fast_q       <= fast_ports;
     end
   end
 
@@ -233,6 +249,8 @@ module hub_slice
     .take            (take),
     .grant           (grant_q),
     .hold            (source_hold),
+    .early_enable    (early_enable),
+    .fast            (fast_q),
     .hd_valid        (hd_valid_q),
     .hd_data         (hd_data_q),
     .hd_last         (hd_last_q),

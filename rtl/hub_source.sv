@@ -12,6 +12,8 @@ module hub_source
 
   input  hub_grant_t  grant,
   input  logic [7:0]  hold,
+  input  logic        early_enable,
+  input  logic [7:0]  fast,
 
   input  logic        hd_valid,
   input  logic [31:0] hd_data,
@@ -42,6 +44,8 @@ module hub_source
   localparam int FIFO_DEPTH     = 2;
   localparam int TIMEOUT_CYCLES = 15;
   localparam int SETTLE_CYCLES  = 3;
+  localparam int EARLY_LEFT     = 36;
+  localparam int EARLY_READ     = 40;
 
   // Packet state
   logic        active;
@@ -301,12 +305,45 @@ module hub_source
   assign owing       = active;
 
   // --------------------------------------------------------------------------
+  // Early free report
+  // --------------------------------------------------------------------------
+  // A payload bound only for Gen 2 ports that are up reports its words once
+  // 36 or fewer are left unread with 40 read. The destination's pacing floor
+  // then lets the read pass them before a payload credited on the report can
+  // reach them. The destinations are judged once, when the length arrives.
+  logic early_allowed;
+  logic early_done;
+  logic early_now;
+
+  assign early_now = active && early_allowed && !early_done && !dropping
+                     && reads_left <= 8'(EARLY_LEFT) && words - reads_left >= 8'(EARLY_READ);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_allowed <= 1'b0;
+      early_done    <= 1'b0;
+    end else begin
+      if (grant.valid && !active) begin
+        early_allowed <= 1'b0;
+        early_done    <= 1'b0;
+      end else begin
+        if (dw1_arrives) begin
+          early_allowed <= early_enable && !limit && mask != 8'd0 && (mask & ~fast) == 8'd0;
+        end
+        if (early_now) begin
+          early_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Grant and free registers toward the partition
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_pending <= 1'b0;
-    end else if (end_due && words != 8'd0) begin
+    end else if (early_now || end_due && words != 8'd0 && !early_done) begin
       free_pending <= 1'b1;
     end else if (tx_load) begin
       free_pending <= 1'b0;
