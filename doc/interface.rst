@@ -172,7 +172,9 @@ outputs 10 fF.
 4.1 Control, clock and status ports
 -----------------------------------
 
-The partition's control, clock and status ports are listed below.
+The partition's control, clock and status ports are listed below. The
+budgets of every partition port are derived from the top's in the
+Lutetium-HUB Specification, section 8.2.
 
 ================== ===== ======= ========= ================================================
 Port               Dir   Width   Clock     Description
@@ -645,37 +647,114 @@ port's PCS transmitter offers no block and its receiver ignores the PCS.
 7.1 Access
 ----------
 
-The slave decodes 12 address bits and answers every access with wait states.
-Every register access crosses to CLK_CORE and back, so each transfer takes
-at least six HCLK cycles. Accesses of any size read or write the whole word.
-Unmapped addresses read 0 and ignore writes. An access while the CLK_CORE
-domain is in reset gets an ERROR response and has no effect.
+The slave decodes ``ahb_haddr[11:2]`` as a word address and takes a
+transfer when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high,
+so BUSY counts as IDLE and SEQ as NONSEQ. Accesses of any size read or
+write the whole word. An IDLE transfer gets a zero-wait OKAY. Every other
+transfer crosses to CLK_CORE and back, so it takes at least six HCLK cycles,
+and ``clk_core`` must run for it to end. The slave takes one transfer at a
+time and takes the next address phase in the cycle in which
+``ahb_hreadyout`` rises.
+
+Unmapped addresses read 0 and ignore writes, and writes to RO registers are
+ignored. A read changes no state. An access while the CLK_CORE domain is in
+reset gets the two-cycle ERROR response and has no effect. From the first
+HCLK edge that samples ``hresetn`` low until it rises, ``ahb_hreadyout`` is
+high, ``ahb_hresp`` and ``ahb_irq`` are low and ``ahb_hrdata`` is 0.
 
 7.2 Register map
 ----------------
 
-The registers are 32 bits wide and are listed below.
+The registers are 32 bits wide and are listed below. ``rst_n`` resets them
+to the values given, and ``hresetn`` resets none. STATUS shows live state,
+so it has no reset value of its own. Bits not named read 0.
 
-======= =============== ====== ==================================================================
-Offset  Name            Access Fields
-======= =============== ====== ==================================================================
-0x000   ID              RO     0x4C550001
-0x004   CTRL            RW     [2:0] hub depth, [8] interrupt enable, [9] early free report off
-0x008   PORT_RESET      RW     [7:0] port k held in reset while bit k is 1
-0x00C   STATUS          RO     [7:0] link up, [15:8] Gen 2, [23:16] phase error, [24] mailbox full, [25] mailbox send busy
-0x010   DISCARDS        RO     [15:0] router discards, [31:16] merge discards, each saturating
-0x014   STAT_CLEAR      WO     bit k clears port k's error counters, bit 8 clears DISCARDS
-0x020   PORT_ERRORS0..7 RO     port k's ``stat_errors`` at 0x020 + 4k
-0x040   MB_STATUS       RO     [0] full, [31:16] length of the held packet in bytes
-0x044   MB_POP          WO     any write empties the mailbox
-0x048   MB_RX_DW0..2    RO     header of the held packet at 0x048, 0x04C, 0x050
-0x080   MB_RX_DATA0..15 RO     payload words of the held packet, 0x080 + 4i
-0x0C0   MB_TX_DW0..2    RW     header of the response at 0x0C0, 0x0C4, 0x0C8
-0x0CC   MB_TX_SEND      RW     write 1 to bit 0 to send the response; reads 1 while it is pending
-0x100   MB_TX_DATA0..15 RW     payload words of the response, 0x100 + 4i
-======= =============== ====== ==================================================================
+======= =============== ====== ========== ================================================================
+Offset  Name            Access Reset      Fields
+======= =============== ====== ========== ================================================================
+0x000   ID              RO     0x4C550001 identifier
+0x004   CTRL            RW     0x00000000 [2:0] hub depth, [8] interrupt enable, [9] early free report off
+0x008   PORT_RESET      RW     0x00000000 [7:0] port k held in reset while bit k is 1
+0x00C   STATUS          RO     live       [7:0] link up, [15:8] Gen 2, [23:16] phase error, [24] mailbox full,
+                                          [25] mailbox send busy
+0x010   DISCARDS        RO     0x00000000 [15:0] router discards, [31:16] merge discards, each saturating
+0x014   STAT_CLEAR      WO     0x00000000 bit k clears port k's error counters, bit 8 clears DISCARDS
+0x020   PORT_ERRORS0..7 RO     0x00000000 port k's ``stat_errors`` (section 4.1) at 0x020 + 4k
+0x040   MB_STATUS       RO     0x00000000 [0] full, [31:16] data length of the held packet in bytes
+0x044   MB_POP          WO     0x00000000 any write empties the mailbox
+0x048   MB_RX_DW0..2    RO     0x00000000 header quads of the held packet at 0x048, 0x04C, 0x050
+0x080   MB_RX_DATA0..15 RO     0x00000000 payload words of the held packet, 0x080 + 4i
+0x0C0   MB_TX_DW0..2    RW     0x00000000 header quads of the response at 0x0C0, 0x0C4, 0x0C8
+0x0CC   MB_TX_SEND      RW     0x00000000 [0] write 1 to send the response, reads 1 while it is pending
+0x100   MB_TX_DATA0..15 RW     0x00000000 payload words of the response, 0x100 + 4i
+======= =============== ====== ========== ================================================================
 
-``ahb_irq`` is high while the interrupt enable and the mailbox full bit are
-both set. A write to MB_POP in the same cycle as a delivery to the mailbox
-empties it first, and the delivery then fills it. A write to STAT_CLEAR in
-the same cycle as a counter increment leaves the counter at 0.
+The hub depth selects the route nibble of section 6.1. Depths 5 to 7 leave
+no valid nibble, so the router discards every packet from port 0 except
+ITPs. A packet is routed by the depth in force when its header is received
+on port 0, so packets already queued keep their destinations.
+
+A port stays in reset from the CLK_CORE cycle after the write that sets its
+bit of PORT_RESET until the cycle after the write that clears it. Two
+accesses are at least six HCLK cycles apart, so a port is held in reset for
+at least 30 CLK_CORE cycles.
+
+The link up and Gen 2 bits of STATUS show ``pcs_link_up`` and ``pcs_gen2``
+as each port's link layer sees them. The phase error bits are those of
+section 2.2. Bits 24 and 25 copy MB_STATUS bit 0 and MB_TX_SEND bit 0.
+
+DISCARDS counts the router's discards and the merge's discards of section
+6.2, a discarded mailbox response among the latter. Each count stops at
+0xFFFF. A write to STAT_CLEAR clears the counts that its set bits name, and
+the register reads 0.
+
+``ahb_irq`` is high while CTRL bit 8 and MB_STATUS bit 0 are both set. It
+follows them through a CLK_CORE register and a two-flop synchroniser on
+HCLK, so it changes on the second or third HCLK edge after the CLK_CORE
+cycle that follows their change.
+
+7.3 Mailbox
+-----------
+
+A packet that the router sends to the hub is delivered while MB_STATUS bit
+0 is clear and sets that bit with its last beat. MB_RX_DW0..2 then hold its
+DW0, DW1 and DW2, MB_RX_DATA0..15 its payload in link order, and MB_STATUS
+bits 31:16 its data length (0 for a packet without payload). Payload words
+beyond that length, and every MB_RX word while bit 0 is clear, hold stale
+data. A write to MB_POP clears bit 0. A packet for the hub that arrives while
+the bit is set is discarded (section 6.2).
+
+The controller writes a response into MB_TX_DW0..2 and MB_TX_DATA0..15 and
+then writes 1 to MB_TX_SEND bit 0. The bit reads 1 from that write until the
+merge has passed the response's last beat to port 0, or has discarded it
+because port 0 was in reset or its link was down. A write of 1 while it
+reads 1 is ignored. The response is sent as the merge's eighth source
+(section 6.1). It is a data packet when DW0 bits 4:0 hold 0x08 and a header
+packet otherwise. The payload sent has the length in DW1 bits 31:16, but
+never more than 64 bytes, so the controller must not write a longer length.
+The response registers must not be written while MB_TX_SEND bit 0 reads 1,
+because the words sent are then undefined. Port 0's transmitter adds the
+framing, the CRC-16, the CRC-32 and the link control word.
+
+7.4 Requests that meet
+----------------------
+
+Where two requests can meet on one register or resource, the outcome is as
+listed below.
+
+===================================================== ===============================================================
+Requests                                              Outcome
+===================================================== ===============================================================
+MB_POP and a delivery to the mailbox in one cycle     emptied first, then filled by the delivery
+STAT_CLEAR and a counter increment in one cycle       the counter is 0
+CTRL write and a header received on port 0            a header received after the transfer ends uses the new depth,
+                                                      one received during it either depth
+MB_TX_SEND write while bit 0 reads 1                  ignored
+PORT_RESET set while port k forwards or receives      the sequence of section 6.3
+``hresetn`` during a transfer                         a write whose request has already crossed to CLK_CORE may take
+                                                      effect, so its outcome is free
+``rst_n`` during a transfer                           ERROR, and every register is reset
+``div_sync`` and ``rst_n``                            section 2.2
+sources at one merge or router decision               the order of section 6.1
+mailbox response while port 0 is down                 discarded and counted as a merge discard
+===================================================== ===============================================================
