@@ -359,12 +359,12 @@ The top reports a payload's words once, in one of three cycles:
 
 - at the grant, for a discarded packet,
 - after its last read,
-- early, in the cycle after the read that leaves at most 36 of its words
+- early, in the cycle after the read that leaves at most 28 of its words
   unread with at least 40 read, while every destination of the payload is a
   Gen 2 port with its link up and CTRL bit 9 is clear, as judged when the read
   starts.
 
-A payload of fewer than 76 words is therefore never reported early. The
+A payload of fewer than 68 words is therefore never reported early. The
 early report is safe only under the pacing floor of section 4.2, and the
 Lutetium-HUB Specification derives its point.
 

@@ -11,7 +11,9 @@ Lutetium-HUB Model Checks
 
 The sequence, retry and credit rules of the link layer (Lutetium-HUB
 Interface Specification, section 5.6) are checked with two Murphi models
-before the receive header and transmit RTL is closed. The first model holds
+before the receive header and transmit RTL is closed. A third model checks
+the early free report of ring words (Lutetium-HUB Specification,
+section 5.6). The first model holds
 the messages between two link partners. The second holds the receive header
 unit of one port, cycle by cycle, with its tables. Rumur explores every
 reachable state of each model, once with the SuperSpeedPlus rules (Gen 2)
@@ -91,6 +93,26 @@ maximum-size payload of room in every ring of its class. A liveness property
 requires that the credits of every class return to the partner once the top
 drains.
 
+1.3 Early free report
+---------------------
+
+``formal/ring.m`` advances one CLK_D4 cycle per step from the cycle of an
+early free report. The state holds the step, the blocks that the
+destination's PCS has taken since the report, and the phase and stalls of
+the current pacing window. In each step the PCS takes a block or stalls, as
+long as the window keeps 19 blocks in 33, and the new payload that a credit
+on the report allows writes one word from step 10 on. The report leaves 28
+words unread and 38 words read ahead of the PCS, the largest values the
+rule allows, and the other 128 words of the ring are full, so the new
+payload meets the first unread word at its word 100. The reader reads each
+word only in the step in which the PCS takes it, and the new payload's word
+is written before the read of the same step.
+
+The model stops with an error when a word of the new payload lands on a word
+that is still unread. It holds the race at its worst: a smaller number of
+unread words, a shorter lead, a slower writer or a reader that runs ahead
+can only delay the meeting or speed the read.
+
 2 Sizes and bounds
 ==================
 
@@ -118,8 +140,9 @@ Run              States     Time     Verdict
 ================ ========== ======== =======
 link_gen2        66,288     5 s      pass
 link_gen1        78,081     5 s      pass
-rx_header_gen2   123,485    103 s    pass
+rx_header_gen2   123,485    84 s     pass
 rx_header_gen1   13,145     11 s     pass
+ring_gen2        657,887    1 s      pass
 ================ ========== ======== =======
 
 3 What the models leave out
@@ -129,10 +152,11 @@ rx_header_gen1   13,145     11 s     pass
 both classes and both kinds of receive slot. The Gen 2 run sends two headers
 from each partner. With three it reached 2.5 million states in four minutes,
 which leaves too little margin under the limit of five. Sequence numbers do
-not wrap in either run. Link commands are never lost or corrupted, since a
-lost one stops the class until the link is retrained (Lutetium-HUB
-Specification, section 3.7). Descriptor queues, ring sizes, framing, check
-code values and the 14-cycle acknowledge are outside this model.
+not wrap in either run. Link commands are never lost or corrupted. A lost
+one stops its class until a timeout requests recovery and the link restarts
+(Lutetium-HUB Specification, section 3.7), and the timeouts and the restart
+are outside the model. Descriptor queues, ring sizes, framing, check code
+values and the 14-cycle acknowledge are outside this model.
 
 ``rx_header.m`` counts ring words in units of a maximum-size payload. Any
 payload of 1 to 1,024 bytes reserves one unit, so a ring holds at most two
@@ -143,7 +167,14 @@ four minutes. The partner may resend its unaccepted headers in any order of
 kind, framing events may come in every other cycle, and grants need not be
 spaced by the three header quads, so the model allows more than the link
 and the top can do. Port reset, link loss and the one-cycle-late counting of
-takes and releases in the credit RTL are not modelled.
+takes and releases in the credit RTL are not modelled. The top's frees are
+taken as they come, so the model covers an early free report as any other
+free, and ``ring.m`` checks the report's timing.
+
+``ring.m`` holds one ring of Gen 2 traffic and one report. The latency of
+10 CLK_D4 cycles and the lead of 38 words are the bounds derived in the
+Lutetium-HUB Specification, section 5.6, and are not computed from the RTL.
+A Gen 1 destination gets no early report and is not modelled.
 
 4 Findings and decisions
 ========================
@@ -229,6 +260,21 @@ credit returns.
 The link rules do not say what an LRTY does when the receiver is not
 ignoring headers. It never happens in either model, and the receive header
 unit ignores it.
+
+4.8 Pacing windows and the early report
+---------------------------------------
+
+The first sizing of the early report left 36 words unread, from a floor
+counted in any 33 consecutive CLK_D4 cycles. ``ring.m`` counts the floor in
+windows of a fixed grid, and with 36 words it fails: the report falls 17
+cycles into a window, the PCS stalls for the last 14 cycles of that window
+and the first 14 of the next, and the new payload reaches an unread word
+before the PCS has taken it. With 30 words the same race fails at its last
+word, and 29 is the largest number that passes.
+
+The decision is that the report leaves at most 28 words unread, so that the
+rule holds for a PCS that keeps its floor only on a grid of windows, which
+is weaker than the interface's floor.
 
 5 Testbench cases
 =================

@@ -490,7 +490,7 @@ transmit FIFO                  64 quads, hold above 24 hold round trip
 acknowledge                    14 CLK_D2 cycles        requirement
 crossing                       1 ns                    one CLK_CORE cycle
 static IR drop                 1% partition, 2% top    3% per rail in all
-early free report              36 words left unread    pacing floor, credit path
+early free report              28 words left unread    pacing floor, credit path
 acknowledge timeout            1,500 CLK_D2 cycles     longest legal LGOOD wait
 credit timeout                 2,500 CLK_D2 cycles     longest legal LCRD wait
 ============================== ======================= ===========================
@@ -585,7 +585,7 @@ Q        payload quads read from the ring but not yet taken by     76 quads
          the destination's PCS, at most
 F        pacing floor of a Gen 2 PCS                               19 blocks in
                                                                    any 33 CLK_D4
-R        words left unread at the report, at most                  36 words
+R        words left unread at the report, at most                  28 words
 ======== ========================================================= ==============
 
 L is the sum of the credit path and the new packet's own length. The report
@@ -602,16 +602,23 @@ blocks in 33, which leaves room for SKP blocks.
 
 In the worst case the ring holds 128 other words, so the new payload meets
 the first unread word after 128 - R words. Its word that meets unread word
-j is written no earlier than L + 2(128 - R + j) cycles after the report.
-The destination's PCS takes at least 38 quads in every 66 CLK_D2 cycles, so
-the reader, which is never more than Q quads ahead of it and never behind
-it, has read word j within 66 ceil((Q + 2j + 2) / 38) cycles. The bound is
-tightest at j = R - 1, where (76 + 72) / 38 rounds up to 4 windows of 66
-cycles: 264 cycles against L + 254 = 274. With R = 40 it would take 5
-windows and fail.
+j is written no earlier than L + 2(128 - R + j) CLK_D2 cycles after the
+report. The reader is never more than Q quads ahead of the destination's
+PCS and never behind it, so word j has been read once the PCS has taken
+Q + 2j + 2 quads after the report. The last unread word is the tightest
+case. The new payload reaches it L + 254 = 274 CLK_D2 cycles (137 CLK_D4
+cycles) after the report, and the PCS must have taken Q/2 + R = 66 blocks
+by then.
+
+The floor is counted here in windows of 33 CLK_D4 cycles on a fixed grid,
+which is weaker than any 33 consecutive cycles, because it lets the PCS
+stall 28 blocks in a row across a window edge. In 137 cycles such a PCS
+takes at least 67 blocks, against the 66 needed. R = 29 is the largest
+value that holds, and R = 30 fails. The Lutetium-HUB Model Checks check
+this race cycle by cycle.
 
 The report is made when at least 40 words of the payload have been read and
-at most 36 are left. With 40 words read, more than Q quads of the payload
+at most 28 are left. With 40 words read, more than Q quads of the payload
 have left the ring, so the destination's transmitter has already started
 the payload. No link command, retry or earlier packet can then pass in
 front of it, because the link rules place nothing inside a payload. The
@@ -620,13 +627,13 @@ cases are listed below.
 =========================================== ================================ ===========================================
 Destination while the payload is read       Words reported                   Reason
 =========================================== ================================ ===========================================
-Gen 2, link up, CTRL bit 9 clear            all, at 36 left and 40 read      pacing floor F, as derived above
+Gen 2, link up, CTRL bit 9 clear            all, at 28 left and 40 read      pacing floor F, as derived above
 Gen 1                                       all, after the last read         the PCS takes one block in four
 CTRL bit 9 set                              all, after the last read         a PCS that may stop below the floor
 link drops or port reset after the report   as reported                      the rest is read without hold, faster
 discarded packet                            all, at the grant                nothing is read
 mailbox                                     all, after the last read         at most 8 words
-payload of fewer than 76 words              all, after the last read         36 left and 40 read never hold together
+payload of fewer than 68 words              all, after the last read         28 left and 40 read never hold together
 =========================================== ================================ ===========================================
 
 A destination is judged when the top starts to read the payload. The
@@ -694,7 +701,7 @@ must send the link commands for the other direction's packets. That is the
 floor of the format and the link rules, against the requirement's 264. The
 upstream figure of 267 lies below 269 only because the downstream flow ran
 slower. The early free report of section 5.6 moves the credit decision
-about 70 cycles ahead of the end of the read, to about cycle 470 of the
+about 56 cycles ahead of the end of the read, to about cycle 484 of the
 budget. That is below two upstream packet times (538 cycles), so the LCRD2
 leaves at the boundary after the next upstream packet, and the downstream
 flow can reach the same floor.

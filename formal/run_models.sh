@@ -53,6 +53,7 @@ check_model link_gen2      "$root/formal/link.m"
 check_model link_gen1      "$work/link_gen1.m"
 check_model rx_header_gen2 "$root/formal/rx_header.m"
 check_model rx_header_gen1 "$work/rx_header_gen1.m"
+check_model ring_gen2      "$root/formal/ring.m"
 
 if [ "$failures" -ne 0 ]; then
   echo "model checks: $failures failed"

@@ -44,7 +44,7 @@ module hub_source
   localparam int FIFO_DEPTH     = 2;
   localparam int TIMEOUT_CYCLES = 15;
   localparam int SETTLE_CYCLES  = 3;
-  localparam int EARLY_LEFT     = 36;
+  localparam int EARLY_LEFT     = 28;
   localparam int EARLY_READ     = 40;
 
   // Packet state
@@ -308,7 +308,7 @@ module hub_source
   // Early free report
   // --------------------------------------------------------------------------
   // A payload bound only for Gen 2 ports that are up reports its words once
-  // 36 or fewer are left unread with 40 read. The destination's pacing floor
+  // 28 or fewer are left unread with 40 read. The destination's pacing floor
   // then lets the read pass them before a payload credited on the report can
   // reach them. The destinations are judged once, when the length arrives.
   logic early_allowed;
