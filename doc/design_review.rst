@@ -226,3 +226,297 @@ with the run of the Lutetium-HUB Runs table that gave them.
        check finds every partition pin on its M3 or M5 track, and the top's
        macro check finds every partition and SRAM legal on the grid.
      - P6, T4
+
+4 Review of the changed plan
+============================
+
+The changed plan adds an early free report of ring words, sends link commands
+at the first boundary between packets, and adds acknowledge and credit
+timeouts per class with the ``pcs_recovery`` request. It was reviewed
+against the requirements in the same way as the first plan. The sections
+read were 3.2, 3.7, 5.6 to 5.8 and 11 of the Lutetium-HUB Specification and
+4.2, 4.4, 5.6 and 5.7 of the Lutetium-HUB Interface Specification, with the
+rest of both documents for context. The classes, timers and weighted sum of
+the USB 3.1 link were taken from the USB 3.1 specification release seminar,
+and the rules of recovery cited below are those of the Universal Serial Bus
+3.1 Specification, section 7.2.4.1. Every finding was worked as a concrete
+case and stays open until the plan is changed. The tests named are cases
+to be added to the testbench, and the ring model is that of the
+Lutetium-HUB Model Checks.
+
+In the findings on the early report, P is a 128-word payload that port 0's
+async ring sends to port 3 (Gen 2, CTRL bit 9 set) with a second 128-word
+payload behind it, and j counts the words left unread at the report, as in
+section 5.6. Each failing case ends with its consequence. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R15
+     - The reader leads port 3's PCS by Q = 76 quads when P is reported.
+       By the bound of section 5.6, unread word 19 is read within
+       66 x ceil(116 / 38) = 264 cycles, but the new payload can write over
+       it from 20 + 2 x (92 + 19) = 242. The bound fails for every j from 19
+       to 29, so it is not tightest at j = R - 1. The section therefore does
+       not show the point safe. With the worst take pattern that the floor
+       allows (no block taken for 14 CLK_D4 cycles, then 19 taken), word 19
+       is read by cycle 228, and every j holds with 14 cycles to spare.
+     - minor
+     - Derive the point word by word from the worst take pattern of the
+       floor and state the smallest margin (14 cycles at j = 19).
+     - ring model with the worst take pattern, test=pacing, case early
+       report with a full transmit FIFO
+   * - R16
+     - A 33-cycle CLK_D4 window at the Gen 2 line rate holds exactly ten
+       128-bit block times, which are 20 of the interface's blocks. A PCS
+       that stops its intake for a SKP ordered set (at least one 128-bit
+       block) takes at most 18 blocks in a window that holds one. The floor
+       of 19 in 33 is then met only by a PCS that buffers a block ahead of
+       its SKP slots, which the Interface Specification does not require.
+       At 18 in 33 with the worst take pattern, the report of P at 36 words
+       fails at j = 34 and 35 (read at cycles 296 and 298, written from 272
+       and 274). The new payload overwrites two unread words of P, and CTRL
+       bit 9 resets to 1.
+     - serious
+     - Restate the floor as a PCS at its line rate meets it, SKP ordered
+       sets included, or over a window that holds the SKP period, and move
+       the point to fit. At 18 in 33 the report must leave 34 words or
+       fewer.
+     - ring model at 18 in 33, test=pacing, case PCS at line rate with one
+       SKP block in every 132 CLK_D4 cycles
+   * - R17
+     - A 50-word payload has 40 words read and 10 left. The Interface
+       Specification, section 4.4, reports it then (at most 36 left with at
+       least 40 read), but its next sentence and the table of section 5.6
+       say that a payload of fewer than 76 words is reported after its last
+       read. Both are safe, but the testbench cannot decide which cycle is
+       right.
+     - minor
+     - State one rule, for example the read that leaves exactly 36 words
+       unread, so that only payloads of 76 words or more are reported
+       early.
+     - test=early_free, case payloads of 39, 40, 50, 75, 76 and 128 words
+   * - R18
+     - Port 0's link drops while port 5's async payload is read to it. The
+       rest is read without hold, and the merge, deciding during the last
+       beats, grants port 5's periodic head with ``tx_grant_drop``. That
+       grant's report and the async payload's report after its last read
+       can fall in one cycle on port 5's single ``tx_free`` bus, and the
+       outcome is not stated. A lost report leaves its words reserved for
+       good and stops the class.
+     - minor
+     - State that a report that meets another on the same port waits one
+       cycle. A later report is always safe.
+     - test=discards, case drop grant in the cycle of a report on the same
+       port
+   * - R19
+     - PORT_RESET bit 3 is set and cleared by two AHB-Lite writes, about 30
+       CLK_D2 cycles apart, during the read of P (about 130 cycles at full
+       rate). The rest of the packet reaches slice 3 and partition 3 after
+       both have left reset. Section 3.6 has the destination drop the rest,
+       but the Interface Specification, section 4.2, ties the drop and the
+       low ``rx_hold`` to ``pcs_link_up`` being low and says nothing of a
+       reset that ends, or a link that returns, before the packet's end. A
+       headless rest may then be sent, or its hold stops port 0's ring with
+       nothing to drain it, and the claim that a drop only speeds the read
+       fails.
+     - serious
+     - State that a destination whose link dropped, or that was reset, in
+       mid-packet drops every quad up to that packet's ``tx_fwd_last`` and
+       keeps ``rx_hold`` low until then, whatever its link or reset does
+       meanwhile.
+     - test=resets, case port reset set and cleared within one payload,
+       test=recovery, case link down for 20 cycles within one payload
+   * - R20
+     - Software clears CTRL bit 9 because a PCS is about to run below the
+       floor. A payload whose read started before the write keeps its
+       early report, and nothing tells software when the last such read
+       has ended. A PCS that slows at once can then have the ring overrun
+       as in R16.
+     - minor
+     - Judge bit 9 at the report as well, since the derivation needs the
+       floor only from the report on, and state how long after the write
+       the PCS must keep the floor.
+     - test=pacing, case CTRL bit 9 cleared during a read
+   * - R21
+     - Port 3 sends headers 5, 6 and 7 of one class. The partner accepts 5
+       and 6, and both copies of LGOOD_5 are spoiled. Slots retire only in
+       order, and the rules do not say that LGOOD_6 retires slot 5, so both
+       stay held. Header 7 arrives with a bad CRC-16 and draws LBAD. Port 3
+       sends LRTY and headers 5, 6 and 7 again. The partner expects 7, so it
+       answers header 5 with LBAD and ignores the rest until LRTY, and the
+       exchange repeats. Each LBAD restarts the acknowledge timer of both
+       classes, so the port loops for good without a recovery request, in
+       the lost LGOOD case that the change was made for.
+     - serious
+     - Restart the acknowledge timer only at an LGOOD that retires a slot.
+       Request recovery at the third LBAD in a row and at an LGOOD whose
+       number is not that of the oldest held header, as the USB 3.1 link
+       layer does, and state what such an LGOOD does to the slots.
+     - test=recovery, case LGOOD lost, then LBAD
+   * - R22
+     - Port 3's acknowledge timer expires and the PCS takes the link
+       through recovery. A device that runs the USB 3.1 link layer keeps its
+       sequence numbers through recovery. Back in U0 it advertises LGOOD of
+       the last header that it accepted, waits for the same from the hub,
+       and sends its next header with number 9. Port 3 expects 0, answers
+       LBAD and rejects every retry of 9, and the device, without an
+       advertisement, enters recovery again. The link cycles through
+       recovery and passes no header. A header that port 3 accepted just
+       before the drop, whose LGOOD was lost, is sent again and taken as
+       new, so packets are duplicated. The dropped retry slots lose TPs
+       such as ERDY, which the host notices only at its transaction timeout
+       of milliseconds.
+     - serious
+     - After recovery keep the sequence numbers and retry slots, advertise
+       LGOOD of the last accepted header, resend the held headers that the
+       partner's advertisement does not cover as header packets without
+       payload, as after LBAD, and advertise credits from A. Start from 0
+       only after training, which the PCS must show on an input of its own.
+       The reason given for dropping the slots also conflicts with the
+       retry rule, which already resends a data packet header alone.
+     - test=recovery, case partner keeps its sequence numbers, and case
+       LGOOD lost in the drop
+   * - R23
+     - A second hub of this design is linked to port 1 with one Gen 2
+       device behind it (weight 8). Port 2 leads to a hub with six Gen 2
+       devices (weight 48). Both send 1,024-byte async packets without
+       pause. After port 1's eighth packet the merge serves port 2 alone
+       for 40 packets, at least 40 x 265 = 10,600 cycles, in which port 1's
+       ring frees nothing and port 1 sends no LCRD2. The second hub's port
+       0 has a header ready without a credit, and its credit timer expires
+       after 2,500 cycles. The link between the hubs goes through recovery
+       in every weighted round under legal load and loses its held headers
+       (R22).
+     - serious
+     - The hub itself holds credits longer than section 5.7 allows a
+       partner, and with weights up to 0xFFFF the wait has no bound. Derive
+       the longest credit wait that the merge imposes and set the timeout
+       above it, or find a lost LCRD by its letter (recovery at a letter
+       out of order) and time only the case in which no later letter can
+       come.
+     - test=weights, case cascaded hub held for 40 packets raises no
+       ``pcs_recovery``
+   * - R24
+     - The host sends async packets to devices on ports 3 and 5, and the
+       device on port 3 stops returning LCRD2. Port 0's async ring fills
+       with two packets for port 3, the first held by port 3's hold. Port
+       3's credit timer expires after 2,500 cycles, the rest is read and
+       freed only when the PCS has lowered ``pcs_link_up``, and port 0's
+       LCRD2 then waits for the upstream packet in progress. The host's
+       header for port 5 has waited without a credit since the ring filled,
+       before port 3's timer started. A host that times credits as section
+       5.7 does (5 us) takes the upstream link through recovery, so one slow
+       device stops every device and loses port 0's held headers.
+     - serious
+     - Bound the time for which one destination can hold port 0's ring well
+       below the partner's credit timeout, for example by dropping and
+       counting a packet that a destination has held for 1,000 cycles
+       without a credit, as on a link drop.
+     - test=discards, case destination without credits while the host
+       streams to another port
+   * - R25
+     - At Gen 1 the PCS takes one block in four, so a quad takes 4 CLK_D2
+       cycles. A header sent just after the partner starts a 1,024-byte
+       packet (264 quads) waits 1,056 cycles for it, 152 for eight link
+       commands, LRTY and four retried headers, and 14 for the answer. That
+       is 1,222 cycles at the partner's pins against the timeout of 1,500,
+       which leaves 278 cycles (556 ns) for both PCS latencies and the
+       header's own transfer. A slow Gen 1 PCS pair raises recovery in
+       legal traffic.
+     - minor
+     - Section 5.7 derives the timeout for Gen 2 alone. Derive the Gen 1
+       wait and state the PCS latency that it allows, or lengthen the
+       timeout at Gen 1.
+     - test=gen1, case longest legal LGOOD wait with PCS latency raises no
+       ``pcs_recovery``
+   * - R26
+     - The early report moves port 0's LCRD2 decision to about cycle 470 of
+       the budget of section 5.8, which counts at the partition's registers
+       with a partner that answers at once. The LCRD2 leaves at the
+       boundary of cycle 538 only while the latency of both PCSs and the
+       partner's turnaround add less than about 68 cycles (136 ns). With
+       more it leaves at 807, and the loop carries two packets in 807
+       cycles, about 404 per packet, which is slower than the 387 measured.
+       The claim that the downstream flow reaches 269 cycles cannot be
+       decided by test=workload, whose PCS and partner answer at once.
+     - minor
+     - State the loop latency that the claim allows and measure at it.
+     - test=workload, case PCS and partner latency of 60 and 80 cycles in
+       the loop
+   * - R27
+     - The rule covers a link command requested before the cycle in which
+       the last quad of the current item is offered. An LGOOD requested in
+       that cycle, while a packet waits, may leave before that packet or
+       265 quads later, and the testbench cannot decide which.
+     - minor
+     - State the cycle in which the transmitter commits to its next item
+       and that a request made up to that cycle leaves ahead of it.
+     - test=recovery, case LGOOD requested in the cycle of the last quad
+       with a packet waiting
+   * - R28
+     - The timers count CLK_D2 cycles, so an expiry can fall in either
+       CLK_D2 cycle of a CLK_D4 cycle. Neither the cycle in which a timer
+       expires, counted from its starting event, nor the CLK_D4 cycle in
+       which ``pcs_recovery`` then rises is stated exactly, so a test can
+       check only a window.
+     - minor
+     - Give the expiry as the CLK_D2 edge at which the count reaches 1,500
+       or 2,500 from the edge after the starting event, and the rise at the
+       next CLK_D4 edge.
+     - test=recovery, case lost LGOOD, ``pcs_recovery`` checked to the
+       CLK_D4 cycle
+
+The rules below were worked through in the same way and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Why it holds
+   * - start of a new payload
+     - Once P is reported, the credit rule keeps the reserved words and 128
+       words per outstanding credit within 128. A new payload therefore
+       starts at least 128 - R words before P's first unread word, whatever
+       the sizes of the packets between, outstanding credits and Gen 1's
+       two rings included. At most one payload per ring is reported and
+       unread, because the reader takes payloads in order.
+   * - transmitter inside the payload
+     - 40 words are 80 quads, more than Q, so the PCS has taken payload
+       quads, and no link command, LRTY or retried header can enter before
+       the payload ends.
+   * - L of 20 cycles
+     - The steps of section 5.6 add to 21, so the table's 20 is on the safe
+       side. A packet on an outstanding credit arrives ahead of the new
+       one and only lengthens the distance.
+   * - reports after the last read or at the grant
+     - Gen 1, the mailbox, CTRL bit 9 clear and discards need no
+       derivation.
+   * - link commands at the first boundary
+     - Nothing enters a header packet, a payload or the gap between a data
+       packet header and its payload, which keeps the framing of the
+       Interface Specification, sections 5.1 to 5.3. The other direction
+       adds at most 4 quads of link commands per received header, so
+       packets are never held off for good.
+   * - credit timer on a lost LCRD
+     - The later letters are ignored and do not restart it, so it expires
+       2,500 cycles after a header became ready.
+   * - acknowledge timer on a lost LGOOD without LBAD
+     - The class stops once its four slots are held, so the timer expires
+       1,500 cycles after the last LGOOD.
+   * - receive state kept through recovery
+     - Headers in receive header slots and their reserved words stay
+       counted when credits are advertised again from A, so recovery
+       cannot overrun a ring or a queue.
+   * - clearing of timers and request
+     - Both timers clear while the link is down or the port is in reset,
+       and ``pcs_recovery`` falls when ``pcs_link_up`` is sampled low, so no
+       request outlives its link.
