@@ -570,13 +570,17 @@ down or the port is in reset. They are defined as follows.
 =============== =========================================== ============================================ =======
 Timer           Counts while                                Restarts at                                  Expires
 =============== =========================================== ============================================ =======
-acknowledge     a sent header of the class has no LGOOD     every LGOOD or LBAD taken for the class      1,500
+acknowledge     a header of the class that the transmitter  every LGOOD that retires a header, of either 1,500
+                has started holds its retry slot            class, and every LBAD
 credit          a header of the class is ready to be sent   every LCRD of the class taken in order       2,500
                 and no credit of the class is held
 =============== =========================================== ============================================ =======
 
-An LBAD counts for every class, because it starts a retry of both. A header
-is ready to be sent when it waits only for a credit. A timer that expires
+LGOODs retire headers in sequence order across both classes, so an LGOOD
+that retires a header of either class shows that the partner is answering,
+and an LBAD starts a retry of both classes. A header counts from the cycle
+in which the transmitter starts it, even while the PCS does not take its
+blocks. A header is ready to be sent when it waits only for a credit. A timer that expires
 raises ``pcs_recovery`` (section 4.2) and stops until the link is down. The
 link layer goes on sending and receiving while the request is high.
 

@@ -335,7 +335,7 @@ Specification, section 5.7:
 
 - the acknowledge timer runs while the class holds a sent header that has
   no LGOOD yet, and expires after 1,500 CLK_D2 cycles without an LGOOD or
-  LBAD of the class,
+  LBAD,
 - the credit timer runs while a header of the class is ready to be sent but
   the transmitter holds no credit of the class, and expires after 2,500
   CLK_D2 cycles without an LCRD of the class.

@@ -23,6 +23,7 @@ module hub
   input  logic        pcs0_tx_ready,
   input  logic        pcs0_link_up,
   input  logic        pcs0_gen2,
+  output logic        pcs0_recovery,
 
   // Port 1 PCS
   input  logic [63:0] pcs1_rx_data,
@@ -36,6 +37,7 @@ module hub
   input  logic        pcs1_tx_ready,
   input  logic        pcs1_link_up,
   input  logic        pcs1_gen2,
+  output logic        pcs1_recovery,
 
   // Port 2 PCS
   input  logic [63:0] pcs2_rx_data,
@@ -49,6 +51,7 @@ module hub
   input  logic        pcs2_tx_ready,
   input  logic        pcs2_link_up,
   input  logic        pcs2_gen2,
+  output logic        pcs2_recovery,
 
   // Port 3 PCS
   input  logic [63:0] pcs3_rx_data,
@@ -62,6 +65,7 @@ module hub
   input  logic        pcs3_tx_ready,
   input  logic        pcs3_link_up,
   input  logic        pcs3_gen2,
+  output logic        pcs3_recovery,
 
   // Port 4 PCS
   input  logic [63:0] pcs4_rx_data,
@@ -75,6 +79,7 @@ module hub
   input  logic        pcs4_tx_ready,
   input  logic        pcs4_link_up,
   input  logic        pcs4_gen2,
+  output logic        pcs4_recovery,
 
   // Port 5 PCS
   input  logic [63:0] pcs5_rx_data,
@@ -88,6 +93,7 @@ module hub
   input  logic        pcs5_tx_ready,
   input  logic        pcs5_link_up,
   input  logic        pcs5_gen2,
+  output logic        pcs5_recovery,
 
   // Port 6 PCS
   input  logic [63:0] pcs6_rx_data,
@@ -101,6 +107,7 @@ module hub
   input  logic        pcs6_tx_ready,
   input  logic        pcs6_link_up,
   input  logic        pcs6_gen2,
+  output logic        pcs6_recovery,
 
   // Port 7 PCS
   input  logic [63:0] pcs7_rx_data,
@@ -114,6 +121,7 @@ module hub
   input  logic        pcs7_tx_ready,
   input  logic        pcs7_link_up,
   input  logic        pcs7_gen2,
+  output logic        pcs7_recovery,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -238,6 +246,7 @@ module hub
     .pcs_tx_ready     (pcs0_tx_ready),
     .pcs_link_up      (pcs0_link_up),
     .pcs_gen2         (pcs0_gen2),
+    .pcs_recovery     (pcs0_recovery),
     .rx_pl_valid      (rx_pl_valid[0]),
     .rx_pl_data       (rx_pl_data[0]),
     .rx_pl_ring       (rx_pl_ring[0]),
@@ -297,6 +306,7 @@ module hub
     .pcs_tx_ready     (pcs1_tx_ready),
     .pcs_link_up      (pcs1_link_up),
     .pcs_gen2         (pcs1_gen2),
+    .pcs_recovery     (pcs1_recovery),
     .rx_pl_valid      (rx_pl_valid[1]),
     .rx_pl_data       (rx_pl_data[1]),
     .rx_pl_ring       (rx_pl_ring[1]),
@@ -356,6 +366,7 @@ module hub
     .pcs_tx_ready     (pcs2_tx_ready),
     .pcs_link_up      (pcs2_link_up),
     .pcs_gen2         (pcs2_gen2),
+    .pcs_recovery     (pcs2_recovery),
     .rx_pl_valid      (rx_pl_valid[2]),
     .rx_pl_data       (rx_pl_data[2]),
     .rx_pl_ring       (rx_pl_ring[2]),
@@ -415,6 +426,7 @@ module hub
     .pcs_tx_ready     (pcs3_tx_ready),
     .pcs_link_up      (pcs3_link_up),
     .pcs_gen2         (pcs3_gen2),
+    .pcs_recovery     (pcs3_recovery),
     .rx_pl_valid      (rx_pl_valid[3]),
     .rx_pl_data       (rx_pl_data[3]),
     .rx_pl_ring       (rx_pl_ring[3]),
@@ -474,6 +486,7 @@ module hub
     .pcs_tx_ready     (pcs4_tx_ready),
     .pcs_link_up      (pcs4_link_up),
     .pcs_gen2         (pcs4_gen2),
+    .pcs_recovery     (pcs4_recovery),
     .rx_pl_valid      (rx_pl_valid[4]),
     .rx_pl_data       (rx_pl_data[4]),
     .rx_pl_ring       (rx_pl_ring[4]),
@@ -533,6 +546,7 @@ module hub
     .pcs_tx_ready     (pcs5_tx_ready),
     .pcs_link_up      (pcs5_link_up),
     .pcs_gen2         (pcs5_gen2),
+    .pcs_recovery     (pcs5_recovery),
     .rx_pl_valid      (rx_pl_valid[5]),
     .rx_pl_data       (rx_pl_data[5]),
     .rx_pl_ring       (rx_pl_ring[5]),
@@ -592,6 +606,7 @@ module hub
     .pcs_tx_ready     (pcs6_tx_ready),
     .pcs_link_up      (pcs6_link_up),
     .pcs_gen2         (pcs6_gen2),
+    .pcs_recovery     (pcs6_recovery),
     .rx_pl_valid      (rx_pl_valid[6]),
     .rx_pl_data       (rx_pl_data[6]),
     .rx_pl_ring       (rx_pl_ring[6]),
@@ -651,6 +666,7 @@ module hub
     .pcs_tx_ready     (pcs7_tx_ready),
     .pcs_link_up      (pcs7_link_up),
     .pcs_gen2         (pcs7_gen2),
+    .pcs_recovery     (pcs7_recovery),
     .rx_pl_valid      (rx_pl_valid[7]),
     .rx_pl_data       (rx_pl_data[7]),
     .rx_pl_ring       (rx_pl_ring[7]),

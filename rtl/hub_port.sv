@@ -44,6 +44,7 @@ module hub_port #(
   input  logic        pcs_tx_ready,
   input  logic        pcs_link_up,
   input  logic        pcs_gen2,
+  output logic        pcs_recovery,
 
   output logic        rx_pl_valid,
   output logic [31:0] rx_pl_data,
@@ -417,6 +418,7 @@ module hub_port #(
   // Transmit
   // --------------------------------------------------------------------------
   logic        ev_retry;
+  logic        recovery_request;
   logic        txq_valid;
   logic [31:0] txq_data;
   logic        txq_ready;
@@ -439,25 +441,28 @@ module hub_port #(
     .lcmd_rx_valid    (lcmd_rx_valid),
     .lcmd_rx_command  (lcmd_rx_command),
     .ev_retry         (ev_retry),
+    .recovery_request (recovery_request),
     .txq_valid        (txq_valid),
     .txq_data         (txq_data),
     .txq_ready        (txq_ready)
   );
 
   hub_tx_gearbox u_tx_gearbox (
-    .clk_d2       (clk_d2),
-    .rst_d2       (rst_d2),
-    .clk_d4       (clk_d4),
-    .rst_d4       (rst_d4),
-    .link_active  (link_active),
-    .txq_valid    (txq_valid),
-    .txq_data     (txq_data),
-    .txq_ready    (txq_ready),
-    .pcs_tx_data  (pcs_tx_data),
-    .pcs_tx_valid (pcs_tx_valid),
-    .pcs_tx_start (pcs_tx_start),
-    .pcs_tx_type  (pcs_tx_type),
-    .pcs_tx_ready (pcs_tx_ready)
+    .clk_d2           (clk_d2),
+    .rst_d2           (rst_d2),
+    .clk_d4           (clk_d4),
+    .rst_d4           (rst_d4),
+    .link_active      (link_active),
+    .txq_valid        (txq_valid),
+    .txq_data         (txq_data),
+    .txq_ready        (txq_ready),
+    .pcs_tx_data      (pcs_tx_data),
+    .pcs_tx_valid     (pcs_tx_valid),
+    .pcs_tx_start     (pcs_tx_start),
+    .pcs_tx_type      (pcs_tx_type),
+    .pcs_tx_ready     (pcs_tx_ready),
+    .recovery_request (recovery_request),
+    .pcs_recovery     (pcs_recovery)
   );
 
   // --------------------------------------------------------------------------

@@ -22,6 +22,7 @@ module hub_tx
   input  logic        lcmd_rx_valid,
   input  logic [10:0] lcmd_rx_command,
   output logic        ev_retry,
+  output logic        recovery_request,
   output logic        txq_valid,
   output logic [31:0] txq_data,
   input  logic        txq_ready
@@ -32,6 +33,9 @@ module hub_tx
   // ------------------------------------------------------------------------
   localparam logic [6:0]  HOLD_LEVEL  = 7'd24;
   localparam logic [6:0]  START_LEVEL = 7'd16;
+
+  localparam logic [11:0] ACKNOWLEDGE_TIMEOUT = 12'd1500;
+  localparam logic [11:0] CREDIT_TIMEOUT      = 12'd2500;
 
   localparam logic [1:0]  TAG_BODY    = 2'd0;
   localparam logic [1:0]  TAG_FIRST   = 2'd1;
@@ -396,6 +400,8 @@ module hub_tx
   // ------------------------------------------------------------------------
   logic [3:0]   sequence_number;
   logic [1:0]   retry_room;
+  logic [1:0]   retry_holding;
+  logic         retry_retired;
   logic         resend_valid;
   logic [2:0]   resend_slot;
   logic [3:0]   resend_sequence;
@@ -413,6 +419,8 @@ module hub_tx
     .commit_header        ({~staged_crc, staged_word2, staged_word1, staged_word0}),
     .next_sequence        (sequence_number),
     .room                 (retry_room),
+    .holding              (retry_holding),
+    .retired_any          (retry_retired),
     .acknowledge_valid    (received_good),
     .acknowledge_sequence (received_command[3:0]),
     .retry_start          (received_bad),
@@ -479,6 +487,51 @@ module hub_tx
 
   assign credit_spend[0] = commit_new && !staged_type2;
   assign credit_spend[1] = commit_new && staged_type2;
+
+  // ------------------------------------------------------------------------
+  // Link command timeouts
+  // ------------------------------------------------------------------------
+  // LGOODs retire headers in sequence order across both classes, so any
+  // retirement or LBAD restarts both acknowledge timers. An expiry latches
+  // the recovery request until the link goes down.
+  logic [11:0] acknowledge_timer [2];
+  logic [11:0] credit_timer      [2];
+  logic [1:0]  credit_waiting;
+  logic [1:0]  expired;
+
+  assign credit_waiting[0] = staged_valid && start_ready && !staged_type2 && retry_room[0] && credits[0] == 3'd0;
+  assign credit_waiting[1] = staged_valid && start_ready && staged_type2 && retry_room[1] && credits[1] == 3'd0;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      expired[c] = acknowledge_timer[c] == ACKNOWLEDGE_TIMEOUT || credit_timer[c] == CREDIT_TIMEOUT;
+    end
+  end
+
+  always_ff @(posedge clk_d2) begin
+    if (clear) begin
+      recovery_request <= 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        acknowledge_timer[c] <= 12'd0;
+        credit_timer[c]      <= 12'd0;
+      end
+    end else if (!recovery_request) begin
+      recovery_request <= expired != 2'b00;
+      for (int c = 0; c < 2; c++) begin
+        if (!retry_holding[c] || retry_retired || received_bad) begin
+          acknowledge_timer[c] <= 12'd0;
+        end else begin
+          acknowledge_timer[c] <= acknowledge_timer[c] + 12'd1;
+        end
+
+        if (!credit_waiting[c] || credit_arrive[c]) begin
+          credit_timer[c] <= 12'd0;
+        end else begin
+          credit_timer[c] <= credit_timer[c] + 12'd1;
+        end
+      end
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Quad output

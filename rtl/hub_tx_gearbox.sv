@@ -15,7 +15,9 @@ module hub_tx_gearbox (
   output logic        pcs_tx_valid,
   output logic        pcs_tx_start,
   output logic        pcs_tx_type,
-  input  logic        pcs_tx_ready
+  input  logic        pcs_tx_ready,
+  input  logic        recovery_request,
+  output logic        pcs_recovery
 );
 
   // ------------------------------------------------------------------------
@@ -117,5 +119,13 @@ module hub_tx_gearbox (
 
   // Every offered block is a data block
   assign pcs_tx_type = pcs_tx_valid;
+
+  always_ff @(posedge clk_d4) begin
+    if (rst_d4) begin
+      pcs_recovery <= 1'b0;
+    end else begin
+      pcs_recovery <= link_active && recovery_request;
+    end
+  end
 
 endmodule

@@ -12,6 +12,8 @@ module hub_tx_retry (
   input  logic [111:0] commit_header,
   output logic [3:0]   next_sequence,
   output logic [1:0]   room,
+  output logic [1:0]   holding,
+  output logic         retired_any,
   input  logic         acknowledge_valid,
   input  logic [3:0]   acknowledge_sequence,
   input  logic         retry_start,
@@ -79,8 +81,10 @@ module hub_tx_retry (
     end
   end
 
-  assign room[0] = held_type1 < 4'd4;
-  assign room[1] = held_type2 < 4'd4;
+  assign room[0]    = held_type1 < 4'd4;
+  assign room[1]    = held_type2 < 4'd4;
+  assign holding[0] = held_type1 != 4'd0;
+  assign holding[1] = held_type2 != 4'd0;
 
   assign read_header = slots[read_slot];
 
@@ -100,6 +104,7 @@ module hub_tx_retry (
   assign retired         = distance + 4'd1;
   assign acknowledge_hit = acknowledge_valid && distance < held;
   assign oldest_next     = acknowledge_hit ? (acknowledge_sequence + 4'd1) & sequence_mask : oldest_sequence;
+  assign retired_any     = acknowledge_hit;
   assign held_after      = (next_sequence - oldest_next) & sequence_mask;
 
   // ------------------------------------------------------------------------
