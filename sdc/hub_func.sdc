@@ -72,7 +72,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Drivers and loads
 # --------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5  [get_ports pcs*_tx_*]
+set_load 5  [get_ports {pcs*_tx_* pcs*_recovery}]
 set_load 10 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq scan_out*}]
 
 # ==========================================================================
@@ -110,7 +110,7 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 # Flat timing of the whole hierarchy sees the partitions' registers, so
 # there the PCS ports count from their mean arrival directly.
 set pcs_inputs  [get_ports {pcs*_rx_* pcs*_tx_ready pcs*_link_up pcs*_gen2}]
-set pcs_outputs [get_ports {pcs*_tx_data* pcs*_tx_valid pcs*_tx_start pcs*_tx_type}]
+set pcs_outputs [get_ports {pcs*_tx_data* pcs*_tx_valid pcs*_tx_start pcs*_tx_type pcs*_recovery}]
 if {[info exists ::flat_hierarchy] && $::flat_hierarchy} {
   set pcs_clock [at_mean_arrival CLK_D4]
   set_input_delay  {*}$pcs_clock -max 1500 $pcs_inputs
@@ -121,7 +121,7 @@ if {[info exists ::flat_hierarchy] && $::flat_hierarchy} {
   foreach port $ports {
     set pcs_clock   [list -clock CLK_D4 -reference_pin [get_pins u_port$port/clk_d4]]
     set pcs_inputs  [get_ports "pcs${port}_rx_* pcs${port}_tx_ready pcs${port}_link_up pcs${port}_gen2"]
-    set pcs_outputs [get_ports "pcs${port}_tx_data* pcs${port}_tx_valid pcs${port}_tx_start pcs${port}_tx_type"]
+    set pcs_outputs [get_ports "pcs${port}_tx_data* pcs${port}_tx_valid pcs${port}_tx_start pcs${port}_tx_type pcs${port}_recovery"]
     set_input_delay  {*}$pcs_clock -max [expr {1500 + $pcs_insertion}] $pcs_inputs
     set_input_delay  {*}$pcs_clock -min 0                                $pcs_inputs
     set_output_delay {*}$pcs_clock -max 1500                             $pcs_outputs

@@ -68,7 +68,7 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # --------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5  [get_ports {pcs_tx_data* pcs_tx_valid pcs_tx_start pcs_tx_type clk_d2_out clk_d4_out}]
+set_load 5  [get_ports {pcs_tx_data* pcs_tx_valid pcs_tx_start pcs_tx_type pcs_recovery clk_d2_out clk_d4_out}]
 set_load 10 [get_ports {rx_* stat_* clk_phase* scan_out*}]
 
 # ==========================================================================
@@ -123,7 +123,7 @@ source /opt/signoff/sdc.tcl
 # --------------------------------------------------------------------------
 set pcs_clock [at_mean_arrival CLK_D4]
 set pcs_inputs  [get_ports {pcs_rx_* pcs_tx_ready pcs_link_up pcs_gen2}]
-set pcs_outputs [get_ports {pcs_tx_data* pcs_tx_valid pcs_tx_start pcs_tx_type}]
+set pcs_outputs [get_ports {pcs_tx_data* pcs_tx_valid pcs_tx_start pcs_tx_type pcs_recovery}]
 set_input_delay  {*}$pcs_clock -max 1550 $pcs_inputs
 set_input_delay  {*}$pcs_clock -min 0    $pcs_inputs
 set_output_delay {*}$pcs_clock -max 1550 $pcs_outputs

@@ -61,7 +61,7 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # --------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5  [get_ports {pcs_tx_data* pcs_tx_valid pcs_tx_start pcs_tx_type clk_d2_out clk_d4_out}]
+set_load 5  [get_ports {pcs_tx_data* pcs_tx_valid pcs_tx_start pcs_tx_type pcs_recovery clk_d2_out clk_d4_out}]
 set_load 10 [get_ports {rx_* stat_* clk_phase* scan_out*}]
 
 # ==========================================================================
@@ -115,7 +115,7 @@ source /opt/signoff/sdc.tcl
 # In shift every port is timed on CLK_CORE at a quarter of the period.
 set core_clock [at_mean_arrival CLK_CORE]
 set data_inputs [get_ports {rst_n div_sync upstream cfg_* scan_in* pcs_rx_* pcs_tx_ready pcs_link_up pcs_gen2 tx_*}]
-set data_outputs [get_ports {stat_* clk_phase* scan_out* pcs_tx_data* pcs_tx_valid pcs_tx_start pcs_tx_type rx_*}]
+set data_outputs [get_ports {stat_* clk_phase* scan_out* pcs_tx_data* pcs_tx_valid pcs_tx_start pcs_tx_type pcs_recovery rx_*}]
 set_input_delay  {*}$core_clock -max 2500 $data_inputs
 set_input_delay  {*}$core_clock -min 0    $data_inputs
 set_output_delay {*}$core_clock -max 2500 $data_outputs

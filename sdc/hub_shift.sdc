@@ -66,7 +66,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Drivers and loads
 # --------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5  [get_ports pcs*_tx_*]
+set_load 5  [get_ports {pcs*_tx_* pcs*_recovery}]
 set_load 10 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq scan_out*}]
 
 # ==========================================================================
@@ -87,7 +87,7 @@ source /opt/signoff/sdc.tcl
 # In shift every port is timed on CLK_CORE at a quarter of the period.
 set core_clock [at_mean_arrival CLK_CORE]
 set data_inputs  [get_ports {rst_n hresetn div_sync scan_in* pcs*_rx_* pcs*_tx_ready pcs*_link_up pcs*_gen2 ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set data_outputs [get_ports {scan_out* pcs*_tx_data* pcs*_tx_valid pcs*_tx_start pcs*_tx_type ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq}]
+set data_outputs [get_ports {scan_out* pcs*_tx_data* pcs*_tx_valid pcs*_tx_start pcs*_tx_type pcs*_recovery ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq}]
 set_input_delay  {*}$core_clock -max 2500 $data_inputs
 set_input_delay  {*}$core_clock -min 0    $data_inputs
 set_output_delay {*}$core_clock -max 2500 $data_outputs

@@ -63,6 +63,12 @@ output_ns = [0.0, 2.5]
 load_ff   = 5
 
 [[timing.port]]
+name      = "pcs*_recovery"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+load_ff   = 5
+
+[[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.5]

@@ -57,6 +57,12 @@ output_ns = [0.0, 1.55]
 load_ff   = 5
 
 [[timing.port]]
+name      = "pcs_recovery"
+modes     = ["func"]
+output_ns = [0.0, 1.55]
+load_ff   = 5
+
+[[timing.port]]
 name      = "pcs_*"
 modes     = ["func"]
 input_ns  = [0.0, 1.55]
@@ -107,6 +113,12 @@ driver    = "BUFx4_ASAP7_75t_R"
 # Scan shift: every data port on CLK_CORE at a quarter of the 10 ns period
 [[timing.port]]
 name      = "pcs_tx_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+load_ff   = 5
+
+[[timing.port]]
+name      = "pcs_recovery"
 modes     = ["shift"]
 output_ns = [0.0, 2.5]
 load_ff   = 5

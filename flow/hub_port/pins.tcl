@@ -51,7 +51,7 @@ proc place_row {pins layer pitch offset width y x0 x1} {
 set pcs_order {
   pcs_rx_data pcs_rx_valid pcs_rx_start pcs_rx_type
   pcs_tx_data pcs_tx_valid pcs_tx_start pcs_tx_type pcs_tx_ready
-  pcs_link_up pcs_gen2
+  pcs_link_up pcs_gen2 pcs_recovery
 }
 set receive_order {
   rx_pl_valid rx_pl_data rx_pl_ring rx_pl_first rx_pl_end rx_pl_good
