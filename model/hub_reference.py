@@ -25,6 +25,12 @@ CREDITS_PER_CLASS = 4
 HEADER_ENTRIES = 4
 MAILBOX_BYTES = 64
 
+# Early free report and link command timeouts, in words and CLK_D2 cycles
+EARLY_FREE_LEFT = 28
+EARLY_FREE_READ = 40
+ACKNOWLEDGE_TIMEOUT = 1500
+CREDIT_TIMEOUT = 2500
+
 # --------------------------------------------------------------------------
 # Destinations and sources
 # --------------------------------------------------------------------------
@@ -304,6 +310,7 @@ class Hub:
         self.last_periodic = 0
         self.last_async = 0
         self.service = {port: 0 for port in DOWNSTREAM_PORTS}
+        self.early_free_off = False
 
     # Link and reset control
     def set_link(self, port, up, gen2=True):
@@ -504,6 +511,21 @@ class Hub:
             return Departure(0, queue, packet, [], dropped=True)
         return Departure(0, queue, packet, destinations)
 
+    # Early free report
+    def early_free_point(self, departure):
+        """Words read when the top reports the departure's ring words, or None
+        when it reports them after the last read."""
+        words = payload_words(departure.packet.length) if departure.packet.type == TYPE_DP else 0
+        if departure.dropped or self.early_free_off or words < EARLY_FREE_LEFT + EARLY_FREE_READ:
+            return None
+        ports = [0] if departure.source != 0 else departure.destinations
+        for port in ports:
+            if port == DESTINATION_HUB and departure.source == 0:
+                return None
+            if not self.active(port) or not self.ports[port].gen2:
+                return None
+        return words - EARLY_FREE_LEFT
+
     # Mailbox
     def mailbox_pop(self):
         """Empty the mailbox and return the packet it held."""
@@ -526,3 +548,61 @@ class Hub:
     def clear_discards(self):
         self.router_discards = 0
         self.merge_discards = 0
+
+
+# --------------------------------------------------------------------------
+# Link command timeouts of one transmitter
+# --------------------------------------------------------------------------
+class LinkTimers:
+    """Acknowledge and credit timers of each class, advanced in CLK_D2 cycles.
+
+    A recovery request, once raised, stays until the link goes down."""
+
+    def __init__(self, gen2=True):
+        self.classes = (1, 2) if gen2 else (1,)
+        self.link_down()
+
+    def link_down(self):
+        self.held = {c: 0 for c in self.classes}
+        self.waiting = {c: False for c in self.classes}
+        self.acknowledge = {c: 0 for c in self.classes}
+        self.credit = {c: 0 for c in self.classes}
+        self.recovery = False
+
+    def header_started(self, credit_class):
+        self.held[credit_class] += 1
+
+    def retired(self, counts):
+        """An LGOOD retired headers, given as {class: count}."""
+        for credit_class, count in counts.items():
+            self.held[credit_class] -= count
+        for credit_class in self.classes:
+            self.acknowledge[credit_class] = 0
+
+    def lbad(self):
+        for credit_class in self.classes:
+            self.acknowledge[credit_class] = 0
+
+    def lcrd(self, credit_class):
+        self.credit[credit_class] = 0
+
+    def wait_for_credit(self, credit_class, waiting):
+        self.waiting[credit_class] = waiting
+        if not waiting:
+            self.credit[credit_class] = 0
+
+    def run(self, cycles):
+        """Advance by the given cycles and return whether recovery is requested."""
+        for _ in range(cycles):
+            if self.recovery:
+                break
+            for credit_class in self.classes:
+                if self.held[credit_class]:
+                    self.acknowledge[credit_class] += 1
+                if self.waiting[credit_class]:
+                    self.credit[credit_class] += 1
+                if (self.acknowledge[credit_class] >= ACKNOWLEDGE_TIMEOUT
+                        or self.credit[credit_class] >= CREDIT_TIMEOUT):
+                    self.recovery = True
+        return self.recovery
+
