@@ -48,7 +48,12 @@ module hub_ahb_slave (
     .q     (ack_sync)
   );
 
-  hub_sync2 u_core_ready_sync (
+  // Reset to ready, so that a transfer in the first cycle after hresetn
+  // alone is served. A core still in reset shows two cycles later and ends
+  // such a transfer with ERROR before its acknowledge can arrive.
+  hub_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_core_ready_sync (
     .clk   (hclk),
     .rst_n (ahb_sync_rst_n),
     .d     (core_rst_n),
@@ -157,7 +162,7 @@ module hub_ahb_slave (
 
   hub_sync2 u_request_sync (
     .clk   (clk_core),
-    .rst_n (ahb_sync_rst_n),
+    .rst_n (ahb_core_rst_n),
     .d     (request_toggle),
     .q     (request_sync)
   );

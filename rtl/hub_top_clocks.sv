@@ -35,14 +35,22 @@ module hub_top_clocks (
     .rst_out_n (core_rst_n)
   );
 
-  // AHB-Lite releases HRESETn on an HCLK edge, so the slave takes it as a
-  // synchronous reset; a synchroniser here would drop the first transfer.
+  // hresetn is an HCLK input, timed like the other AHB-Lite inputs, and the
+  // slave takes it as a synchronous reset.
   assign ahb_rst_n = hresetn;
 
-  // The CLK_CORE half of the register handshake resets with the slave
+  // The CLK_CORE half of the register handshake resets with the slave. Its
+  // synchroniser is cleared from an HCLK register, so that the crossing
+  // starts at a flop and not at the pin's 2.5 ns input delay.
+  logic hresetn_q;
+
+  always_ff @(posedge hclk_root) begin
+    hresetn_q <= hresetn;
+  end
+
   hub_reset_sync u_ahb_core_reset (
     .clk       (clk_core),
-    .rst_in_n  (hresetn),
+    .rst_in_n  (hresetn_q),
     .rst_out_n (ahb_core_rst_n)
   );
 

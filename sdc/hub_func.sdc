@@ -143,8 +143,10 @@ set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
 # --------------------------------------------------------------------------
 # AHB-Lite (HCLK)
 # --------------------------------------------------------------------------
+# hresetn is released on an HCLK edge and the slave takes it as a
+# synchronous reset, so it is timed with the other inputs.
 set ahb_clock [at_mean_arrival HCLK]
-set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_inputs  [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq}]
 set_input_delay  {*}$ahb_clock -max 2500 $ahb_inputs
 set_input_delay  {*}$ahb_clock -min 0    $ahb_inputs
@@ -154,14 +156,11 @@ set_output_delay {*}$ahb_clock -min 0    $ahb_outputs
 # --------------------------------------------------------------------------
 # Resets
 # --------------------------------------------------------------------------
-# rst_n and hresetn assert asynchronously into their synchronisers. They
-# are bounded like the HCLK crossings below and have no hold check. The
-# AHB-Lite slave takes hresetn as a synchronous reset, since AHB-Lite
-# releases it on an HCLK edge, and the 1 ns bound covers that path too.
+# rst_n asserts asynchronously and reaches only reset synchronisers, so it
+# is bounded like the HCLK crossings below and has no hold check.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ahb_clock  0 [get_ports hresetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # ==========================================================================
 # HCLK crossings

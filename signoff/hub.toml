@@ -50,6 +50,13 @@ output_ns = [0.0, 0.25]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# hresetn is the AHB-Lite reset, an HCLK input with the others' budget
+[[timing.port]]
+name      = "hresetn"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -83,16 +90,10 @@ load_ff   = 10
 # shifts the chains, and sign-off searches no crossing in it.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "hresetn"]
-to     = ["u_clocks.u_*_reset.*", "u_ahb.u_*_sync.*"]
+from   = ["rst_n", "u_clocks.hresetn_q"]
+to     = ["u_clocks.u_*_reset.*"]
 modes  = ["func"]
-reason = "both resets assert asynchronously at the pins and clear only two-flop synchroniser chains, whose outputs change on their own clocks once released (Lutetium-HUB Specification, section 4.3)"
-
-[[crossing]]
-scheme = "other"
-from   = ["hresetn"]
-modes  = ["func"]
-reason = "hresetn is released on an HCLK edge, as AHB-Lite requires, and the slave's HCLK registers take it as a synchronous reset. The SDC bounds the pin by a 1 ns maximum delay without a hold check, so these paths count as crossings"
+reason = "rst_n at its pin and the HCLK copy of hresetn assert asynchronously and clear only the two-flop CLK_CORE reset synchronisers, whose outputs change on CLK_CORE once released (Lutetium-HUB Specification, section 4.3)"
 
 [[crossing]]
 scheme = "other"
