@@ -17,7 +17,8 @@ module hub_link_partner (
   input  logic        pcs_tx_type,
   output logic        pcs_tx_ready,
   output logic        pcs_link_up,
-  output logic        pcs_gen2
+  output logic        pcs_gen2,
+  input  logic        pcs_recovery
 );
 
   import hub_link_pkg::*;
@@ -43,6 +44,7 @@ module hub_link_partner (
       engine.pcs_tx_valid = pcs_tx_valid;
       engine.pcs_tx_start = pcs_tx_start;
       engine.pcs_tx_type  = pcs_tx_type;
+      engine.pcs_recovery = pcs_recovery;
       engine.step();
       pcs_rx_data  = engine.pcs_rx_data;
       pcs_rx_valid = engine.pcs_rx_valid;

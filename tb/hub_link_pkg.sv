@@ -96,6 +96,10 @@ package hub_link_pkg;
     logic        pcs_tx_ready;
     logic        pcs_link_up;
     logic        pcs_gen2;
+    logic        pcs_recovery;
+    bit          recovery_level;
+    int          recovery_countdown;
+    int          link_down_ticks;
 
     function new(input int port_number);
       tick              = 0;
@@ -137,6 +141,10 @@ package hub_link_pkg;
       pcs_tx_ready      = 0;
       pcs_link_up       = 0;
       pcs_gen2          = 1;
+      pcs_recovery      = 0;
+      recovery_level    = 0;
+      recovery_countdown = 0;
+      link_down_ticks   = 0;
       port              = port_number;
       control           = hub_tb_pkg::control(port_number);
     endfunction
@@ -357,6 +365,17 @@ package hub_link_pkg;
         copy    = word;
         if (control.bad_copy_next_command) begin
           control.bad_copy_next_command = 0;
+          copy[12] = ~copy[12];
+        end
+
+        // Both copies spoiled, so the hub loses the command
+        if (command[10:7] == COMMAND_LGOOD && control.spoil_lgoods > 0
+            || (command[10:7] == COMMAND_LCRD1 || command[10:7] == COMMAND_LCRD2) && control.spoil_credits > 0) begin
+          if (command[10:7] == COMMAND_LGOOD)
+            control.spoil_lgoods--;
+          else
+            control.spoil_credits--;
+          word[12] = ~word[12];
           copy[12] = ~copy[12];
         end
         push_quad(LCSTART, -1, 0, 0);
@@ -679,6 +698,7 @@ package hub_link_pkg;
             command_slot  = slot;
           end
           else if (quad == HPSTART || quad == DPHSTART) begin
+            control.header_start_slots.push_back(slot);
             disturb_windows(slot);
             receive_state     = RX_HEADER;
             header_count      = 0;
@@ -772,6 +792,14 @@ package hub_link_pkg;
           return (tick % 96) < 48;
         4:
           return 0;
+        5: begin
+          ready_accumulator += 19;
+          if (ready_accumulator >= 33) begin
+            ready_accumulator -= 33;
+            return 1;
+          end
+          return 0;
+        end
         default:
           return 1;
       endcase
@@ -787,6 +815,30 @@ package hub_link_pkg;
       tick++;
       slot         = 2 * tick;
       ready        = ready_now();
+
+      // Recovery request, answered by a link drop. The request must fall
+      // once the hub has sampled the link down.
+      if (pcs_recovery === 1'b1 && !recovery_level) begin
+        control.recovery_requests++;
+        control.recovery_slot = slot;
+        if (!control.recovery_allowed)
+          fail($sformatf("port %0d: pcs_recovery rose with no timeout due", port));
+        if (control.answer_recovery && control.link_up) begin
+          control.link_up    = 0;
+          recovery_countdown = control.recovery_ticks;
+        end
+      end
+      if (pcs_recovery === 1'b1 && link_down_ticks > 3)
+        fail($sformatf("port %0d: pcs_recovery still high %0d CLK_D4 cycles after pcs_link_up fell", port,
+                       link_down_ticks));
+      recovery_level  = pcs_recovery === 1'b1;
+      link_down_ticks = pcs_link_up ? 0 : link_down_ticks + 1;
+      if (recovery_countdown > 0) begin
+        recovery_countdown--;
+        if (recovery_countdown == 0)
+          control.link_up = 1;
+      end
+
       pcs_gen2     = control.gen2;
       pcs_link_up  = control.link_up;
       pcs_tx_ready = ready;

@@ -14,7 +14,8 @@
   .pcs``k``_tx_type  (pcs_tx_type[k]),  \
   .pcs``k``_tx_ready (pcs_tx_ready[k]), \
   .pcs``k``_link_up  (pcs_link_up[k]),  \
-  .pcs``k``_gen2     (pcs_gen2[k]),
+  .pcs``k``_gen2     (pcs_gen2[k]),     \
+  .pcs``k``_recovery (pcs_recovery[k]),
 
 module hub_tb;
 
@@ -91,6 +92,7 @@ module hub_tb;
   logic        pcs_tx_ready [8];
   logic        pcs_link_up  [8];
   logic        pcs_gen2     [8];
+  logic        pcs_recovery [8];
 
   logic        ahb_hsel;
   logic [11:0] ahb_haddr;
@@ -150,7 +152,8 @@ module hub_tb;
       .pcs_tx_type  (pcs_tx_type[k]),
       .pcs_tx_ready (pcs_tx_ready[k]),
       .pcs_link_up  (pcs_link_up[k]),
-      .pcs_gen2     (pcs_gen2[k])
+      .pcs_gen2     (pcs_gen2[k]),
+      .pcs_recovery (pcs_recovery[k])
     );
   end
 
@@ -249,6 +252,8 @@ module hub_tb;
   int          depth;
   logic [7:0]  in_reset;
   bit          mailbox_full;
+  logic [31:0] ctrl_value;
+  logic [7:0]  below_floor;
 
   initial begin
     rst_n        = 0;
@@ -257,6 +262,8 @@ module hub_tb;
     depth        = 0;
     in_reset     = '0;
     mailbox_full = 0;
+    ctrl_value   = '0;
+    below_floor  = '0;
     for (int k = 0; k < 8; k++)
       link[k] = control(k);
     scoreboard = board();
@@ -271,6 +278,8 @@ module hub_tb;
   longint d4_ticks = 0;
 
   always @(negedge clk_core) begin
+    if (!rst_n)
+      ctrl_value = '0;
     for (int k = 0; k < 8; k++)
       if (!rst_n || in_reset[k])
         rings().clear(k);
@@ -340,6 +349,25 @@ module hub_tb;
     task discards_expect(input string what);
       reg_expect(REG_DISCARDS, {16'(scoreboard.expected_merge_discards), 16'(scoreboard.expected_router_discards)},
                  32'hFFFFFFFF, what);
+    endtask
+
+    // CTRL bit 9 turns the early free report off. It is set while any PCS
+    // takes fewer blocks than the pacing floor, as the early report requires.
+    task ctrl_write(input logic [31:0] value);
+      ctrl_value = value & ~32'h0000_0200;
+      reg_write(REG_CTRL, ctrl_value | (below_floor != 0 ? 32'h0000_0200 : 32'h0));
+    endtask
+
+    // Patterns 2, 3 and 4 fall below the floor, 1 and 5 meet it
+    task pace(input int port, input int pattern);
+      logic [7:0] was_below;
+      was_below = below_floor;
+      below_floor[port] = pattern >= 2 && pattern <= 4;
+      if (below_floor != 0 && was_below == 0)
+        ctrl_write(ctrl_value);
+      link[port].ready_pattern = pattern;
+      if (below_floor == 0 && was_below != 0)
+        ctrl_write(ctrl_value);
     endtask
 
     task set_port_reset(input logic [7:0] ports);
@@ -585,10 +613,19 @@ module hub_tb;
       end
     endfunction
 
+    // A partner that holds port 0 back longer than a timeout causes a
+    // recovery request. Port 0's partner leaves it unanswered, so its link
+    // runs on as before.
+    function void hold_port0_recovery();
+      link[0].recovery_allowed = 1;
+      link[0].answer_recovery  = 0;
+    endfunction
+
     // Port 0's partner stops returning credits and the hub spends those it
     // holds. A maximum-size packet from port 1 then fills port 0's transmit
     // FIFO, so the merge stalls in it and reads no other slice.
     task block_port0();
+      hold_port0_recovery();
       link[0].withhold = 1;
       for (int i = 0; i < 4; i++) begin
         send_new(1, TYPE_DP, 8, 0, XFER_BULK);
@@ -605,7 +642,8 @@ module hub_tb;
     // transmit FIFO and the merge stops granting. The async state of the
     // merge is left as it was.
     task stall_port0(input int port);
-      link[0].ready_pattern = 4;
+      hold_port0_recovery();
+      pace(0, 4);
       send_new(port, TYPE_DP, 128, 0, XFER_INTERRUPT);
       wait_idle(4000, "stalling port 0");
       cycles(200);
@@ -844,7 +882,7 @@ module hub_tb;
         cycles(20);
         waited += 20;
       end
-      link[0].ready_pattern = 0;
+      pace(0, 0);
       drain(20000, "link command backlog");
       $display("errors: port 5 received %0d LGOODs in one run of link commands", link[5].max_lgood_run);
       if (link[5].max_lgood_run < 10)
@@ -960,6 +998,239 @@ module hub_tb;
                        value[23:16], 2 * left_after, 2 * left_before));
       if ({value[31:24], value[15:0]} != 0)
         fail($sformatf("clear during errors: port 2 error counters %h", value));
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Lost link commands, timeouts and recovery
+    // ----------------------------------------------------------------------
+
+    // Waits for the port's next recovery request and gives the partner slot
+    // in which it was seen, or -1 when none came
+    task await_recovery(input int port, input int requests_before, input int limit, output longint slot);
+      int waited;
+      waited = 0;
+      while (link[port].recovery_requests == requests_before && waited < limit) begin
+        cycles(4);
+        waited += 4;
+      end
+      slot = link[port].recovery_requests == requests_before ? -1 : link[port].recovery_slot;
+    endtask
+
+    // Partner slot of the first header received since the given count
+    function longint header_slot(input int port, input int count);
+      if (link[port].header_start_slots.size() > count)
+        return link[port].header_start_slots[count];
+      return -1;
+    endfunction
+
+    function longint since(input longint first, input longint last);
+      return first < 0 || last < 0 ? -1 : last - first;
+    endfunction
+
+    function void timeout_expect(input int port, input longint elapsed, input int timeout, input int late,
+                                 input string what);
+      $display("recovery: %s on port %0d, pcs_recovery %0d CLK_D2 cycles after the header", what, port, elapsed);
+      if (elapsed < 0)
+        fail($sformatf("%s: port %0d raised no pcs_recovery", what, port));
+      else if (elapsed < timeout - RECOVERY_EARLY || elapsed > timeout + late)
+        fail($sformatf("%s: port %0d raised pcs_recovery %0d CLK_D2 cycles after the header, expected %0d",
+                       what, port, elapsed, timeout));
+    endfunction
+
+    // Packets on their way to or from the port may be lost with its link
+    function void link_lost(input int port);
+      logic [7:0] ports;
+      ports = 8'(1 << port);
+      foreach (scoreboard.packets[tag]) begin
+        hub_packet packet;
+        packet = scoreboard.packets[tag];
+        if (packet.fate == FATE_DELIVER && packet.arrived != packet.targets
+            && (packet.targets[7:0] & ports) != 0)
+          packet.fate = FATE_MAYBE;
+      end
+    endfunction
+
+    // The LGOOD of one header leaves with both copies spoiled, so the class's
+    // acknowledge timer expires. The partner answers with a link drop, after
+    // which the header is not sent again and both directions run.
+    task lost_lgood(input int port, input int kind, input int transfer, input string what);
+      hub_packet packet;
+      int        requests;
+      int        headers;
+      longint    request_slot;
+
+      drain(20000, $sformatf("%s: before", what));
+      requests = link[port].recovery_requests;
+      headers  = link[port].header_start_slots.size();
+      link[port].recovery_allowed = 1;
+      link[port].spoil_lgoods     = 1;
+      packet = make(0, kind, kind == TYPE_DP ? 64 : 0, port, transfer);
+      send(packet);
+      await_recovery(port, requests, 2 * ACK_TIMEOUT + 2000, request_slot);
+      timeout_expect(port, since(header_slot(port, headers), request_slot), ACK_TIMEOUT, RECOVERY_LATE, what);
+      link[port].recovery_allowed = 0;
+      if (link[port].spoil_lgoods != 0)
+        fail($sformatf("%s: port %0d sent no LGOOD to spoil", what, port));
+      if (!packet.arrived[port])
+        fail($sformatf("%s: port %0d never received the header whose LGOOD was lost", what, port));
+      wait_links($sformatf("%s: after recovery", what));
+
+      // Both directions after the recovery
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, TYPE_DP, 40 * i + 8, port, transfer);
+        send_new(port, kind, kind == TYPE_DP ? 100 : 0, 0, transfer);
+      end
+      drain(20000, $sformatf("%s: after recovery", what));
+    endtask
+
+    // The partner holds back its credits, so the hub spends those it holds
+    // and its next header waits. The credit timer then expires.
+    task credit_timeout(input int port, input int kind, input int transfer, input string what);
+      int     requests;
+      int     headers;
+      int     sent;
+      longint request_slot;
+
+      drain(20000, $sformatf("%s: before", what));
+      requests = link[port].recovery_requests;
+      headers  = link[port].header_start_slots.size();
+      link[port].recovery_allowed = 1;
+      link[port].withhold         = 1;
+      for (int i = 0; i < 6; i++)
+        send_new(0, kind, kind == TYPE_DP ? 32 : 0, port, transfer);
+      await_recovery(port, requests, 2 * CREDIT_TIMEOUT + 2000, request_slot);
+      sent = link[port].header_start_slots.size() - headers;
+      link[port].withhold         = 0;
+      link[port].recovery_allowed = 0;
+      timeout_expect(port, since(header_slot(port, headers + sent - 1), request_slot), CREDIT_TIMEOUT,
+                     RECOVERY_READY, what);
+      if (sent != 4)
+        fail($sformatf("%s: port %0d sent %0d headers on the four credits it held", what, port, sent));
+
+      // The headers that waited for a credit went with the link
+      link_lost(port);
+      wait_links($sformatf("%s: after recovery", what));
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, kind, kind == TYPE_DP ? 48 : 0, port, transfer);
+        send_new(port, TYPE_DP, 64, 0, transfer);
+      end
+      drain(20000, $sformatf("%s: after recovery", what));
+    endtask
+
+    task test_recovery();
+      hub_packet packet;
+      hub_packet waiting[$];
+      int        requests;
+      int        headers;
+      longint    request_slot;
+
+      reg_write(REG_STAT_CLEAR, 32'h0000_01FF);
+      scoreboard.expected_router_discards = 0;
+      scoreboard.expected_merge_discards  = 0;
+      scoreboard.expected_payload_errors  = '{default: 0};
+
+      // Acknowledge timeouts of both classes
+      lost_lgood(3, TYPE_TP, XFER_BULK, "lost LGOOD of a TP");
+      lost_lgood(5, TYPE_DP, XFER_BULK, "lost LGOOD of an async data packet");
+      port_errors_expect(3, 0, 0, 0, 0, "lost LGOOD of a TP");
+      port_errors_expect(5, 0, 0, 0, 0, "lost LGOOD of an async data packet");
+
+      // Credit timeouts of both classes
+      credit_timeout(2, TYPE_TP, XFER_BULK, "credit timeout of type 1");
+      credit_timeout(7, TYPE_DP, XFER_BULK, "credit timeout of type 2");
+
+      // Acknowledges held past the timeout: the four headers in the retry
+      // slots are dropped with the link and never sent again
+      drain(20000, "acknowledges held");
+      requests = link[6].recovery_requests;
+      headers  = link[6].header_start_slots.size();
+      link[6].recovery_allowed = 1;
+      link[6].ack_delay        = ACK_TIMEOUT;
+      for (int i = 0; i < 2; i++) begin
+        send_new(0, TYPE_TP, 0, 6, XFER_BULK);
+        send_new(0, TYPE_DP, 24, 6, XFER_BULK);
+      end
+      await_recovery(6, requests, 2 * ACK_TIMEOUT + 2000, request_slot);
+      timeout_expect(6, since(header_slot(6, headers), request_slot), ACK_TIMEOUT, RECOVERY_LATE,
+                     "acknowledges held");
+      link[6].ack_delay        = 0;
+      link[6].recovery_allowed = 0;
+      wait_links("acknowledges held: after recovery");
+      drain(20000, "acknowledges held: after recovery");
+      if (link[6].header_start_slots.size() - headers != 4)
+        fail($sformatf("acknowledges held: port 6 received %0d headers, expected the four sent once",
+                       link[6].header_start_slots.size() - headers));
+
+      // A lost LCRD leaves every later letter out of order, and the class
+      // stops until its credit timer expires
+      requests = link[4].recovery_requests;
+      link[4].recovery_allowed = 1;
+      link[4].spoil_credits    = 1;
+      link[4].consume_delay    = 1;
+      for (int i = 0; i < 10; i++)
+        send_new(0, TYPE_TP, 0, 4, XFER_BULK);
+      await_recovery(4, requests, 2 * CREDIT_TIMEOUT + 4000, request_slot);
+      link[4].recovery_allowed = 0;
+      link[4].consume_delay    = 2;
+      if (request_slot < 0)
+        fail("lost LCRD: port 4 raised no pcs_recovery");
+      link_lost(4);
+      wait_links("lost LCRD: after recovery");
+      for (int i = 0; i < 3; i++)
+        send_new(0, TYPE_TP, 0, 4, XFER_BULK);
+      drain(20000, "lost LCRD: after recovery");
+      reg_write(REG_STAT_CLEAR, 32'h0000_0010);
+
+      // Packets that port 6 had sent wait behind a blocked port 0 while port 6
+      // goes through recovery, and are all forwarded afterwards
+      block_port0();
+      for (int i = 0; i < 2; i++) begin
+        packet = make(6, TYPE_DP, 512, 0, XFER_BULK);
+        send(packet);
+        waiting.push_back(packet);
+        packet = make(6, TYPE_DP, 256, 0, XFER_INTERRUPT);
+        send(packet);
+        waiting.push_back(packet);
+      end
+      wait_idle(4000, "packets waiting through recovery");
+      requests = link[6].recovery_requests;
+      link[6].recovery_allowed = 1;
+      link[6].spoil_lgoods     = 1;
+      send_new(0, TYPE_TP, 0, 6, XFER_BULK);
+      await_recovery(6, requests, 2 * ACK_TIMEOUT + 2000, request_slot);
+      link[6].recovery_allowed = 0;
+      wait_links("packets waiting through recovery");
+      link[0].withhold = 0;
+      drain(30000, "packets waiting through recovery");
+      foreach (waiting[i])
+        if (!waiting[i].arrived[0])
+          fail($sformatf("packets waiting through recovery: packet %h from port 6 was not forwarded",
+                         waiting[i].tag));
+
+      // A request that the partner never answers stays up while the link
+      // runs, and falls with a port reset
+      requests = link[1].recovery_requests;
+      link[1].recovery_allowed = 1;
+      link[1].answer_recovery  = 0;
+      link[1].spoil_lgoods     = 1;
+      send_new(0, TYPE_DP, 16, 1, XFER_BULK);
+      await_recovery(1, requests, 2 * ACK_TIMEOUT + 2000, request_slot);
+      cycles(2000);
+      if (pcs_recovery[1] !== 1'b1)
+        fail("unanswered recovery: port 1 lowered pcs_recovery with its link up");
+      set_port_reset(8'h02);
+      cycles(100);
+      if (pcs_recovery[1] !== 1'b0)
+        fail("unanswered recovery: port 1 kept pcs_recovery high in reset");
+      set_port_reset(8'h00);
+      link[1].recovery_allowed = 0;
+      link[1].answer_recovery  = 1;
+      wait_links("after the unanswered recovery");
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, TYPE_DP, 64, 1, XFER_BULK);
+        send_new(1, TYPE_DP, 64, 0, XFER_BULK);
+      end
+      drain(20000, "after the unanswered recovery");
     endtask
 
     task test_errors();
@@ -1167,6 +1438,8 @@ module hub_tb;
       for (int k = 0; k < 8; k++)
         if (k != 2)
           port_errors_expect(k, 0, 0, (k == 5) ? 1 : 0, 0, "after the last error cases");
+
+      test_recovery();
     endtask
 
     // ----------------------------------------------------------------------
@@ -1179,7 +1452,7 @@ module hub_tb;
       bit          error;
       int          offered;
 
-      reg_write(REG_CTRL, 32'h0000_0100);
+      ctrl_write(32'h0000_0100);
 
       // hresetn alone
       mixed_traffic(60, 8'hFF);
@@ -1312,7 +1585,7 @@ module hub_tb;
 
       // Depths 0 and 2, then 1, 3 and 4 with fewer packets
       for (int d = 0; d < 5; d++) begin
-        reg_write(REG_CTRL, d);
+        ctrl_write(d);
         depth = d;
         for (int k = 1; k < 8; k++) begin
           send_new(0, TYPE_TP, 0, k, XFER_BULK);
@@ -1322,7 +1595,7 @@ module hub_tb;
         end
         drain(30000, $sformatf("routing at depth %0d", d));
       end
-      reg_write(REG_CTRL, 0);
+      ctrl_write(0);
       depth = 0;
 
       // Upstream TPs, ITPs and LMPs
@@ -1353,7 +1626,7 @@ module hub_tb;
       drain(30000, "ITPs with every port up");
 
       // TP ahead of periodic data
-      link[0].ready_pattern = 2;
+      pace(0, 2);
       long_packet = make(1, TYPE_DP, 1024, 0, XFER_BULK);
       send(long_packet);
       count_before = link[0].headers_received;
@@ -1380,7 +1653,7 @@ module hub_tb;
       end
       if (tp_at < 0 || periodic_at < 0 || tp_at > periodic_at)
         fail($sformatf("TP behind a periodic data packet: TP at %0d, data packet at %0d", tp_at, periodic_at));
-      link[0].ready_pattern = 0;
+      pace(0, 0);
       drain(30000, "TP priority");
 
       // Link drop in mid-packet
@@ -1420,7 +1693,7 @@ module hub_tb;
 
       // Odd links dropped in mid-packet
       for (int k = 1; k < 8; k++) begin
-        link[k].ready_pattern = k % 2 == 1 ? 2 : 0;
+        pace(k, k % 2 == 1 ? 2 : 0);
         headers_before[k]     = link[k].headers_received;
         long_packet = make(0, TYPE_DP, 1024, k, XFER_BULK);
         send(long_packet);
@@ -1442,8 +1715,8 @@ module hub_tb;
           send_new(0, TYPE_DP, 256, k, XFER_BULK);
       drain(60000, "odd links dropped in mid-packet");
       for (int k = 1; k < 8; k++) begin
-        link[k].link_up       = 1;
-        link[k].ready_pattern = 0;
+        link[k].link_up = 1;
+        pace(k, 0);
       end
       wait_links("odd links back up");
       mixed_traffic(30, 8'hFF);
@@ -1523,7 +1796,7 @@ module hub_tb;
             send_new(k, TYPE_DP, 8, 0, XFER_BULK);
         wait_idle(8000, "async rounds");
         cycles(100);
-        link[0].ready_pattern = 0;
+        pace(0, 0);
         drain(20000, "async rounds");
 
         served.delete();
@@ -1555,7 +1828,7 @@ module hub_tb;
       if (taken != DESCRIPTORS || link[port].credits_held[0] != 0)
         fail($sformatf("zero-length packets: port %0d took %0d and holds %0d type 1 credits, expected %0d and 0",
                        port, taken, link[port].credits_held[0], DESCRIPTORS));
-      link[0].ready_pattern = 0;
+      pace(0, 0);
       drain(30000, "zero-length packets behind a stalled merge");
     endtask
 
@@ -1575,7 +1848,7 @@ module hub_tb;
       end
       wait_idle(8000, "weight sum saturated");
       cycles(100);
-      link[0].ready_pattern = 0;
+      pace(0, 0);
       drain(20000, "weight sum saturated");
       if (scoreboard.saturated_weights == 0)
         fail("weights: no upstream data packet carried the saturated sum 0xFFFF");
@@ -1685,6 +1958,10 @@ module hub_tb;
         fail($sformatf("gen1 retry: port 3 saw %0d LBAD and resent %0d data packet headers, expected 1 and 1",
                        link[3].lbad_seen, scoreboard.expected_payload_errors[3]));
       port_errors_expect(3, 1, 1, 0, 0, "Gen 1 retried data packet header");
+
+      // Timeouts of the one class
+      lost_lgood(3, TYPE_DP, XFER_BULK, "lost LGOOD at Gen 1");
+      credit_timeout(6, TYPE_TP, XFER_BULK, "credit timeout at Gen 1");
 
       // A link command with one bad copy is refused at Gen 1
       credit_refused(6, command_block(COMMAND_LCRD1, link[6].next_credit_letter[0], 1, 0), "Gen 1 bad copy");
@@ -2016,9 +2293,11 @@ module hub_tb;
     // ----------------------------------------------------------------------
 
     task test_pacing();
-      link[0].ready_pattern = 1;
-      link[3].ready_pattern = 1;
-      link[5].ready_pattern = 3;
+      // At and just above the pacing floor, with the early free report on,
+      // so maximum-size payloads are credited early into paced rings
+      pace(0, 1);
+      pace(3, 5);
+      pace(5, 5);
       for (int k = 1; k < 8; k++) begin
         send_new(k, TYPE_DP, 1024, 0, XFER_BULK);
         send_new(k, TYPE_DP, 701, 0, XFER_INTERRUPT);
@@ -2027,11 +2306,26 @@ module hub_tb;
       end
       for (int i = 0; i < 5; i++) begin
         send_new(0, TYPE_DP, 1024, 3, XFER_BULK);
+        send_new(0, TYPE_DP, 1024, 5, XFER_BULK);
         send_new(0, TYPE_DP, 517, 5, XFER_BULK);
         send_new(0, TYPE_DP, 64, 5, XFER_ISOCH);
         send_new(0, TYPE_DP, 256, 1 + i, XFER_BULK);
       end
       drain(120000, "line-rate pacing");
+
+      // Stop and go below the floor, with the report off
+      pace(5, 3);
+      for (int i = 0; i < 4; i++) begin
+        send_new(0, TYPE_DP, 1024, 5, XFER_BULK);
+        send_new(0, TYPE_DP, 300, 5, XFER_INTERRUPT);
+        send_new(5, TYPE_DP, 1024, 0, XFER_BULK);
+      end
+      drain(120000, "stop-and-go pacing");
+      reg_expect(REG_CTRL, 32'h0000_0200, 32'h0000_0200, "early free report off while port 5 stops");
+      pace(0, 0);
+      pace(3, 0);
+      pace(5, 0);
+      reg_expect(REG_CTRL, 32'h0, 32'h0000_0200, "early free report on again");
     endtask
 
     // ----------------------------------------------------------------------
@@ -2086,7 +2380,7 @@ module hub_tb;
       reg_access(0, REG_ID + 12'd2, '0, 3'd1, value, error);
       if (error || value != HUB_ID)
         fail($sformatf("halfword read at %h gave %h, expected the whole ID word %h", REG_ID + 12'd2, value, HUB_ID));
-      reg_write(REG_CTRL, 32'h0000_0100);
+      ctrl_write(32'h0000_0100);
 
       pipelined_before = ahb_pipelined;
       writes    = '{1, 1, 0, 0, 1, 0, 0, 0};
@@ -2217,7 +2511,7 @@ module hub_tb;
       reg_expect(12'h3F0, 32'h0, 32'hFFFFFFFF, "unmapped address");
       reg_expect(12'h054, 32'h0, 32'hFFFFFFFF, "unmapped address after MB_RX_DW2");
       reg_expect(12'h0D0, 32'h0, 32'hFFFFFFFF, "unmapped address after MB_TX_SEND");
-      reg_write(REG_CTRL, 32'h0000_0100);
+      ctrl_write(32'h0000_0100);
       register_access_forms();
 
       // Delivery, then full
@@ -2243,7 +2537,7 @@ module hub_tb;
       mailbox_pop();
 
       // Interrupt disabled
-      reg_write(REG_CTRL, 32'h0);
+      ctrl_write(32'h0);
       packet = make(0, TYPE_DP, 4, 0, XFER_CONTROL);
       send(packet);
       waited = 0;
@@ -2293,7 +2587,7 @@ module hub_tb;
       discards_expect("DISCARDS after STAT_CLEAR");
 
       // TP addressed to the hub. DW1 bits 31:16 are no length in a TP.
-      reg_write(REG_CTRL, 32'h0000_0100);
+      ctrl_write(32'h0000_0100);
       packet = make(0, TYPE_TP, 0, 0, XFER_BULK);
       packet.dw1[31:16] = 16'hFFFF;
       send(packet);

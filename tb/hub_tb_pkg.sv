@@ -89,6 +89,19 @@ package hub_tb_pkg;
   // most this many words read from a ring but not yet at its PCS pins
   // (transmit FIFO, hold round trip, gearbox and bus stages)
   localparam int RING_WORDS      = 256;
+
+  // Link command timeouts in CLK_D2 cycles
+  localparam int ACK_TIMEOUT    = 1500;
+  localparam int CREDIT_TIMEOUT = 2500;
+
+  // Window of a recovery request around the timeout, counted from the
+  // header's first quad at the partner. A timer starts when the transmitter
+  // takes a header, a few cycles before that quad, and the request is
+  // registered on CLK_D4. The credit timer starts only once the next header
+  // is ready, which for a data packet waits for its payload to arrive.
+  localparam int RECOVERY_EARLY = 16;
+  localparam int RECOVERY_LATE  = 8;
+  localparam int RECOVERY_READY = 40;
   localparam int RING_WRITE_LAG  = 40;
   localparam int RING_READ_AHEAD = 48;
 
@@ -257,7 +270,7 @@ package hub_tb_pkg;
     bit          gen2;
     bit          link_up;
     int          weight_field;
-    int          ready_pattern;
+    int          ready_pattern;    // 0 every block, 1 20 in 33, 2 one in 4, 3 48 of 96, 4 none, 5 19 in 33
     bit          withhold;
     int          consume_delay;
     int          ack_delay;
@@ -270,6 +283,14 @@ package hub_tb_pkg;
     bit          drop_after_payload_start;
     logic [63:0] raw_commands[$];
     int          lrty_allowed;
+    int          spoil_lgoods;
+    int          spoil_credits;
+
+    // Recovery: a request is a failure unless allowed, and the partner
+    // answers it by taking its link down for recovery_ticks CLK_D4 cycles
+    bit          recovery_allowed;
+    bit          answer_recovery;
+    int          recovery_ticks;
 
     // Stimulus
     hub_packet   send_queue[$];
@@ -299,6 +320,9 @@ package hub_tb_pkg;
     longint      sent_dp1024_slots[$];
     longint      received_dp1024_slots[$];
     longint      sent_header_slots[$];
+    int          recovery_requests;
+    longint      recovery_slot;
+    longint      header_start_slots[$];
 
     function new();
       gen2                     = 1;
@@ -314,6 +338,13 @@ package hub_tb_pkg;
       bad_copy_next_command    = 0;
       drop_after_payload_start = 0;
       lrty_allowed             = 0;
+      spoil_lgoods             = 0;
+      spoil_credits            = 0;
+      recovery_allowed         = 0;
+      answer_recovery          = 1;
+      recovery_ticks           = 50;
+      recovery_requests        = 0;
+      recovery_slot            = -1;
       next_credit_letter       = '{0, 0};
       up                       = 0;
       credits_held             = '{0, 0};
