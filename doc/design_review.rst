@@ -520,3 +520,88 @@ The rules below were worked through in the same way and found sound.
      - Both timers clear while the link is down or the port is in reset,
        and ``pcs_recovery`` falls when ``pcs_link_up`` is sampled low, so no
        request outlives its link.
+
+4.1 Answers to the review of the changed plan
+---------------------------------------------
+
+The plan and the RTL were changed as listed below. The sections named are
+those of the Lutetium-HUB Specification, or of the Lutetium-HUB Interface
+Specification where it is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Finding
+     - Answer
+     - Test or run
+   * - R15
+     - Fixed. Section 5.6 checks each unread word against the worst take
+       pattern, which the ring model runs cycle by cycle, and states the
+       margin at the last word.
+     - ring model
+   * - R16
+     - Fixed. The floor is 18 blocks in any 33 CLK_D4 cycles, which leaves
+       room for one SKP ordered set in the window. The ring model, with the
+       floor counted on a fixed grid of windows, passes up to 24 words
+       unread and fails at 25, and the report leaves 22.
+     - ring model, test=pacing
+   * - R17
+     - Fixed. The report is made at the read that leaves exactly 22 words
+       unread, for payloads of 62 words or more (Interface Specification,
+       section 4.4).
+     - test=early_free
+   * - R18
+     - No change needed. The top reads one packet at a time from a port's
+       rings, and each report leaves at the next CLK_D2 edge, before the
+       next packet's header is collected, so two reports of one port never
+       meet. Stated in the Interface Specification, section 4.4.
+     - test=discards
+   * - R19
+     - Stated. A destination drops a cut packet up to its ``tx_fwd_last``
+       beat and keeps ``rx_hold`` low until then, whatever its link or reset
+       does meanwhile, as its transmitter already did (Interface
+       Specification, section 4.2).
+     - test=resets, test=recovery
+   * - R20
+     - Fixed. CTRL bit 9 is judged again at the report, and the PCS must
+       keep the floor for 300 CLK_D2 cycles after the bit is set.
+     - test=pacing
+   * - R21
+     - Fixed. An LBAD no longer restarts the acknowledge timer, so the
+       loop ends in a recovery request 1,500 cycles after the last LGOOD
+       that retired a header. An LGOOD retires every held header up to its
+       number, as the retry store already did, so a later LGOOD covers a
+       lost one.
+     - test=recovery
+   * - R22
+     - Open. Keeping sequence numbers through recovery needs the PCS to
+       show whether the link was trained anew, which its interface does
+       not carry (section 11).
+     - none
+   * - R23
+     - Open. The merge can hold a cascaded hub's credits for longer than
+       any fixed credit timeout, and no bound is derived (section 11).
+     - none
+   * - R24
+     - Open. A destination that stops returning credits holds port 0's ring
+       until its own credit timer requests recovery (section 11).
+     - none
+   * - R25
+     - Fixed. The acknowledge timeout is 3,000 cycles at Gen 1, which
+       leaves 1,778 cycles for the PCS latencies (section 5.7).
+     - test=gen1
+   * - R26
+     - Stated. The loop has 42 cycles for the latencies of both PCSs and
+       the partner. No run with longer latencies has been made (section
+       5.8).
+     - test=workload
+   * - R27
+     - Fixed. The transmitter chooses its next item in the cycle in which
+       it offers the last quad, and a request in that cycle leaves after
+       the next item (Interface Specification, section 5.6).
+     - test=recovery
+   * - R28
+     - Fixed. The expiry and the rise of ``pcs_recovery`` are given to the
+       edge (Interface Specification, section 5.7).
+     - test=recovery

@@ -248,12 +248,13 @@ quads (all zero) where it has nothing to send, and holds the same block until
 reset. The PCS at the Gen 2 line rate takes about 20 blocks in 33 CLK_D4
 cycles. When it takes every block, each port moves one quad per CLK_D2 cycle.
 
-While CTRL bit 9 is clear, a Gen 2 PCS must take at least 19 blocks in any 33
+While CTRL bit 9 is clear, a Gen 2 PCS must take at least 18 blocks in any 33
 consecutive CLK_D4 cycles while ``pcs_link_up`` is high, which its line
-rate in U0 meets with SKP blocks. The top's early free report (section 4.4)
-relies on this pacing floor. A PCS that can stop taking blocks for longer
-while its link is up must be run with CTRL bit 9 set. No floor applies at
-Gen 1.
+rate in U0 meets with a SKP ordered set in the window. The top's early free
+report (section 4.4) relies on this pacing floor, which must hold until 300
+CLK_D2 cycles after CTRL bit 9 is written to 1. A PCS that can stop taking
+blocks for longer while its link is up must be run with CTRL bit 9 set. No
+floor applies at Gen 1.
 
 ``pcs_recovery`` is registered on CLK_D4 at the pin. It rises in the CLK_D4
 cycle after an acknowledge or credit timeout expires (section 5.7) and stays
@@ -265,7 +266,11 @@ answers leaves the link layer running as before.
 ``pcs_gen2`` and ``pcs_link_up`` are sampled by the link layer. While
 ``pcs_link_up`` is low the link layer is held in its initial state, sends no
 block, drops every quad offered to its transmitter on ``tx_fwd_*`` and keeps
-``rx_hold`` low. Its descriptor queues keep their packets.
+``rx_hold`` low. Its descriptor queues keep their packets. A packet whose
+forwarding the link drop or a port reset has cut is dropped up to its
+``tx_fwd_last`` beat, and ``rx_hold`` stays low until then, even when the
+link returns or the reset ends before that beat. The transmitter takes
+beats again only from a beat with ``tx_fwd_first``.
 
 4.3 Receive buses to the top (``rx_``, CLK_D2)
 ----------------------------------------------
@@ -359,14 +364,17 @@ The top reports a payload's words once, in one of three cycles:
 
 - at the grant, for a discarded packet,
 - after its last read,
-- early, in the cycle after the read that leaves at most 28 of its words
-  unread with at least 40 read, while every destination of the payload is a
-  Gen 2 port with its link up and CTRL bit 9 is clear, as judged when the read
-  starts.
+- early, in the cycle after the read that leaves exactly 22 of its words
+  unread, for a payload of 62 words or more, while every destination of the
+  payload is a Gen 2 port with its link up, as judged when the read starts,
+  and CTRL bit 9 is clear, as judged both when the read starts and at the
+  report.
 
-A payload of fewer than 68 words is therefore never reported early. The
-early report is safe only under the pacing floor of section 4.2, and the
-Lutetium-HUB Specification derives its point.
+The early report is safe only under the pacing floor of section 4.2, and the
+Lutetium-HUB Specification derives its point. Two reports of one port never
+meet on ``tx_free_*``, because the top reads one packet at a time from a
+port's rings and each report leaves at the next CLK_D2 edge, before the next
+packet's header has been collected.
 
 5 Link format on the PCS interface
 ==================================
@@ -520,11 +528,13 @@ Acknowledge. A receiver whose transmitter is idle starts LCSTART of the
 LGOOD within 14 CLK_D2 cycles of the header's last quad, counted at the
 partition's PCS pins. Link commands go out only between packets, never
 inside a header packet or a payload nor between a data packet header and its
-payload, and in the order in which they were requested. A link command
-requested before the cycle in which the transmitter offers the last quad of
-its current item leaves right after that item, ahead of any waiting packet,
-so it waits at most for the packet in progress. An LRTY that arrives while
-no retry is awaited is ignored.
+payload, and in the order in which they were requested. The transmitter
+chooses its next item in the CLK_D2 cycle in which it offers the last quad
+of the current one. A link command requested in an earlier cycle leaves
+right after the current item, ahead of any waiting packet, so it waits at
+most for the packet in progress. One requested in that cycle or later
+leaves after the next item. An LRTY that arrives while no retry is awaited
+is ignored.
 
 Retry. The transmitter keeps each sent header in one of four retry slots of
 its class until the matching LGOOD arrives, and retires slots only in order.
@@ -567,22 +577,29 @@ Each credit class of a transmitter has an acknowledge timer and a credit
 timer, both counted in CLK_D2 cycles and both cleared while the link is
 down or the port is in reset. They are defined as follows.
 
-=============== =========================================== ============================================ =======
+=============== =========================================== ============================================ ======================
 Timer           Counts while                                Restarts at                                  Expires
-=============== =========================================== ============================================ =======
-acknowledge     a header of the class that the transmitter  every LGOOD that retires a header, of either 1,500
-                has started holds its retry slot            class, and every LBAD
+=============== =========================================== ============================================ ======================
+acknowledge     a header of the class that the transmitter  every LGOOD that retires a header, of either 1,500 (3,000 at Gen 1)
+                has started holds its retry slot            class
 credit          a header of the class is ready to be sent   every LCRD of the class taken in order       2,500
                 and no credit of the class is held
-=============== =========================================== ============================================ =======
+=============== =========================================== ============================================ ======================
 
 LGOODs retire headers in sequence order across both classes, so an LGOOD
-that retires a header of either class shows that the partner is answering,
-and an LBAD starts a retry of both classes. A header counts from the cycle
-in which the transmitter starts it, even while the PCS does not take its
-blocks. A header is ready to be sent when it waits only for a credit. A timer that expires
-raises ``pcs_recovery`` (section 4.2) and stops until the link is down. The
-link layer goes on sending and receiving while the request is high.
+that retires a header of either class shows that the partner is answering.
+An LBAD does not restart the timer, so a retry that draws LBAD again and
+again still ends in a recovery request. A header counts from the cycle in
+which the transmitter starts it, even while the PCS does not take its
+blocks. A header is ready to be sent when it waits only for a credit.
+
+A timer is 0 in the first CLK_D2 cycle in which its condition holds and in
+the cycle after a restarting event, and adds 1 at every later CLK_D2 edge
+while its condition holds. The request is registered at the CLK_D2 edge
+that ends the cycle in which a timer equals its expiry value, and
+``pcs_recovery`` rises at the first CLK_D4 edge after that one. A timer
+that expires stops until the link is down. The link layer goes on sending
+and receiving while the request is high.
 
 While ``pcs_link_up`` is low the link layer is held in its initial state, as
 section 4.2 states. Headers in the receive header slots and the words they

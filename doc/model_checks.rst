@@ -100,11 +100,11 @@ drains.
 early free report. The state holds the step, the blocks that the
 destination's PCS has taken since the report, and the phase and stalls of
 the current pacing window. In each step the PCS takes a block or stalls, as
-long as the window keeps 19 blocks in 33, and the new payload that a credit
-on the report allows writes one word from step 10 on. The report leaves 28
+long as the window keeps 18 blocks in 33, and the new payload that a credit
+on the report allows writes one word from step 10 on. The report leaves 22
 words unread and 38 words read ahead of the PCS, the largest values the
 rule allows, and the other 128 words of the ring are full, so the new
-payload meets the first unread word at its word 100. The reader reads each
+payload meets the first unread word at its word 106. The reader reads each
 word only in the step in which the PCS takes it, and the new payload's word
 is written before the read of the same step.
 
@@ -142,7 +142,7 @@ link_gen2        66,288     5 s      pass
 link_gen1        78,081     5 s      pass
 rx_header_gen2   123,485    84 s     pass
 rx_header_gen1   13,145     11 s     pass
-ring_gen2        657,887    1 s      pass
+ring_gen2        639,533    1 s      pass
 ================ ========== ======== =======
 
 3 What the models leave out
@@ -272,9 +272,12 @@ and the first 14 of the next, and the new payload reaches an unread word
 before the PCS has taken it. With 30 words the same race fails at its last
 word, and 29 is the largest number that passes.
 
-The decision is that the report leaves at most 28 words unread, so that the
-rule holds for a PCS that keeps its floor only on a grid of windows, which
-is weaker than the interface's floor.
+The decision was that the report leaves at most 28 words unread, so that
+the rule holds for a PCS that keeps its floor only on a grid of windows,
+which is weaker than the interface's floor. The review of the changed plan
+then lowered the floor to 18 blocks in 33, to leave room for a SKP ordered
+set. With that floor the model passes up to 24 words and fails at 25, and
+the report leaves 22.
 
 5 Testbench cases
 =================

@@ -334,8 +334,8 @@ therefore has two timers, defined in the Lutetium-HUB Interface
 Specification, section 5.7:
 
 - the acknowledge timer runs while the class holds a sent header that has
-  no LGOOD yet, and expires after 1,500 CLK_D2 cycles without an LGOOD or
-  LBAD,
+  no LGOOD yet, and expires after 1,500 CLK_D2 cycles (3,000 at Gen 1)
+  without an LGOOD that retires a header,
 - the credit timer runs while a header of the class is ready to be sent but
   the transmitter holds no credit of the class, and expires after 2,500
   CLK_D2 cycles without an LCRD of the class.
@@ -490,8 +490,8 @@ transmit FIFO                  64 quads, hold above 24 hold round trip
 acknowledge                    14 CLK_D2 cycles        requirement
 crossing                       1 ns                    one CLK_CORE cycle
 static IR drop                 1% partition, 2% top    3% per rail in all
-early free report              28 words left unread    pacing floor, credit path
-acknowledge timeout            1,500 CLK_D2 cycles     longest legal LGOOD wait
+early free report              22 words left unread    pacing floor, credit path
+acknowledge timeout            1,500 (Gen 1 3,000)     longest legal LGOOD wait
 credit timeout                 2,500 CLK_D2 cycles     longest legal LCRD wait
 ============================== ======================= ===========================
 
@@ -583,9 +583,9 @@ W        new payload written, at most                              one word per
                                                                    2 CLK_D2
 Q        payload quads read from the ring but not yet taken by     76 quads
          the destination's PCS, at most
-F        pacing floor of a Gen 2 PCS                               19 blocks in
+F        pacing floor of a Gen 2 PCS                               18 blocks in
                                                                    any 33 CLK_D4
-R        words left unread at the report, at most                  28 words
+R        words left unread at the report                           22 words
 ======== ========================================================= ==============
 
 L is the sum of the credit path and the new packet's own length. The report
@@ -597,28 +597,29 @@ DPPSTART and 2 payload quads before its first word is written, which gives
 21 cycles with a link partner that answers at once. Q is the transmit FIFO
 with its stages (64 quads, section 5.3), the source slice's read buffer (4),
 the payload queue behind the sorter (4), the transmit register (1) and the
-transmit gearbox (3). F lies just below the Gen 2 line rate of about 20
-blocks in 33, which leaves room for SKP blocks.
+transmit gearbox (3). A 33-cycle CLK_D4 window at the Gen 2 line rate holds
+ten 128-bit block times, which are 20 blocks of the interface, and at most
+one of them carries a SKP ordered set, so F is 18.
 
 In the worst case the ring holds 128 other words, so the new payload meets
 the first unread word after 128 - R words. Its word that meets unread word
 j is written no earlier than L + 2(128 - R + j) CLK_D2 cycles after the
 report. The reader is never more than Q quads ahead of the destination's
 PCS and never behind it, so word j has been read once the PCS has taken
-Q + 2j + 2 quads after the report. The last unread word is the tightest
-case. The new payload reaches it L + 254 = 274 CLK_D2 cycles (137 CLK_D4
-cycles) after the report, and the PCS must have taken Q/2 + R = 66 blocks
-by then.
+Q/2 + j + 1 blocks after the report. Each word is checked against the worst
+take pattern that the floor allows, which the Lutetium-HUB Model Checks run
+cycle by cycle. The floor is counted there in windows of 33 CLK_D4 cycles
+on a fixed grid, which is weaker than any 33 consecutive cycles, because it
+lets the PCS stall 30 blocks in a row across a window edge. The last unread
+word is the tightest case. The new payload reaches it 137 CLK_D4 cycles
+after the report, and by then such a PCS has taken at least 62 blocks,
+against the Q/2 + R = 60 needed. R = 24 is the largest value that holds and
+R = 25 fails, so R = 22 leaves two blocks (8 CLK_D2 cycles at the floor) of
+margin.
 
-The floor is counted here in windows of 33 CLK_D4 cycles on a fixed grid,
-which is weaker than any 33 consecutive cycles, because it lets the PCS
-stall 28 blocks in a row across a window edge. In 137 cycles such a PCS
-takes at least 67 blocks, against the 66 needed. R = 29 is the largest
-value that holds, and R = 30 fails. The Lutetium-HUB Model Checks check
-this race cycle by cycle.
-
-The report is made when at least 40 words of the payload have been read and
-at most 28 are left. With 40 words read, more than Q quads of the payload
+The report is made at the read that leaves exactly 22 words unread, when at
+least 40 words have been read by then, so only payloads of 62 words or more
+are reported early. With 40 words read, more than Q quads of the payload
 have left the ring, so the destination's transmitter has already started
 the payload. No link command, retry or earlier packet can then pass in
 front of it, because the link rules place nothing inside a payload. The
@@ -627,21 +628,23 @@ cases are listed below.
 =========================================== ================================ ===========================================
 Destination while the payload is read       Words reported                   Reason
 =========================================== ================================ ===========================================
-Gen 2, link up, CTRL bit 9 clear            all, at 28 left and 40 read      pacing floor F, as derived above
+Gen 2, link up, CTRL bit 9 clear            all, at 22 left                  pacing floor F, as derived above
 Gen 1                                       all, after the last read         the PCS takes one block in four
-CTRL bit 9 set                              all, after the last read         a PCS that may stop below the floor
+CTRL bit 9 set at the start or the report   all, after the last read         a PCS that may stop below the floor
 link drops or port reset after the report   as reported                      the rest is read without hold, faster
 discarded packet                            all, at the grant                nothing is read
 mailbox                                     all, after the last read         at most 8 words
-payload of fewer than 68 words              all, after the last read         28 left and 40 read never hold together
+payload of fewer than 62 words              all, after the last read         22 left and 40 read never hold together
 =========================================== ================================ ===========================================
 
-A destination is judged when the top starts to read the payload. The
-derivation needs the floor only from the report on, and a link that drops
-or a port that enters reset after the report only speeds the read. The
-floor is the Gen 2 line rate with its SKP blocks, which is the rate of the
-PCS in U0. A PCS that can stop taking blocks for longer while it reports
-its link up must run with CTRL bit 9 set.
+The destinations are judged when the top starts to read the payload, and
+CTRL bit 9 again at the report. The derivation needs the floor only from
+the report on, and a link that drops or a port that enters reset after the
+report only speeds the read, because the destination drops the packet's
+rest (section 3.6). A PCS must keep the floor for 300 CLK_D2 cycles after
+CTRL bit 9 is written to 1, the longest time that a report made just before
+the write needs. A PCS that can stop taking blocks for longer while it
+reports its link up must run with CTRL bit 9 set.
 
 5.7 Link command timeouts
 -------------------------
@@ -652,13 +655,26 @@ quads at the pacing floor (about 440 cycles), then may send up to eight
 queued link commands and a retry of four headers (38 quads, 63 cycles), and
 then answers within its 14 cycles. That sum is about 520 CLK_D2 cycles, and
 the acknowledge timeout of 1,500 cycles leaves about three times as much.
+At Gen 1 the PCS takes one block in four, so a quad takes 4 CLK_D2 cycles.
+The same wait is 1,056 cycles for a 264-quad packet, 152 for the link
+commands and the retry and 14 for the answer, 1,222 in all, and the Gen 1
+timeout of 3,000 cycles leaves 1,778 cycles (3.5 us) for the latencies of
+both PCSs and the header's own transfer.
+
+An LBAD does not restart the acknowledge timer. When the LGOOD of an
+accepted header is lost and a later header draws LBAD, the retry resends
+the accepted header, which the partner answers with LBAD again. Only the
+timer, counted from the last LGOOD that retired a header, ends that loop.
 
 An LCRD can legally wait longer, because a receiver advertises a credit only
 when its buffers have room. The credit timeout of 2,500 cycles (5 us) is
 the time in which a partner must return a credit while the hub has a header
 waiting. It covers the forwarding of three maximum-size packets at the
 pacing floor out of a full receive buffer. A partner that holds its credits
-longer, because its own downstream path is stopped, causes a recovery.
+longer, because its own downstream path is stopped, causes a recovery. This
+hub's own merge can hold a port's credits longer than that, when it serves
+ports of larger weight first, so a cascade of two such hubs can recover
+under legal load. That case is open (section 11).
 
 5.8 Throughput
 --------------
@@ -701,21 +717,30 @@ must send the link commands for the other direction's packets. That is the
 floor of the format and the link rules, against the requirement's 264. The
 upstream figure of 267 lies below 269 only because the downstream flow ran
 slower. The early free report of section 5.6 moves the credit decision
-about 56 cycles ahead of the end of the read, to about cycle 484 of the
+about 44 cycles ahead of the end of the read, to about cycle 496 of the
 budget. That is below two upstream packet times (538 cycles), so the LCRD2
 leaves at the boundary after the next upstream packet, and the downstream
-flow can reach the same floor.
+flow can reach the same floor. The 42 cycles left are what the latencies of
+both PCSs and the link partner's answer may add to the loop. With more, the
+LCRD2 waits for one more upstream packet and the loop carries two packets
+in about 807 cycles. The workload run's PCS and partner add less than
+that, and a run with longer latencies has not been made.
 
 The changes made for throughput are listed below with the figures of the
 workload run.
 
-========= ============================== ======================================= ==== ====
-Attempt   Change                         Cause addressed                         Down Up
-========= ============================== ======================================= ==== ====
-freeze    none                           \-                                      387  267
-1         early free report, section 5.6 LCRD2 waited for the read's last word   269  267
-                                         and then for an upstream packet
-========= ============================== ======================================= ==== ====
+========= ================================ ======================================= ==== ====
+Attempt   Change                           Cause addressed                         Down Up
+========= ================================ ======================================= ==== ====
+freeze    none                             \-                                      387  267
+1         early free report at 36 left     LCRD2 waited for the read's last word   269  267
+                                           and then for an upstream packet
+1         report at 28 left                ring model failed at 36                 269  267
+1         report at 22 left, floor 18      review finding R16, SKP in the window   269  267
+========= ================================ ======================================= ==== ====
+
+The three rows are one attempt whose margin was cut twice, and all three
+gave the same figures.
 
 With the early free report the downstream flow runs at the floor of 269
 cycles. The upstream figure stays at 267, below the floor, because the
@@ -949,7 +974,17 @@ Point                                          Status                           
 two outstanding credits per class, not four    referred to the requirement's owner           test=workload, test=short
 early free report relies on the pacing floor   stated for the PCS, CTRL bit 9 turns it off   ring model, test=pacing
 partition power in the top's IR run            tool default, checked at the first top IR run IR check of the top
+link layer restarts from 0 after recovery      needs a PCS input that tells training apart   \-
+merge holds credits past the credit timeout    needs a bound on a destination's hold         \-
 ============================================== ============================================= =========================
+
+After recovery the link layer starts afresh (section 3.7), while a USB 3.1
+partner keeps its sequence numbers through recovery and advertises the last
+header it accepted. Keeping them here needs the PCS to show whether the link
+was trained anew or only recovered, which its interface does not carry.
+The merge and a destination that stops returning credits can each hold a
+port's credits, or port 0's ring, for longer than the 2,500 cycles within
+which the credit timer expects a partner to answer (section 5.7).
 
 The 269 cycles are the 265 quads of the format and the 4 quads of link
 commands that each partner sends for every packet of the other direction

@@ -11,11 +11,11 @@
 -- of the new payload. The report comes at step 0.
 const
   PAYLOAD_WORDS : 128;
-  EARLY_LEFT    : 28;
+  EARLY_LEFT    : 22;
   LEAD_WORDS    : 38;
   LATENCY       : 10;
   WINDOW        : 33;
-  FLOOR         : 19;
+  FLOOR         : 18;
 
 -- ==========================================================================
 -- Types
@@ -50,7 +50,7 @@ end;
 -- Start
 -- ==========================================================================
 
--- The floor is kept in windows of a fixed grid, which allows 28 stalls in a
+-- The floor is kept in windows of a fixed grid, which allows 30 stalls in a
 -- row across a window edge and so covers a PCS that keeps it in any 33
 -- consecutive cycles. The report may fall anywhere in a window, with any
 -- number of the window's stalls already used.

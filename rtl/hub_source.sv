@@ -44,7 +44,7 @@ module hub_source
   localparam int FIFO_DEPTH     = 2;
   localparam int TIMEOUT_CYCLES = 15;
   localparam int SETTLE_CYCLES  = 3;
-  localparam int EARLY_LEFT     = 28;
+  localparam int EARLY_LEFT     = 22;
   localparam int EARLY_READ     = 40;
 
   // Packet state
@@ -307,16 +307,17 @@ module hub_source
   // --------------------------------------------------------------------------
   // Early free report
   // --------------------------------------------------------------------------
-  // A payload bound only for Gen 2 ports that are up reports its words once
-  // 28 or fewer are left unread with 40 read. The destination's pacing floor
-  // then lets the read pass them before a payload credited on the report can
-  // reach them. The destinations are judged once, when the length arrives.
+  // A payload of 62 words or more, bound only for Gen 2 ports that are up,
+  // reports its words at the read that leaves 22 unread. The destination's
+  // pacing floor then lets the read pass them before a payload credited on
+  // the report can reach them. The destinations are judged when the length
+  // arrives, and the enable again at the report.
   logic early_allowed;
   logic early_done;
   logic early_now;
 
-  assign early_now = active && early_allowed && !early_done && !dropping
-                     && reads_left <= 8'(EARLY_LEFT) && words - reads_left >= 8'(EARLY_READ);
+  assign early_now = active && early_allowed && early_enable && !early_done && !dropping
+                     && reads_left == 8'(EARLY_LEFT) && words >= 8'(EARLY_LEFT + EARLY_READ);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
