@@ -26,9 +26,10 @@ HEADER_ENTRIES = 4
 MAILBOX_BYTES = 64
 
 # Early free report and link command timeouts, in words and CLK_D2 cycles
-EARLY_FREE_LEFT = 28
+EARLY_FREE_LEFT = 22
 EARLY_FREE_READ = 40
 ACKNOWLEDGE_TIMEOUT = 1500
+ACKNOWLEDGE_TIMEOUT_GEN1 = 3000
 CREDIT_TIMEOUT = 2500
 
 # --------------------------------------------------------------------------
@@ -514,7 +515,8 @@ class Hub:
     # Early free report
     def early_free_point(self, departure):
         """Words read when the top reports the departure's ring words, or None
-        when it reports them after the last read."""
+        when it reports them after the last read. CTRL bit 9 is taken as
+        unchanged from the start of the read to the report."""
         words = payload_words(departure.packet.length) if departure.packet.type == TYPE_DP else 0
         if departure.dropped or self.early_free_off or words < EARLY_FREE_LEFT + EARLY_FREE_READ:
             return None
@@ -560,6 +562,7 @@ class LinkTimers:
 
     def __init__(self, gen2=True):
         self.classes = (1, 2) if gen2 else (1,)
+        self.acknowledge_limit = ACKNOWLEDGE_TIMEOUT if gen2 else ACKNOWLEDGE_TIMEOUT_GEN1
         self.link_down()
 
     def link_down(self):
@@ -580,8 +583,8 @@ class LinkTimers:
             self.acknowledge[credit_class] = 0
 
     def lbad(self):
-        for credit_class in self.classes:
-            self.acknowledge[credit_class] = 0
+        """An LBAD restarts no timer, so a retry that keeps drawing LBAD ends
+        in a recovery request."""
 
     def lcrd(self, credit_class):
         self.credit[credit_class] = 0
@@ -601,7 +604,7 @@ class LinkTimers:
                     self.acknowledge[credit_class] += 1
                 if self.waiting[credit_class]:
                     self.credit[credit_class] += 1
-                if (self.acknowledge[credit_class] >= ACKNOWLEDGE_TIMEOUT
+                if (self.acknowledge[credit_class] >= self.acknowledge_limit
                         or self.credit[credit_class] >= CREDIT_TIMEOUT):
                     self.recovery = True
         return self.recovery
