@@ -79,7 +79,7 @@ Unit                  Clock            Function
 ``hub_desc_queue``    CLK_D2           header-only, periodic and async queues
 ``hub_rx_readout``    CLK_D2           queue heads shown to the top, header quads of a granted packet
 ``hub_credit``        CLK_D2           credit rule of section 3.2, LCRD requests
-``hub_tx``            CLK_D2           link commands first, header and payload framing, check codes
+``hub_tx``            CLK_D2           link commands first, framing, check codes, link command timeouts
 ``hub_tx_retry``      CLK_D2           four retry headers per class, sequence numbers, partner credits
 ``hub_tx_fifo``       CLK_D2           64-quad transmit FIFO and ``rx_hold``
 ``hub_tx_gearbox``    CLK_D2 to CLK_D4 quads to 64-bit blocks, paced by ``pcs_tx_ready``
@@ -97,7 +97,7 @@ Unit                     Clock    Function
 ``hub_top_clocks``       CLK_CORE reset synchronisers, ``div_sync`` register, HCLK root multiplexer
 ``hub_slice`` (8)        CLK_CORE crossing registers and forward bus stages of one port
 ``hub_ring``             CLK_CORE ring pointers, word packing and SRAM port, two per slice
-``hub_source``           CLK_CORE granted packet read onto the forward bus
+``hub_source``           CLK_CORE granted packet read onto the forward bus, free reports
 ``hub_sink``             CLK_CORE forward bus beats onto a port's ``tx_fwd`` bus
 ``hub_sram_256x64`` (16) CLK_CORE wrapper of ``fakeram_256x64``
 ``hub_merge``            CLK_CORE upstream merge at slice 0, weight sum
