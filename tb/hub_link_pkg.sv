@@ -793,7 +793,7 @@ package hub_link_pkg;
         4:
           return 0;
         5: begin
-          ready_accumulator += 19;
+          ready_accumulator += 18;
           if (ready_accumulator >= 33) begin
             ready_accumulator -= 33;
             return 1;

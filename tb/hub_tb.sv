@@ -352,22 +352,45 @@ module hub_tb;
     endtask
 
     // CTRL bit 9 turns the early free report off. It is set while any PCS
-    // takes fewer blocks than the pacing floor, as the early report requires.
+    // takes fewer blocks than the pacing floor, and the floor is kept for
+    // FLOOR_AFTER_OFF CLK_D2 cycles after it is set, as the early report
+    // requires.
     task ctrl_write(input logic [31:0] value);
       ctrl_value = value & ~32'h0000_0200;
       reg_write(REG_CTRL, ctrl_value | (below_floor != 0 ? 32'h0000_0200 : 32'h0));
     endtask
 
-    // Patterns 2, 3 and 4 fall below the floor, 1 and 5 meet it
+    // Patterns 2, 3 and 4 fall below the floor, 1 and 5 keep it
     task pace(input int port, input int pattern);
       logic [7:0] was_below;
       was_below = below_floor;
       below_floor[port] = pattern >= 2 && pattern <= 4;
-      if (below_floor != 0 && was_below == 0)
+      if (below_floor != 0 && was_below == 0) begin
         ctrl_write(ctrl_value);
+        cycles(2 * FLOOR_AFTER_OFF);
+      end
       link[port].ready_pattern = pattern;
       if (below_floor == 0 && was_below != 0)
         ctrl_write(ctrl_value);
+    endtask
+
+    // hresetn low for three HCLK cycles, then a read of CTRL whose address
+    // phase is in the first cycle after the release, and one of ID
+    task hresetn_then_read(input logic [31:0] ctrl_before, input logic [31:0] ctrl_after, input string what);
+      logic [31:0] value;
+      bit          error;
+      @(posedge hclk);
+      #1;
+      hresetn = 0;
+      repeat (3)
+        @(posedge hclk);
+      #1;
+      hresetn = 1;
+      reg_access(0, REG_CTRL, '0, 3'd2, value, error);
+      if (error || (value != ctrl_before && value != ctrl_after))
+        fail($sformatf("%s: read of CTRL in the first cycle after hresetn gave %0s with %h", what,
+                       error ? "ERROR" : "OKAY", value));
+      reg_expect(REG_ID, HUB_ID, 32'hFFFFFFFF, $sformatf("%s: ID", what));
     endtask
 
     task set_port_reset(input logic [7:0] ports);
@@ -1058,16 +1081,18 @@ module hub_tb;
       int        requests;
       int        headers;
       longint    request_slot;
+      int        timeout;
 
       drain(20000, $sformatf("%s: before", what));
+      timeout  = link[port].gen2 ? ACK_TIMEOUT : ACK_TIMEOUT_GEN1;
       requests = link[port].recovery_requests;
       headers  = link[port].header_start_slots.size();
       link[port].recovery_allowed = 1;
       link[port].spoil_lgoods     = 1;
       packet = make(0, kind, kind == TYPE_DP ? 64 : 0, port, transfer);
       send(packet);
-      await_recovery(port, requests, 2 * ACK_TIMEOUT + 2000, request_slot);
-      timeout_expect(port, since(header_slot(port, headers), request_slot), ACK_TIMEOUT, RECOVERY_LATE, what);
+      await_recovery(port, requests, 2 * timeout + 2000, request_slot);
+      timeout_expect(port, since(header_slot(port, headers), request_slot), timeout, RECOVERY_LATE, what);
       link[port].recovery_allowed = 0;
       if (link[port].spoil_lgoods != 0)
         fail($sformatf("%s: port %0d sent no LGOOD to spoil", what, port));
@@ -1448,6 +1473,7 @@ module hub_tb;
 
     task test_resets();
       ahb_request  request;
+      hub_packet   response;
       logic [31:0] value;
       bit          error;
       int          offered;
@@ -1465,13 +1491,47 @@ module hub_tb;
       #1;
       hresetn = 1;
       reg_access(0, REG_ID, '0, 3'd2, value, error);
-      if (!error && value != HUB_ID)
-        fail($sformatf("read of ID in the first HCLK cycle after hresetn rose: OKAY with %h, expected %h or ERROR",
-                       value, HUB_ID));
+      if (error || value != HUB_ID)
+        fail($sformatf("read of ID in the first HCLK cycle after hresetn rose: %0s with %h, expected OKAY with %h",
+                       error ? "ERROR" : "OKAY", value, HUB_ID));
       $display("resets: first access after hresetn %0s", error ? "ERROR" : "OKAY");
       reg_expect(REG_ID, HUB_ID, 32'hFFFFFFFF, "after hresetn");
       reg_expect(REG_CTRL, 32'h0000_0100, 32'hFFFFFFFF, "CTRL kept through hresetn");
+
+      // hresetn while a write of CTRL waits for CLK_CORE. The write may or
+      // may not land, and the accesses after the release must be answered
+      // in order, with no answer left over from the cut one.
+      request = new(1, REG_CTRL, 32'h0000_0102, 3'd2);
+      ahb_requests.push_back(request);
+      while (!(ahb_hsel && ahb_htrans == 2'b10))
+        @(posedge hclk);
+      @(posedge hclk);
+      hresetn_then_read(32'h0000_0100, 32'h0000_0102, "hresetn cutting a write of CTRL");
+      ctrl_write(32'h0000_0100);
+      reg_expect(REG_CTRL, 32'h0000_0100, 32'hFFFFFFFF, "CTRL written after hresetn");
       drain(60000, "hresetn in mid-traffic");
+
+      // hresetn after a write of MB_TX_SEND has sent a response, once after
+      // an even and once after an odd number of transfers. The response
+      // leaves once, so no access is repeated after the reset.
+      for (int parity = 0; parity < 2; parity++) begin
+        response        = new;
+        response.source = MAILBOX;
+        response.dw0    = {7'd9, 20'h0, 5'(TYPE_TP)};
+        response.dw1    = {16'h0, 9'h0, 2'd0, 1'b1, 4'(parity)};
+        response.targets = 9'h001;
+        scoreboard.add(response);
+        reg_write(REG_MB_TX_DW0, response.dw0);
+        reg_write(REG_MB_TX_DW0 + 12'd4, response.dw1);
+        reg_write(REG_MB_TX_DW0 + 12'd8, response.dw2);
+        if (u_ahb.transfers % 2 == parity)
+          reg_read(REG_ID, value);
+        reg_write(REG_MB_TX_SEND, 32'h1);
+        cycles(1500);
+        hresetn_then_read(ctrl_value, ctrl_value, $sformatf("hresetn after a response was sent, parity %0d", parity));
+        cycles(1500);
+        drain(20000, "hresetn after a response was sent");
+      end
 
       // Downstream port reset
       mixed_traffic(60, 8'hFF);
@@ -2293,7 +2353,7 @@ module hub_tb;
     // ----------------------------------------------------------------------
 
     task test_pacing();
-      // At and just above the pacing floor, with the early free report on,
+      // At and above the pacing floor, with the early free report on,
       // so maximum-size payloads are credited early into paced rings
       pace(0, 1);
       pace(3, 5);

@@ -91,8 +91,14 @@ package hub_tb_pkg;
   localparam int RING_WORDS      = 256;
 
   // Link command timeouts in CLK_D2 cycles
-  localparam int ACK_TIMEOUT    = 1500;
-  localparam int CREDIT_TIMEOUT = 2500;
+  localparam int ACK_TIMEOUT      = 1500;
+  localparam int ACK_TIMEOUT_GEN1 = 3000;
+  localparam int CREDIT_TIMEOUT   = 2500;
+
+  // A Gen 2 PCS takes at least 18 blocks in any 33 CLK_D4 cycles while the
+  // early free report is on, and for this many CLK_D2 cycles after it is
+  // turned off
+  localparam int FLOOR_AFTER_OFF = 300;
 
   // Window of a recovery request around the timeout, counted from the
   // header's first quad at the partner. A timer starts when the transmitter
@@ -270,7 +276,7 @@ package hub_tb_pkg;
     bit          gen2;
     bit          link_up;
     int          weight_field;
-    int          ready_pattern;    // 0 every block, 1 20 in 33, 2 one in 4, 3 48 of 96, 4 none, 5 19 in 33
+    int          ready_pattern;    // 0 every block, 1 20 in 33, 2 one in 4, 3 48 of 96, 4 none, 5 18 in 33
     bit          withhold;
     int          consume_delay;
     int          ack_delay;
