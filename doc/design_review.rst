@@ -588,8 +588,9 @@ Specification where it is named.
        until its own credit timer requests recovery (section 11).
      - none
    * - R25
-     - Fixed. The acknowledge timeout is 3,000 cycles at Gen 1, which
-       leaves 1,778 cycles for the PCS latencies (section 5.7).
+     - Stated. The timeout stays at 1,500 cycles at both rates, and
+       section 5.7 derives the Gen 1 wait and the 278 cycles (556 ns) that
+       it leaves a Gen 1 PCS pair.
      - test=gen1
    * - R26
      - Stated. The loop has 42 cycles for the latencies of both PCSs and

@@ -577,14 +577,14 @@ Each credit class of a transmitter has an acknowledge timer and a credit
 timer, both counted in CLK_D2 cycles and both cleared while the link is
 down or the port is in reset. They are defined as follows.
 
-=============== =========================================== ============================================ ======================
+=============== =========================================== ============================================ =======
 Timer           Counts while                                Restarts at                                  Expires
-=============== =========================================== ============================================ ======================
-acknowledge     a header of the class that the transmitter  every LGOOD that retires a header, of either 1,500 (3,000 at Gen 1)
+=============== =========================================== ============================================ =======
+acknowledge     a header of the class that the transmitter  every LGOOD that retires a header, of either 1,500
                 has started holds its retry slot            class
 credit          a header of the class is ready to be sent   every LCRD of the class taken in order       2,500
                 and no credit of the class is held
-=============== =========================================== ============================================ ======================
+=============== =========================================== ============================================ =======
 
 LGOODs retire headers in sequence order across both classes, so an LGOOD
 that retires a header of either class shows that the partner is answering.

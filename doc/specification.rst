@@ -334,8 +334,8 @@ therefore has two timers, defined in the Lutetium-HUB Interface
 Specification, section 5.7:
 
 - the acknowledge timer runs while the class holds a sent header that has
-  no LGOOD yet, and expires after 1,500 CLK_D2 cycles (3,000 at Gen 1)
-  without an LGOOD that retires a header,
+  no LGOOD yet, and expires after 1,500 CLK_D2 cycles without an LGOOD
+  that retires a header,
 - the credit timer runs while a header of the class is ready to be sent but
   the transmitter holds no credit of the class, and expires after 2,500
   CLK_D2 cycles without an LCRD of the class.
@@ -491,7 +491,7 @@ acknowledge                    14 CLK_D2 cycles        requirement
 crossing                       1 ns                    one CLK_CORE cycle
 static IR drop                 1% partition, 2% top    3% per rail in all
 early free report              22 words left unread    pacing floor, credit path
-acknowledge timeout            1,500 (Gen 1 3,000)     longest legal LGOOD wait
+acknowledge timeout            1,500 CLK_D2 cycles     longest legal LGOOD wait
 credit timeout                 2,500 CLK_D2 cycles     longest legal LCRD wait
 ============================== ======================= ===========================
 
@@ -657,9 +657,10 @@ then answers within its 14 cycles. That sum is about 520 CLK_D2 cycles, and
 the acknowledge timeout of 1,500 cycles leaves about three times as much.
 At Gen 1 the PCS takes one block in four, so a quad takes 4 CLK_D2 cycles.
 The same wait is 1,056 cycles for a 264-quad packet, 152 for the link
-commands and the retry and 14 for the answer, 1,222 in all, and the Gen 1
-timeout of 3,000 cycles leaves 1,778 cycles (3.5 us) for the latencies of
-both PCSs and the header's own transfer.
+commands and the retry and 14 for the answer, 1,222 in all. The timeout of
+1,500 cycles then leaves 278 cycles (556 ns) for the latencies of both
+PCSs and the header's own transfer at Gen 1, which a Gen 1 PCS pair must
+keep to.
 
 An LBAD does not restart the acknowledge timer. When the LGOOD of an
 accepted header is lost and a later header draws LBAD, the retry resends

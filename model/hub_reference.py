@@ -29,7 +29,6 @@ MAILBOX_BYTES = 64
 EARLY_FREE_LEFT = 22
 EARLY_FREE_READ = 40
 ACKNOWLEDGE_TIMEOUT = 1500
-ACKNOWLEDGE_TIMEOUT_GEN1 = 3000
 CREDIT_TIMEOUT = 2500
 
 # --------------------------------------------------------------------------
@@ -562,7 +561,6 @@ class LinkTimers:
 
     def __init__(self, gen2=True):
         self.classes = (1, 2) if gen2 else (1,)
-        self.acknowledge_limit = ACKNOWLEDGE_TIMEOUT if gen2 else ACKNOWLEDGE_TIMEOUT_GEN1
         self.link_down()
 
     def link_down(self):
@@ -604,7 +602,7 @@ class LinkTimers:
                     self.acknowledge[credit_class] += 1
                 if self.waiting[credit_class]:
                     self.credit[credit_class] += 1
-                if (self.acknowledge[credit_class] >= self.acknowledge_limit
+                if (self.acknowledge[credit_class] >= ACKNOWLEDGE_TIMEOUT
                         or self.credit[credit_class] >= CREDIT_TIMEOUT):
                     self.recovery = True
         return self.recovery

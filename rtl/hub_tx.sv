@@ -34,9 +34,8 @@ module hub_tx
   localparam logic [6:0]  HOLD_LEVEL  = 7'd24;
   localparam logic [6:0]  START_LEVEL = 7'd16;
 
-  localparam logic [11:0] ACKNOWLEDGE_TIMEOUT      = 12'd1500;
-  localparam logic [11:0] ACKNOWLEDGE_TIMEOUT_GEN1 = 12'd3000;
-  localparam logic [11:0] CREDIT_TIMEOUT           = 12'd2500;
+  localparam logic [11:0] ACKNOWLEDGE_TIMEOUT = 12'd1500;
+  localparam logic [11:0] CREDIT_TIMEOUT      = 12'd2500;
 
   localparam logic [1:0]  TAG_BODY    = 2'd0;
   localparam logic [1:0]  TAG_FIRST   = 2'd1;
@@ -500,16 +499,13 @@ module hub_tx
   logic [11:0] credit_timer      [2];
   logic [1:0]  credit_waiting;
   logic [1:0]  expired;
-  logic [11:0] acknowledge_limit;
-
-  assign acknowledge_limit = gen2 ? ACKNOWLEDGE_TIMEOUT : ACKNOWLEDGE_TIMEOUT_GEN1;
 
   assign credit_waiting[0] = staged_valid && start_ready && !staged_type2 && retry_room[0] && credits[0] == 3'd0;
   assign credit_waiting[1] = staged_valid && start_ready && staged_type2 && retry_room[1] && credits[1] == 3'd0;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      expired[c] = acknowledge_timer[c] == acknowledge_limit || credit_timer[c] == CREDIT_TIMEOUT;
+      expired[c] = acknowledge_timer[c] == ACKNOWLEDGE_TIMEOUT || credit_timer[c] == CREDIT_TIMEOUT;
     end
   end
 
