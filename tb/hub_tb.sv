@@ -1081,18 +1081,16 @@ module hub_tb;
       int        requests;
       int        headers;
       longint    request_slot;
-      int        timeout;
 
       drain(20000, $sformatf("%s: before", what));
-      timeout  = link[port].gen2 ? ACK_TIMEOUT : ACK_TIMEOUT_GEN1;
       requests = link[port].recovery_requests;
       headers  = link[port].header_start_slots.size();
       link[port].recovery_allowed = 1;
       link[port].spoil_lgoods     = 1;
       packet = make(0, kind, kind == TYPE_DP ? 64 : 0, port, transfer);
       send(packet);
-      await_recovery(port, requests, 2 * timeout + 2000, request_slot);
-      timeout_expect(port, since(header_slot(port, headers), request_slot), timeout, RECOVERY_LATE, what);
+      await_recovery(port, requests, 2 * ACK_TIMEOUT + 2000, request_slot);
+      timeout_expect(port, since(header_slot(port, headers), request_slot), ACK_TIMEOUT, RECOVERY_LATE, what);
       link[port].recovery_allowed = 0;
       if (link[port].spoil_lgoods != 0)
         fail($sformatf("%s: port %0d sent no LGOOD to spoil", what, port));

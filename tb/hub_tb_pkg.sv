@@ -91,9 +91,8 @@ package hub_tb_pkg;
   localparam int RING_WORDS      = 256;
 
   // Link command timeouts in CLK_D2 cycles
-  localparam int ACK_TIMEOUT      = 1500;
-  localparam int ACK_TIMEOUT_GEN1 = 3000;
-  localparam int CREDIT_TIMEOUT   = 2500;
+  localparam int ACK_TIMEOUT    = 1500;
+  localparam int CREDIT_TIMEOUT = 2500;
 
   // A Gen 2 PCS takes at least 18 blocks in any 33 CLK_D4 cycles while the
   // early free report is on, and for this many CLK_D2 cycles after it is
