@@ -924,6 +924,9 @@ block. This is checked at the first IR run of the top.
 10 Verification
 ===============
 
+10.1 Testbench
+--------------
+
 The self-checking testbench drives all eight PCS interfaces with link
 partner models, the AHB-Lite port with a master, and checks every forwarded
 packet against a scoreboard. Its runs and what each covers are listed below.
@@ -935,16 +938,21 @@ test=workload sustained 1,024-byte traffic both ways, FIGURE lines, activity for
 test=short    short packets back to back, the 14-cycle acknowledge by assertion
 test=errors   bad CRC-16, CRC-32, framing symbol and link command copy, retry, counters,
               aborted payload behind a bad length, link command starts with one and two
-              bad bytes, ordered sets inside payloads
-test=resets   ``rst_n``, ``hresetn`` and a port reset alone in mid-traffic, an access after each
-test=routing  route nibble at two depths, ITP copies, TP ahead of a periodic data packet,
+              bad bytes, ordered sets inside payloads, an LGOOD and an LCRD lost with both
+              copies spoiled, acknowledge and credit timeouts of both classes, recovery
+              answered and unanswered, packets that wait through a recovery
+test=resets   ``rst_n``, ``hresetn`` and a port reset alone in mid-traffic, an access in the
+              first cycle after each, ``hresetn`` cutting a write and after a response
+test=routing  route nibble at five depths, ITP copies, TP ahead of a periodic data packet,
               destination link lost in mid-packet
 test=weights  weight sums of seven sources, four maximum-size packets behind a blocked merge
-test=gen1     Gen 1 device through sequence wrap, mixed payloads with one ring nearly full
+test=gen1     Gen 1 device through sequence wrap, mixed payloads with one ring nearly full,
+              both timeouts of the one class
 test=rings    ring wrap, discarded payloads, port reset with an unread packet in the ring,
               link dropped between the start marker and the first payload quad
 test=phase    late ``div_sync`` pulses, ``rst_n`` alone with the PCS phase kept
-test=pacing   line-rate pacing on port 0 and a downstream port, no quad lost or repeated
+test=pacing   pacing at the floor with the early free report on, stop and go with it off,
+              no quad lost or repeated
 test=mailbox  delivery, mailbox full, payload over 64 bytes, responses, interrupt
 test=discards each discard case of section 3.6 with traffic queued behind it
 ============= ==================================================================================
@@ -962,6 +970,128 @@ link protocol's sequence, retry and credit rules and the early free report
 are model-checked as the Lutetium-HUB Model Checks describe. A scan shift
 simulation flushes every chain, and a short four-state simulation shows no
 control output unknown after reset.
+
+10.2 Checks in every run
+------------------------
+
+Besides the scoreboard, every run makes the checks below at the ports.
+
+Ring content. The testbench keeps each ring's payloads in the order in
+which their partner sent them, and bounds the ring's content from below.
+It counts the words of payloads whose headers had their LGOOD, from quads
+sent at least 40 CLK_D2 cycles earlier, less the words seen at the
+destination and up to 48 words more per destination that the top may have
+read ahead of the PCS. That allowance covers Q of section 5.6 (76 quads).
+A bound above 256 words fails the run. An overrun smaller than the
+allowance is not seen there, but it corrupts a payload that the scoreboard
+checks.
+
+Recovery requests. A request that no test expects fails the run, and every
+request must fall within three CLK_D4 cycles after ``pcs_link_up`` falls. A
+link partner that holds port 0 back past a timeout leaves its request
+unanswered, so the link runs on. CTRL bit 9 is set while any PCS takes
+fewer blocks than the pacing floor.
+
+Transmit phase. Every change of a transmit block follows a CLK_D4 edge of
+the phase that the testbench derives from ``div_sync`` and ``rst_n``, at
+least four CLK_CORE cycles after the one before.
+
+10.3 Mutant survivors
+---------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic at each level. The table below lists those that no run
+catches, numbered as the check draws them (top at commit 9d8ad33, partition
+at 2466a4f), and why no sequence at the ports tells each from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 30 56
+
+   * - Level
+     - No.
+     - Place and change
+     - Why the ports cannot show it
+   * - top
+     - 2
+     - ``hub_rx_framing``, ``payload_empty``: bit 7 of the quad count stuck
+       at 0
+     - A payload of exactly 128 quads also raises ``rx_pl_first`` at its
+       DPPSTART, one or two cycles before its first quad. The ring then
+       opens the payload at its write pointer, which is where the first
+       quad opens it again, and a link drop in between rewinds to that same
+       pointer. Pointers, SRAM words and ports stay the same.
+   * - top
+     - 16
+     - ``hub_port_clocks``, ``skip_pending``: cleared when the next phase is
+       1 instead of 3
+     - The flag acts only in a cycle whose next phase is 3. The mutant
+       clears it two CLK_CORE cycles later, and no cycle in between has a
+       next phase of 3. A ``div_sync`` load in between sets the flag anew in
+       both.
+   * - top
+     - 20
+     - ``hub_ring``, ``write_data`` bit 58 of slice 4 inverted at the
+       register output
+     - The inverted bit feeds back through the register's hold path, so
+       it is wrong in the cycle after a load and right in the next. The SRAM
+       takes the word exactly two edges after the load, because a write
+       never waits for a read, and so always stores the right value.
+   * - top
+     - 93, 103
+     - ``hub_source``: the grant timeout never counts (93), or never
+       starts because ``grant_sent`` stays clear (103)
+     - The timeout ends a packet whose partition does not answer its grant
+       within 15 CLK_CORE cycles. A partition answers every grant within
+       two CLK_D2 cycles (Lutetium-HUB Interface Specification, section 4.4) unless it
+       is in reset, and slice k and partition k enter and leave a port
+       reset together (section 4.3). A grant could be missed only if the
+       divided-clock phase moved under traffic, which the ``div_sync`` rule
+       of section 4.2 rules out.
+   * - top
+     - 104
+     - ``hub_tx``, ``discard``: never cleared once set
+     - The flag is set only when a payload runs dry before its end or
+       outgrows its header's length. The transmitter starts a data packet
+       header only when the payload's end or 16 of its quads are buffered,
+       and the forward stream refills at two quads a cycle against one
+       sent. Every source sends exactly the quads of the length in the
+       header it sends, or ends a cut packet early with an abort quad. A
+       sweep of port 0 resets in single cycles across the start of a
+       payload for port 5, run once with a probe and not kept, never set
+       the flag.
+   * - partition
+     - 7
+     - ``hub_rx_readout``: ``rx_head_valid``, ``rx_head_weight`` and
+       ``rx_head_dest`` not cleared by the CLK_D2 reset
+     - The heads keep their values for the first CLK_D2 cycle of a reset,
+       after which the cleared queues show none. The slice drops the heads'
+       valid bits while its port is in reset, and a chip reset holds the
+       whole top. The merge's weight sum may still count
+       the port if a decision falls in that cycle, a cycle that the
+       specification leaves open.
+   * - partition
+     - 8
+     - ``hub_rx_payload``: the quad stage not cleared when the link drops
+     - A link drop at a payload's first quad then leaves ``rx_pl_first``
+       one cycle after the payload's end, with no quad. The ring opens an
+       empty payload at its write pointer, where the next payload's first
+       quad opens it again, and ``rx_pl_valid`` stays gated by the link.
+   * - partition
+     - 24
+     - ``hub_desc_queue``: the header-only queue written when full
+     - The credit rule advertises a type 1 credit only with a header-only
+       entry free for it, and a header that arrives with no credit is
+       dropped before the queue (Lutetium-HUB Interface Specification,
+       section 5.6). The errors run sends such headers at a full queue.
+   * - partition
+     - 92
+     - ``hub_tx_gearbox``, ``link_seen`` stuck at 1
+     - The flag holds the quad pairing off for the first CLK_D4 cycle after
+       the link comes up. The first item after link up is an LCRD, which
+       passes the registered credit rule and the link command queue and
+       reached the gearbox at least 4 CLK_D2 cycles after the link came up
+       in every run, so no quad falls into that cycle.
 
 11 Open points
 ==============
