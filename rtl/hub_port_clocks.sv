@@ -25,25 +25,36 @@ module hub_port_clocks (
   // ------------------------------------------------------------------------
   logic [1:0] phase;
   logic [1:0] phase_next;
+  logic       phase_load;
+  logic       phase_mismatch;
   logic       phase_conflict;
   logic       skip_pending;
   logic       suppress;
   logic       enable_d2;
   logic       enable_d4;
 
+  // A div_sync is taken only while the chip reset holds every domain, so a
+  // late pulse never moves a divided-clock edge under traffic. A late pulse
+  // that disagrees is only reported.
+  assign phase_load = div_sync && !rst_n;
+
   // A load of phase 1 puts the next CLK_D4 edge three edges after the
-  // sampled div_sync. The conflict test is written so that an unknown
-  // count before the first div_sync resolves to an agreeing load.
+  // sampled div_sync. The mismatch test is written so that an unknown
+  // count before the first div_sync resolves to an agreeing pulse.
   always_comb begin
     phase_next     = phase + 2'd1;
-    phase_conflict = 1'b0;
+    phase_mismatch = 1'b0;
     if (div_sync) begin
-      phase_next = 2'd1;
       if (phase != 2'd0) begin
-        phase_conflict = 1'b1;
+        phase_mismatch = 1'b1;
       end
     end
+    if (phase_load) begin
+      phase_next = 2'd1;
+    end
   end
+
+  assign phase_conflict = phase_load && phase_mismatch;
 
   // A conflicting load blocks the rest of the old phase. When the old
   // count stood at 3, CLK_D4 has just risen on this same edge, so the first
@@ -58,7 +69,7 @@ module hub_port_clocks (
     end
   end
 
-  // Neither rst_n nor the port reset touches the divider, so the divided
+  // Neither rst_n nor the port reset clears the divider, so the divided
   // clocks keep the PCS phase through every reset.
   always_ff @(posedge clk_core) begin
     phase <= phase_next;
@@ -102,7 +113,7 @@ module hub_port_clocks (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       stat_phase_error <= 1'b0;
-    end else if (phase_conflict) begin
+    end else if (phase_mismatch) begin
       stat_phase_error <= 1'b1;
     end
   end
