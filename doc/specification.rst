@@ -950,7 +950,8 @@ test=gen1     Gen 1 device through sequence wrap, mixed payloads with one ring n
               both timeouts of the one class
 test=rings    ring wrap, discarded payloads, port reset with an unread packet in the ring,
               link dropped between the start marker and the first payload quad
-test=phase    late ``div_sync`` pulses, ``rst_n`` alone with the PCS phase kept
+test=phase    late ``div_sync`` pulses in mid-traffic at each offset from a CLK_D4 edge, a new
+              phase taken during ``rst_n`` up to the edge R, a pulse at R+1, ``rst_n`` alone
 test=pacing   pacing at the floor with the early free report on, stop and go with it off,
               no quad lost or repeated
 test=mailbox  delivery, mailbox full, payload over 64 bytes, responses, interrupt

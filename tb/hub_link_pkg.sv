@@ -864,8 +864,6 @@ package hub_link_pkg;
       if (ready) begin
         if (!pcs_tx_type)
           fail($sformatf("port %0d: hub offered an ordered-set block", port));
-        if (phase_transition)
-          tx_start_known = 0;
         if (tx_start_known && pcs_tx_start != tx_start_expected)
           fail($sformatf("port %0d: pcs_tx_start %0d, expected %0d", port, pcs_tx_start, tx_start_expected));
         tx_start_expected = !pcs_tx_start;

@@ -56,20 +56,49 @@ module hub_tb;
     forever #2.5 hclk = ~hclk;
   end
 
-  // CLK_D4 rises four CLK_CORE edges after a sampled div_sync, then every
-  // four. The partners step on the falling edge before each rising one.
+  // CLK_D4 rises four CLK_CORE edges after a div_sync sampled at edge E,
+  // then every four, when the CLK_CORE domain is still in reset at E+1,
+  // that is up to the second edge that samples rst_n high. A later pulse
+  // changes nothing, and one that falls off a CLK_D4 edge counts as
+  // disagreeing. The partners step on the falling edge before each rising
+  // CLK_D4 edge.
+  int          high_edges;
+  bit          pulse_sampled;
+  bit          pulse_agrees;
+  int          pulses_taken;
+  int          pulses_ignored;
+  int          pulses_disagreeing;
+
   initial begin
-    edges_to_d4  = 1;
-    d4_next      = 0;
-    d4_edge_last = 0;
-    core_cycle   = 0;
+    edges_to_d4        = 1;
+    d4_next            = 0;
+    d4_edge_last       = 0;
+    core_cycle         = 0;
+    high_edges         = 0;
+    pulse_sampled      = 0;
+    pulse_agrees       = 0;
+    pulses_taken       = 0;
+    pulses_ignored     = 0;
+    pulses_disagreeing = 0;
   end
 
   always @(posedge clk_core) begin
+    bit taken;
     core_cycle++;
     d4_edge_last = edges_to_d4 == 1;
-    if (div_sync)
-      edges_to_d4 = 4;
+    high_edges   = rst_n ? high_edges + 1 : 0;
+    taken        = pulse_sampled && high_edges <= 2;
+    if (taken)
+      pulses_taken++;
+    else if (pulse_sampled) begin
+      pulses_ignored++;
+      if (!pulse_agrees)
+        pulses_disagreeing++;
+    end
+    pulse_sampled = div_sync;
+    pulse_agrees  = d4_edge_last;
+    if (taken)
+      edges_to_d4 = 3;
     else if (edges_to_d4 == 1)
       edges_to_d4 = 4;
     else
@@ -176,27 +205,15 @@ module hub_tb;
 
   // Every change of a transmit block must follow a CLK_D4 rising edge of
   // the specified phase, and no two such edges may be closer than four
-  // CLK_CORE cycles. After a late div_sync sampled at edge E, an edge of
-  // the old phase may already be committed before E+4. The new phase then
-  // starts at E+8, else at E+4.
+  // CLK_CORE cycles
   bit          phase_watch;
-  longint      late_pulse;
-  longint      old_edge;
-  logic [7:0]  old_edge_seen;
-  logic [7:0]  new_edge_seen;
-  logic [7:0]  late_edge_seen;
   logic [65:0] tx_sample     [8];
   longint      tx_last_edge  [8];
   int          phase_edges;
 
   initial begin
-    phase_watch    = 0;
-    late_pulse     = -100;
-    old_edge       = -100;
-    old_edge_seen  = '0;
-    new_edge_seen  = '0;
-    late_edge_seen = '0;
-    phase_edges    = 0;
+    phase_watch = 0;
+    phase_edges = 0;
     for (int k = 0; k < 8; k++) begin
       tx_sample[k]    = '0;
       tx_last_edge[k] = 0;
@@ -209,20 +226,7 @@ module hub_tb;
       sample = {pcs_tx_valid[k], pcs_tx_start[k], pcs_tx_data[k]};
       if (phase_watch && sample != tx_sample[k]) begin
         phase_edges++;
-        if (core_cycle > late_pulse && core_cycle <= late_pulse + 8) begin
-          if (core_cycle == old_edge)
-            old_edge_seen[k] = 1;
-          else if (core_cycle == late_pulse + 4)
-            new_edge_seen[k] = 1;
-          else if (core_cycle == late_pulse + 8)
-            late_edge_seen[k] = 1;
-          else
-            fail($sformatf("port %0d: pcs_tx changed at CLK_CORE cycle %0d, %0d after a late div_sync", k,
-                           core_cycle, core_cycle - late_pulse));
-          if (k == 0)
-            $display("phase: port 0 transmit block changed at CLK_CORE cycle %0d", core_cycle);
-        end
-        else if (!d4_edge_last)
+        if (!d4_edge_last)
           fail($sformatf("port %0d: pcs_tx changed at CLK_CORE cycle %0d, off the CLK_D4 phase", k, core_cycle));
         if (tx_last_edge[k] != 0 && core_cycle - tx_last_edge[k] < 4)
           fail($sformatf("port %0d: pcs_tx changed %0d CLK_CORE cycles after its previous change", k,
@@ -230,17 +234,6 @@ module hub_tb;
         tx_last_edge[k] = core_cycle;
       end
       tx_sample[k] = sample;
-
-      // First edge of the new phase
-      if (phase_watch && core_cycle == late_pulse + 9) begin
-        if (old_edge_seen[k] && (new_edge_seen[k] || !late_edge_seen[k]))
-          fail($sformatf("port %0d: after an edge of the old phase the new phase did not start at E+8", k));
-        if (!old_edge_seen[k] && !new_edge_seen[k])
-          fail($sformatf("port %0d: the new phase did not start at E+4 after a late div_sync", k));
-        old_edge_seen[k]  = 0;
-        new_edge_seen[k]  = 0;
-        late_edge_seen[k] = 0;
-      end
     end
 
   // ------------------------------------------------------------------------
@@ -1060,7 +1053,7 @@ module hub_tb;
                        what, port, elapsed, timeout));
     endfunction
 
-    // Packets on their way to or from the port may be lost with its link
+    // Packets on their way to the port may be lost with its link
     function void link_lost(input int port);
       logic [7:0] ports;
       ports = 8'(1 << port);
@@ -2279,71 +2272,118 @@ module hub_tb;
     endtask
 
     // ----------------------------------------------------------------------
-    // test=phase : late div_sync pulses, then rst_n alone
+    // test=phase : div_sync during and after the chip reset, rst_n alone
     // ----------------------------------------------------------------------
+
+    // One div_sync pulse, sampled the given number of CLK_CORE edges after a
+    // CLK_D4 edge (0 agrees with the running phase)
+    task pulse_div_sync(input int offset);
+      while (!d4_next)
+        cycles(1);
+      cycles(offset);
+      div_sync = 1;
+      cycles(1);
+      div_sync = 0;
+    endtask
+
+    // Traffic both ways with maximum-size payloads on the crossings
+    task phase_traffic();
+      mixed_traffic(30, 8'hFF);
+      for (int k = 1; k < 8; k++) begin
+        send_new(k, TYPE_DP, 1024, 0, XFER_BULK);
+        send_new(0, TYPE_DP, 1024, k, k % 2 ? XFER_BULK : XFER_ISOCH);
+      end
+      cycles(600);
+    endtask
+
+    task phase_error_expect(input bit set, input string what);
+      reg_expect(REG_STATUS, set ? 32'h00FF_0000 : 32'h0, 32'h00FF_0000, what);
+    endtask
+
+    // Chip reset in mid-traffic. With a pulse, rst_n is released so that
+    // the pulse is sampled the given number of edges after a CLK_D4 edge and
+    // the given number of edges before the first edge R that samples rst_n
+    // high (negative: after R).
+    task chip_reset(input bit with_pulse, input int offset, input int before_release, input string what);
+      int taken_before;
+      int disagreeing_before;
+
+      phase_traffic();
+      rst_n = 0;
+      may_lose(8'hFF);
+      for (int k = 0; k < 8; k++)
+        foreach (link[k].send_queue[i])
+          link[k].send_queue[i].fate = FATE_MAYBE;
+      cycles(40);
+      taken_before       = pulses_taken;
+      disagreeing_before = pulses_disagreeing;
+
+      while (!d4_next)
+        cycles(1);
+      if (!with_pulse)
+        rst_n = 1;
+      else if (before_release > 0) begin
+        cycles(offset);
+        div_sync = 1;
+        cycles(1);
+        div_sync = 0;
+        cycles(before_release - 1);
+        rst_n = 1;
+      end
+      else begin
+        cycles(offset + before_release);
+        rst_n = 1;
+        cycles(-before_release);
+        div_sync = 1;
+        cycles(1);
+        div_sync = 0;
+      end
+      in_reset = '0;
+      wait_links(what);
+      $display("phase: %s, %0d pulse taken, %0d ignored that disagreed", what, pulses_taken - taken_before,
+               pulses_disagreeing - disagreeing_before);
+      drain(40000, what);
+      phase_error_expect(pulses_disagreeing != disagreeing_before, what);
+    endtask
 
     task test_phase();
       int edges_before;
 
       mixed_traffic(40, 8'hFF);
       drain(40000, "before the late div_sync");
-      reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000, "no phase error after power on");
+      phase_error_expect(0, "no phase error after power on");
 
-      // Agreeing late pulse
-      while (!d4_next)
-        cycles(1);
-      div_sync = 1;
-      cycles(1);
-      div_sync = 0;
-      cycles(200);
-      reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000, "no phase error after an agreeing div_sync");
-      mixed_traffic(30, 8'hFF);
-      drain(40000, "after an agreeing div_sync");
-
-      // Disagreeing late pulses
-      for (int offset = 1; offset < 4; offset++) begin
-        cycles(400);
+      // Late pulses in mid-traffic change no clock edge, and every packet
+      // arrives intact. Only a disagreeing one sets the phase error bits.
+      for (int offset = 0; offset < 4; offset++) begin
         edges_before = phase_edges;
-        while (!d4_next)
-          cycles(1);
-        cycles(offset);
-        $display("phase: div_sync sampled %0d edges after a CLK_D4 edge, at CLK_CORE cycle %0d", offset,
-                 core_cycle + 1);
-        late_pulse       = core_cycle + 1;
-        old_edge         = core_cycle + 5 - offset;
-        phase_transition = 1;
-        div_sync = 1;
-        cycles(1);
-        div_sync = 0;
-        cycles(12);
-        phase_transition = 0;
-        cycles(188);
-        reg_expect(REG_STATUS, 32'h00FF_0000, 32'h00FF_0000,
-                   $sformatf("phase error after a div_sync %0d edges late", offset));
-        if (phase_edges - edges_before < 100)
-          fail("phase: too few transmit block changes watched across the late div_sync");
-        mixed_traffic(20, 8'hFF);
-        drain(40000, $sformatf("after a div_sync %0d edges late", offset));
+        phase_traffic();
+        $display("phase: late div_sync sampled %0d edges after a CLK_D4 edge, at CLK_CORE cycle %0d", offset,
+                 core_cycle + offset + 1);
+        pulse_div_sync(offset);
+        cycles(400);
+        phase_error_expect(offset != 0, $sformatf("phase error after a late div_sync %0d edges off", offset));
+        drain(40000, $sformatf("traffic across a late div_sync %0d edges off", offset));
+        if (phase_edges - edges_before < 200)
+          fail("phase: too few transmit block changes watched across a late div_sync");
       end
+      if (pulses_taken != 1 || pulses_ignored != 4)
+        fail($sformatf("phase: %0d pulses taken and %0d ignored, expected 1 and 4", pulses_taken, pulses_ignored));
 
-      // rst_n alone, new phase kept
-      mixed_traffic(40, 8'hFF);
-      cycles(500);
-      rst_n = 0;
-      may_lose(8'hFF);
-      for (int k = 0; k < 8; k++)
-        foreach (link[k].send_queue[i])
-          link[k].send_queue[i].fate = FATE_MAYBE;
-      cycles(50);
-      rst_n = 1;
-      wait_links("after rst_n");
-      reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000, "phase error cleared by rst_n");
-      drain(40000, "rst_n after the new phase");
+      // rst_n alone in mid-traffic keeps the phase and clears the bits
       edges_before = phase_edges;
-      mixed_traffic(40, 8'hFF);
-      drain(40000, "after rst_n");
+      chip_reset(0, 0, 0, "rst_n alone");
       if (phase_edges - edges_before < 100)
         fail("phase: too few transmit block changes watched after rst_n");
+
+      // A chip reset takes a new phase, up to the edge R, and ignores a
+      // pulse at R+1
+      chip_reset(1, 2, 8, "a new phase 8 edges before the end of rst_n");
+      chip_reset(1, 3, 20, "a new phase 20 edges before the end of rst_n");
+      chip_reset(1, 1, 0, "a new phase at the first edge that samples rst_n high");
+      chip_reset(1, 1, -1, "a pulse one edge after the first edge that samples rst_n high");
+      if (pulses_taken != 4)
+        fail($sformatf("phase: %0d pulses taken in all, expected 4", pulses_taken));
     endtask
 
     // ----------------------------------------------------------------------

@@ -389,9 +389,6 @@ package hub_tb_pkg;
   // Set once the reset has acted, so no model judges the design before
   bit          pcs_armed = 0;
 
-  // Set around a late div_sync, while a partner may miss or repeat a block
-  bit          phase_transition = 0;
-
   function automatic link_control control(input int port);
     if (controls[port] == null)
       controls[port] = new;
