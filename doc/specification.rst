@@ -1094,6 +1094,21 @@ at 2466a4f), and why no sequence at the ports tells each from the design.
        reached the gearbox at least 4 CLK_D2 cycles after the link came up
        in every run, so no quad falls into that cycle.
 
+10.4 Listed misses
+------------------
+
+The check below fails on the RTL as it stands, because the RTL lacks a
+behaviour that the specification states. It stays in its run until the RTL
+has it.
+
+============= ================================================ ===============================
+Run           Specified and checked                            RTL
+============= ================================================ ===============================
+test=errors   a payload cut by a link drop after its header's  dropped and its words freed,
+              LGOOD is counted in ``payload_errors``           not counted
+              (Lutetium-HUB Interface Specification, 5.7)
+============= ================================================ ===============================
+
 11 Open points
 ==============
 

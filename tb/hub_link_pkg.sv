@@ -225,9 +225,11 @@ package hub_link_pkg;
       unit_payload.delete();
       unit_payload_end.delete();
 
-      // A payload cut by the link loss is rewound in its ring
-      foreach (open_payloads[i])
+      // A payload cut by the link loss is dropped and rewound in its ring
+      foreach (open_payloads[i]) begin
         open_payloads[i].cut = 1;
+        board_handle.set_fate(open_payloads[i].tag, FATE_MAYBE);
+      end
       open_payloads.delete();
       command_queue.delete();
       command_class.delete();

@@ -1139,6 +1139,7 @@ module hub_tb;
       int        requests;
       int        headers;
       longint    request_slot;
+      int        waited;
 
       reg_write(REG_STAT_CLEAR, 32'h0000_01FF);
       scoreboard.expected_router_discards = 0;
@@ -1222,6 +1223,28 @@ module hub_tb;
         if (!waiting[i].arrived[0])
           fail($sformatf("packets waiting through recovery: packet %h from port 6 was not forwarded",
                          waiting[i].tag));
+
+      // A payload cut by a link drop after its header had its LGOOD is
+      // dropped and counted, and its ring words are freed for the packets
+      // that follow
+      drain(20000, "payload cut by a link drop");
+      reg_write(REG_STAT_CLEAR, 32'h0000_0040);
+      packet = make(6, TYPE_DP, 1024, 0, XFER_BULK);
+      send(packet);
+      waited = 0;
+      while (!(packet.accepted && packet.quad_slots.size() >= 100) && waited < 10000) begin
+        cycles(2);
+        waited += 2;
+      end
+      link[6].link_up = 0;
+      packet.fate     = FATE_DROP;
+      cycles(200);
+      link[6].link_up = 1;
+      wait_links("payload cut by a link drop");
+      for (int i = 0; i < 3; i++)
+        send_new(6, TYPE_DP, 1024, 0, i % 2 ? XFER_BULK : XFER_INTERRUPT);
+      drain(30000, "after a payload cut by a link drop");
+      port_errors_expect(6, 0, 1, 0, 0, "payload cut by a link drop");
 
       // A request that the partner never answers stays up while the link
       // runs, and falls with a port reset
