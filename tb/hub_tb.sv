@@ -1133,6 +1133,35 @@ module hub_tb;
       drain(20000, $sformatf("%s: after recovery", what));
     endtask
 
+    // A 1,024-byte packet from port 0 is cut at the destination, after its
+    // header has arrived, by a link drop of the given CLK_D4 cycles
+    task link_drop_in_payload(input int port, input int ticks);
+      hub_packet packet;
+      int        headers;
+      int        waited;
+
+      headers = link[port].headers_received;
+      packet  = make(0, TYPE_DP, 1024, port, XFER_BULK);
+      send(packet);
+      packet.fate = FATE_MAYBE;
+      waited = 0;
+      while (link[port].headers_received == headers && waited < 10000) begin
+        cycles(2);
+        waited += 2;
+      end
+      cycles(120);
+      link[port].link_up = 0;
+      cycles(4 * ticks);
+      link[port].link_up = 1;
+      wait_links("after a link drop in a payload");
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, TYPE_DP, 512, port, XFER_BULK);
+        send_new(0, TYPE_DP, 512, port % 7 + 1, XFER_BULK);
+        send_new(port, TYPE_DP, 256, 0, XFER_BULK);
+      end
+      drain(30000, "after a link drop in a payload");
+    endtask
+
     task test_recovery();
       hub_packet packet;
       hub_packet waiting[$];
@@ -1155,6 +1184,22 @@ module hub_tb;
       // Credit timeouts of both classes
       credit_timeout(2, TYPE_TP, XFER_BULK, "credit timeout of type 1");
       credit_timeout(7, TYPE_DP, XFER_BULK, "credit timeout of type 2");
+
+      // A lost LGOOD followed by the next one, which retires both headers,
+      // so no timer expires and the class runs on
+      drain(20000, "lost LGOOD covered by the next");
+      link[3].spoil_lgoods = 1;
+      send_new(0, TYPE_TP, 0, 3, XFER_BULK);
+      send_new(0, TYPE_TP, 0, 3, XFER_BULK);
+      cycles(2 * 2 * ACK_TIMEOUT);
+      for (int i = 0; i < 6; i++)
+        send_new(0, TYPE_TP, 0, 3, XFER_BULK);
+      drain(20000, "lost LGOOD covered by the next");
+
+      // Link down for 20 CLK_D4 cycles within a payload to the port: the
+      // rest of the packet is dropped, and the port and port 0 run on
+      drain(20000, "short link drop in a payload");
+      link_drop_in_payload(2, 20);
 
       // Acknowledges held past the timeout: the four headers in the retry
       // slots are dropped with the link and never sent again
@@ -1488,6 +1533,9 @@ module hub_tb;
     task test_resets();
       ahb_request  request;
       hub_packet   response;
+      hub_packet   packet;
+      int          headers;
+      int          waited;
       logic [31:0] value;
       bit          error;
       int          offered;
@@ -1576,6 +1624,29 @@ module hub_tb;
         send_new(0, TYPE_TP, 0, 4, XFER_BULK);
       end
       drain(60000, "after the port 4 reset");
+
+      // Port reset set and cleared within one payload to the port: the
+      // rest of the packet is dropped, and the port and port 0 run on
+      packet = make(0, TYPE_DP, 1024, 3, XFER_BULK);
+      send(packet);
+      packet.fate = FATE_MAYBE;
+      headers = link[3].headers_received;
+      waited  = 0;
+      while (link[3].headers_received == headers && waited < 10000) begin
+        cycles(2);
+        waited += 2;
+      end
+      cycles(120);
+      may_lose(8'h08);
+      set_port_reset(8'h08);
+      set_port_reset(8'h00);
+      wait_links("after a port reset within a payload");
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, TYPE_DP, 512, 3, XFER_BULK);
+        send_new(0, TYPE_DP, 512, 2, XFER_BULK);
+        send_new(3, TYPE_DP, 256, 0, XFER_BULK);
+      end
+      drain(60000, "after a port reset within a payload");
 
       // Upstream port reset
       mixed_traffic(40, 8'hFF);
@@ -2434,13 +2505,23 @@ module hub_tb;
       end
       drain(120000, "line-rate pacing");
 
-      // Stop and go below the floor, with the report off
-      pace(5, 3);
+      // Payloads of 61 to 64 words, around the smallest reported early
+      for (int words = 61; words < 65; words++)
+        for (int i = 0; i < 3; i++) begin
+          send_new(0, TYPE_DP, 8 * words - i, 3, XFER_BULK);
+          send_new(0, TYPE_DP, 8 * words - i, 5, XFER_BULK);
+        end
+      drain(120000, "payloads around the early report point");
+
+      // Stop and go below the floor, with the report off. The report is
+      // turned off while port 5's payloads are read.
       for (int i = 0; i < 4; i++) begin
         send_new(0, TYPE_DP, 1024, 5, XFER_BULK);
         send_new(0, TYPE_DP, 300, 5, XFER_INTERRUPT);
         send_new(5, TYPE_DP, 1024, 0, XFER_BULK);
       end
+      cycles(400);
+      pace(5, 3);
       drain(120000, "stop-and-go pacing");
       reg_expect(REG_CTRL, 32'h0000_0200, 32'h0000_0200, "early free report off while port 5 stops");
       pace(0, 0);
