@@ -40,27 +40,40 @@ HCLK       pin ``hclk``                              5.0 ns   AHB-Lite slave
 -----------------
 
 Each partition holds a two-bit phase counter that advances on every CLK_CORE
-edge and is loaded only from ``div_sync``. CLK_D4 rises on the CLK_CORE edges
-at which the counter enters phase 0. CLK_D2 rises on the edges at which it
-enters phase 0 or 2.
-
-When ``div_sync`` is sampled high at the top's ``div_sync`` pin on CLK_CORE
-edge E, CLK_D4 rises at edges E+4, E+8, E+12 and so on, and CLK_D2 at E+2,
-E+4, E+6 and so on. This latency of four edges includes the top's register
-on the pin and its distribution to the partitions.
-
-Exactly one ``div_sync`` pulse must arrive while ``rst_n`` is low after power
-on. A later pulse that agrees with the running phase has no effect. A later
-pulse that disagrees holds both clock enables low until the new phase, so a
-divided-clock period can only lengthen, and it sets the port's
-``phase_error`` status bit. When the disagreeing pulse is sampled three
-edges after a CLK_D4 edge, the old phase's next edge is already enabled and
-still occurs, so the new phase starts at E+8 instead of E+4. Neither
-``rst_n`` nor a port reset changes the counter. Before the first ``div_sync`` the counter runs from an arbitrary
-state.
-
+edge. CLK_D4 rises on the CLK_CORE edges at which the counter enters phase
+0, and CLK_D2 on the edges at which it enters phase 0 or 2.
 ``clk_phase[1:0]`` shows the counter's value during the current CLK_CORE
 cycle, so it equals 0 in the cycle that starts with a CLK_D4 rising edge.
+Neither ``rst_n`` nor a port reset clears the counter, and before the first
+``div_sync`` is taken it runs from an arbitrary state.
+
+``div_sync`` sets the phase, and it is taken only during the chip reset. A
+pulse sampled high at the ``div_sync`` pin on CLK_CORE edge E is taken when
+the top's CLK_CORE domain is in reset at edge E+1. That domain enters reset
+as ``rst_n`` falls and leaves it on the second CLK_CORE edge that samples
+``rst_n`` high. A pulse is therefore taken from the last edge before
+``rst_n`` falls up to and including the first edge R that samples ``rst_n``
+high, and ignored on every later edge.
+
+A taken pulse makes CLK_D4 rise at edges E+4, E+8, E+12 and so on, and
+CLK_D2 at E+2, E+4, E+6 and so on. This latency of four edges includes the
+top's register on the pin and its distribution to the partitions. A pulse
+agrees with the running phase when E is itself a CLK_D4 rising edge, and
+then changes nothing. A taken pulse that disagrees holds both clock enables
+low until the new phase, so a divided-clock period can only lengthen. When
+it is sampled three edges after a CLK_D4 edge, the old phase's next edge at
+E+1 is already enabled and still occurs, so the new phase starts at E+8
+instead of E+4.
+
+At least one pulse must be taken after power on, the last of them sampled
+no later than edge R-8, so that the divided clocks run in their new phase
+before any domain leaves reset.
+
+A pulse sampled after R changes neither the counter nor any clock edge, so
+traffic goes on undisturbed. When such a pulse disagrees with the running
+phase, every partition sets its ``stat_phase_error`` bit (STATUS bits
+23:16), which stays set until ``rst_n``. A PCS that has moved its own phase
+is brought back in step only by a chip reset with a new pulse.
 
 In scan shift (``scan_mode`` high) both clock gates pass every CLK_CORE edge.
 
@@ -80,7 +93,7 @@ Port               Dir   Width   Clock     Description
 clk_core           in    1                 core clock, 1.0 GHz
 hclk               in    1                 AHB-Lite clock, 200 MHz
 rst_n              in    1       async     chip reset, active low, synchronised inside
-hresetn            in    1       HCLK      AHB-Lite reset, active low, released on an HCLK edge
+hresetn            in    1       HCLK      AHB-Lite reset, active low, synchronous (section 3.2)
 div_sync           in    1       CLK_CORE  divider phase pulse (section 2.2)
 pcs<k>_*           \-    \-      CLK_D4    PCS interface of port k (section 4.2)
 ahb_hsel           in    1       HCLK      slave select
@@ -105,14 +118,53 @@ scan_out           out   8       CLK_CORE  scan chain outputs, one per slot
 
 ``rst_n`` resets the CLK_CORE domain of the top and, through each
 partition's synchronisers, the partitions' CLK_D2 and CLK_D4 domains. It
-leaves the divider phase and the HCLK domain alone. ``hresetn`` resets the
-AHB-Lite slave alone. As AHB-Lite requires, it is released on an HCLK edge,
-and the slave takes it as a synchronous reset, so a transfer whose address
-phase is in the first HCLK cycle after the release is served. Configuration
-lives in the CLK_CORE domain, so an ``hresetn`` alone never stops
-forwarding. A port reset (register PORT_RESET)
-resets one partition's CLK_D2 and CLK_D4 domains and its buffer slice in the
-top, in the sequence of section 6.3.
+may change at any time. It asserts the domains at once and releases them
+through two-flop synchronisers, and it leaves the HCLK domain alone. The
+divider phase runs through it, and it is the only time at which
+``div_sync`` is taken (section 2.2).
+
+``hresetn`` resets the AHB-Lite slave alone. It is an HCLK input with the
+input delay of the other AHB-Lite inputs (section 3.3), so it must meet
+their setup and hold, and HCLK must run for at least two cycles while it is
+low. The slave takes it as a synchronous reset. A transfer whose address
+phase is sampled on the first HCLK edge after ``hresetn`` rises is
+therefore served, and it ends with ERROR only when the CLK_CORE domain is
+also in reset. The CLK_CORE half of the register handshake resets with the
+slave, from an HCLK register of ``hresetn`` through a two-flop synchroniser.
+Configuration lives in the CLK_CORE domain, so an ``hresetn`` alone never
+stops forwarding and clears no register.
+
+A port reset (register PORT_RESET) resets one partition's CLK_D2 and CLK_D4
+domains and its buffer slice in the top, in the sequence of section 6.3.
+
+3.3 Port timing
+---------------
+
+The top's ports are timed as listed below. The budgets apply at SS 0.63 V
+100 C with 5% OCV, with hold checked at FF too. The CLK_D4 of a
+``pcs<k>_`` port is that of partition k, because the PHY's registers are
+clocked to match the partition's CLK_D4 registers.
+
+================================================ ========= =============== ===============
+Ports                                            Clock     Input delay     Output delay
+                                                           max / min       max / min
+================================================ ========= =============== ===============
+``pcs<k>_`` inputs                               CLK_D4    1.5 ns / 0      \-
+``pcs<k>_`` outputs                              CLK_D4    \-              1.5 ns / 0
+``div_sync``                                     CLK_CORE  0.45 ns / 0     \-
+``hresetn`` and the ``ahb_`` inputs              HCLK      2.5 ns / 0      \-
+the ``ahb_`` outputs                             HCLK      \-              2.5 ns / 0
+``scan_in``                                      CLK_CORE  0.25 ns / 0     \-
+``scan_out``                                     CLK_CORE  \-              0.25 ns / 0
+``rst_n``                                        none      asynchronous    \-
+``scan_en``, ``scan_mode``                       none      0 in func       \-
+================================================ ========= =============== ===============
+
+``rst_n`` has no clock. It reaches only synchronisers, within 1.0 ns of the
+pin. In scan shift every data port is timed on CLK_CORE at 100 MHz, with an
+input and output delay of 2.5 ns and a minimum of 0. Inputs are driven by a
+``BUFx4_ASAP7_75t_R``, the ``pcs<k>_`` outputs drive 5 fF and the north-edge
+outputs 10 fF.
 
 4 Partition ``hub_port``
 ========================
@@ -120,7 +172,9 @@ top, in the sequence of section 6.3.
 4.1 Control, clock and status ports
 -----------------------------------
 
-The partition's control, clock and status ports are listed below.
+The partition's control, clock and status ports are listed below. The
+budgets of every partition port are derived from the top's in the
+Lutetium-HUB Specification, section 8.2.
 
 ================== ===== ======= ========= ================================================
 Port               Dir   Width   Clock     Description
@@ -144,7 +198,7 @@ stat_errors        out   32      CLK_CORE  saturating error counters (table belo
 stat_link_up       out   1       CLK_CORE  ``pcs_link_up`` as seen by the link layer
 stat_gen2          out   1       CLK_CORE  ``pcs_gen2`` as seen by the link layer
 stat_in_reset      out   1       CLK_CORE  the CLK_D2 logic is in reset
-stat_phase_error   out   1       CLK_CORE  a disagreeing ``div_sync`` was seen, sticky until ``rst_n``
+stat_phase_error   out   1       CLK_CORE  an ignored ``div_sync`` disagreed, sticky until ``rst_n``
 clk_phase          out   2       CLK_CORE  divider phase (section 2.2)
 ================== ===== ======= ========= ================================================
 
@@ -182,6 +236,7 @@ pcs_tx_type        out   1       1 = data block
 pcs_tx_ready       in    1       the PCS takes the offered block in this cycle
 pcs_link_up        in    1       link in U0, quasi-static
 pcs_gen2           in    1       1 = Gen 2 (SuperSpeedPlus rules), 0 = Gen 1
+pcs_recovery       out   1       request to take the link through recovery
 ================== ===== ======= ================================================
 
 A received data block holds two quads: bits 31:0 are the first, bits 63:32
@@ -193,10 +248,29 @@ quads (all zero) where it has nothing to send, and holds the same block until
 reset. The PCS at the Gen 2 line rate takes about 20 blocks in 33 CLK_D4
 cycles. When it takes every block, each port moves one quad per CLK_D2 cycle.
 
+While CTRL bit 9 is clear, a Gen 2 PCS must take at least 18 blocks in any 33
+consecutive CLK_D4 cycles while ``pcs_link_up`` is high, which its line
+rate in U0 meets with a SKP ordered set in the window. The top's early free
+report (section 4.4) relies on this pacing floor, which must hold until 300
+CLK_D2 cycles after CTRL bit 9 is written to 1. A PCS that can stop taking
+blocks for longer while its link is up must be run with CTRL bit 9 set. No
+floor applies at Gen 1.
+
+``pcs_recovery`` is registered on CLK_D4 at the pin. It rises in the CLK_D4
+cycle after an acknowledge or credit timeout expires (section 5.7) and stays
+high until ``pcs_link_up`` is sampled low, or the port is reset. The PCS
+answers it by taking the link through recovery, which it shows by lowering
+``pcs_link_up`` until the link is back in U0. A request that the PCS never
+answers leaves the link layer running as before.
+
 ``pcs_gen2`` and ``pcs_link_up`` are sampled by the link layer. While
 ``pcs_link_up`` is low the link layer is held in its initial state, sends no
 block, drops every quad offered to its transmitter on ``tx_fwd_*`` and keeps
-``rx_hold`` low. Its descriptor queues keep their packets.
+``rx_hold`` low. Its descriptor queues keep their packets. A packet whose
+forwarding the link drop or a port reset has cut is dropped up to its
+``tx_fwd_last`` beat, and ``rx_hold`` stays low until then, even when the
+link returns or the reset ends before that beat. The transmitter takes
+beats again only from a beat with ``tx_fwd_first``.
 
 4.3 Receive buses to the top (``rx_``, CLK_D2)
 ----------------------------------------------
@@ -284,7 +358,23 @@ more quads without loss, and the top must send no more than that until
 when it holds more than 24.
 
 ``tx_free_*`` reports words of the port's own rings that the top has read or
-discarded. The partition uses it for its credit rule (section 5.6).
+discarded, or that it will read before a new payload can reach them. The
+partition uses it for its credit rule (section 5.6) and treats both alike.
+The top reports a payload's words once, in one of three cycles:
+
+- at the grant, for a discarded packet,
+- after its last read,
+- early, in the cycle after the read that leaves exactly 22 of its words
+  unread, for a payload of 62 words or more, while every destination of the
+  payload is a Gen 2 port with its link up, as judged when the read starts,
+  and CTRL bit 9 is clear, as judged both when the read starts and at the
+  report.
+
+The early report is safe only under the pacing floor of section 4.2, and the
+Lutetium-HUB Specification derives its point. Two reports of one port never
+meet on ``tx_free_*``, because the top reads one packet at a time from a
+port's rings and each report leaves at the next CLK_D2 edge, before the next
+packet's header has been collected.
 
 5 Link format on the PCS interface
 ==================================
@@ -436,9 +526,15 @@ header packets, and the payloads that follow them, until it receives LRTY.
 
 Acknowledge. A receiver whose transmitter is idle starts LCSTART of the
 LGOOD within 14 CLK_D2 cycles of the header's last quad, counted at the
-partition's PCS pins. Link commands go out only between packets, ahead of any
-waiting packet, and in the order in which they were requested. An LRTY that
-arrives while no retry is awaited is ignored.
+partition's PCS pins. Link commands go out only between packets, never
+inside a header packet or a payload nor between a data packet header and its
+payload, and in the order in which they were requested. The transmitter
+chooses its next item in the CLK_D2 cycle in which it offers the last quad
+of the current one. A link command requested in an earlier cycle leaves
+right after the current item, ahead of any waiting packet, so it waits at
+most for the packet in progress. One requested in that cycle or later
+leaves after the next item. An LRTY that arrives while no retry is awaited
+is ignored.
 
 Retry. The transmitter keeps each sent header in one of four retry slots of
 its class until the matching LGOOD arrives, and retires slots only in order.
@@ -473,6 +569,46 @@ whose credit letter is not the next expected is ignored and counts a
 framing error. A header that
 arrives with no credit outstanding for its class is acknowledged and
 dropped, and counts a header error.
+
+5.7 Timeouts and recovery
+-------------------------
+
+Each credit class of a transmitter has an acknowledge timer and a credit
+timer, both counted in CLK_D2 cycles and both cleared while the link is
+down or the port is in reset. They are defined as follows.
+
+=============== =========================================== ============================================ =======
+Timer           Counts while                                Restarts at                                  Expires
+=============== =========================================== ============================================ =======
+acknowledge     a header of the class that the transmitter  every LGOOD that retires a header, of either 1,500
+                has started holds its retry slot            class
+credit          a header of the class is ready to be sent   every LCRD of the class taken in order       2,500
+                and no credit of the class is held
+=============== =========================================== ============================================ =======
+
+LGOODs retire headers in sequence order across both classes, so an LGOOD
+that retires a header of either class shows that the partner is answering.
+An LBAD does not restart the timer, so a retry that draws LBAD again and
+again still ends in a recovery request. A header counts from the cycle in
+which the transmitter starts it, even while the PCS does not take its
+blocks. A header is ready to be sent when it waits only for a credit.
+
+A timer is 0 in the first CLK_D2 cycle in which its condition holds and in
+the cycle after a restarting event, and adds 1 at every later CLK_D2 edge
+while its condition holds. The request is registered at the CLK_D2 edge
+that ends the cycle in which a timer equals its expiry value, and
+``pcs_recovery`` rises at the first CLK_D4 edge after that one. A timer
+that expires stops until the link is down. The link layer goes on sending
+and receiving while the request is high.
+
+While ``pcs_link_up`` is low the link layer is held in its initial state, as
+section 4.2 states. Headers in the receive header slots and the words they
+reserve are kept, and a payload cut by the drop is dropped and counted in
+``payload_errors``. Headers in the retry slots are dropped. When
+``pcs_link_up`` rises, both partners start from sequence number 0 with no
+credit, and the port advertises every credit that the rule of section 5.6
+allows, from letter A of each class. No header is sent again. The packets
+whose headers were dropped from the retry slots are lost to the link layer.
 
 6 Top-level behaviour seen at the ports
 =======================================
@@ -532,37 +668,114 @@ port's PCS transmitter offers no block and its receiver ignores the PCS.
 7.1 Access
 ----------
 
-The slave decodes 12 address bits and answers every access with wait states.
-Every register access crosses to CLK_CORE and back, so each transfer takes
-at least six HCLK cycles. Accesses of any size read or write the whole word.
-Unmapped addresses read 0 and ignore writes. An access while the CLK_CORE
-domain is in reset gets an ERROR response and has no effect.
+The slave decodes ``ahb_haddr[11:2]`` as a word address and takes a
+transfer when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high,
+so BUSY counts as IDLE and SEQ as NONSEQ. Accesses of any size read or
+write the whole word. An IDLE transfer gets a zero-wait OKAY. Every other
+transfer crosses to CLK_CORE and back, so it takes at least six HCLK cycles,
+and ``clk_core`` must run for it to end. The slave takes one transfer at a
+time and takes the next address phase in the cycle in which
+``ahb_hreadyout`` rises.
+
+Unmapped addresses read 0 and ignore writes, and writes to RO registers are
+ignored. A read changes no state. An access while the CLK_CORE domain is in
+reset gets the two-cycle ERROR response and has no effect. From the first
+HCLK edge that samples ``hresetn`` low until it rises, ``ahb_hreadyout`` is
+high, ``ahb_hresp`` and ``ahb_irq`` are low and ``ahb_hrdata`` is 0.
 
 7.2 Register map
 ----------------
 
-The registers are 32 bits wide and are listed below.
+The registers are 32 bits wide and are listed below. ``rst_n`` resets them
+to the values given, and ``hresetn`` resets none. STATUS shows live state,
+so it has no reset value of its own. Bits not named read 0.
 
-======= =============== ====== ==================================================================
-Offset  Name            Access Fields
-======= =============== ====== ==================================================================
-0x000   ID              RO     0x4C550001
-0x004   CTRL            RW     [2:0] hub depth, [8] interrupt enable
-0x008   PORT_RESET      RW     [7:0] port k held in reset while bit k is 1
-0x00C   STATUS          RO     [7:0] link up, [15:8] Gen 2, [23:16] phase error, [24] mailbox full, [25] mailbox send busy
-0x010   DISCARDS        RO     [15:0] router discards, [31:16] merge discards, each saturating
-0x014   STAT_CLEAR      WO     bit k clears port k's error counters, bit 8 clears DISCARDS
-0x020   PORT_ERRORS0..7 RO     port k's ``stat_errors`` at 0x020 + 4k
-0x040   MB_STATUS       RO     [0] full, [31:16] length of the held packet in bytes
-0x044   MB_POP          WO     any write empties the mailbox
-0x048   MB_RX_DW0..2    RO     header of the held packet at 0x048, 0x04C, 0x050
-0x080   MB_RX_DATA0..15 RO     payload words of the held packet, 0x080 + 4i
-0x0C0   MB_TX_DW0..2    RW     header of the response at 0x0C0, 0x0C4, 0x0C8
-0x0CC   MB_TX_SEND      RW     write 1 to bit 0 to send the response; reads 1 while it is pending
-0x100   MB_TX_DATA0..15 RW     payload words of the response, 0x100 + 4i
-======= =============== ====== ==================================================================
+======= =============== ====== ========== ================================================================
+Offset  Name            Access Reset      Fields
+======= =============== ====== ========== ================================================================
+0x000   ID              RO     0x4C550001 identifier
+0x004   CTRL            RW     0x00000000 [2:0] hub depth, [8] interrupt enable, [9] early free report off
+0x008   PORT_RESET      RW     0x00000000 [7:0] port k held in reset while bit k is 1
+0x00C   STATUS          RO     live       [7:0] link up, [15:8] Gen 2, [23:16] phase error, [24] mailbox full,
+                                          [25] mailbox send busy
+0x010   DISCARDS        RO     0x00000000 [15:0] router discards, [31:16] merge discards, each saturating
+0x014   STAT_CLEAR      WO     0x00000000 bit k clears port k's error counters, bit 8 clears DISCARDS
+0x020   PORT_ERRORS0..7 RO     0x00000000 port k's ``stat_errors`` (section 4.1) at 0x020 + 4k
+0x040   MB_STATUS       RO     0x00000000 [0] full, [31:16] data length of the held packet in bytes
+0x044   MB_POP          WO     0x00000000 any write empties the mailbox
+0x048   MB_RX_DW0..2    RO     0x00000000 header quads of the held packet at 0x048, 0x04C, 0x050
+0x080   MB_RX_DATA0..15 RO     0x00000000 payload words of the held packet, 0x080 + 4i
+0x0C0   MB_TX_DW0..2    RW     0x00000000 header quads of the response at 0x0C0, 0x0C4, 0x0C8
+0x0CC   MB_TX_SEND      RW     0x00000000 [0] write 1 to send the response, reads 1 while it is pending
+0x100   MB_TX_DATA0..15 RW     0x00000000 payload words of the response, 0x100 + 4i
+======= =============== ====== ========== ================================================================
 
-``ahb_irq`` is high while the interrupt enable and the mailbox full bit are
-both set. A write to MB_POP in the same cycle as a delivery to the mailbox
-empties it first, and the delivery then fills it. A write to STAT_CLEAR in
-the same cycle as a counter increment leaves the counter at 0.
+The hub depth selects the route nibble of section 6.1. Depths 5 to 7 leave
+no valid nibble, so the router discards every packet from port 0 except
+ITPs. A packet is routed by the depth in force when its header is received
+on port 0, so packets already queued keep their destinations.
+
+A port stays in reset from the CLK_CORE cycle after the write that sets its
+bit of PORT_RESET until the cycle after the write that clears it. Two
+accesses are at least six HCLK cycles apart, so a port is held in reset for
+at least 30 CLK_CORE cycles.
+
+The link up and Gen 2 bits of STATUS show ``pcs_link_up`` and ``pcs_gen2``
+as each port's link layer sees them. The phase error bits are those of
+section 2.2. Bits 24 and 25 copy MB_STATUS bit 0 and MB_TX_SEND bit 0.
+
+DISCARDS counts the router's discards and the merge's discards of section
+6.2, a discarded mailbox response among the latter. Each count stops at
+0xFFFF. A write to STAT_CLEAR clears the counts that its set bits name, and
+the register reads 0.
+
+``ahb_irq`` is high while CTRL bit 8 and MB_STATUS bit 0 are both set. It
+follows them through a CLK_CORE register and a two-flop synchroniser on
+HCLK, so it changes on the second or third HCLK edge after the CLK_CORE
+cycle that follows their change.
+
+7.3 Mailbox
+-----------
+
+A packet that the router sends to the hub is delivered while MB_STATUS bit
+0 is clear and sets that bit with its last beat. MB_RX_DW0..2 then hold its
+DW0, DW1 and DW2, MB_RX_DATA0..15 its payload in link order, and MB_STATUS
+bits 31:16 its data length (0 for a packet without payload). Payload words
+beyond that length, and every MB_RX word while bit 0 is clear, hold stale
+data. A write to MB_POP clears bit 0. A packet for the hub that arrives while
+the bit is set is discarded (section 6.2).
+
+The controller writes a response into MB_TX_DW0..2 and MB_TX_DATA0..15 and
+then writes 1 to MB_TX_SEND bit 0. The bit reads 1 from that write until the
+merge has passed the response's last beat to port 0, or has discarded it
+because port 0 was in reset or its link was down. A write of 1 while it
+reads 1 is ignored. The response is sent as the merge's eighth source
+(section 6.1). It is a data packet when DW0 bits 4:0 hold 0x08 and a header
+packet otherwise. The payload sent has the length in DW1 bits 31:16, but
+never more than 64 bytes, so the controller must not write a longer length.
+The response registers must not be written while MB_TX_SEND bit 0 reads 1,
+because the words sent are then undefined. Port 0's transmitter adds the
+framing, the CRC-16, the CRC-32 and the link control word.
+
+7.4 Requests that meet
+----------------------
+
+Where two requests can meet on one register or resource, the outcome is as
+listed below.
+
+===================================================== ===============================================================
+Requests                                              Outcome
+===================================================== ===============================================================
+MB_POP and a delivery to the mailbox in one cycle     emptied first, then filled by the delivery
+STAT_CLEAR and a counter increment in one cycle       the counter is 0
+CTRL write and a header received on port 0            a header received after the transfer ends uses the new depth,
+                                                      one received during it either depth
+MB_TX_SEND write while bit 0 reads 1                  ignored
+PORT_RESET set while port k forwards or receives      the sequence of section 6.3
+``hresetn`` during a transfer                         a write whose request has already crossed to CLK_CORE may take
+                                                      effect, so its outcome is free
+``rst_n`` during a transfer                           ERROR, and every register is reset
+``div_sync`` and ``rst_n``                            section 2.2
+sources at one merge or router decision               the order of section 6.1
+mailbox response while port 0 is down                 discarded and counted as a merge discard
+===================================================== ===============================================================

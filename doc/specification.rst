@@ -81,7 +81,7 @@ Unit                  Clock            Function
 ``hub_desc_queue``    CLK_D2           header-only, periodic and async queues
 ``hub_rx_readout``    CLK_D2           queue heads shown to the top, header quads of a granted packet
 ``hub_credit``        CLK_D2           credit rule of section 3.2, LCRD requests
-``hub_tx``            CLK_D2           link commands first, header and payload framing, check codes
+``hub_tx``            CLK_D2           link commands first, framing, check codes, link command timeouts
 ``hub_tx_retry``      CLK_D2           four retry headers per class, sequence numbers, partner credits
 ``hub_tx_fifo``       CLK_D2           64-quad transmit FIFO and ``rx_hold``
 ``hub_tx_gearbox``    CLK_D2 to CLK_D4 quads to 64-bit blocks, paced by ``pcs_tx_ready``
@@ -99,7 +99,7 @@ Unit                     Clock    Function
 ``hub_top_clocks``       CLK_CORE reset synchronisers, ``div_sync`` register, HCLK root multiplexer
 ``hub_slice`` (8)        CLK_CORE crossing registers and forward bus stages of one port
 ``hub_ring``             CLK_CORE ring pointers, word packing and SRAM port, two per slice
-``hub_source``           CLK_CORE granted packet read onto the forward bus
+``hub_source``           CLK_CORE granted packet read onto the forward bus, free reports
 ``hub_sink``             CLK_CORE forward bus beats onto a port's ``tx_fwd`` bus
 ``hub_sram_256x64`` (16) CLK_CORE wrapper of ``fakeram_256x64``
 ``hub_merge``            CLK_CORE upstream merge at slice 0, weight sum
@@ -291,8 +291,17 @@ packets that will use them. A third maximum-size packet is credited when the
 top frees the words of the first. Four outstanding credits per class would
 need 512 words per ring. The number of cycles per packet that this allows,
 for maximum-size and for short packets, is measured by the testbench and
-recorded (section 10). The shortage against the four credits that the
+recorded (section 5.8). The shortage against the four credits that the
 requirement counts on is referred to the requirement's owner.
+
+A word counts as free from the cycle in which the top reports it on
+``tx_free_*``. The top reports a payload's words when it has read the last
+of them, or earlier, once so few words are left unread that its read will
+have passed them before any new payload can reach them. That early report
+is made only where the destination is known to drain the payload at a
+bounded rate, and its point is derived in section 5.6. The partition's
+credit rule is the same for both reports, so a credit advertised on an
+early report is counted exactly as any other.
 
 3.3 Downstream routing
 ----------------------
@@ -391,13 +400,41 @@ and the destination ends the payload with DPPABORT.
 3.7 Lost link commands
 ----------------------
 
-The block has no timeout on acknowledges or credits and no request for link
-recovery. A lost LGOOD leaves its header in a retry slot, and a lost LCRD
-leaves the partner a credit short. The next credit letter is then out of order
-and is ignored. The class can therefore stop until the link is retrained or
-the port is reset. Link training and recovery are outside this block. A
-timeout and a recovery request output would change the interface at both
-levels, and that point is open (section 11).
+A link command whose two copies are both spoiled is lost, and its class
+then stops. A lost LGOOD leaves its header in a retry slot, a lost LCRD
+leaves every later letter out of order, and a lost LBAD or LRTY leaves a
+retry that never starts or never ends. Each class of the transmitter
+therefore has two timers, defined in the Lutetium-HUB Interface
+Specification, section 5.7:
+
+- the acknowledge timer runs while the class holds a sent header that has
+  no LGOOD yet, and expires after 1,500 CLK_D2 cycles without an LGOOD
+  that retires a header,
+- the credit timer runs while a header of the class is ready to be sent but
+  the transmitter holds no credit of the class, and expires after 2,500
+  CLK_D2 cycles without an LCRD of the class.
+
+When a timer expires, the partition raises ``pcs_recovery``, and the PCS
+takes the link through recovery. The PCS shows this by lowering
+``pcs_link_up``, which clears the request. Link training and recovery
+themselves are outside this block.
+
+While the link is down, the port behaves as after any link drop
+(section 3.6). Its descriptor queues and the payloads in its slice's rings
+wait. A header already in a receive header slot moves to its queue when its
+payload has ended, and a payload cut by the drop is dropped and counted. A
+packet that the top is forwarding to the port loses its rest, and the
+router and the merge discard new packets for the port and count them.
+
+When ``pcs_link_up`` rises again, both partners start their link layers
+afresh, as after link up. The port expects sequence number 0, numbers its
+own headers from 0 and holds no credit. It advertises again, from letter A
+of each class, every credit that its credit rule allows, counting the
+headers still held in its receive header slots and the ring words still
+reserved. No header is resent. The headers that waited in the retry slots
+are dropped with the link, because a data packet's payload leaves the ring
+as it is sent and cannot be sent again. Their transfers are repeated by the
+protocol layer of the host or the device.
 
 4 Clocks, resets and modes
 ==========================
@@ -425,19 +462,27 @@ only through synchronisers and held data (section 8.3).
 -----------------
 
 Each partition's two-bit phase counter is loaded only by ``div_sync``.
-Neither ``rst_n`` nor a port reset changes it, so the divided clocks run
+Neither ``rst_n`` nor a port reset clears it, so the divided clocks run
 through every reset and keep the phase of the PCS. When ``div_sync`` is
-sampled high at the top's pin on CLK_CORE edge E, CLK_D4 and CLK_D2 next
-rise at edge E+4, as the Lutetium-HUB Interface Specification, section 2.2,
-states. This latency of four CLK_CORE edges is fixed. It includes the top's
-register on the pin and the distribution to the partitions, whose
-``div_sync`` input follows the pin by one CLK_CORE cycle.
+taken on CLK_CORE edge E, CLK_D4 and CLK_D2 next rise at edge E+4, as the
+Lutetium-HUB Interface Specification, section 2.2, states. This latency of
+four CLK_CORE edges is fixed. It includes the top's register on the pin and
+the distribution to the partitions, whose ``div_sync`` input follows the
+pin by one CLK_CORE cycle. A load that disagrees with the running count
+holds both clock enables off until the new phase, so a divided-clock period
+can only lengthen, never shorten below the timed one.
 
-One ``div_sync`` must arrive during power-on reset. A later pulse that
-disagrees with the running phase holds both clock enables off until the new
-phase, so a divided-clock period can only lengthen, never shorten below the
-timed one. The event sets the port's phase error bit (STATUS bits 23:16),
-which stays set until ``rst_n``.
+A pulse is taken only while the partition's ``rst_n`` input is low, that is
+while the chip reset holds every domain, and must come at least eight
+CLK_CORE cycles before that reset ends. A later pulse is ignored. The top
+finds the CLK_D2 edges from ``clk_phase``, one cycle late, and each slice's
+crossing registers, rings and forward bus stages follow that cadence, so a
+phase moved under traffic corrupts payloads at the crossings.
+Ignoring the pulse costs one gate in each partition, and a PCS that has
+moved its own phase is brought back in step by a chip reset with a new
+pulse. An ignored pulse that disagrees with the running count sets the
+port's phase error bit (STATUS bits 23:16), which stays set until
+``rst_n``. A pulse that agrees is ignored without a trace.
 
 4.3 Resets
 ----------
@@ -519,6 +564,9 @@ transmit FIFO                  64 quads, hold above 24 hold round trip
 acknowledge                    14 CLK_D2 cycles        requirement
 crossing                       1 ns                    one CLK_CORE cycle
 static IR drop                 1% partition, 2% top    3% per rail in all
+early free report              22 words left unread    pacing floor, credit path
+acknowledge timeout            1,500 CLK_D2 cycles     longest legal LGOOD wait
+credit timeout                 2,500 CLK_D2 cycles     longest legal LCRD wait
 ============================== ======================= ===========================
 
 5.1 Rings
@@ -592,6 +640,190 @@ halfway between two CLK_D2 edges, which the top finds from ``clk_phase``, so
 its value settles a whole CLK_CORE cycle before the CLK_D2 edge that samples
 it. The split of the 1 ns between the levels is given in section 8.2.
 
+5.6 Early free report
+---------------------
+
+The top may report the words of the payload that it is reading before it
+has read them all, because a new payload written into the same ring needs
+time to reach them. The report is safe when every word still unread is read
+before the new payload's writer arrives at it, which the terms below bound.
+
+======== ========================================================= ==============
+Term     Meaning                                                   Value
+======== ========================================================= ==============
+L        report on ``tx_free_*`` to the first word of a new        20 CLK_D2
+         payload in the ring, at least
+W        new payload written, at most                              one word per
+                                                                   2 CLK_D2
+Q        payload quads read from the ring but not yet taken by     76 quads
+         the destination's PCS, at most
+F        pacing floor of a Gen 2 PCS                               18 blocks in
+                                                                   any 33 CLK_D4
+R        words left unread at the report                           22 words
+======== ========================================================= ==============
+
+L is the sum of the credit path and the new packet's own length. The report
+crosses into the partition and updates the reserved words in 3 CLK_D2
+cycles, the registered credit rule takes 1, the LCRD waits at least 1 in the
+link command queue and takes 2 to leave, and the gearboxes and the receive
+framing take at least 5. The new packet then needs 7 quads of header and
+DPPSTART and 2 payload quads before its first word is written, which gives
+21 cycles with a link partner that answers at once. Q is the transmit FIFO
+with its stages (64 quads, section 5.3), the source slice's read buffer (4),
+the payload queue behind the sorter (4), the transmit register (1) and the
+transmit gearbox (3). A 33-cycle CLK_D4 window at the Gen 2 line rate holds
+ten 128-bit block times, which are 20 blocks of the interface, and at most
+one of them carries a SKP ordered set, so F is 18.
+
+In the worst case the ring holds 128 other words, so the new payload meets
+the first unread word after 128 - R words. Its word that meets unread word
+j is written no earlier than L + 2(128 - R + j) CLK_D2 cycles after the
+report. The reader is never more than Q quads ahead of the destination's
+PCS and never behind it, so word j has been read once the PCS has taken
+Q/2 + j + 1 blocks after the report. Each word is checked against the worst
+take pattern that the floor allows, which the Lutetium-HUB Model Checks run
+cycle by cycle. The floor is counted there in windows of 33 CLK_D4 cycles
+on a fixed grid, which is weaker than any 33 consecutive cycles, because it
+lets the PCS stall 30 blocks in a row across a window edge. The last unread
+word is the tightest case. The new payload reaches it 137 CLK_D4 cycles
+after the report, and by then such a PCS has taken at least 62 blocks,
+against the Q/2 + R = 60 needed. R = 24 is the largest value that holds and
+R = 25 fails, so R = 22 leaves two blocks (8 CLK_D2 cycles at the floor) of
+margin.
+
+The report is made at the read that leaves exactly 22 words unread, when at
+least 40 words have been read by then, so only payloads of 62 words or more
+are reported early. With 40 words read, more than Q quads of the payload
+have left the ring, so the destination's transmitter has already started
+the payload. No link command, retry or earlier packet can then pass in
+front of it, because the link rules place nothing inside a payload. The
+cases are listed below.
+
+=========================================== ================================ ===========================================
+Destination while the payload is read       Words reported                   Reason
+=========================================== ================================ ===========================================
+Gen 2, link up, CTRL bit 9 clear            all, at 22 left                  pacing floor F, as derived above
+Gen 1                                       all, after the last read         the PCS takes one block in four
+CTRL bit 9 set at the start or the report   all, after the last read         a PCS that may stop below the floor
+link drops or port reset after the report   as reported                      the rest is read without hold, faster
+discarded packet                            all, at the grant                nothing is read
+mailbox                                     all, after the last read         at most 8 words
+payload of fewer than 62 words              all, after the last read         22 left and 40 read never hold together
+=========================================== ================================ ===========================================
+
+The destinations are judged when the top starts to read the payload, and
+CTRL bit 9 again at the report. The derivation needs the floor only from
+the report on, and a link that drops or a port that enters reset after the
+report only speeds the read, because the destination drops the packet's
+rest (section 3.6). A PCS must keep the floor for 300 CLK_D2 cycles after
+CTRL bit 9 is written to 1, the longest time that a report made just before
+the write needs. A PCS that can stop taking blocks for longer while it
+reports its link up must run with CTRL bit 9 set.
+
+5.7 Link command timeouts
+-------------------------
+
+The longest legal wait for an LGOOD is that for a header sent just after the
+partner started a maximum-size packet. The partner sends that packet's 265
+quads at the pacing floor (about 440 cycles), then may send up to eight
+queued link commands and a retry of four headers (38 quads, 63 cycles), and
+then answers within its 14 cycles. That sum is about 520 CLK_D2 cycles, and
+the acknowledge timeout of 1,500 cycles leaves about three times as much.
+At Gen 1 the PCS takes one block in four, so a quad takes 4 CLK_D2 cycles.
+The same wait is 1,056 cycles for a 264-quad packet, 152 for the link
+commands and the retry and 14 for the answer, 1,222 in all. The timeout of
+1,500 cycles then leaves 278 cycles (556 ns) for the latencies of both
+PCSs and the header's own transfer at Gen 1, which a Gen 1 PCS pair must
+keep to.
+
+An LBAD does not restart the acknowledge timer. When the LGOOD of an
+accepted header is lost and a later header draws LBAD, the retry resends
+the accepted header, which the partner answers with LBAD again. Only the
+timer, counted from the last LGOOD that retired a header, ends that loop.
+
+An LCRD can legally wait longer, because a receiver advertises a credit only
+when its buffers have room. The credit timeout of 2,500 cycles (5 us) is
+the time in which a partner must return a credit while the hub has a header
+waiting. It covers the forwarding of three maximum-size packets at the
+pacing floor out of a full receive buffer. A partner that holds its credits
+longer, because its own downstream path is stopped, causes a recovery. This
+hub's own merge can hold a port's credits longer than that, when it serves
+ports of larger weight first, so a cascade of two such hubs can recover
+under legal load. That case is open (section 11).
+
+5.8 Throughput
+--------------
+
+The cycles of one 1,024-byte packet in each direction were taken from the
+trace of the workload run (test=workload) at the RTL freeze, which measured
+387 CLK_D2 cycles per downstream packet and 267 per upstream packet. The
+downstream budget below follows one LCRD2 of port 0 from its departure to
+the departure of the LCRD2 that its payload's ring words make possible. It
+is counted at the partition's registers, so the PCS and the link partner
+add their own latencies.
+
+=============================================================== ============ =======
+Event (downstream, port 0)                                      CLK_D2 cycle Step
+=============================================================== ============ =======
+LCRD2 leaves port 0's transmitter                               0            \-
+partner's header accepted, LGOOD requested                      12           12
+first payload quad to the top                                   16           4
+payload end (``rx_pl_end``)                                     272          256
+router's grant, read starts at the top                          278          6
+last word read, ``tx_free`` at the partition                    536          258
+credit rule met, LCRD2 requested                                540          4
+port 0's transmitter finishes its upstream packet               803          263
+LCRD2 leaves                                                    803          0
+=============================================================== ============ =======
+
+Two credits are in flight, so one such loop carries two packets, and the
+wait for the upstream packet in progress sets the rate. That wait was from
+0 to 265 cycles, and the loop closed in 540 cycles plus the wait. The read
+of the payload takes 258 cycles because it follows the destination's
+transmitter, and the freed words then wait for a boundary between port 0's
+upstream packets, since a link command is never sent inside a packet.
+
+Upstream, port 0's transmitter sends each 265-quad packet with no idle quad
+between packets, and between them the link commands of the downstream flow,
+one LGOOD and one LCRD2 of 2 quads each for every downstream packet. With
+both directions loaded at their limit, each direction therefore needs
+265 + 4 = 269 CLK_D2 cycles per 1,024-byte packet, because each partner
+must send the link commands for the other direction's packets. That is the
+floor of the format and the link rules, against the requirement's 264. The
+upstream figure of 267 lies below 269 only because the downstream flow ran
+slower. The early free report of section 5.6 moves the credit decision
+about 44 cycles ahead of the end of the read, to about cycle 496 of the
+budget. That is below two upstream packet times (538 cycles), so the LCRD2
+leaves at the boundary after the next upstream packet, and the downstream
+flow can reach the same floor. The 42 cycles left are what the latencies of
+both PCSs and the link partner's answer may add to the loop. With more, the
+LCRD2 waits for one more upstream packet and the loop carries two packets
+in about 807 cycles. The workload run's PCS and partner add less than
+that, and a run with longer latencies has not been made.
+
+The changes made for throughput are listed below with the figures of the
+workload run.
+
+========= ================================ ======================================= ==== ====
+Attempt   Change                           Cause addressed                         Down Up
+========= ================================ ======================================= ==== ====
+freeze    none                             \-                                      387  267
+1         early free report at 36 left     LCRD2 waited for the read's last word   269  267
+                                           and then for an upstream packet
+1         report at 28 left                ring model failed at 36                 269  267
+1         report at 22 left, floor 18      review finding R16, SKP in the window   269  267
+========= ================================ ======================================= ==== ====
+
+The three rows are one attempt whose margin was cut twice, and all three
+gave the same figures.
+
+With the early free report the downstream flow runs at the floor of 269
+cycles. The upstream figure stays at 267, below the floor, because the
+workload sends 21 packets downstream and 42 upstream, so port 0's
+transmitter sends the downstream flow's link commands only during the
+first half of its run. Both figures are at the floor that the format and the
+link rules set, so no further attempt can reach 264.
+
 6 Floorplan
 ===========
 
@@ -664,16 +896,10 @@ first view is written.
 8.1 Top ports
 -------------
 
-The top's port budgets come from the requirements and are listed below. All
-apply at SS 0.63 V 100 C with 5% OCV, with hold checked at FF too.
-
-============ ======== =========== =============
-Ports        Clock    Input delay Output delay
-============ ======== =========== =============
-``pcs<k>_*`` CLK_D4   1.5 ns      1.5 ns
-``div_sync`` CLK_CORE 0.45 ns     \-
-``ahb_*``    HCLK     2.5 ns      2.5 ns
-============ ======== =========== =============
+The top's port budgets come from the requirements. They are listed, with
+the drivers and loads, in the Lutetium-HUB Interface Specification, section
+3.3, and apply at SS 0.63 V 100 C with 5% OCV, with hold checked at FF too.
+``hresetn`` is timed with the AHB-Lite inputs.
 
 Setup uncertainty is 3% of the capturing period and hold uncertainty 10 ps.
 
@@ -728,7 +954,7 @@ Path                           Exception                     Qualifier          
 multicycle, any clock          none                          \-                            \-
 HCLK to CLK_CORE               1.0 ns maximum, no hold check request toggle, held data     crossing check, test=resets
 CLK_CORE to HCLK               1.0 ns maximum, no hold check acknowledge toggle, held data crossing check, test=mailbox
-``rst_n``, ``hresetn`` to core 1.0 ns maximum, no hold check release through two flops     test=resets
+``rst_n`` to its synchronisers 1.0 ns maximum, no hold check release through two flops     crossing check, test=resets
 ============================== ============================= ============================= ============================
 
 A register access crosses from HCLK to CLK_CORE as a request toggle through
@@ -738,9 +964,10 @@ toggle with the read data held. Each crossing is bounded by
 These bounds lie between two asynchronous clocks and are not multicycle
 paths inside one clock. A reset pin asserts its synchroniser's flops
 asynchronously, and the release is retimed by the synchroniser's two flops.
-The AHB-Lite slave takes ``hresetn`` as a synchronous reset, because
-AHB-Lite releases it on an HCLK edge, and the same 1.0 ns bound covers that
-path. An exception added
+``hresetn`` has no exception. It is timed as an AHB-Lite input on HCLK,
+with setup and hold, and the slave takes it as a synchronous reset. Its copy
+on an HCLK register clears the CLK_CORE synchroniser of the register
+handshake under the HCLK to CLK_CORE bound. An exception added
 later goes into this table with the RTL enable that qualifies it and a
 testbench assertion.
 
@@ -892,6 +1119,9 @@ block. This is checked at the first IR run of the top.
 10 Verification
 ===============
 
+10.1 Testbench
+--------------
+
 The self-checking testbench drives all eight PCS interfaces with link
 partner models, the AHB-Lite port with a master, and checks every forwarded
 packet against a scoreboard. Its runs and what each covers are listed below.
@@ -903,16 +1133,22 @@ test=workload sustained 1,024-byte traffic both ways, FIGURE lines, activity for
 test=short    short packets back to back, the 14-cycle acknowledge by assertion
 test=errors   bad CRC-16, CRC-32, framing symbol and link command copy, retry, counters,
               aborted payload behind a bad length, link command starts with one and two
-              bad bytes, ordered sets inside payloads
-test=resets   ``rst_n``, ``hresetn`` and a port reset alone in mid-traffic, an access after each
-test=routing  route nibble at two depths, ITP copies, TP ahead of a periodic data packet,
+              bad bytes, ordered sets inside payloads, an LGOOD and an LCRD lost with both
+              copies spoiled, acknowledge and credit timeouts of both classes, recovery
+              answered and unanswered, packets that wait through a recovery
+test=resets   ``rst_n``, ``hresetn`` and a port reset alone in mid-traffic, an access in the
+              first cycle after each, ``hresetn`` cutting a write and after a response
+test=routing  route nibble at five depths, ITP copies, TP ahead of a periodic data packet,
               destination link lost in mid-packet
 test=weights  weight sums of seven sources, four maximum-size packets behind a blocked merge
-test=gen1     Gen 1 device through sequence wrap, mixed payloads with one ring nearly full
+test=gen1     Gen 1 device through sequence wrap, mixed payloads with one ring nearly full,
+              both timeouts of the one class
 test=rings    ring wrap, discarded payloads, port reset with an unread packet in the ring,
               link dropped between the start marker and the first payload quad
-test=phase    late ``div_sync`` pulses, ``rst_n`` alone with the PCS phase kept
-test=pacing   line-rate pacing on port 0 and a downstream port, no quad lost or repeated
+test=phase    late ``div_sync`` pulses in mid-traffic at each offset from a CLK_D4 edge, a new
+              phase taken during ``rst_n`` up to the edge R, a pulse at R+1, ``rst_n`` alone
+test=pacing   pacing at the floor with the early free report on, stop and go with it off,
+              no quad lost or repeated
 test=mailbox  delivery, mailbox full, payload over 64 bytes, responses, interrupt
 test=discards each discard case of section 3.6 with traffic queued behind it
 ============= ==================================================================================
@@ -925,10 +1161,148 @@ under the credit rule of section 3.2.
 The reference model (``model/hub_reference.py``) holds the routing, ITP
 copies, merge order, weight sums, credit rule and discards at packet level,
 and its tests (``tests/test_reference.py``) run the cases of sections 3 and
-4.3. The link protocol's sequence, retry and credit rules are model-checked
-as the Lutetium-HUB Model Checks describe. A scan shift simulation flushes
-every chain, and a short four-state simulation shows no control output
-unknown after reset.
+4.3, the early free report and the link command timeouts included. The
+link protocol's sequence, retry and credit rules and the early free report
+are model-checked as the Lutetium-HUB Model Checks describe. A scan shift
+simulation flushes every chain, and a short four-state simulation shows no
+control output unknown after reset.
+
+10.2 Checks in every run
+------------------------
+
+Besides the scoreboard, every run makes the checks below at the ports.
+
+Ring content. The testbench keeps each ring's payloads in the order in
+which their partner sent them, and bounds the ring's content from below.
+It counts the words of payloads whose headers had their LGOOD, from quads
+sent at least 40 CLK_D2 cycles earlier, less the words seen at the
+destination and up to 48 words more per destination that the top may have
+read ahead of the PCS. That allowance covers Q of section 5.6 (76 quads).
+A bound above 256 words fails the run. An overrun smaller than the
+allowance is not seen there, but it corrupts a payload that the scoreboard
+checks.
+
+Recovery requests. A request that no test expects fails the run, and every
+request must fall within three CLK_D4 cycles after ``pcs_link_up`` falls. A
+link partner that holds port 0 back past a timeout leaves its request
+unanswered, so the link runs on. CTRL bit 9 is set while any PCS takes
+fewer blocks than the pacing floor.
+
+Transmit phase. Every change of a transmit block follows a CLK_D4 edge of
+the phase that the testbench derives from ``div_sync`` and ``rst_n``, at
+least four CLK_CORE cycles after the one before.
+
+10.3 Mutant survivors
+---------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic at each level. The table below lists those that no run
+catches, numbered as the check draws them (top at commit 9d8ad33, partition
+at 2466a4f), and why no sequence at the ports tells each from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 30 56
+
+   * - Level
+     - No.
+     - Place and change
+     - Why the ports cannot show it
+   * - top
+     - 2
+     - ``hub_rx_framing``, ``payload_empty``: bit 7 of the quad count stuck
+       at 0
+     - A payload of exactly 128 quads also raises ``rx_pl_first`` at its
+       DPPSTART, one or two cycles before its first quad. The ring then
+       opens the payload at its write pointer, which is where the first
+       quad opens it again, and a link drop in between rewinds to that same
+       pointer. Pointers, SRAM words and ports stay the same.
+   * - top
+     - 16
+     - ``hub_port_clocks``, ``skip_pending``: cleared when the next phase is
+       1 instead of 3
+     - The flag acts only in a cycle whose next phase is 3. The mutant
+       clears it two CLK_CORE cycles later, and no cycle in between has a
+       next phase of 3. A ``div_sync`` load in between sets the flag anew in
+       both.
+   * - top
+     - 20
+     - ``hub_ring``, ``write_data`` bit 58 of slice 4 inverted at the
+       register output
+     - The inverted bit feeds back through the register's hold path, so
+       it is wrong in the cycle after a load and right in the next. The SRAM
+       takes the word exactly two edges after the load, because a write
+       never waits for a read, and so always stores the right value.
+   * - top
+     - 93, 103
+     - ``hub_source``: the grant timeout never counts (93), or never
+       starts because ``grant_sent`` stays clear (103)
+     - The timeout ends a packet whose partition does not answer its grant
+       within 15 CLK_CORE cycles. A partition answers every grant within
+       two CLK_D2 cycles (Lutetium-HUB Interface Specification, section 4.4) unless it
+       is in reset, and slice k and partition k enter and leave a port
+       reset together (section 4.3). A grant could be missed only if the
+       divided-clock phase moved under traffic, which the ``div_sync`` rule
+       of section 4.2 rules out.
+   * - top
+     - 104
+     - ``hub_tx``, ``discard``: never cleared once set
+     - The flag is set only when a payload runs dry before its end or
+       outgrows its header's length. The transmitter starts a data packet
+       header only when the payload's end or 16 of its quads are buffered,
+       and the forward stream refills at two quads a cycle against one
+       sent. Every source sends exactly the quads of the length in the
+       header it sends, or ends a cut packet early with an abort quad. A
+       sweep of port 0 resets in single cycles across the start of a
+       payload for port 5, run once with a probe and not kept, never set
+       the flag.
+   * - partition
+     - 7
+     - ``hub_rx_readout``: ``rx_head_valid``, ``rx_head_weight`` and
+       ``rx_head_dest`` not cleared by the CLK_D2 reset
+     - The heads keep their values for the first CLK_D2 cycle of a reset,
+       after which the cleared queues show none. The slice drops the heads'
+       valid bits while its port is in reset, and a chip reset holds the
+       whole top. The merge's weight sum may still count
+       the port if a decision falls in that cycle, a cycle that the
+       specification leaves open.
+   * - partition
+     - 8
+     - ``hub_rx_payload``: the quad stage not cleared when the link drops
+     - A link drop at a payload's first quad then leaves ``rx_pl_first``
+       one cycle after the payload's end, with no quad. The ring opens an
+       empty payload at its write pointer, where the next payload's first
+       quad opens it again, and ``rx_pl_valid`` stays gated by the link.
+   * - partition
+     - 24
+     - ``hub_desc_queue``: the header-only queue written when full
+     - The credit rule advertises a type 1 credit only with a header-only
+       entry free for it, and a header that arrives with no credit is
+       dropped before the queue (Lutetium-HUB Interface Specification,
+       section 5.6). The errors run sends such headers at a full queue.
+   * - partition
+     - 92
+     - ``hub_tx_gearbox``, ``link_seen`` stuck at 1
+     - The flag holds the quad pairing off for the first CLK_D4 cycle after
+       the link comes up. The first item after link up is an LCRD, which
+       passes the registered credit rule and the link command queue and
+       reached the gearbox at least 4 CLK_D2 cycles after the link came up
+       in every run, so no quad falls into that cycle.
+
+10.4 Listed misses
+------------------
+
+The check below fails on the RTL as it stands, because the RTL lacks a
+behaviour that the specification states. It stays in its run until the RTL
+has it.
+
+============= ================================================ ===============================
+Run           Specified and checked                            RTL
+============= ================================================ ===============================
+test=errors   a payload cut by a link drop after its header's  dropped and its words freed,
+              LGOOD is counted in ``payload_errors``           not counted
+              (Lutetium-HUB Interface Specification, 5.7)
+============= ================================================ ===============================
 
 11 Open points
 ==============
@@ -938,8 +1312,22 @@ The points below are still open.
 ============================================== ============================================= =========================
 Point                                          Status                                        Measured or checked by
 ============================================== ============================================= =========================
-1,024-byte packet takes 265 quads against 264  referred to the requirement's owner           test=workload
+1,024-byte packet takes 269 cycles, not 264    referred to the requirement's owner           test=workload
 two outstanding credits per class, not four    referred to the requirement's owner           test=workload, test=short
-no timeout or recovery for a lost link command needs an interface change at both levels      \-
+early free report relies on the pacing floor   stated for the PCS, CTRL bit 9 turns it off   ring model, test=pacing
 partition power in the top's IR run            tool default, checked at the first top IR run IR check of the top
+link layer restarts from 0 after recovery      needs a PCS input that tells training apart   \-
+merge holds credits past the credit timeout    needs a bound on a destination's hold         \-
 ============================================== ============================================= =========================
+
+After recovery the link layer starts afresh (section 3.7), while a USB 3.1
+partner keeps its sequence numbers through recovery and advertises the last
+header it accepted. Keeping them here needs the PCS to show whether the link
+was trained anew or only recovered, which its interface does not carry.
+The merge and a destination that stops returning credits can each hold a
+port's credits, or port 0's ring, for longer than the 2,500 cycles within
+which the credit timer expects a partner to answer (section 5.7).
+
+The 269 cycles are the 265 quads of the format and the 4 quads of link
+commands that each partner sends for every packet of the other direction
+(section 5.8).

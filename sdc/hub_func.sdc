@@ -72,7 +72,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Drivers and loads
 # --------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5  [get_ports pcs*_tx_*]
+set_load 5  [get_ports {pcs*_tx_* pcs*_recovery}]
 set_load 10 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq scan_out*}]
 
 # ==========================================================================
@@ -116,7 +116,7 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 # Flat timing of the whole hierarchy sees the partitions' registers, so
 # there the PCS ports count from their mean arrival directly.
 set pcs_inputs  [get_ports {pcs*_rx_* pcs*_tx_ready pcs*_link_up pcs*_gen2}]
-set pcs_outputs [get_ports {pcs*_tx_data* pcs*_tx_valid pcs*_tx_start pcs*_tx_type}]
+set pcs_outputs [get_ports {pcs*_tx_data* pcs*_tx_valid pcs*_tx_start pcs*_tx_type pcs*_recovery}]
 if {[info exists ::flat_hierarchy] && $::flat_hierarchy} {
   set pcs_clock [at_mean_arrival CLK_D4]
   set_input_delay  {*}$pcs_clock -max 1500 $pcs_inputs
@@ -127,7 +127,7 @@ if {[info exists ::flat_hierarchy] && $::flat_hierarchy} {
   foreach port $ports {
     set pcs_clock   [list -clock CLK_D4 -reference_pin [get_pins u_port$port/clk_d4]]
     set pcs_inputs  [get_ports "pcs${port}_rx_* pcs${port}_tx_ready pcs${port}_link_up pcs${port}_gen2"]
-    set pcs_outputs [get_ports "pcs${port}_tx_data* pcs${port}_tx_valid pcs${port}_tx_start pcs${port}_tx_type"]
+    set pcs_outputs [get_ports "pcs${port}_tx_data* pcs${port}_tx_valid pcs${port}_tx_start pcs${port}_tx_type pcs${port}_recovery"]
     set_input_delay  {*}$pcs_clock -max [expr {1500 + $pcs_insertion}] $pcs_inputs
     set_input_delay  {*}$pcs_clock -min 0                                $pcs_inputs
     set_output_delay {*}$pcs_clock -max 1500                             $pcs_outputs
@@ -149,8 +149,10 @@ set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
 # --------------------------------------------------------------------------
 # AHB-Lite (HCLK)
 # --------------------------------------------------------------------------
+# hresetn is released on an HCLK edge and the slave takes it as a
+# synchronous reset, so it is timed with the other inputs.
 set ahb_clock [at_mean_arrival HCLK]
-set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_inputs  [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq}]
 set_input_delay  {*}$ahb_clock -max 2500 $ahb_inputs
 set_input_delay  {*}$ahb_clock -min 0    $ahb_inputs
@@ -160,14 +162,11 @@ set_output_delay {*}$ahb_clock -min 0    $ahb_outputs
 # --------------------------------------------------------------------------
 # Resets
 # --------------------------------------------------------------------------
-# rst_n and hresetn assert asynchronously into their synchronisers. They
-# are bounded like the HCLK crossings below and have no hold check. The
-# AHB-Lite slave takes hresetn as a synchronous reset, since AHB-Lite
-# releases it on an HCLK edge, and the 1 ns bound covers that path too.
+# rst_n asserts asynchronously and reaches only reset synchronisers, so it
+# is bounded like the HCLK crossings below and has no hold check.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ahb_clock  0 [get_ports hresetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # ==========================================================================
 # HCLK crossings

@@ -34,6 +34,9 @@ package hub_link_pkg;
     int          unit_end_sequence[$];
     bit          unit_start_mark[$];
     bit          unit_header_start[$];
+    hub_packet   unit_payload[$];
+    bit          unit_payload_end[$];
+    hub_packet   open_payloads[$];
     logic [10:0] command_queue[$];
     int          command_class[$];
     hub_packet   held_packets[$];
@@ -93,6 +96,10 @@ package hub_link_pkg;
     logic        pcs_tx_ready;
     logic        pcs_link_up;
     logic        pcs_gen2;
+    logic        pcs_recovery;
+    bit          recovery_level;
+    int          recovery_countdown;
+    int          link_down_ticks;
 
     function new(input int port_number);
       tick              = 0;
@@ -134,6 +141,10 @@ package hub_link_pkg;
       pcs_tx_ready      = 0;
       pcs_link_up       = 0;
       pcs_gen2          = 1;
+      pcs_recovery      = 0;
+      recovery_level    = 0;
+      recovery_countdown = 0;
+      link_down_ticks   = 0;
       port              = port_number;
       control           = hub_tb_pkg::control(port_number);
     endfunction
@@ -156,6 +167,15 @@ package hub_link_pkg;
       unit_end_sequence.push_back(end_sequence);
       unit_start_mark.push_back(start_mark);
       unit_header_start.push_back(header_start);
+      unit_payload.push_back(null);
+      unit_payload_end.push_back(0);
+    endfunction
+
+    // A payload quad, or with payload_end the quad that ends the payload
+    function void push_payload_quad(input logic [31:0] quad, input hub_packet packet, input bit payload_end);
+      push_quad(quad, -1, 0, 0);
+      unit_payload[$]     = payload_end ? null : packet;
+      unit_payload_end[$] = payload_end;
     endfunction
 
     function void queue_credit(input int credit_class);
@@ -202,6 +222,15 @@ package hub_link_pkg;
       unit_end_sequence.delete();
       unit_start_mark.delete();
       unit_header_start.delete();
+      unit_payload.delete();
+      unit_payload_end.delete();
+
+      // A payload cut by the link loss is dropped and rewound in its ring
+      foreach (open_payloads[i]) begin
+        open_payloads[i].cut = 1;
+        board_handle.set_fate(open_payloads[i].tag, FATE_MAYBE);
+      end
+      open_payloads.delete();
       command_queue.delete();
       command_class.delete();
       held_packets.delete();
@@ -298,15 +327,17 @@ package hub_link_pkg;
       dpp_start = DPPSTART;
       if (packet.inject == INJECT_PAYLOAD_FRAMING)
         dpp_start[23:16] = 8'h00;
+      rings().add(packet);
+      open_payloads.push_back(packet);
       push_quad(dpp_start, -1, 0, 0);
       foreach (packet.data[i])
-        push_quad(packet.data[i], -1, 0, 0);
+        push_payload_quad(packet.data[i], packet, 0);
       check = crc32_quads(packet.data);
       if (packet.inject == INJECT_CRC32)
         check[17] = ~check[17];
       push_quad(check, -1, 0, 0);
       end_set = packet.inject == INJECT_ABORT ? DPPABORT : DPPEND;
-      push_quad(end_set, -1, 0, 0);
+      push_payload_quad(end_set, packet, 1);
     endfunction
 
     function void start_unit();
@@ -336,6 +367,17 @@ package hub_link_pkg;
         copy    = word;
         if (control.bad_copy_next_command) begin
           control.bad_copy_next_command = 0;
+          copy[12] = ~copy[12];
+        end
+
+        // Both copies spoiled, so the hub loses the command
+        if (command[10:7] == COMMAND_LGOOD && control.spoil_lgoods > 0
+            || (command[10:7] == COMMAND_LCRD1 || command[10:7] == COMMAND_LCRD2) && control.spoil_credits > 0) begin
+          if (command[10:7] == COMMAND_LGOOD)
+            control.spoil_lgoods--;
+          else
+            control.spoil_credits--;
+          word[12] = ~word[12];
           copy[12] = ~copy[12];
         end
         push_quad(LCSTART, -1, 0, 0);
@@ -395,6 +437,7 @@ package hub_link_pkg;
     function logic [31:0] next_quad(input longint slot);
       logic [31:0] quad;
       int          end_sequence;
+      hub_packet   payload;
       if (unit_quads.size() == 0)
         start_unit();
       if (unit_quads.size() == 0)
@@ -406,6 +449,11 @@ package hub_link_pkg;
       if (unit_header_start.pop_front()) begin
         control.sent_header_slots.push_back(slot);
       end
+      payload = unit_payload.pop_front();
+      if (payload != null)
+        payload.quad_slots.push_back(slot);
+      if (unit_payload_end.pop_front())
+        void'(open_payloads.pop_front());
       if (end_sequence >= 0)
         foreach (held_sequence[i])
           if (held_sequence[i] == end_sequence && held_end_slot[i] < 0) begin
@@ -440,6 +488,7 @@ package hub_link_pkg;
                          port, sequence_number, latency));
       end
       lgood_count[class_of(held_packets[0].dw0, held_packets[0].dw1)]++;
+      held_packets[0].accepted = 1;
       void'(held_packets.pop_front());
       void'(held_sequence.pop_front());
       void'(held_end_slot.pop_front());
@@ -651,6 +700,7 @@ package hub_link_pkg;
             command_slot  = slot;
           end
           else if (quad == HPSTART || quad == DPHSTART) begin
+            control.header_start_slots.push_back(slot);
             disturb_windows(slot);
             receive_state     = RX_HEADER;
             header_count      = 0;
@@ -695,6 +745,8 @@ package hub_link_pkg;
         end
         RX_DATA: begin
           payload_quads.push_back(quad);
+          if (board().packets.exists(header_quads[2]))
+            board().packets[header_quads[2]].quads_out++;
           if (payload_quads.size() == payload_needed)
             receive_state = RX_CRC;
         end
@@ -742,6 +794,14 @@ package hub_link_pkg;
           return (tick % 96) < 48;
         4:
           return 0;
+        5: begin
+          ready_accumulator += 18;
+          if (ready_accumulator >= 33) begin
+            ready_accumulator -= 33;
+            return 1;
+          end
+          return 0;
+        end
         default:
           return 1;
       endcase
@@ -757,6 +817,30 @@ package hub_link_pkg;
       tick++;
       slot         = 2 * tick;
       ready        = ready_now();
+
+      // Recovery request, answered by a link drop. The request must fall
+      // once the hub has sampled the link down.
+      if (pcs_recovery === 1'b1 && !recovery_level) begin
+        control.recovery_requests++;
+        control.recovery_slot = slot;
+        if (!control.recovery_allowed)
+          fail($sformatf("port %0d: pcs_recovery rose with no timeout due", port));
+        if (control.answer_recovery && control.link_up) begin
+          control.link_up    = 0;
+          recovery_countdown = control.recovery_ticks;
+        end
+      end
+      if (pcs_recovery === 1'b1 && link_down_ticks > 3)
+        fail($sformatf("port %0d: pcs_recovery still high %0d CLK_D4 cycles after pcs_link_up fell", port,
+                       link_down_ticks));
+      recovery_level  = pcs_recovery === 1'b1;
+      link_down_ticks = pcs_link_up ? 0 : link_down_ticks + 1;
+      if (recovery_countdown > 0) begin
+        recovery_countdown--;
+        if (recovery_countdown == 0)
+          control.link_up = 1;
+      end
+
       pcs_gen2     = control.gen2;
       pcs_link_up  = control.link_up;
       pcs_tx_ready = ready;
@@ -782,8 +866,6 @@ package hub_link_pkg;
       if (ready) begin
         if (!pcs_tx_type)
           fail($sformatf("port %0d: hub offered an ordered-set block", port));
-        if (phase_transition)
-          tx_start_known = 0;
         if (tx_start_known && pcs_tx_start != tx_start_expected)
           fail($sformatf("port %0d: pcs_tx_start %0d, expected %0d", port, pcs_tx_start, tx_start_expected));
         tx_start_expected = !pcs_tx_start;

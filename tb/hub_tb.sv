@@ -14,7 +14,8 @@
   .pcs``k``_tx_type  (pcs_tx_type[k]),  \
   .pcs``k``_tx_ready (pcs_tx_ready[k]), \
   .pcs``k``_link_up  (pcs_link_up[k]),  \
-  .pcs``k``_gen2     (pcs_gen2[k]),
+  .pcs``k``_gen2     (pcs_gen2[k]),     \
+  .pcs``k``_recovery (pcs_recovery[k]),
 
 module hub_tb;
 
@@ -55,20 +56,49 @@ module hub_tb;
     forever #2.5 hclk = ~hclk;
   end
 
-  // CLK_D4 rises four CLK_CORE edges after a sampled div_sync, then every
-  // four. The partners step on the falling edge before each rising one.
+  // CLK_D4 rises four CLK_CORE edges after a div_sync sampled at edge E,
+  // then every four, when the CLK_CORE domain is still in reset at E+1,
+  // that is up to the second edge that samples rst_n high. A later pulse
+  // changes nothing, and one that falls off a CLK_D4 edge counts as
+  // disagreeing. The partners step on the falling edge before each rising
+  // CLK_D4 edge.
+  int          high_edges;
+  bit          pulse_sampled;
+  bit          pulse_agrees;
+  int          pulses_taken;
+  int          pulses_ignored;
+  int          pulses_disagreeing;
+
   initial begin
-    edges_to_d4  = 1;
-    d4_next      = 0;
-    d4_edge_last = 0;
-    core_cycle   = 0;
+    edges_to_d4        = 1;
+    d4_next            = 0;
+    d4_edge_last       = 0;
+    core_cycle         = 0;
+    high_edges         = 0;
+    pulse_sampled      = 0;
+    pulse_agrees       = 0;
+    pulses_taken       = 0;
+    pulses_ignored     = 0;
+    pulses_disagreeing = 0;
   end
 
   always @(posedge clk_core) begin
+    bit taken;
     core_cycle++;
     d4_edge_last = edges_to_d4 == 1;
-    if (div_sync)
-      edges_to_d4 = 4;
+    high_edges   = rst_n ? high_edges + 1 : 0;
+    taken        = pulse_sampled && high_edges <= 2;
+    if (taken)
+      pulses_taken++;
+    else if (pulse_sampled) begin
+      pulses_ignored++;
+      if (!pulse_agrees)
+        pulses_disagreeing++;
+    end
+    pulse_sampled = div_sync;
+    pulse_agrees  = d4_edge_last;
+    if (taken)
+      edges_to_d4 = 3;
     else if (edges_to_d4 == 1)
       edges_to_d4 = 4;
     else
@@ -91,6 +121,7 @@ module hub_tb;
   logic        pcs_tx_ready [8];
   logic        pcs_link_up  [8];
   logic        pcs_gen2     [8];
+  logic        pcs_recovery [8];
 
   logic        ahb_hsel;
   logic [11:0] ahb_haddr;
@@ -150,7 +181,8 @@ module hub_tb;
       .pcs_tx_type  (pcs_tx_type[k]),
       .pcs_tx_ready (pcs_tx_ready[k]),
       .pcs_link_up  (pcs_link_up[k]),
-      .pcs_gen2     (pcs_gen2[k])
+      .pcs_gen2     (pcs_gen2[k]),
+      .pcs_recovery (pcs_recovery[k])
     );
   end
 
@@ -173,27 +205,15 @@ module hub_tb;
 
   // Every change of a transmit block must follow a CLK_D4 rising edge of
   // the specified phase, and no two such edges may be closer than four
-  // CLK_CORE cycles. After a late div_sync sampled at edge E, an edge of
-  // the old phase may already be committed before E+4. The new phase then
-  // starts at E+8, else at E+4.
+  // CLK_CORE cycles
   bit          phase_watch;
-  longint      late_pulse;
-  longint      old_edge;
-  logic [7:0]  old_edge_seen;
-  logic [7:0]  new_edge_seen;
-  logic [7:0]  late_edge_seen;
   logic [65:0] tx_sample     [8];
   longint      tx_last_edge  [8];
   int          phase_edges;
 
   initial begin
-    phase_watch    = 0;
-    late_pulse     = -100;
-    old_edge       = -100;
-    old_edge_seen  = '0;
-    new_edge_seen  = '0;
-    late_edge_seen = '0;
-    phase_edges    = 0;
+    phase_watch = 0;
+    phase_edges = 0;
     for (int k = 0; k < 8; k++) begin
       tx_sample[k]    = '0;
       tx_last_edge[k] = 0;
@@ -206,20 +226,7 @@ module hub_tb;
       sample = {pcs_tx_valid[k], pcs_tx_start[k], pcs_tx_data[k]};
       if (phase_watch && sample != tx_sample[k]) begin
         phase_edges++;
-        if (core_cycle > late_pulse && core_cycle <= late_pulse + 8) begin
-          if (core_cycle == old_edge)
-            old_edge_seen[k] = 1;
-          else if (core_cycle == late_pulse + 4)
-            new_edge_seen[k] = 1;
-          else if (core_cycle == late_pulse + 8)
-            late_edge_seen[k] = 1;
-          else
-            fail($sformatf("port %0d: pcs_tx changed at CLK_CORE cycle %0d, %0d after a late div_sync", k,
-                           core_cycle, core_cycle - late_pulse));
-          if (k == 0)
-            $display("phase: port 0 transmit block changed at CLK_CORE cycle %0d", core_cycle);
-        end
-        else if (!d4_edge_last)
+        if (!d4_edge_last)
           fail($sformatf("port %0d: pcs_tx changed at CLK_CORE cycle %0d, off the CLK_D4 phase", k, core_cycle));
         if (tx_last_edge[k] != 0 && core_cycle - tx_last_edge[k] < 4)
           fail($sformatf("port %0d: pcs_tx changed %0d CLK_CORE cycles after its previous change", k,
@@ -227,17 +234,6 @@ module hub_tb;
         tx_last_edge[k] = core_cycle;
       end
       tx_sample[k] = sample;
-
-      // First edge of the new phase
-      if (phase_watch && core_cycle == late_pulse + 9) begin
-        if (old_edge_seen[k] && (new_edge_seen[k] || !late_edge_seen[k]))
-          fail($sformatf("port %0d: after an edge of the old phase the new phase did not start at E+8", k));
-        if (!old_edge_seen[k] && !new_edge_seen[k])
-          fail($sformatf("port %0d: the new phase did not start at E+4 after a late div_sync", k));
-        old_edge_seen[k]  = 0;
-        new_edge_seen[k]  = 0;
-        late_edge_seen[k] = 0;
-      end
     end
 
   // ------------------------------------------------------------------------
@@ -249,6 +245,8 @@ module hub_tb;
   int          depth;
   logic [7:0]  in_reset;
   bit          mailbox_full;
+  logic [31:0] ctrl_value;
+  logic [7:0]  below_floor;
 
   initial begin
     rst_n        = 0;
@@ -257,9 +255,32 @@ module hub_tb;
     depth        = 0;
     in_reset     = '0;
     mailbox_full = 0;
+    ctrl_value   = '0;
+    below_floor  = '0;
     for (int k = 0; k < 8; k++)
       link[k] = control(k);
     scoreboard = board();
+  end
+
+  // ------------------------------------------------------------------------
+  // Ring overrun watch
+  // ------------------------------------------------------------------------
+
+  // A reset clears the rings of the ports it covers. The watch runs in
+  // every test, once in four CLK_D4 cycles, on the partners' time base.
+  longint d4_ticks = 0;
+
+  always @(negedge clk_core) begin
+    if (!rst_n)
+      ctrl_value = '0;
+    for (int k = 0; k < 8; k++)
+      if (!rst_n || in_reset[k])
+        rings().clear(k);
+    if (d4_next) begin
+      d4_ticks++;
+      if (pcs_armed && d4_ticks % 4 == 0)
+        rings().check(2 * d4_ticks);
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -321,6 +342,48 @@ module hub_tb;
     task discards_expect(input string what);
       reg_expect(REG_DISCARDS, {16'(scoreboard.expected_merge_discards), 16'(scoreboard.expected_router_discards)},
                  32'hFFFFFFFF, what);
+    endtask
+
+    // CTRL bit 9 turns the early free report off. It is set while any PCS
+    // takes fewer blocks than the pacing floor, and the floor is kept for
+    // FLOOR_AFTER_OFF CLK_D2 cycles after it is set, as the early report
+    // requires.
+    task ctrl_write(input logic [31:0] value);
+      ctrl_value = value & ~32'h0000_0200;
+      reg_write(REG_CTRL, ctrl_value | (below_floor != 0 ? 32'h0000_0200 : 32'h0));
+    endtask
+
+    // Patterns 2, 3 and 4 fall below the floor, 1 and 5 keep it
+    task pace(input int port, input int pattern);
+      logic [7:0] was_below;
+      was_below = below_floor;
+      below_floor[port] = pattern >= 2 && pattern <= 4;
+      if (below_floor != 0 && was_below == 0) begin
+        ctrl_write(ctrl_value);
+        cycles(2 * FLOOR_AFTER_OFF);
+      end
+      link[port].ready_pattern = pattern;
+      if (below_floor == 0 && was_below != 0)
+        ctrl_write(ctrl_value);
+    endtask
+
+    // hresetn low for three HCLK cycles, then a read of CTRL whose address
+    // phase is in the first cycle after the release, and one of ID
+    task hresetn_then_read(input logic [31:0] ctrl_before, input logic [31:0] ctrl_after, input string what);
+      logic [31:0] value;
+      bit          error;
+      @(posedge hclk);
+      #1;
+      hresetn = 0;
+      repeat (3)
+        @(posedge hclk);
+      #1;
+      hresetn = 1;
+      reg_access(0, REG_CTRL, '0, 3'd2, value, error);
+      if (error || (value != ctrl_before && value != ctrl_after))
+        fail($sformatf("%s: read of CTRL in the first cycle after hresetn gave %0s with %h", what,
+                       error ? "ERROR" : "OKAY", value));
+      reg_expect(REG_ID, HUB_ID, 32'hFFFFFFFF, $sformatf("%s: ID", what));
     endtask
 
     task set_port_reset(input logic [7:0] ports);
@@ -566,10 +629,19 @@ module hub_tb;
       end
     endfunction
 
+    // A partner that holds port 0 back longer than a timeout causes a
+    // recovery request. Port 0's partner leaves it unanswered, so its link
+    // runs on as before.
+    function void hold_port0_recovery();
+      link[0].recovery_allowed = 1;
+      link[0].answer_recovery  = 0;
+    endfunction
+
     // Port 0's partner stops returning credits and the hub spends those it
     // holds. A maximum-size packet from port 1 then fills port 0's transmit
     // FIFO, so the merge stalls in it and reads no other slice.
     task block_port0();
+      hold_port0_recovery();
       link[0].withhold = 1;
       for (int i = 0; i < 4; i++) begin
         send_new(1, TYPE_DP, 8, 0, XFER_BULK);
@@ -586,7 +658,8 @@ module hub_tb;
     // transmit FIFO and the merge stops granting. The async state of the
     // merge is left as it was.
     task stall_port0(input int port);
-      link[0].ready_pattern = 4;
+      hold_port0_recovery();
+      pace(0, 4);
       send_new(port, TYPE_DP, 128, 0, XFER_INTERRUPT);
       wait_idle(4000, "stalling port 0");
       cycles(200);
@@ -825,7 +898,7 @@ module hub_tb;
         cycles(20);
         waited += 20;
       end
-      link[0].ready_pattern = 0;
+      pace(0, 0);
       drain(20000, "link command backlog");
       $display("errors: port 5 received %0d LGOODs in one run of link commands", link[5].max_lgood_run);
       if (link[5].max_lgood_run < 10)
@@ -941,6 +1014,307 @@ module hub_tb;
                        value[23:16], 2 * left_after, 2 * left_before));
       if ({value[31:24], value[15:0]} != 0)
         fail($sformatf("clear during errors: port 2 error counters %h", value));
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Lost link commands, timeouts and recovery
+    // ----------------------------------------------------------------------
+
+    // Waits for the port's next recovery request and gives the partner slot
+    // in which it was seen, or -1 when none came
+    task await_recovery(input int port, input int requests_before, input int limit, output longint slot);
+      int waited;
+      waited = 0;
+      while (link[port].recovery_requests == requests_before && waited < limit) begin
+        cycles(4);
+        waited += 4;
+      end
+      slot = link[port].recovery_requests == requests_before ? -1 : link[port].recovery_slot;
+    endtask
+
+    // Partner slot of the first header received since the given count
+    function longint header_slot(input int port, input int count);
+      if (link[port].header_start_slots.size() > count)
+        return link[port].header_start_slots[count];
+      return -1;
+    endfunction
+
+    function longint since(input longint first, input longint last);
+      return first < 0 || last < 0 ? -1 : last - first;
+    endfunction
+
+    function void timeout_expect(input int port, input longint elapsed, input int timeout, input int late,
+                                 input string what);
+      $display("recovery: %s on port %0d, pcs_recovery %0d CLK_D2 cycles after the header", what, port, elapsed);
+      if (elapsed < 0)
+        fail($sformatf("%s: port %0d raised no pcs_recovery", what, port));
+      else if (elapsed < timeout - RECOVERY_EARLY || elapsed > timeout + late)
+        fail($sformatf("%s: port %0d raised pcs_recovery %0d CLK_D2 cycles after the header, expected %0d",
+                       what, port, elapsed, timeout));
+    endfunction
+
+    // Packets on their way to the port may be lost with its link
+    function void link_lost(input int port);
+      logic [7:0] ports;
+      ports = 8'(1 << port);
+      foreach (scoreboard.packets[tag]) begin
+        hub_packet packet;
+        packet = scoreboard.packets[tag];
+        if (packet.fate == FATE_DELIVER && packet.arrived != packet.targets
+            && (packet.targets[7:0] & ports) != 0)
+          packet.fate = FATE_MAYBE;
+      end
+    endfunction
+
+    // The LGOOD of one header leaves with both copies spoiled, so the class's
+    // acknowledge timer expires. The partner answers with a link drop, after
+    // which the header is not sent again and both directions run.
+    task lost_lgood(input int port, input int kind, input int transfer, input string what);
+      hub_packet packet;
+      int        requests;
+      int        headers;
+      longint    request_slot;
+
+      drain(20000, $sformatf("%s: before", what));
+      requests = link[port].recovery_requests;
+      headers  = link[port].header_start_slots.size();
+      link[port].recovery_allowed = 1;
+      link[port].spoil_lgoods     = 1;
+      packet = make(0, kind, kind == TYPE_DP ? 64 : 0, port, transfer);
+      send(packet);
+      await_recovery(port, requests, 2 * ACK_TIMEOUT + 2000, request_slot);
+      timeout_expect(port, since(header_slot(port, headers), request_slot), ACK_TIMEOUT, RECOVERY_LATE, what);
+      link[port].recovery_allowed = 0;
+      if (link[port].spoil_lgoods != 0)
+        fail($sformatf("%s: port %0d sent no LGOOD to spoil", what, port));
+      if (!packet.arrived[port])
+        fail($sformatf("%s: port %0d never received the header whose LGOOD was lost", what, port));
+      wait_links($sformatf("%s: after recovery", what));
+
+      // Both directions after the recovery
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, TYPE_DP, 40 * i + 8, port, transfer);
+        send_new(port, kind, kind == TYPE_DP ? 100 : 0, 0, transfer);
+      end
+      drain(20000, $sformatf("%s: after recovery", what));
+    endtask
+
+    // The partner holds back its credits, so the hub spends those it holds
+    // and its next header waits. The credit timer then expires.
+    task credit_timeout(input int port, input int kind, input int transfer, input string what);
+      int     requests;
+      int     headers;
+      int     sent;
+      longint request_slot;
+
+      drain(20000, $sformatf("%s: before", what));
+      requests = link[port].recovery_requests;
+      headers  = link[port].header_start_slots.size();
+      link[port].recovery_allowed = 1;
+      link[port].withhold         = 1;
+      for (int i = 0; i < 6; i++)
+        send_new(0, kind, kind == TYPE_DP ? 32 : 0, port, transfer);
+      await_recovery(port, requests, 2 * CREDIT_TIMEOUT + 2000, request_slot);
+      sent = link[port].header_start_slots.size() - headers;
+      link[port].withhold         = 0;
+      link[port].recovery_allowed = 0;
+      timeout_expect(port, since(header_slot(port, headers + sent - 1), request_slot), CREDIT_TIMEOUT,
+                     RECOVERY_READY, what);
+      if (sent != 4)
+        fail($sformatf("%s: port %0d sent %0d headers on the four credits it held", what, port, sent));
+
+      // The headers that waited for a credit went with the link
+      link_lost(port);
+      wait_links($sformatf("%s: after recovery", what));
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, kind, kind == TYPE_DP ? 48 : 0, port, transfer);
+        send_new(port, TYPE_DP, 64, 0, transfer);
+      end
+      drain(20000, $sformatf("%s: after recovery", what));
+    endtask
+
+    // A 1,024-byte packet from port 0 is cut at the destination, after its
+    // header has arrived, by a link drop of the given CLK_D4 cycles
+    task link_drop_in_payload(input int port, input int ticks);
+      hub_packet packet;
+      int        headers;
+      int        waited;
+
+      headers = link[port].headers_received;
+      packet  = make(0, TYPE_DP, 1024, port, XFER_BULK);
+      send(packet);
+      packet.fate = FATE_MAYBE;
+      waited = 0;
+      while (link[port].headers_received == headers && waited < 10000) begin
+        cycles(2);
+        waited += 2;
+      end
+      cycles(120);
+      link[port].link_up = 0;
+      cycles(4 * ticks);
+      link[port].link_up = 1;
+      wait_links("after a link drop in a payload");
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, TYPE_DP, 512, port, XFER_BULK);
+        send_new(0, TYPE_DP, 512, port % 7 + 1, XFER_BULK);
+        send_new(port, TYPE_DP, 256, 0, XFER_BULK);
+      end
+      drain(30000, "after a link drop in a payload");
+    endtask
+
+    task test_recovery();
+      hub_packet packet;
+      hub_packet waiting[$];
+      int        requests;
+      int        headers;
+      longint    request_slot;
+      int        waited;
+
+      reg_write(REG_STAT_CLEAR, 32'h0000_01FF);
+      scoreboard.expected_router_discards = 0;
+      scoreboard.expected_merge_discards  = 0;
+      scoreboard.expected_payload_errors  = '{default: 0};
+
+      // Acknowledge timeouts of both classes
+      lost_lgood(3, TYPE_TP, XFER_BULK, "lost LGOOD of a TP");
+      lost_lgood(5, TYPE_DP, XFER_BULK, "lost LGOOD of an async data packet");
+      port_errors_expect(3, 0, 0, 0, 0, "lost LGOOD of a TP");
+      port_errors_expect(5, 0, 0, 0, 0, "lost LGOOD of an async data packet");
+
+      // Credit timeouts of both classes
+      credit_timeout(2, TYPE_TP, XFER_BULK, "credit timeout of type 1");
+      credit_timeout(7, TYPE_DP, XFER_BULK, "credit timeout of type 2");
+
+      // A lost LGOOD followed by the next one, which retires both headers,
+      // so no timer expires and the class runs on
+      drain(20000, "lost LGOOD covered by the next");
+      link[3].spoil_lgoods = 1;
+      send_new(0, TYPE_TP, 0, 3, XFER_BULK);
+      send_new(0, TYPE_TP, 0, 3, XFER_BULK);
+      cycles(2 * 2 * ACK_TIMEOUT);
+      for (int i = 0; i < 6; i++)
+        send_new(0, TYPE_TP, 0, 3, XFER_BULK);
+      drain(20000, "lost LGOOD covered by the next");
+
+      // Link down for 20 CLK_D4 cycles within a payload to the port: the
+      // rest of the packet is dropped, and the port and port 0 run on
+      drain(20000, "short link drop in a payload");
+      link_drop_in_payload(2, 20);
+
+      // Acknowledges held past the timeout: the four headers in the retry
+      // slots are dropped with the link and never sent again
+      drain(20000, "acknowledges held");
+      requests = link[6].recovery_requests;
+      headers  = link[6].header_start_slots.size();
+      link[6].recovery_allowed = 1;
+      link[6].ack_delay        = ACK_TIMEOUT;
+      for (int i = 0; i < 2; i++) begin
+        send_new(0, TYPE_TP, 0, 6, XFER_BULK);
+        send_new(0, TYPE_DP, 24, 6, XFER_BULK);
+      end
+      await_recovery(6, requests, 2 * ACK_TIMEOUT + 2000, request_slot);
+      timeout_expect(6, since(header_slot(6, headers), request_slot), ACK_TIMEOUT, RECOVERY_LATE,
+                     "acknowledges held");
+      link[6].ack_delay        = 0;
+      link[6].recovery_allowed = 0;
+      wait_links("acknowledges held: after recovery");
+      drain(20000, "acknowledges held: after recovery");
+      if (link[6].header_start_slots.size() - headers != 4)
+        fail($sformatf("acknowledges held: port 6 received %0d headers, expected the four sent once",
+                       link[6].header_start_slots.size() - headers));
+
+      // A lost LCRD leaves every later letter out of order, and the class
+      // stops until its credit timer expires
+      requests = link[4].recovery_requests;
+      link[4].recovery_allowed = 1;
+      link[4].spoil_credits    = 1;
+      link[4].consume_delay    = 1;
+      for (int i = 0; i < 10; i++)
+        send_new(0, TYPE_TP, 0, 4, XFER_BULK);
+      await_recovery(4, requests, 2 * CREDIT_TIMEOUT + 4000, request_slot);
+      link[4].recovery_allowed = 0;
+      link[4].consume_delay    = 2;
+      if (request_slot < 0)
+        fail("lost LCRD: port 4 raised no pcs_recovery");
+      link_lost(4);
+      wait_links("lost LCRD: after recovery");
+      for (int i = 0; i < 3; i++)
+        send_new(0, TYPE_TP, 0, 4, XFER_BULK);
+      drain(20000, "lost LCRD: after recovery");
+      reg_write(REG_STAT_CLEAR, 32'h0000_0010);
+
+      // Packets that port 6 had sent wait behind a blocked port 0 while port 6
+      // goes through recovery, and are all forwarded afterwards
+      block_port0();
+      for (int i = 0; i < 2; i++) begin
+        packet = make(6, TYPE_DP, 512, 0, XFER_BULK);
+        send(packet);
+        waiting.push_back(packet);
+        packet = make(6, TYPE_DP, 256, 0, XFER_INTERRUPT);
+        send(packet);
+        waiting.push_back(packet);
+      end
+      wait_idle(4000, "packets waiting through recovery");
+      requests = link[6].recovery_requests;
+      link[6].recovery_allowed = 1;
+      link[6].spoil_lgoods     = 1;
+      send_new(0, TYPE_TP, 0, 6, XFER_BULK);
+      await_recovery(6, requests, 2 * ACK_TIMEOUT + 2000, request_slot);
+      link[6].recovery_allowed = 0;
+      wait_links("packets waiting through recovery");
+      link[0].withhold = 0;
+      drain(30000, "packets waiting through recovery");
+      foreach (waiting[i])
+        if (!waiting[i].arrived[0])
+          fail($sformatf("packets waiting through recovery: packet %h from port 6 was not forwarded",
+                         waiting[i].tag));
+
+      // A payload cut by a link drop after its header had its LGOOD is
+      // dropped and counted, and its ring words are freed for the packets
+      // that follow
+      drain(20000, "payload cut by a link drop");
+      reg_write(REG_STAT_CLEAR, 32'h0000_0040);
+      packet = make(6, TYPE_DP, 1024, 0, XFER_BULK);
+      send(packet);
+      waited = 0;
+      while (!(packet.accepted && packet.quad_slots.size() >= 100) && waited < 10000) begin
+        cycles(2);
+        waited += 2;
+      end
+      link[6].link_up = 0;
+      packet.fate     = FATE_DROP;
+      cycles(200);
+      link[6].link_up = 1;
+      wait_links("payload cut by a link drop");
+      for (int i = 0; i < 3; i++)
+        send_new(6, TYPE_DP, 1024, 0, i % 2 ? XFER_BULK : XFER_INTERRUPT);
+      drain(30000, "after a payload cut by a link drop");
+      port_errors_expect(6, 0, 1, 0, 0, "payload cut by a link drop");
+
+      // A request that the partner never answers stays up while the link
+      // runs, and falls with a port reset
+      requests = link[1].recovery_requests;
+      link[1].recovery_allowed = 1;
+      link[1].answer_recovery  = 0;
+      link[1].spoil_lgoods     = 1;
+      send_new(0, TYPE_DP, 16, 1, XFER_BULK);
+      await_recovery(1, requests, 2 * ACK_TIMEOUT + 2000, request_slot);
+      cycles(2000);
+      if (pcs_recovery[1] !== 1'b1)
+        fail("unanswered recovery: port 1 lowered pcs_recovery with its link up");
+      set_port_reset(8'h02);
+      cycles(100);
+      if (pcs_recovery[1] !== 1'b0)
+        fail("unanswered recovery: port 1 kept pcs_recovery high in reset");
+      set_port_reset(8'h00);
+      link[1].recovery_allowed = 0;
+      link[1].answer_recovery  = 1;
+      wait_links("after the unanswered recovery");
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, TYPE_DP, 64, 1, XFER_BULK);
+        send_new(1, TYPE_DP, 64, 0, XFER_BULK);
+      end
+      drain(20000, "after the unanswered recovery");
     endtask
 
     task test_errors();
@@ -1148,6 +1522,8 @@ module hub_tb;
       for (int k = 0; k < 8; k++)
         if (k != 2)
           port_errors_expect(k, 0, 0, (k == 5) ? 1 : 0, 0, "after the last error cases");
+
+      test_recovery();
     endtask
 
     // ----------------------------------------------------------------------
@@ -1156,11 +1532,15 @@ module hub_tb;
 
     task test_resets();
       ahb_request  request;
+      hub_packet   response;
+      hub_packet   packet;
+      int          headers;
+      int          waited;
       logic [31:0] value;
       bit          error;
       int          offered;
 
-      reg_write(REG_CTRL, 32'h0000_0100);
+      ctrl_write(32'h0000_0100);
 
       // hresetn alone
       mixed_traffic(60, 8'hFF);
@@ -1173,13 +1553,47 @@ module hub_tb;
       #1;
       hresetn = 1;
       reg_access(0, REG_ID, '0, 3'd2, value, error);
-      if (!error && value != HUB_ID)
-        fail($sformatf("read of ID in the first HCLK cycle after hresetn rose: OKAY with %h, expected %h or ERROR",
-                       value, HUB_ID));
+      if (error || value != HUB_ID)
+        fail($sformatf("read of ID in the first HCLK cycle after hresetn rose: %0s with %h, expected OKAY with %h",
+                       error ? "ERROR" : "OKAY", value, HUB_ID));
       $display("resets: first access after hresetn %0s", error ? "ERROR" : "OKAY");
       reg_expect(REG_ID, HUB_ID, 32'hFFFFFFFF, "after hresetn");
       reg_expect(REG_CTRL, 32'h0000_0100, 32'hFFFFFFFF, "CTRL kept through hresetn");
+
+      // hresetn while a write of CTRL waits for CLK_CORE. The write may or
+      // may not land, and the accesses after the release must be answered
+      // in order, with no answer left over from the cut one.
+      request = new(1, REG_CTRL, 32'h0000_0102, 3'd2);
+      ahb_requests.push_back(request);
+      while (!(ahb_hsel && ahb_htrans == 2'b10))
+        @(posedge hclk);
+      @(posedge hclk);
+      hresetn_then_read(32'h0000_0100, 32'h0000_0102, "hresetn cutting a write of CTRL");
+      ctrl_write(32'h0000_0100);
+      reg_expect(REG_CTRL, 32'h0000_0100, 32'hFFFFFFFF, "CTRL written after hresetn");
       drain(60000, "hresetn in mid-traffic");
+
+      // hresetn after a write of MB_TX_SEND has sent a response, once after
+      // an even and once after an odd number of transfers. The response
+      // leaves once, so no access is repeated after the reset.
+      for (int parity = 0; parity < 2; parity++) begin
+        response        = new;
+        response.source = MAILBOX;
+        response.dw0    = {7'd9, 20'h0, 5'(TYPE_TP)};
+        response.dw1    = {16'h0, 9'h0, 2'd0, 1'b1, 4'(parity)};
+        response.targets = 9'h001;
+        scoreboard.add(response);
+        reg_write(REG_MB_TX_DW0, response.dw0);
+        reg_write(REG_MB_TX_DW0 + 12'd4, response.dw1);
+        reg_write(REG_MB_TX_DW0 + 12'd8, response.dw2);
+        if (u_ahb.transfers % 2 == parity)
+          reg_read(REG_ID, value);
+        reg_write(REG_MB_TX_SEND, 32'h1);
+        cycles(1500);
+        hresetn_then_read(ctrl_value, ctrl_value, $sformatf("hresetn after a response was sent, parity %0d", parity));
+        cycles(1500);
+        drain(20000, "hresetn after a response was sent");
+      end
 
       // Downstream port reset
       mixed_traffic(60, 8'hFF);
@@ -1210,6 +1624,29 @@ module hub_tb;
         send_new(0, TYPE_TP, 0, 4, XFER_BULK);
       end
       drain(60000, "after the port 4 reset");
+
+      // Port reset set and cleared within one payload to the port: the
+      // rest of the packet is dropped, and the port and port 0 run on
+      packet = make(0, TYPE_DP, 1024, 3, XFER_BULK);
+      send(packet);
+      packet.fate = FATE_MAYBE;
+      headers = link[3].headers_received;
+      waited  = 0;
+      while (link[3].headers_received == headers && waited < 10000) begin
+        cycles(2);
+        waited += 2;
+      end
+      cycles(120);
+      may_lose(8'h08);
+      set_port_reset(8'h08);
+      set_port_reset(8'h00);
+      wait_links("after a port reset within a payload");
+      for (int i = 0; i < 3; i++) begin
+        send_new(0, TYPE_DP, 512, 3, XFER_BULK);
+        send_new(0, TYPE_DP, 512, 2, XFER_BULK);
+        send_new(3, TYPE_DP, 256, 0, XFER_BULK);
+      end
+      drain(60000, "after a port reset within a payload");
 
       // Upstream port reset
       mixed_traffic(40, 8'hFF);
@@ -1293,7 +1730,7 @@ module hub_tb;
 
       // Depths 0 and 2, then 1, 3 and 4 with fewer packets
       for (int d = 0; d < 5; d++) begin
-        reg_write(REG_CTRL, d);
+        ctrl_write(d);
         depth = d;
         for (int k = 1; k < 8; k++) begin
           send_new(0, TYPE_TP, 0, k, XFER_BULK);
@@ -1303,7 +1740,7 @@ module hub_tb;
         end
         drain(30000, $sformatf("routing at depth %0d", d));
       end
-      reg_write(REG_CTRL, 0);
+      ctrl_write(0);
       depth = 0;
 
       // Upstream TPs, ITPs and LMPs
@@ -1334,7 +1771,7 @@ module hub_tb;
       drain(30000, "ITPs with every port up");
 
       // TP ahead of periodic data
-      link[0].ready_pattern = 2;
+      pace(0, 2);
       long_packet = make(1, TYPE_DP, 1024, 0, XFER_BULK);
       send(long_packet);
       count_before = link[0].headers_received;
@@ -1361,7 +1798,7 @@ module hub_tb;
       end
       if (tp_at < 0 || periodic_at < 0 || tp_at > periodic_at)
         fail($sformatf("TP behind a periodic data packet: TP at %0d, data packet at %0d", tp_at, periodic_at));
-      link[0].ready_pattern = 0;
+      pace(0, 0);
       drain(30000, "TP priority");
 
       // Link drop in mid-packet
@@ -1401,7 +1838,7 @@ module hub_tb;
 
       // Odd links dropped in mid-packet
       for (int k = 1; k < 8; k++) begin
-        link[k].ready_pattern = k % 2 == 1 ? 2 : 0;
+        pace(k, k % 2 == 1 ? 2 : 0);
         headers_before[k]     = link[k].headers_received;
         long_packet = make(0, TYPE_DP, 1024, k, XFER_BULK);
         send(long_packet);
@@ -1423,8 +1860,8 @@ module hub_tb;
           send_new(0, TYPE_DP, 256, k, XFER_BULK);
       drain(60000, "odd links dropped in mid-packet");
       for (int k = 1; k < 8; k++) begin
-        link[k].link_up       = 1;
-        link[k].ready_pattern = 0;
+        link[k].link_up = 1;
+        pace(k, 0);
       end
       wait_links("odd links back up");
       mixed_traffic(30, 8'hFF);
@@ -1504,7 +1941,7 @@ module hub_tb;
             send_new(k, TYPE_DP, 8, 0, XFER_BULK);
         wait_idle(8000, "async rounds");
         cycles(100);
-        link[0].ready_pattern = 0;
+        pace(0, 0);
         drain(20000, "async rounds");
 
         served.delete();
@@ -1536,7 +1973,7 @@ module hub_tb;
       if (taken != DESCRIPTORS || link[port].credits_held[0] != 0)
         fail($sformatf("zero-length packets: port %0d took %0d and holds %0d type 1 credits, expected %0d and 0",
                        port, taken, link[port].credits_held[0], DESCRIPTORS));
-      link[0].ready_pattern = 0;
+      pace(0, 0);
       drain(30000, "zero-length packets behind a stalled merge");
     endtask
 
@@ -1556,7 +1993,7 @@ module hub_tb;
       end
       wait_idle(8000, "weight sum saturated");
       cycles(100);
-      link[0].ready_pattern = 0;
+      pace(0, 0);
       drain(20000, "weight sum saturated");
       if (scoreboard.saturated_weights == 0)
         fail("weights: no upstream data packet carried the saturated sum 0xFFFF");
@@ -1666,6 +2103,10 @@ module hub_tb;
         fail($sformatf("gen1 retry: port 3 saw %0d LBAD and resent %0d data packet headers, expected 1 and 1",
                        link[3].lbad_seen, scoreboard.expected_payload_errors[3]));
       port_errors_expect(3, 1, 1, 0, 0, "Gen 1 retried data packet header");
+
+      // Timeouts of the one class
+      lost_lgood(3, TYPE_DP, XFER_BULK, "lost LGOOD at Gen 1");
+      credit_timeout(6, TYPE_TP, XFER_BULK, "credit timeout at Gen 1");
 
       // A link command with one bad copy is refused at Gen 1
       credit_refused(6, command_block(COMMAND_LCRD1, link[6].next_credit_letter[0], 1, 0), "Gen 1 bad copy");
@@ -1925,71 +2366,118 @@ module hub_tb;
     endtask
 
     // ----------------------------------------------------------------------
-    // test=phase : late div_sync pulses, then rst_n alone
+    // test=phase : div_sync during and after the chip reset, rst_n alone
     // ----------------------------------------------------------------------
+
+    // One div_sync pulse, sampled the given number of CLK_CORE edges after a
+    // CLK_D4 edge (0 agrees with the running phase)
+    task pulse_div_sync(input int offset);
+      while (!d4_next)
+        cycles(1);
+      cycles(offset);
+      div_sync = 1;
+      cycles(1);
+      div_sync = 0;
+    endtask
+
+    // Traffic both ways with maximum-size payloads on the crossings
+    task phase_traffic();
+      mixed_traffic(30, 8'hFF);
+      for (int k = 1; k < 8; k++) begin
+        send_new(k, TYPE_DP, 1024, 0, XFER_BULK);
+        send_new(0, TYPE_DP, 1024, k, k % 2 ? XFER_BULK : XFER_ISOCH);
+      end
+      cycles(600);
+    endtask
+
+    task phase_error_expect(input bit set, input string what);
+      reg_expect(REG_STATUS, set ? 32'h00FF_0000 : 32'h0, 32'h00FF_0000, what);
+    endtask
+
+    // Chip reset in mid-traffic. With a pulse, rst_n is released so that
+    // the pulse is sampled the given number of edges after a CLK_D4 edge and
+    // the given number of edges before the first edge R that samples rst_n
+    // high (negative: after R).
+    task chip_reset(input bit with_pulse, input int offset, input int before_release, input string what);
+      int taken_before;
+      int disagreeing_before;
+
+      phase_traffic();
+      rst_n = 0;
+      may_lose(8'hFF);
+      for (int k = 0; k < 8; k++)
+        foreach (link[k].send_queue[i])
+          link[k].send_queue[i].fate = FATE_MAYBE;
+      cycles(40);
+      taken_before       = pulses_taken;
+      disagreeing_before = pulses_disagreeing;
+
+      while (!d4_next)
+        cycles(1);
+      if (!with_pulse)
+        rst_n = 1;
+      else if (before_release > 0) begin
+        cycles(offset);
+        div_sync = 1;
+        cycles(1);
+        div_sync = 0;
+        cycles(before_release - 1);
+        rst_n = 1;
+      end
+      else begin
+        cycles(offset + before_release);
+        rst_n = 1;
+        cycles(-before_release);
+        div_sync = 1;
+        cycles(1);
+        div_sync = 0;
+      end
+      in_reset = '0;
+      wait_links(what);
+      $display("phase: %s, %0d pulse taken, %0d ignored that disagreed", what, pulses_taken - taken_before,
+               pulses_disagreeing - disagreeing_before);
+      drain(40000, what);
+      phase_error_expect(pulses_disagreeing != disagreeing_before, what);
+    endtask
 
     task test_phase();
       int edges_before;
 
       mixed_traffic(40, 8'hFF);
       drain(40000, "before the late div_sync");
-      reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000, "no phase error after power on");
+      phase_error_expect(0, "no phase error after power on");
 
-      // Agreeing late pulse
-      while (!d4_next)
-        cycles(1);
-      div_sync = 1;
-      cycles(1);
-      div_sync = 0;
-      cycles(200);
-      reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000, "no phase error after an agreeing div_sync");
-      mixed_traffic(30, 8'hFF);
-      drain(40000, "after an agreeing div_sync");
-
-      // Disagreeing late pulses
-      for (int offset = 1; offset < 4; offset++) begin
-        cycles(400);
+      // Late pulses in mid-traffic change no clock edge, and every packet
+      // arrives intact. Only a disagreeing one sets the phase error bits.
+      for (int offset = 0; offset < 4; offset++) begin
         edges_before = phase_edges;
-        while (!d4_next)
-          cycles(1);
-        cycles(offset);
-        $display("phase: div_sync sampled %0d edges after a CLK_D4 edge, at CLK_CORE cycle %0d", offset,
-                 core_cycle + 1);
-        late_pulse       = core_cycle + 1;
-        old_edge         = core_cycle + 5 - offset;
-        phase_transition = 1;
-        div_sync = 1;
-        cycles(1);
-        div_sync = 0;
-        cycles(12);
-        phase_transition = 0;
-        cycles(188);
-        reg_expect(REG_STATUS, 32'h00FF_0000, 32'h00FF_0000,
-                   $sformatf("phase error after a div_sync %0d edges late", offset));
-        if (phase_edges - edges_before < 100)
-          fail("phase: too few transmit block changes watched across the late div_sync");
-        mixed_traffic(20, 8'hFF);
-        drain(40000, $sformatf("after a div_sync %0d edges late", offset));
+        phase_traffic();
+        $display("phase: late div_sync sampled %0d edges after a CLK_D4 edge, at CLK_CORE cycle %0d", offset,
+                 core_cycle + offset + 1);
+        pulse_div_sync(offset);
+        cycles(400);
+        phase_error_expect(offset != 0, $sformatf("phase error after a late div_sync %0d edges off", offset));
+        drain(40000, $sformatf("traffic across a late div_sync %0d edges off", offset));
+        if (phase_edges - edges_before < 200)
+          fail("phase: too few transmit block changes watched across a late div_sync");
       end
+      if (pulses_taken != 1 || pulses_ignored != 4)
+        fail($sformatf("phase: %0d pulses taken and %0d ignored, expected 1 and 4", pulses_taken, pulses_ignored));
 
-      // rst_n alone, new phase kept
-      mixed_traffic(40, 8'hFF);
-      cycles(500);
-      rst_n = 0;
-      may_lose(8'hFF);
-      for (int k = 0; k < 8; k++)
-        foreach (link[k].send_queue[i])
-          link[k].send_queue[i].fate = FATE_MAYBE;
-      cycles(50);
-      rst_n = 1;
-      wait_links("after rst_n");
-      reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000, "phase error cleared by rst_n");
-      drain(40000, "rst_n after the new phase");
+      // rst_n alone in mid-traffic keeps the phase and clears the bits
       edges_before = phase_edges;
-      mixed_traffic(40, 8'hFF);
-      drain(40000, "after rst_n");
+      chip_reset(0, 0, 0, "rst_n alone");
       if (phase_edges - edges_before < 100)
         fail("phase: too few transmit block changes watched after rst_n");
+
+      // A chip reset takes a new phase, up to the edge R, and ignores a
+      // pulse at R+1
+      chip_reset(1, 2, 8, "a new phase 8 edges before the end of rst_n");
+      chip_reset(1, 3, 20, "a new phase 20 edges before the end of rst_n");
+      chip_reset(1, 1, 0, "a new phase at the first edge that samples rst_n high");
+      chip_reset(1, 1, -1, "a pulse one edge after the first edge that samples rst_n high");
+      if (pulses_taken != 4)
+        fail($sformatf("phase: %0d pulses taken in all, expected 4", pulses_taken));
     endtask
 
     // ----------------------------------------------------------------------
@@ -1997,9 +2485,11 @@ module hub_tb;
     // ----------------------------------------------------------------------
 
     task test_pacing();
-      link[0].ready_pattern = 1;
-      link[3].ready_pattern = 1;
-      link[5].ready_pattern = 3;
+      // At and above the pacing floor, with the early free report on,
+      // so maximum-size payloads are credited early into paced rings
+      pace(0, 1);
+      pace(3, 5);
+      pace(5, 5);
       for (int k = 1; k < 8; k++) begin
         send_new(k, TYPE_DP, 1024, 0, XFER_BULK);
         send_new(k, TYPE_DP, 701, 0, XFER_INTERRUPT);
@@ -2008,11 +2498,36 @@ module hub_tb;
       end
       for (int i = 0; i < 5; i++) begin
         send_new(0, TYPE_DP, 1024, 3, XFER_BULK);
+        send_new(0, TYPE_DP, 1024, 5, XFER_BULK);
         send_new(0, TYPE_DP, 517, 5, XFER_BULK);
         send_new(0, TYPE_DP, 64, 5, XFER_ISOCH);
         send_new(0, TYPE_DP, 256, 1 + i, XFER_BULK);
       end
       drain(120000, "line-rate pacing");
+
+      // Payloads of 61 to 64 words, around the smallest reported early
+      for (int words = 61; words < 65; words++)
+        for (int i = 0; i < 3; i++) begin
+          send_new(0, TYPE_DP, 8 * words - i, 3, XFER_BULK);
+          send_new(0, TYPE_DP, 8 * words - i, 5, XFER_BULK);
+        end
+      drain(120000, "payloads around the early report point");
+
+      // Stop and go below the floor, with the report off. The report is
+      // turned off while port 5's payloads are read.
+      for (int i = 0; i < 4; i++) begin
+        send_new(0, TYPE_DP, 1024, 5, XFER_BULK);
+        send_new(0, TYPE_DP, 300, 5, XFER_INTERRUPT);
+        send_new(5, TYPE_DP, 1024, 0, XFER_BULK);
+      end
+      cycles(400);
+      pace(5, 3);
+      drain(120000, "stop-and-go pacing");
+      reg_expect(REG_CTRL, 32'h0000_0200, 32'h0000_0200, "early free report off while port 5 stops");
+      pace(0, 0);
+      pace(3, 0);
+      pace(5, 0);
+      reg_expect(REG_CTRL, 32'h0, 32'h0000_0200, "early free report on again");
     endtask
 
     // ----------------------------------------------------------------------
@@ -2067,7 +2582,7 @@ module hub_tb;
       reg_access(0, REG_ID + 12'd2, '0, 3'd1, value, error);
       if (error || value != HUB_ID)
         fail($sformatf("halfword read at %h gave %h, expected the whole ID word %h", REG_ID + 12'd2, value, HUB_ID));
-      reg_write(REG_CTRL, 32'h0000_0100);
+      ctrl_write(32'h0000_0100);
 
       pipelined_before = ahb_pipelined;
       writes    = '{1, 1, 0, 0, 1, 0, 0, 0};
@@ -2198,7 +2713,7 @@ module hub_tb;
       reg_expect(12'h3F0, 32'h0, 32'hFFFFFFFF, "unmapped address");
       reg_expect(12'h054, 32'h0, 32'hFFFFFFFF, "unmapped address after MB_RX_DW2");
       reg_expect(12'h0D0, 32'h0, 32'hFFFFFFFF, "unmapped address after MB_TX_SEND");
-      reg_write(REG_CTRL, 32'h0000_0100);
+      ctrl_write(32'h0000_0100);
       register_access_forms();
 
       // Delivery, then full
@@ -2224,7 +2739,7 @@ module hub_tb;
       mailbox_pop();
 
       // Interrupt disabled
-      reg_write(REG_CTRL, 32'h0);
+      ctrl_write(32'h0);
       packet = make(0, TYPE_DP, 4, 0, XFER_CONTROL);
       send(packet);
       waited = 0;
@@ -2274,7 +2789,7 @@ module hub_tb;
       discards_expect("DISCARDS after STAT_CLEAR");
 
       // TP addressed to the hub. DW1 bits 31:16 are no length in a TP.
-      reg_write(REG_CTRL, 32'h0000_0100);
+      ctrl_write(32'h0000_0100);
       packet = make(0, TYPE_TP, 0, 0, XFER_BULK);
       packet.dw1[31:16] = 16'hFFFF;
       send(packet);
@@ -2422,6 +2937,7 @@ module hub_tb;
     sequencer = new;
     sequencer.run();
     scoreboard.report_pending();
+    rings().report();
     for (int k = 0; k < 8; k++)
       $display("test %s: port %0d held at most %0d type 1 and %0d type 2 credits", test_name, k,
                link[k].max_credits_held[0], link[k].max_credits_held[1]);
