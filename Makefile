@@ -174,6 +174,7 @@ ci:
 	$(MAKE) synth-hub
 	$(MAKE) check-floorplan-hub
 	$(MAKE) early
+	/usr/bin/python3 scripts/check_exceptions.py
 	$(MAKE) reference
 
 # Every level from a clean checkout to GDS, the sign-off command on each,

@@ -456,7 +456,7 @@ on a register output.
 
 CLK_CORE, CLK_D2 and CLK_D4 are timed together, with no false path or clock
 group among them. HCLK is asynchronous to the others and crosses to CLK_CORE
-only through synchronisers and held data (section 8.3).
+only through synchronisers and held data (section 8.4).
 
 4.2 Divider phase
 -----------------
@@ -944,32 +944,10 @@ CLK_D4_OUT, which time the ``clk_d2_out`` and ``clk_d4_out`` ports.
 8.3 Exceptions
 --------------
 
-No multicycle path is planned. Every path within and among CLK_CORE, CLK_D2
-and CLK_D4 is a single-cycle path. The exceptions that exist are listed
-below with what qualifies them.
-
-============================== ============================= ============================= ============================
-Path                           Exception                     Qualifier                     Check
-============================== ============================= ============================= ============================
-multicycle, any clock          none                          \-                            \-
-HCLK to CLK_CORE               1.0 ns maximum, no hold check request toggle, held data     crossing check, test=resets
-CLK_CORE to HCLK               1.0 ns maximum, no hold check acknowledge toggle, held data crossing check, test=mailbox
-``rst_n`` to its synchronisers 1.0 ns maximum, no hold check release through two flops     crossing check, test=resets
-============================== ============================= ============================= ============================
-
-A register access crosses from HCLK to CLK_CORE as a request toggle through
-``hub_sync2`` with its address and data held, and returns as an acknowledge
-toggle with the read data held. Each crossing is bounded by
-``set_max_delay -ignore_clock_latency 1.0`` with ``set_false_path -hold``.
-These bounds lie between two asynchronous clocks and are not multicycle
-paths inside one clock. A reset pin asserts its synchroniser's flops
-asynchronously, and the release is retimed by the synchroniser's two flops.
-``hresetn`` has no exception. It is timed as an AHB-Lite input on HCLK,
-with setup and hold, and the slave takes it as a synchronous reset. Its copy
-on an HCLK register clears the CLK_CORE synchroniser of the register
-handshake under the HCLK to CLK_CORE bound. An exception added
-later goes into this table with the RTL enable that qualifies it and a
-testbench assertion.
+No multicycle path is planned, and every path within and among CLK_CORE,
+CLK_D2 and CLK_D4 is a single-cycle path. The exceptions that exist bound the
+HCLK crossings and the ``rst_n`` pin or select the mode, and each is listed
+with its reason in section 8.4, Exception table.
 
 8.4 Exception table
 -------------------
@@ -1032,28 +1010,26 @@ path or clock group is set among CLK_CORE, CLK_D2 and CLK_D4.
        in shift mode.
    * - ``hub``
      - func
-     - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]``
+     - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]``
      - ``rst_n`` asserts the flops of its synchronisers asynchronously, and
        their two flops retime its release, so the pin has no cycle relation
        to a clock. The bound holds the wire from the pin to every
-       synchroniser to one CLK_CORE period. ``hresetn`` is bounded the same
-       way, which covers its synchronous use in the AHB-Lite slave. That part
-       is being changed so that ``hresetn`` is timed as an HCLK input with
-       setup and hold, or released through a synchroniser on HCLK, and it
-       then leaves this row.
+       synchroniser to one CLK_CORE period. ``hresetn`` has no exception
+       and is timed with setup and hold as an AHB-Lite input on HCLK.
    * - ``hub``
      - func
-     - ``set_false_path -hold -from [get_ports {rst_n hresetn}]``
+     - ``set_false_path -hold -from [get_ports rst_n]``
      - Assertion is asynchronous and release is retimed by the synchronisers,
-       so a hold check at the pin guards nothing. The ``hresetn`` part is
-       being changed as in the row above.
+       so a hold check at the pin guards nothing.
    * - ``hub``
      - func
      - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks CLK_CORE]``
      - HCLK is asynchronous to CLK_CORE. Every path passes a ``hub_sync2``
        toggle synchroniser or data held stable while its toggle crosses, and
        the bound of one CLK_CORE period keeps the held data ahead of its
-       synchronised toggle.
+       synchronised toggle. The ``hresetn`` copy on an HCLK register, which
+       clears the CLK_CORE half of the register handshake through a reset
+       synchroniser, is bounded the same way.
    * - ``hub``
      - func
      - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks HCLK]``
@@ -1085,8 +1061,8 @@ path or clock group is set among CLK_CORE, CLK_D2 and CLK_D4.
      - The tester holds ``hclk`` low through shift, so no second clock
        reaches the HCLK root multiplexer.
 
-The table and the constraints are compared by ``scripts/check_exceptions.py``.
-It reads every exception command in ``sdc/`` and every row above, and fails
+The table and the constraints are compared by ``scripts/check_exceptions.py``
+in every CI run. It reads every exception command in ``sdc/`` and every row above, and fails
 on a command that has no row, a row whose command is not in its SDC, a row
 without a reason, a multicycle path or clock group, or a false path between
 two of the synchronous clocks. Sign-off also counts 4 exceptions in the
