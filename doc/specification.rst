@@ -98,7 +98,7 @@ Unit                     Clock    Function
 ======================== ======== =================================================================
 ``hub_top_clocks``       CLK_CORE reset synchronisers, ``div_sync`` register, HCLK root multiplexer
 ``hub_slice`` (8)        CLK_CORE crossing registers and forward bus stages of one port
-``hub_ring``             CLK_CORE ring pointers, word packing and SRAM port, two per slice
+``hub_ring``             CLK_CORE one per slice, with both rings' pointers, packer and SRAM ports
 ``hub_source``           CLK_CORE granted packet read onto the forward bus, free reports
 ``hub_sink``             CLK_CORE forward bus beats onto a port's ``tx_fwd`` bus
 ``hub_sram_256x64`` (16) CLK_CORE wrapper of ``fakeram_256x64``
@@ -1062,11 +1062,11 @@ path or clock group is set among CLK_CORE, CLK_D2 and CLK_D4.
        reaches the HCLK root multiplexer.
 
 The table and the constraints are compared by ``scripts/check_exceptions.py``
-in every CI run. It reads every exception command in ``sdc/`` and every row above, and fails
-on a command that has no row, a row whose command is not in its SDC, a row
-without a reason, a multicycle path or clock group, or a false path between
-two of the synchronous clocks. Sign-off also counts 4 exceptions in the
-partition and 11 in the top (runs P7 and T4).
+in every CI run. It reads every exception command in ``sdc/`` and every row
+above, and fails on a command that has no row, a row whose command is not in
+its SDC, a row without a reason, a multicycle path or clock group, or a false
+path between two of the synchronous clocks. Sign-off also counts 4 exceptions
+in the partition and 11 in the top (runs P7 and T4).
 
 9 Power grid and IR drop
 ========================
