@@ -91,9 +91,11 @@ Specification is named.
        CLK_D4 could be up to three CLK_CORE cycles off the PCS phase. A
        disagreeing ``div_sync`` shortened a divided-clock period.
      - serious
-     - Only ``div_sync`` loads the counter, one must arrive during power-on
-       reset, and a disagreeing pulse only lengthens a period and sets the
-       phase error bit (section 4.2).
+     - Only ``div_sync`` loads the counter, and ``rst_n`` leaves it running.
+       A pulse is taken only during the chip reset, and a taken pulse that
+       disagrees only lengthens a period. A later pulse changes no clock
+       edge and, when it disagrees, sets the phase error bit (Lutetium-HUB
+       Interface Specification, section 2.2).
      - test=phase
    * - R10
      - The platform's SRAM model ORs each write into the old word, so every
@@ -526,7 +528,10 @@ The rules below were worked through in the same way and found sound.
 
 The plan and the RTL were changed as listed below. The sections named are
 those of the Lutetium-HUB Specification, or of the Lutetium-HUB Interface
-Specification where it is named.
+Specification where it is named. The testbench has no runs of its own for
+recovery or the early report, so the cases of section 4 were added to the
+runs that hold their kind of traffic: the lost link commands and timeouts
+to test=errors, and the early report point to test=pacing.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +555,7 @@ Specification where it is named.
      - Fixed. The report is made at the read that leaves exactly 22 words
        unread, for payloads of 62 words or more (Interface Specification,
        section 4.4).
-     - test=early_free
+     - test=pacing
    * - R18
      - No change needed. The top reads one packet at a time from a port's
        rings, and each report leaves at the next CLK_D2 edge, before the
@@ -562,7 +567,7 @@ Specification where it is named.
        beat and keeps ``rx_hold`` low until then, whatever its link or reset
        does meanwhile, as its transmitter already did (Interface
        Specification, section 4.2).
-     - test=resets, test=recovery
+     - test=resets, test=errors
    * - R20
      - Fixed. CTRL bit 9 is judged again at the report, and the PCS must
        keep the floor for 300 CLK_D2 cycles after the bit is set.
@@ -573,7 +578,7 @@ Specification where it is named.
        that retired a header. An LGOOD retires every held header up to its
        number, as the retry store already did, so a later LGOOD covers a
        lost one.
-     - test=recovery
+     - test=errors
    * - R22
      - Open. Keeping sequence numbers through recovery needs the PCS to
        show whether the link was trained anew, which its interface does
@@ -601,8 +606,9 @@ Specification where it is named.
      - Fixed. The transmitter chooses its next item in the cycle in which
        it offers the last quad, and a request in that cycle leaves after
        the next item (Interface Specification, section 5.6).
-     - test=recovery
+     - none, no case requests a link command in that cycle
    * - R28
      - Fixed. The expiry and the rise of ``pcs_recovery`` are given to the
        edge (Interface Specification, section 5.7).
-     - test=recovery
+     - test=errors, which checks the rise within 16 cycles before and 8
+       after the expiry, not to the edge
