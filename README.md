@@ -7,7 +7,9 @@ on a divide-by-2 clock of the 1.0 GHz core clock and meets its PCS on a
 divide-by-4 clock. The top level, `hub`, stores every payload in one of
 sixteen 256 x 64 SRAMs, merges upstream traffic by weighted sum, routes
 downstream traffic by route string and holds the AHB-Lite registers and the
-hub controller's mailbox.
+hub controller's mailbox. The top's own logic is 46,266 placed cells in run
+T4, which replaces the planned 17,000 as its size. The breakdown by unit is
+given in the Lutetium-HUB Specification, section 1.6.
 
 ![The routed top level: eight partitions along the south edge, the SRAM
 pairs behind them and the top's routing over both](runs/images/hub_final.png)
@@ -176,5 +178,5 @@ and, for `make model`, `rumur`.
 | `formal/` | Murphi models of the link protocol |
 | `model/` | the packet-level reference model |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, model checks |
+| `doc/` | specification, interface, design review, model checks, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
