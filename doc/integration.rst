@@ -60,14 +60,21 @@ The script writes no table unless ports 0 to 7 stand in order from the
 west, every bus runs bit 0 westward, all ports share one bus sequence and
 every top pin sits at the x of its partition's pin.
 
-One more output on each PCS interface is planned and is not in the database
-above. It is listed below.
+Each PCS interface has gained the output listed below since the database
+of the table was routed. It is placed last in each port's group, after
+``pcs<k>_gen2``.
 
-===================================== === ===== ====== =============================================
-Port                                  Dir Width Clock  Status
-===================================== === ===== ====== =============================================
-recovery request (``pcs<k>_`` prefix) out 1     CLK_D4 planned, its place in the order not yet fixed
-===================================== === ===== ====== =============================================
+==================== === ===== ====== ===========================================================
+Port                 Dir Width Clock  Function
+==================== === ===== ====== ===========================================================
+``pcs<k>_recovery``  out 1     CLK_D4 request to take the link through recovery, registered at the
+                                      pin (Lutetium-HUB Interface Specification, section 4.2)
+==================== === ===== ====== ===========================================================
+
+The partition spreads its PCS row evenly over its pins, so the added pin
+moves the x of every PCS pin. The table above must therefore be generated
+again from the next routed top, with the command above, before the pin
+order is handed over.
 
 2.2 North edge
 --------------
@@ -162,14 +169,19 @@ and ``scan_mode`` selects ``clk_core`` for the AHB-Lite domain.
 ----------------
 
 ``div_sync`` sets the phase of CLK_D2 and CLK_D4 in every partition. One
-CLK_CORE register at the top samples it, with an input delay of at most
-450 ps and at least 0 from the mean arrival of the top's CLK_CORE
-registers. When it is sampled high on CLK_CORE edge E, CLK_D4 rises at
-E+4, E+8 and so on. The chip must deliver exactly one pulse, in the PCS's
-phase, while ``rst_n`` is low after power on. A later pulse that disagrees
-with the running phase lengthens a divided-clock period and sets the port's
-phase error bit. Its effect on packets in flight is an open point of the
-specification, so the chip should send no pulse after reset.
+CLK_CORE register at the top samples it, with an input delay of at most 450
+ps and at least 0 from the mean arrival of the top's CLK_CORE registers.
+When it is sampled high on CLK_CORE edge E, CLK_D4 rises at E+4, E+8 and so
+on. A pulse is taken only during the chip reset, up to the first CLK_CORE
+edge that samples ``rst_n`` high. After power on the chip must deliver at
+least one pulse in the PCS's phase while ``rst_n`` is low, the last of them
+sampled at least eight CLK_CORE edges before the first edge that samples
+``rst_n`` high. A later pulse changes no clock edge and leaves traffic
+undisturbed. When it disagrees with the running phase it sets the phase
+error bit of every port (STATUS bits 23:16). A PCS that has moved its own
+phase is brought back in step only by a chip reset with a new pulse. The
+rule is given in full in the Lutetium-HUB Interface Specification, section
+2.2.
 
 4 Resets
 ========
@@ -206,14 +218,14 @@ Ports                     Clock    Counted from                     Input delay 
 ========================= ======== ================================ ============ ============ ========
 ``pcs<k>_*``              CLK_D4   the partitions' CLK_D4 registers 0 to 1.5 ns  0 to 1.5 ns  5 fF
 ``div_sync``              CLK_CORE the top's CLK_CORE registers     0 to 0.45 ns \-           \-
-``ahb_*``                 HCLK     the top's HCLK registers         0 to 2.5 ns  0 to 2.5 ns  10 fF
+``ahb_*``, ``hresetn``    HCLK     the top's HCLK registers         0 to 2.5 ns  0 to 2.5 ns  10 fF
 ``scan_in``, ``scan_out`` CLK_CORE the top's CLK_CORE registers     0 to 0.25 ns 0 to 0.25 ns 10 fF
 every data port in shift  CLK_CORE the top's CLK_CORE registers     0 to 2.5 ns  0 to 2.5 ns  as above
 ========================= ======== ================================ ============ ============ ========
 
-``rst_n`` and ``hresetn`` carry a maximum delay of 1.0 ns from the pin and
-no hold check. ``hresetn`` has no setup or hold check against HCLK yet, and
-its constraint is being changed to time it as an HCLK input.
+``rst_n`` carries a maximum delay of 1.0 ns from the pin to its
+synchronisers and no hold check. ``hresetn`` is timed with setup and hold
+as an HCLK input, with the budget of the other ``ahb_`` inputs.
 
 Every AHB-Lite transfer is stretched by wait states and takes at least six
 HCLK cycles, because it crosses to CLK_CORE and back. The slave does not
@@ -311,9 +323,7 @@ are listed below.
 ================================ =====================================================
 Point                            Effect at the block's boundary
 ================================ =====================================================
-recovery request output          one more CLK_D4 output on each PCS interface
-``hresetn`` constraint           to be timed as an HCLK input
-late ``div_sync`` in mid-traffic no outcome specified yet, so none is sent after reset
+PCS pin table                    to be generated again with ``pcs<k>_recovery``
 outline of 686.88 x 195.48 um    set in the scripts, not yet in a routed database
 the top's own views              not yet built from a routed database
 ================================ =====================================================
