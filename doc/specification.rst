@@ -915,8 +915,8 @@ skew.
 =============================================== ======== ============ =========== ================= =========
 Ports                                           Clock    Top's budget Top's share Partition maximum Minimum
 =============================================== ======== ============ =========== ================= =========
-``pcs_rx_*``, ``pcs_tx_ready``, ``pcs_link_up`` CLK_D4   1.5 ns       50 ps       1.55 ns input     0
-``pcs_tx_*`` outputs                            CLK_D4   1.5 ns       50 ps       1.55 ns output    0
+``pcs_`` inputs                                 CLK_D4   1.5 ns       50 ps       1.55 ns input     0
+``pcs_`` outputs                                CLK_D4   1.5 ns       50 ps       1.55 ns output    0
 ``tx_`` inputs                                  CLK_CORE 1.0 ns cycle 0.5 ns      0.5 ns input      30 ps
 ``rx_`` outputs                                 CLK_CORE 1.0 ns cycle 0.5 ns      0.5 ns output     -50 ps
 ``rst_n``, ``div_sync``, ``cfg_``, ``scan_in``  CLK_CORE 1.0 ns cycle 0.5 ns      0.5 ns input      30 ps
