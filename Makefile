@@ -187,10 +187,10 @@ ROUTED_VIEWS := PARTITION_LEF=$(PORT)/views/hub_port.lef \
 
 signoff:
 	$(MAKE) route-hub_port views-hub_port
-	$(SIGNOFF) run signoff/hub_port.toml --out build/signoff/hub_port
+	$(SIGNOFF) run signoff/hub_port.toml --record --out build/signoff/hub_port
 	$(MAKE) final-hub $(ROUTED_VIEWS)
-	$(SIGNOFF) run signoff/hub.toml --out build/signoff/hub
-	$(MAKE) -k xcheck scan-sim flat-timing clock-report check-floorplan check-floorplan-hub \
+	$(SIGNOFF) run signoff/hub.toml --record --out build/signoff/hub
+	$(MAKE) -k xcheck scan-sim flat-timing clock-report check-floorplan check-floorplan-hub check-vt \
 	  CHECK_DB=$(PORT)/results/6_final.odb $(ROUTED_VIEWS)
 
 FORCE:

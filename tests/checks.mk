@@ -4,7 +4,7 @@
 
 CHECKS := build/checks
 
-.PHONY: xcheck scan-sim flat-timing clock-report check-floorplan-hub
+.PHONY: xcheck scan-sim flat-timing clock-report check-floorplan-hub check-vt
 
 # --------------------------------------------------------------------------
 # Four-state simulation after reset
@@ -72,3 +72,13 @@ CHECK_TOP_DB ?= $(TOP)/results/2_4_pdn.odb
 
 check-floorplan-hub: $(CHECK_TOP_DB)
 	CHECK_TOP_DB=$(CHECK_TOP_DB) $(OPENROAD) -no_init -exit scripts/check_top_floorplan.tcl
+
+# --------------------------------------------------------------------------
+# SLVT share of each level
+# --------------------------------------------------------------------------
+VT_PORT_DB ?= $(PORT)/results/6_final.odb
+VT_TOP_DB  ?= $(TOP)/results/6_final.odb
+
+check-vt:
+	VT_DB=$(VT_PORT_DB) $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl | grep '^VT'
+	VT_DB=$(VT_TOP_DB) $(OPENROAD) -no_init -exit scripts/check_vt_share.tcl | grep '^VT'
