@@ -13,9 +13,12 @@ file mkdir $reports
 # --------------------------------------------------------------------------
 # Global routing
 # --------------------------------------------------------------------------
-# Signals and clocks use M2 to M7. Over the partitions, whose abstract
-# blocks M1 to M5, only M6 and M7 remain.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Signals use M2 to M7 and clocks M5 to M7. Over the partitions, whose
+# abstract blocks M1 to M5, only M6 and M7 remain. The tree is estimated on
+# M5, and run T4's trunk, free to take any layer, ran 13% of its length on
+# M2 and M3, whose narrow wires have twice M5's resistance a micron, and
+# 31% on M6 and M7, which have two thirds of it.
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 \
   -congestion_report_file $reports/congestion.rpt -verbose

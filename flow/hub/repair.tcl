@@ -18,7 +18,7 @@ set_wire_rc -clock -layer M5
 set kind   $::env(REPAIR_KIND)
 set routed [expr {$::env(REPAIR_PARASITICS) eq "global_routing"}]
 if {$routed} {
-  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_routing_layers -signal M2-M7 -clock M5-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   estimate_parasitics -global_routing
 } else {

@@ -10,7 +10,7 @@ file mkdir $reports
 # --------------------------------------------------------------------------
 # Detailed routing
 # --------------------------------------------------------------------------
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 \

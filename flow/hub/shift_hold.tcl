@@ -9,7 +9,7 @@ read_constraints $::env(SDC_SHIFT)
 bar_cells
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 estimate_parasitics -global_routing
 
