@@ -41,7 +41,7 @@ set placed {}
 if {$routed} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed $inst
+      lappend placed $inst [[$inst getMaster] getName]
     }
   }
   global_route -start_incremental
@@ -56,11 +56,14 @@ if {$kind eq "hold"} {
   repair_timing -setup -setup_margin [expr {$routed ? 0 : 10}] -max_passes 8
 }
 
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
+# A resized cell may have grown into its neighbour, so it stays free.
+foreach {inst master} $placed {
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
-foreach inst $placed {
+foreach {inst master} $placed {
   $inst setPlacementStatus PLACED
 }
 set_placement_padding -global -left 0 -right 0

@@ -27,18 +27,21 @@ report_tns -min
 set placed {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
+    lappend placed $inst [[$inst getMaster] getName]
   }
 }
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
+# A resized cell may have grown into its neighbour, so it stays free.
+foreach {inst master} $placed {
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
-foreach inst $placed {
+foreach {inst master} $placed {
   $inst setPlacementStatus PLACED
 }
 set_placement_padding -global -left 0 -right 0
