@@ -45,7 +45,14 @@ foreach {inst master} $placed {
   $inst setPlacementStatus PLACED
 }
 set_placement_padding -global -left 0 -right 0
-check_placement -verbose
+
+# A new cell can still be left on a locked one (DPL-0033 in the trial of
+# run P8's views), so legalisation then runs again with every cell free.
+if {[catch {check_placement -verbose} message]} {
+  puts "placement with the old cells locked failed ($message); legalising every cell"
+  detailed_placement
+  check_placement -verbose
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
 
