@@ -69,10 +69,22 @@ foreach {inst master} $placed {
 set_placement_padding -global -left 0 -right 0
 
 # A new cell can still be left on a locked one (DPL-0033 in the trial of
-# run P8's views), so legalisation then runs again with every cell free.
+# run P8's views), so legalisation then runs again with every cell free but
+# the clock tree's, whose moves would change the skew that repair saw.
 if {[catch {check_placement -verbose} message]} {
-  puts "placement with the old cells locked failed ($message); legalising every cell"
+  puts "placement with the old cells locked failed ($message); legalising every cell but the tree"
+  set tree {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"
+        && [regexp {^(clkbuf|clkload|clk_core_delay|clktrunk)} [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend tree $inst
+    }
+  }
   detailed_placement
+  foreach inst $tree {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 }
 
