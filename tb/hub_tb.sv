@@ -2358,7 +2358,8 @@ module hub_tb;
         early_reset(0, k, 520 + 4 * k);
         early_reset(k, 0, 520 + 4 * k);
       end
-      header_cut_sweep(6);
+      for (int k = 1; k < 8; k++)
+        header_cut_sweep(k);
       mixed_traffic(30, 8'hFF);
       drain(60000, "after the resets in mid-payload");
 
