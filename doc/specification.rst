@@ -939,21 +939,25 @@ test=short    short packets back to back, the 14-cycle acknowledge by assertion
 test=errors   bad CRC-16, CRC-32, framing symbol and link command copy, retry, counters,
               aborted payload behind a bad length, link command starts with one and two
               bad bytes, ordered sets inside payloads, an LGOOD and an LCRD lost with both
-              copies spoiled, acknowledge and credit timeouts of both classes, recovery
-              answered and unanswered, packets that wait through a recovery
+              copies spoiled, a lost LGOOD covered by the next, acknowledge and credit
+              timeouts of both classes, recovery answered and unanswered, packets that wait
+              through a recovery, link drops within a payload at either end
 test=resets   ``rst_n``, ``hresetn`` and a port reset alone in mid-traffic, an access in the
-              first cycle after each, ``hresetn`` cutting a write and after a response
+              first cycle after each, ``hresetn`` cutting a write and after a response, a
+              port reset set and cleared within one payload
 test=routing  route nibble at five depths, ITP copies, TP ahead of a periodic data packet,
               destination link lost in mid-packet
 test=weights  weight sums of seven sources, four maximum-size packets behind a blocked merge
 test=gen1     Gen 1 device through sequence wrap, mixed payloads with one ring nearly full,
               both timeouts of the one class
 test=rings    ring wrap, discarded payloads, port reset with an unread packet in the ring,
-              link dropped between the start marker and the first payload quad
+              link dropped between the start marker and the first payload quad, port 0
+              reset swept across a header for every downstream port
 test=phase    late ``div_sync`` pulses in mid-traffic at each offset from a CLK_D4 edge, a new
               phase taken during ``rst_n`` up to the edge R, a pulse at R+1, ``rst_n`` alone
-test=pacing   pacing at the floor with the early free report on, stop and go with it off,
-              no quad lost or repeated
+test=pacing   pacing at the floor with the early free report on, payloads around the
+              smallest reported early, the report turned off during a read and stop and go
+              after it, no quad lost or repeated
 test=mailbox  delivery, mailbox full, payload over 64 bytes, responses, interrupt
 test=discards each discard case of section 3.6 with traffic queued behind it
 ============= ==================================================================================
@@ -1002,8 +1006,10 @@ least four CLK_CORE cycles after the one before.
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic at each level. The table below lists those that no run
-catches, numbered as the check draws them (top at commit 9d8ad33, partition
-at 2466a4f), and why no sequence at the ports tells each from the design.
+catches, numbered as the check draws them at commit 67d03c1, and why no
+sequence at the ports tells each from the design. Top mutant 98 of that
+draw, a header cut in port 4's transmitter, is caught since the header cut
+sweep of test=rings covers every downstream port.
 
 .. list-table::
    :header-rows: 1
@@ -1039,18 +1045,18 @@ at 2466a4f), and why no sequence at the ports tells each from the design.
        takes the word exactly two edges after the load, because a write
        never waits for a read, and so always stores the right value.
    * - top
-     - 93, 103
-     - ``hub_source``: the grant timeout never counts (93), or never
-       starts because ``grant_sent`` stays clear (103)
+     - 94, 104
+     - ``hub_source``: the grant timeout never counts (94), or never
+       starts because ``grant_sent`` stays clear (104)
      - The timeout ends a packet whose partition does not answer its grant
        within 15 CLK_CORE cycles. A partition answers every grant within
-       two CLK_D2 cycles (Lutetium-HUB Interface Specification, section 4.4) unless it
-       is in reset, and slice k and partition k enter and leave a port
-       reset together (section 4.3). A grant could be missed only if the
-       divided-clock phase moved under traffic, which the ``div_sync`` rule
-       of section 4.2 rules out.
+       two CLK_D2 cycles (Lutetium-HUB Interface Specification, section
+       4.4) unless it is in reset, and slice k and partition k enter and
+       leave a port reset together (section 4.3). A grant could be missed
+       only if the divided-clock phase moved under traffic, which the
+       ``div_sync`` rule of section 4.2 rules out.
    * - top
-     - 104
+     - 105
      - ``hub_tx``, ``discard``: never cleared once set
      - The flag is set only when a payload runs dry before its end or
        outgrows its header's length. The transmitter starts a data packet
@@ -1062,7 +1068,7 @@ at 2466a4f), and why no sequence at the ports tells each from the design.
        payload for port 5, run once with a probe and not kept, never set
        the flag.
    * - partition
-     - 7
+     - 8
      - ``hub_rx_readout``: ``rx_head_valid``, ``rx_head_weight`` and
        ``rx_head_dest`` not cleared by the CLK_D2 reset
      - The heads keep their values for the first CLK_D2 cycle of a reset,
@@ -1072,7 +1078,7 @@ at 2466a4f), and why no sequence at the ports tells each from the design.
        the port if a decision falls in that cycle, a cycle that the
        specification leaves open.
    * - partition
-     - 8
+     - 9
      - ``hub_rx_payload``: the quad stage not cleared when the link drops
      - A link drop at a payload's first quad then leaves ``rx_pl_first``
        one cycle after the payload's end, with no quad. The ring opens an
