@@ -271,7 +271,7 @@ module hub_rx_header
     end else begin
       ev_header_error  <= header_reject | (header_accept & ~credit_held);
       ev_payload_error <= (header_accept & credit_held & (data_retried | data_oversize))
-                        | (data_dropped & link_active);
+                        | data_dropped;
     end
   end
 
