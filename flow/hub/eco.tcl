@@ -4,19 +4,42 @@
 # The ECO only swaps cells between Vt flavours. Their layouts differ in the
 # implant alone, so no wire moves and no routing is needed. A trial with
 # hold buffers on run T4's routed database stopped twice in detailed routing
-# on pins of untouched flops (DRT-1231). One corner a session (TOP_CORNER),
-# as in repair.tcl. Timing comes from the SPEF extracted beside the input
-# database, written after that database was saved, because extraction
-# rewrites the routed wires of the session's database.
+# on pins of untouched flops (DRT-1231). Timing comes from the SPEF
+# extracted beside the input database, written after that database was
+# saved, because extraction rewrites the routed wires of the session's
+# database.
+#
+# The hold stage loads the fast corner alone, since with both corners the
+# divided clocks take the slow latency at the fast corner too. The setup
+# stage loads both: its swaps to faster flavours and its hold fixes are
+# confined to paths that only CLK_CORE and HCLK time, where both corners
+# are exact, so a hold fix there never costs setup and a setup fix never
+# costs hold.
 source flow/hub/setup.tcl
+
+set kind $::env(ECO_KIND)
+if {$kind eq "setup"} {
+  proc read_libraries {} {
+    define_corners slow fast
+    foreach library $::env(SLOW_LIB_FILES) {
+      read_liberty -corner slow $library
+    }
+    foreach library $::env(FAST_LIB_FILES) {
+      read_liberty -corner fast $library
+    }
+  }
+  set corners {slow fast}
+} else {
+  set corners [list $::env(TOP_CORNER)]
+}
 
 open_stage $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 bar_cells
-set corner $::env(TOP_CORNER)
-set kind   $::env(ECO_KIND)
-read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
+foreach corner $corners {
+  read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
+}
 
 report_worst_slack -max
 report_worst_slack -min
@@ -24,53 +47,121 @@ report_tns -max
 report_tns -min
 
 # --------------------------------------------------------------------------
-# Setup: faster flavours on the failing paths
+# Flavour swaps
 # --------------------------------------------------------------------------
-if {$kind eq "setup"} {
-  repair_timing -setup -setup_margin 3 -sequence vt_swap -max_passes 10
+set slower {_SL _L _L _R}
+set faster {_R _L _L _SL}
+
+proc data_cells {end} {
+  set cells {}
+  foreach point [lrange [get_property $end points] 1 end-1] {
+    if {[catch {[sta::sta_to_db_pin [get_property $point pin]] getInst} inst]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match *DFF* $master] || [string match SDF* $master]
+        || [string match ICG* $master] || [string match DLL* $master]
+        || ![regexp {_ASAP7_75t_(SL|L|R)$} $master]} {
+      continue
+    }
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
 }
 
-# --------------------------------------------------------------------------
-# Hold: slower flavours on the failing paths
-# --------------------------------------------------------------------------
-# Each data cell on a failing path moves one flavour slower (SLVT to LVT,
-# LVT to RVT), round by round. The launching and capturing registers and
-# the clock network stay as they are.
-set slower {_SL _L _L _R}
-if {$kind eq "hold"} {
-  for {set round 1} {$round <= 6} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
-    if {![llength $ends]} {
-      break
-    }
-    set swapped {}
-    foreach end $ends {
-      set points [get_property $end points]
-      foreach point [lrange $points 1 end-1] {
-        if {[catch {[sta::sta_to_db_pin [get_property $point pin]] getInst} inst]} {
-          continue
-        }
-        set master [[$inst getMaster] getName]
-        if {[dict exists $swapped [$inst getName]] || [string match *DFF* $master]
-            || [string match SDF* $master] || [string match ICG* $master] || [string match DLL* $master]} {
-          continue
-        }
-        if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> base flavour]} {
-          continue
-        }
-        set target "${base}[dict get $slower $flavour]"
-        if {[[ord::get_db] findMaster $target] eq "NULL"} {
-          continue
-        }
-        replace_cell [$inst getName] [get_lib_cells */$target]
-        dict set swapped [$inst getName] 1
+proc core_path {end} {
+  set launch  [get_property $end startpoint_clock]
+  set capture [get_property $end endpoint_clock]
+  return [expr {$launch ne "" && $capture ne ""
+    && [get_full_name $launch] in {CLK_CORE HCLK} && [get_full_name $capture] in {CLK_CORE HCLK}}]
+}
+
+# Moves inst one flavour along map; returns 1 if it moved.
+proc swap_flavour {inst map} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t)(_SL|_L|_R)$} $master -> base flavour] || ![dict exists $map $flavour]} {
+    return 0
+  }
+  set target "${base}[dict get $map $flavour]"
+  if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
+    return 0
+  }
+  replace_cell [$inst getName] [lindex [get_lib_cells */$target] 0]
+  return 1
+}
+
+proc pin_slack {inst kind} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slack [get_property $pin [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
       }
     }
-    puts "eco hold round $round: [llength $ends] endpoints, [dict size $swapped] cells slower"
-    if {![dict size $swapped]} {
+  }
+  return $worst
+}
+
+# Hold rounds: each data cell of a failing path goes one flavour slower.
+# With guard set, only core paths are taken, and a cell moves only while
+# its setup slack keeps 20 ps.
+proc hold_rounds {guard} {
+  global slower
+  for {set round 1} {$round <= 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set moved 0
+    foreach end $ends {
+      if {$guard && ![core_path $end]} {
+        continue
+      }
+      foreach inst [data_cells $end] {
+        if {$guard && [pin_slack $inst setup] < 20.0} {
+          continue
+        }
+        incr moved [swap_flavour $inst $slower]
+      }
+    }
+    puts "eco hold round $round: [llength $ends] endpoints, $moved cells slower"
+    if {!$moved} {
       break
     }
   }
+}
+
+# Setup rounds on core paths: each data cell of a failing path goes one
+# flavour faster while its hold slack keeps 10 ps.
+proc setup_rounds {} {
+  global faster
+  for {set round 1} {$round <= 6} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set moved 0
+    foreach end $ends {
+      if {![core_path $end]} {
+        continue
+      }
+      foreach inst [data_cells $end] {
+        if {[pin_slack $inst hold] < 10.0} {
+          continue
+        }
+        incr moved [swap_flavour $inst $faster]
+      }
+    }
+    puts "eco setup round $round: [llength $ends] endpoints, $moved cells faster"
+    if {!$moved} {
+      break
+    }
+  }
+}
+
+if {$kind eq "hold"} {
+  hold_rounds 0
+} else {
+  setup_rounds
+  hold_rounds 1
 }
 
 report_worst_slack -max

@@ -10,6 +10,17 @@ set reports $::env(STAGE_REPORTS)
 file mkdir $reports
 
 # --------------------------------------------------------------------------
+# Filler cells
+# --------------------------------------------------------------------------
+# Plain fillers of every Vt close the rows, since a filler must match its
+# neighbours' implant. Decap cells are left out, because their M1 can break
+# spacing to wires that are already routed. The fillers go in after the ECO
+# stages, which then read and write a database without them.
+filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
+global_connect
+check_placement -verbose
+
+# --------------------------------------------------------------------------
 # Net names
 # --------------------------------------------------------------------------
 # A net that shares a cell's name is refused by a Verilog reader and read

@@ -34,16 +34,12 @@ report_tns -min
 # Repair
 # --------------------------------------------------------------------------
 # Hold is repaired with the scan enable released, so that the chains'
-# links are repaired too. Cells already placed stay put after global
-# route, so only new and resized cells move and only their nets are routed
-# again.
-set placed {}
+# links are repaired too. Legalisation leaves every cell free: with the
+# old cells locked, the trial on run P8's views twice left a new or resized
+# cell on a locked one (DPL-0033), and its fallback ended setup repair at
+# -86 ps where the free legalisation, moving no cell more than 1.2 um, kept
+# the repair's -6.6 ps.
 if {$routed} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed $inst [[$inst getMaster] getName]
-    }
-  }
   global_route -start_incremental
 }
 
@@ -56,37 +52,9 @@ if {$kind eq "hold"} {
   repair_timing -setup -setup_margin [expr {$routed ? 0 : 10}] -max_passes 8
 }
 
-# A resized cell may have grown into its neighbour, so it stays free.
-foreach {inst master} $placed {
-  if {[[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
-foreach {inst master} $placed {
-  $inst setPlacementStatus PLACED
-}
 set_placement_padding -global -left 0 -right 0
-
-# A new cell can still be left on a locked one (DPL-0033 in the trial of
-# run P8's views), so legalisation then runs again with every cell free but
-# the clock tree's, whose moves would change the skew that repair saw.
-if {[catch {check_placement -verbose} message]} {
-  puts "placement with the old cells locked failed ($message); legalising every cell but the tree"
-  set tree {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"
-        && [regexp {^(clkbuf|clkload|clk_core_delay|clktrunk)} [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend tree $inst
-    }
-  }
-  detailed_placement
-  foreach inst $tree {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
+check_placement -verbose
 
 if {$routed} {
   global_route -end_incremental

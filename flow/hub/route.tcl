@@ -1,5 +1,5 @@
 # ==========================================================================
-# route.tcl : detailed routing up to M7 and filler cells
+# route.tcl : detailed routing up to M7
 # ==========================================================================
 source flow/hub/setup.tcl
 
@@ -15,16 +15,6 @@ detailed_route \
   -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-
-# --------------------------------------------------------------------------
-# Filler cells
-# --------------------------------------------------------------------------
-# Plain fillers of every Vt close the rows, since a filler must match its
-# neighbours' implant. Decap cells are left out, because their M1 can break
-# spacing to wires that are already routed.
-filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
-global_connect
-check_placement -verbose
 save_stage $::env(STAGE_OUTPUT)
 
 # --------------------------------------------------------------------------

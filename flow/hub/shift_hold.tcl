@@ -22,49 +22,15 @@ report_tns -min
 # Shift times the AHB-Lite inputs, hresetn and scan_in from the mean
 # CLK_CORE arrival with no minimum delay, while the registers behind the
 # HCLK mux and the top's delayed register tree capture up to 580 ps later.
-# The functional repair does not see these paths. Only new and resized
-# cells move, and only their nets are routed again.
-set placed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst [[$inst getMaster] getName]
-  }
-}
+# The functional repair does not see these paths. Legalisation leaves
+# every cell free, as in repair.tcl.
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 
-# A resized cell may have grown into its neighbour, so it stays free.
-foreach {inst master} $placed {
-  if {[[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
-foreach {inst master} $placed {
-  $inst setPlacementStatus PLACED
-}
 set_placement_padding -global -left 0 -right 0
-
-# A new cell can still be left on a locked one (DPL-0033 in the trial of
-# run P8's views), so legalisation then runs again with every cell free but
-# the clock tree's, whose moves would change the skew that repair saw.
-if {[catch {check_placement -verbose} message]} {
-  puts "placement with the old cells locked failed ($message); legalising every cell but the tree"
-  set tree {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"
-        && [regexp {^(clkbuf|clkload|clk_core_delay|clktrunk)} [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend tree $inst
-    }
-  }
-  detailed_placement
-  foreach inst $tree {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
+check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
 
