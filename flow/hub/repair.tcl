@@ -49,7 +49,12 @@ if {$kind eq "hold"} {
   repair_timing -hold -hold_margin [expr {$routed ? 5 : 10}] -max_buffer_percent 30
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  repair_timing -setup -setup_margin [expr {$routed ? 0 : 10}] -max_passes 8
+  # Buffer removal leaves the database's instance table so that filler
+  # placement, 10 s before this stage in the trial on run P8's views, had
+  # not ended after 45 minutes; without it and without cloning and pin
+  # swaps the global-route stage ended at -1.6 ps instead of -6.6 ps.
+  repair_timing -setup -setup_margin [expr {$routed ? 0 : 10}] -max_passes 8 \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 }
 
 detailed_placement
