@@ -1274,17 +1274,11 @@ sweep of test=rings covers every downstream port.
 10.4 Listed misses
 ------------------
 
-The check below fails on the RTL as it stands, because the RTL lacks a
-behaviour that the specification states. It stays in its run until the RTL
-has it.
-
-============= ================================================ ===============================
-Run           Specified and checked                            RTL
-============= ================================================ ===============================
-test=errors   a payload cut by a link drop after its header's  dropped and its words freed,
-              LGOOD is counted in ``payload_errors``           not counted
-              (Lutetium-HUB Interface Specification, 5.7)
-============= ================================================ ===============================
+No check is listed as a miss. The errors run's case of a payload cut by a
+link drop after its header's LGOOD found that the RTL dropped the payload
+and freed its words without counting it in ``payload_errors``, against the
+Lutetium-HUB Interface Specification, section 5.7. The receive header unit
+now counts every dropped payload (commit 9ddb6af), and the run passes.
 
 11 Open points
 ==============
