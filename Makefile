@@ -185,13 +185,17 @@ ROUTED_VIEWS := PARTITION_LEF=$(PORT)/views/hub_port.lef \
                 PARTITION_SLOW_LIB=$(PORT)/views/hub_port_slow.lib \
                 PARTITION_FAST_LIB=$(PORT)/views/hub_port_fast.lib
 
+# A failed sign-off run of the partition does not stop the top, so that
+# one run gives every level's verdict; the target fails at the end.
 signoff:
 	$(MAKE) route-hub_port views-hub_port
-	$(SIGNOFF) run signoff/hub_port.toml --record --out build/signoff/hub_port
-	$(MAKE) final-hub $(ROUTED_VIEWS)
-	$(SIGNOFF) run signoff/hub.toml --record --out build/signoff/hub
+	failed=0; \
+	$(SIGNOFF) run signoff/hub_port.toml --record --out build/signoff/hub_port || failed=1; \
+	$(MAKE) final-hub $(ROUTED_VIEWS) || exit 1; \
+	$(SIGNOFF) run signoff/hub.toml --record --out build/signoff/hub || failed=1; \
 	$(MAKE) -k xcheck scan-sim flat-timing clock-report check-floorplan check-floorplan-hub check-vt \
-	  CHECK_DB=$(PORT)/results/6_final.odb $(ROUTED_VIEWS)
+	  CHECK_DB=$(PORT)/results/6_final.odb $(ROUTED_VIEWS) || failed=1; \
+	exit $$failed
 
 FORCE:
 
