@@ -819,21 +819,25 @@ package hub_link_pkg;
       ready        = ready_now();
 
       // Recovery request, answered by a link drop. The request must fall
-      // once the hub has sampled the link down.
-      if (pcs_recovery === 1'b1 && !recovery_level) begin
-        control.recovery_requests++;
-        control.recovery_slot = slot;
-        if (!control.recovery_allowed)
-          fail($sformatf("port %0d: pcs_recovery rose with no timeout due", port));
-        if (control.answer_recovery && control.link_up) begin
-          control.link_up    = 0;
-          recovery_countdown = control.recovery_ticks;
+      // once the hub has sampled the link down. Its register holds an
+      // arbitrary value until the reset has acted, so the watch starts only
+      // then, as the other checks on the hub's outputs do.
+      if (pcs_armed) begin
+        if (pcs_recovery === 1'b1 && !recovery_level) begin
+          control.recovery_requests++;
+          control.recovery_slot = slot;
+          if (!control.recovery_allowed)
+            fail($sformatf("port %0d: pcs_recovery rose with no timeout due", port));
+          if (control.answer_recovery && control.link_up) begin
+            control.link_up    = 0;
+            recovery_countdown = control.recovery_ticks;
+          end
         end
+        if (pcs_recovery === 1'b1 && link_down_ticks > 3)
+          fail($sformatf("port %0d: pcs_recovery still high %0d CLK_D4 cycles after pcs_link_up fell", port,
+                         link_down_ticks));
+        recovery_level = pcs_recovery === 1'b1;
       end
-      if (pcs_recovery === 1'b1 && link_down_ticks > 3)
-        fail($sformatf("port %0d: pcs_recovery still high %0d CLK_D4 cycles after pcs_link_up fell", port,
-                       link_down_ticks));
-      recovery_level  = pcs_recovery === 1'b1;
       link_down_ticks = pcs_link_up ? 0 : link_down_ticks + 1;
       if (recovery_countdown > 0) begin
         recovery_countdown--;
