@@ -106,24 +106,38 @@ proc pin_slack {inst kind} {
   return $worst
 }
 
+# Each round gathers the data cells of the failing paths and judges them
+# all on one timing state, then swaps them together, since every swap
+# makes the next slack query time the design again.
+proc candidates {ends guard} {
+  set cells {}
+  foreach end $ends {
+    if {$guard && ![core_path $end]} {
+      continue
+    }
+    foreach inst [data_cells $end] {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
 # Hold rounds: each data cell of a failing path goes one flavour slower.
 # With guard set, only core paths are taken, and a cell moves only while
 # its setup slack keeps 20 ps.
 proc hold_rounds {guard} {
   global slower
-  for {set round 1} {$round <= 6} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set chosen {}
+    foreach inst [candidates $ends $guard] {
+      if {!$guard || [pin_slack $inst setup] >= 20.0} {
+        lappend chosen $inst
+      }
+    }
     set moved 0
-    foreach end $ends {
-      if {$guard && ![core_path $end]} {
-        continue
-      }
-      foreach inst [data_cells $end] {
-        if {$guard && [pin_slack $inst setup] < 20.0} {
-          continue
-        }
-        incr moved [swap_flavour $inst $slower]
-      }
+    foreach inst $chosen {
+      incr moved [swap_flavour $inst $slower]
     }
     puts "eco hold round $round: [llength $ends] endpoints, $moved cells slower"
     if {!$moved} {
@@ -136,19 +150,17 @@ proc hold_rounds {guard} {
 # flavour faster while its hold slack keeps 10 ps.
 proc setup_rounds {} {
   global faster
-  for {set round 1} {$round <= 6} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set chosen {}
+    foreach inst [candidates $ends 1] {
+      if {[pin_slack $inst hold] >= 10.0} {
+        lappend chosen $inst
+      }
+    }
     set moved 0
-    foreach end $ends {
-      if {![core_path $end]} {
-        continue
-      }
-      foreach inst [data_cells $end] {
-        if {[pin_slack $inst hold] < 10.0} {
-          continue
-        }
-        incr moved [swap_flavour $inst $faster]
-      }
+    foreach inst $chosen {
+      incr moved [swap_flavour $inst $faster]
     }
     puts "eco setup round $round: [llength $ends] endpoints, $moved cells faster"
     if {!$moved} {
