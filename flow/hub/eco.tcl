@@ -88,7 +88,15 @@ proc swap_flavour {inst map} {
   if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
     return 0
   }
-  replace_cell [$inst getName] [lindex [get_lib_cells */$target] 0]
+  # The cell of the slow corner's library, or of the session's only one
+  set cells [get_lib_cells */$target]
+  set cell [lindex $cells 0]
+  foreach candidate $cells {
+    if {[string match *_SS_* [get_full_name $candidate]]} {
+      set cell $candidate
+    }
+  }
+  replace_cell [$inst getName] $cell
   return 1
 }
 
