@@ -612,3 +612,66 @@ to test=errors, and the early report point to test=pacing.
        edge (Interface Specification, section 5.7).
      - test=errors, which checks the rise within 16 cycles before and 8
        after the expiry, not to the edge
+
+5 Runs for the closure findings
+===============================
+
+The closure of run T4's failures, the partition's new outline and the
+project's own checks each named a run. Their results are listed below. Run
+F1 is the whole run from a fresh clone recorded in the Lutetium-HUB Runs
+table; P8 and T5 are its trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Finding
+     - Result
+     - Run
+   * - Corner-spacing and minimum-area violations in the top's routed
+       database, and the GDS markers of the same classes
+     - The finish stage saved the database after extraction, which
+       rewrites the routed wires. It now saves and writes the DEF first. The
+       routing check passed every rule on T5, and on F1.
+     - T5, F1
+   * - VSS drop of 3.78% by the partitions' north edge
+     - The rail at the rows' outer edge had no via over any partition,
+       because the core straps ended at the macro halo. The halo is now
+       half the rows' keep-out. F1's IR check: see the run record.
+     - F1
+   * - Shift hold and removal at the top
+     - A shift hold stage at global route repairs hold and removal in
+       shift at the fast corner (650 buffers in T5).
+     - T5, F1
+   * - Chains of slots 3 and 4 ending on HCLK registers
+     - Every chain now enters the CLK_CORE tree last; the crossing entry
+       for ``scan_out[3]`` and ``scan_out[4]`` is gone. The scan shift
+       simulation flushes all chains of F1.
+     - F1
+   * - The top's view-based timing 34 ps kinder than flat timing on the
+       ``tx_`` bus
+     - ``write_timing_model`` leaves the derates out; the views stage adds
+       them to every check arc. Flat timing of F1 at SS reads +2.5 ps on
+       that bus, against -49.6 ps in T4.
+     - F1
+   * - Clock report across the hierarchy
+     - ``make clock-report`` on F1's netlists and sign-off's parasitics;
+       see the run record for its figures.
+     - F1
+   * - Net names shared with cells after the tree scripts
+     - The tree scripts name their nets ``<buffer>_net``; the partition's
+       finish stage renamed none in F1, and the top's finish stage fails
+       on any.
+     - F1
+   * - The top's floorplan check in CI
+     - ``make check-floorplan-hub`` on the top's power-grid stage; it
+       passed in CI run C3 and failed on its bad case.
+     - C3
+   * - Partition outline at the specification's 58%
+     - 1,360 sites by 398 rows, 7,891.9 um2 of die against 7,900; sign-off
+       measured 4,550 um2 of cells, 57.9% of the core, in F1.
+     - P8, F1
+   * - The partition's insertion figures typed into the top's SDC
+     - Generated into ``sdc/hub_port_insertion.tcl`` from the routed views
+       by the top's flow, which failed without them.
+     - F1

@@ -37,6 +37,10 @@ B3    a470012  hub        testbench         \-         \-         \-           \
 P7    5e9fd53  hub_port   sign-off          +51.6      0          +2.9         0          0       PASS, P6's layout                2026-12-20-partition-route.rst
 T4    39daaca  hub        sign-off          -15.5      -49.2      -206         0          34,878  46,266 cells, 61.2%              2026-12-20-top-route.rst
 C2    5e1eb74  both       CI                \-         \-         \-           \-         \-      passed in under 19 min           \-
+P8    651e2e4  hub_port   sign-off          +39.9      0          +1.9         0          0       7,891.9 um2 die, 4,508 um2       2026-12-20-closure.rst
+T5    28cff1b  hub        trial to GDS      +1.6       0          -4.4         0          0       on P8's views, routing only      2026-12-20-closure.rst
+C3    1963eee  both       CI                \-         \-         \-           \-         \-      passed in 28 min 36 s            \-
+F1    463186d  hub_port   sign-off          +58.3      0          +4.6         0          0       OPEN, 26,847 cells, 58.4%        2026-12-20-closure.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and

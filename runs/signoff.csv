@@ -15,18 +15,18 @@ hub,setup_slack_ns,-0.015498
 hub,synth_cells,40582
 hub,timed_endpoints,39250
 hub,wire_length_um,459436
-hub_port,bench_down_dp1024_cycles,387
+hub_port,bench_down_dp1024_cycles,269
 hub_port,bench_short_dp8_cycles,16
 hub_port,bench_up_dp1024_cycles,267
-hub_port,cell_area_um2,4514
-hub_port,core_area_um2,8169.47
-hub_port,die_area_um2,8209.12
+hub_port,cell_area_um2,4550.23
+hub_port,core_area_um2,7852.2
+hub_port,die_area_um2,7891.86
 hub_port,excepted_endpoints,0
 hub_port,exceptions,4
-hub_port,hold_slack_ns,0.002938
+hub_port,hold_slack_ns,0.004588
 hub_port,period_ns,1
-hub_port,power_mw,3.2363
-hub_port,setup_slack_ns,0.051638
-hub_port,synth_cells,25072
-hub_port,timed_endpoints,27228
-hub_port,wire_length_um,153715
+hub_port,power_mw,3.30257
+hub_port,setup_slack_ns,0.058331
+hub_port,synth_cells,25243
+hub_port,timed_endpoints,27430
+hub_port,wire_length_um,157020
