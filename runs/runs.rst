@@ -41,6 +41,7 @@ P8    651e2e4  hub_port   sign-off          +39.9      0          +1.9         0
 T5    28cff1b  hub        trial to GDS      +1.6       0          -4.4         0          0       on P8's views, routing only      2026-12-20-closure.rst
 C3    1963eee  both       CI                \-         \-         \-           \-         \-      passed in 28 min 36 s            \-
 F1    463186d  hub_port   sign-off          +58.3      0          +4.6         0          0       OPEN, 26,847 cells, 58.4%        2026-12-20-closure.rst
+F1    463186d  hub        sign-off          -9.0       -9.0       -5.7         0          0       FAIL, 53,680 cells, IR 0.65%     2026-12-20-closure.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and

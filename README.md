@@ -14,7 +14,7 @@ given in the Lutetium-HUB Specification, section 1.6.
 ![The routed top level: eight partitions along the south edge, the SRAM
 pairs behind them and the top's routing over both](runs/images/hub_final.png)
 
-The picture is the routed top level (run T4 of
+The picture is the routed top level (run F1 of
 [runs/runs.rst](runs/runs.rst)), drawn by its signal layers M2 to M7: the
 eight partitions stand along the south edge in port order, each slice's two
 SRAMs stand behind its partition, and the north band holds the clock entry,
@@ -23,78 +23,86 @@ the AHB-Lite slave and the mailbox. The routed partition alone is in
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-figures. Each figure names its run in [runs/runs.rst](runs/runs.rst) and the
-commit it was measured on. The partition is signed off (run P7). The top
-has reached GDS and a whole sign-off run (run T4), which failed on the
-items listed in signoff/pending, so the design as a whole is not signed
-off.
+The table compares the specification's targets with the figures of run F1,
+the whole `make signoff` from a fresh clone (layout of commit 9ddb6af, top
+stages and sign-off runs up to 463186d, as
+[runs/2026-12-20-closure.rst](runs/2026-12-20-closure.rst) records). The
+design is not signed off: the partition's sign-off run is OPEN on one
+listed item, the top's run FAILS on the items below, and several of the
+project's own checks fail. Every miss is a row of signoff/pending with its
+figure.
 
-| Target | Limit | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/hub_port.toml`) | SIGNOFF PASS | PASS, 26 checks | P7, 5e9fd53 |
-| Partition setup at SS, sign-off's extraction, 5% OCV | 0 or more | +51.6 ps | P7, 5e9fd53 |
-| Partition hold, worst corner and mode | 0 or more | +2.9 ps | P7, 5e9fd53 |
-| Partition utilization after routing | 58% | 55.7% of 73.44 x 111.78 um | P6, 5af639d |
-| Partition cells (`DESCRIPTORS` = 8) | about 25,000 | 26,693 placed, 25,072 synthesized | P6, 5af639d |
-| CLK_CORE insertion at SS with derates, partition registers | 600 ps | 577 ps (286 ps inside, pin at 291 ps) | P6, T4 |
-| Divided-clock insertion at SS with derates | 710 ps | 674 ps (CLK_D2), 618 ps (CLK_D4) | P6, T4 |
-| Skew within a domain and at crossing pairs, partition | 100 ps | 59 ps within CLK_D2, 69 ps at crossings | P6, 5af639d |
-| Top registers' insertion at SS | 600 ps | 581 ps | T4, 39daaca |
-| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL: slack, electrical, IR, routing, DRC, LVS wires (crossings and sdc fixed after the run) | T4, 39daaca |
-| Top setup at SS, sign-off's extraction | 0 or more | -15.5 ps on 6 endpoints | T4, 39daaca |
-| Top hold, functional mode, FF | 0 or more | -5.7 ps on 6 endpoints | T4, 39daaca |
-| Top hold, shift | 0 or more | -206 ps (no shift repair at the top yet) | T4, 39daaca |
-| Static IR drop at the top, SS | 2% | 3.78% on VSS, VDD within | T4, 39daaca |
-| Top channels | at most 12 um | 11.232 um between partitions, 8.640 um south | T4, 39daaca |
-| SLVT share of cells | at most 32% | 6.4% (partition), 5.9% (top) | P6; T4 |
-| Top's own cells | about 17,000, at most 34,000 | 46,266 placed, over both | T4, 39daaca |
-| Upstream 1,024-byte packets, CLK_D2 cycles each | 264 | 267 | B3, a470012 |
-| Downstream 1,024-byte packets, CLK_D2 cycles each | 264 | 387 | B3, a470012 |
-| Testbench runs | 12 passing | 12 of 12 | B3, a470012 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 90%, 85% | B3, a470012 |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 90%, 95% | P7, 5e9fd53 |
-| Line and branch coverage | 90% | 98.8%, 98.1% (top); 97.7%, 96.5% (partition) | P7; CI |
+| Target | Limit | Measured in F1 |
+| --- | --- | --- |
+| Partition sign-off (`signoff run signoff/hub_port.toml`) | SIGNOFF PASS | OPEN: 26 checks pass, `rtl` register correspondence listed |
+| Partition setup at SS, sign-off's extraction, 5% OCV | 0 or more | +58.3 ps |
+| Partition hold, worst corner and mode | 0 or more | +4.6 ps (FF) |
+| Partition outline | at most 7,900 um2 | 7,891.9 um2 (73.44 x 107.46 um) |
+| Partition utilization after routing | 58% | 58.4% |
+| Partition cells | about 25,000 | 26,847 placed, 25,243 synthesized |
+| Partition power, sustained workload at SS | 3.3 mW planned | 3.303 mW |
+| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL: slack, electrical, one clock pin's slew at TT, and the stale pending rows of T4's DRC, IR and LVS classes, which pass |
+| Top outline | at most 135,000 um2 | 134,271 um2 (686.88 x 195.48 um) |
+| Top setup at SS, sign-off's extraction | 0 or more | -9.0 ps on 1 endpoint (a scan hop) |
+| Top hold, FF, functional and shift | 0 or more | -4.9 ps on 5 and -5.7 ps on 9 endpoints |
+| Top slew | at most 0.32 ns | 10 pins up to 0.3244 ns at SS |
+| Top clock slew | at most 60 ps | 90.3 ps at one pin at TT (SS and FF pass) |
+| Static IR drop at the top | 2% | 0.65% (VSS), 0.62% (VDD) |
+| Top DRC and LVS trace | clean | pass (every judged rule; T4's three classes are gone) |
+| Top channels | at most 12 um | 11.232 um |
+| SLVT share of cells | at most 32% | 8.3% (partition), 2.8% (top) |
+| Top's own cells | 46,266 planned (specification, section 1.6) | 53,680 placed |
+| CLK_CORE insertion at SS, flat | 600 ps | 636.5 ps |
+| Divided-clock insertion at SS, flat | 710 ps | 696.4 ps (CLK_D2), 641.8 ps (CLK_D4) |
+| Skew in a domain and at crossing pairs, flat | 100 ps | 119.1 (CLK_CORE), 112.9 (CLK_D2), 69.6 (CLK_D4); crossings 120.6 and 58.0 |
+| Flat timing of the hierarchy | 0 or more | func SS setup -4.3 ps, FF hold -4.9 ps; shift hold -377.3 ps (SS) |
+| Upstream and downstream 1,024-byte packets, CLK_D2 cycles | 264 | 267 and 269 |
+| Testbench runs | 12 passing | 12 of 12 at each level |
+| Mutants caught, top / partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 |
+| Line and branch coverage, partition | 90% | 97.8%, 96.6% |
+| Four-state simulation, scan shift | pass | pass, 4 and 8 chains flushed |
 
 ## Status
 
-RTL freeze is declared at commit a470012. Later RTL changes need a reason
-from a report, a review or a failing test, written in the commit.
+RTL freeze was declared at commit a470012. The closure's RTL changes since
+then (early free report of ring words, link-command timeouts and the
+`pcs_recovery` request, `div_sync` only during the chip reset, `hresetn` as
+an HCLK input, and the count of a payload cut by a link drop) each name
+their reason in the commit.
 
 Closed:
-- The specification, interface specification, design review tables and
-  model checks (doc/).
-- The whole RTL and its self-checking testbench, all twelve runs passing,
-  with mutants above their bars and coverage in CI.
-- The partition from synthesis to GDS, its LEF, Liberty for each corner,
-  netlist and SPEF, and its sign-off run: SIGNOFF PASS (run P7).
-- Scan chains stitched by clock branch with lockup latches at both levels,
-  flushed by the scan shift simulation.
+- The specification, interface specification, integration notes, design
+  review tables with the test or run of every finding, model checks and
+  the exception table (doc/).
+- The RTL and its self-checking testbench, twelve runs passing at each
+  level, mutants above their bars, coverage and the exception check in CI
+  (run C3 passed in 28 min 36 s).
+- The partition at its 7,900 um2 outline, from synthesis to GDS, its views
+  and its sign-off run, OPEN on one listed item (run F1).
+- The top from synthesis to GDS with its shift hold stage, a Vt-swap ECO on
+  the routed database and fillers at the finish; the corner-spacing,
+  minimum-area and GDS classes of run T4 are gone (saving before
+  extraction), the VSS rail by the partitions has its vias, and the scan
+  chains end on CLK_CORE.
+- `make handoff` writes both levels' views from F1 (build/handoff).
 
-Open:
-- The top's sign-off (run T4): shift hold and removal (no shift repair
-  stage at the top yet), six setup and six hold endpoints of a few ps, 31
-  slew pins, VSS drop of 3.78%, corner-spacing and minimum-area violations
-  in the routed database (which the router did not report) and the same
-  classes in the GDS, and 13 wires missing from the GDS. Each is a row of
-  signoff/pending with its figure.
-- Flat timing of the whole hierarchy on the final netlists and sign-off's
-  parasitics (run T4): functional SS misses setup by 49.6 ps on the `tx_`
-  bus from the top's registers into the partitions' CLK_D2 registers, and
-  meets hold (+7.4 ps) and every PCS bound counted from the partitions'
-  registers; shift at SS misses hold by 361.5 ps, as the top's own shift
-  timing does. A first functional session crashed in `sta` on the
-  partition pins named as reference pins; flat timing now counts the PCS
-  ports from the partitions' registers directly. At FF, functional hold
-  misses by 5.7 ps, as the top's own run does, and shift hold by 249.9 ps.
-- Throughput: 267 and 387 CLK_D2 cycles against 264 (signoff/pending).
-- The top's own logic is 46,266 placed cells, over the plan of 17,000 and
-  the limits file's 34,000.
-- No recovery request for a lost link command (specification, section 3.7).
-- Sign-off counts clock latency only at the top's own registers, so the
-  top's PCS ports are constrained from each partition's `clk_d4` pin plus
-  the insertion that its views report for each corner (sdc/hub_func.sdc).
-  Those figures must be taken again whenever the partition is rebuilt.
+Open (rows of signoff/pending):
+- The partition's `rtl` register correspondence: the check pairs no
+  register with a few merged or re-encoded ones after the closure's RTL,
+  though every flop's next-state cone matches the RTL and gate simulation
+  passes on both netlists.
+- The top's sign-off items above: one setup hop of 9 ps, hold of 5 to 6 ps
+  on 14 endpoints with no cell for the Vt ECO to swap, 10 slew pins and one
+  clock pin's slew at TT. The routing check of F1's top had not ended when
+  this was written; trial T5, built by the same stages, passed every rule.
+- Flat timing of the hierarchy and the clock report across it: the top's
+  register tree spreads over about 120 ps and is delayed to meet the
+  partitions' CLK_D2 registers, and the trunk reaches the western
+  partitions later than the eastern ones.
+- Throughput: 267 and 269 cycles against 264; the format's floor with both
+  directions loaded is 269 (referred to the requirement's owner).
+- The release run of 1.0 (a second whole run at a release commit and
+  `signoff run --release`) has not been made.
 
 ## Building and testing
 
