@@ -215,6 +215,10 @@ The top's sign-off run of F1 (``signoff run signoff/hub.toml --record``)::
     FAIL drc, ir, lvs: only on the pending rows of T4's classes, which pass
          (IR 0.65% on VSS, 0.62% on VDD; DRC judged rules clean; GDS wires traced)
 
-The routing check had not ended when this record was written. The removal
+    FAIL routing: only on the pending rows of T4's classes; every rule passes
+    OPEN levels (the partition's OPEN run), goals (267 and 269 cycles)
+    SIGNOFF FAIL hub: 20 passed; power 122.06 mW; die 134,270 um2
+
+The removal
 and shift hold at SS and TT, slew at TT and FF, and every DRC, IR and LVS
 class that failed in T4 now pass; their rows left signoff/pending.

@@ -1,20 +1,20 @@
 name,figure,value
-hub,bench_down_dp1024_cycles,387
+hub,bench_down_dp1024_cycles,269
 hub,bench_short_dp8_cycles,16
 hub,bench_up_dp1024_cycles,267
-hub,cell_area_um2,6595.42
-hub,core_area_um2,136497
-hub,die_area_um2,137239
-hub,excepted_endpoints,374
+hub,cell_area_um2,7161.67
+hub,core_area_um2,133529
+hub,die_area_um2,134271
+hub,excepted_endpoints,178
 hub,exceptions,11
-hub,hold_slack_ns,-0.205948
+hub,hold_slack_ns,-0.005653
 hub,max_delays_ns,1
 hub,period_ns,1
-hub,power_mw,121.506
-hub,setup_slack_ns,-0.015498
-hub,synth_cells,40582
-hub,timed_endpoints,39250
-hub,wire_length_um,459436
+hub,power_mw,122.06
+hub,setup_slack_ns,-0.009043
+hub,synth_cells,40831
+hub,timed_endpoints,39438
+hub,wire_length_um,463672
 hub_port,bench_down_dp1024_cycles,269
 hub_port,bench_short_dp8_cycles,16
 hub_port,bench_up_dp1024_cycles,267

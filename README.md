@@ -48,7 +48,7 @@ figure.
 | Top slew | at most 0.32 ns | 10 pins up to 0.3244 ns at SS |
 | Top clock slew | at most 60 ps | 90.3 ps at one pin at TT (SS and FF pass) |
 | Static IR drop at the top | 2% | 0.65% (VSS), 0.62% (VDD) |
-| Top DRC and LVS trace | clean | pass (every judged rule; T4's three classes are gone) |
+| Top routing, DRC and LVS trace | clean | every judged rule passes (T4's classes are gone) |
 | Top channels | at most 12 um | 11.232 um |
 | SLVT share of cells | at most 32% | 8.3% (partition), 2.8% (top) |
 | Top's own cells | 46,266 planned (specification, section 1.6) | 53,680 placed |
@@ -93,8 +93,8 @@ Open (rows of signoff/pending):
   passes on both netlists.
 - The top's sign-off items above: one setup hop of 9 ps, hold of 5 to 6 ps
   on 14 endpoints with no cell for the Vt ECO to swap, 10 slew pins and one
-  clock pin's slew at TT. The routing check of F1's top had not ended when
-  this was written; trial T5, built by the same stages, passed every rule.
+  clock pin's slew at TT. Its routing, DRC, IR and LVS checks failed only
+  on T4's stale pending rows; every rule they judge passes.
 - Flat timing of the hierarchy and the clock report across it: the top's
   register tree spreads over about 120 ps and is delayed to meet the
   partitions' CLK_D2 registers, and the trunk reaches the western
