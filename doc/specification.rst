@@ -1045,6 +1045,17 @@ path or clock group is set among CLK_CORE, CLK_D2 and CLK_D4.
      - ``set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks HCLK]``
      - As the row above, for the return crossing.
    * - ``hub``
+     - func
+     - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks CLK_D4] -to [get_clocks HCLK]``
+     - The scan chains of slots 3 and 4 pass from the partition's last
+       chain, on CLK_D4, into the AHB-Lite slave's HCLK flops. The hop is a
+       scan path, used only in shift, and HCLK is asynchronous to CLK_D4 as
+       to CLK_CORE, so it takes the same bound.
+   * - ``hub``
+     - func
+     - ``set_false_path -hold -from [get_clocks CLK_D4] -to [get_clocks HCLK]``
+     - As the row above. Shift times the hop with setup and hold on one clock.
+   * - ``hub``
      - shift
      - ``set_case_analysis 1 [get_ports scan_mode]``
      - Scan shift. The test enables in every partition are forced and the

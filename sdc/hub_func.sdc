@@ -178,3 +178,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks HCLK]
 set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK_CORE]
 set_false_path -hold -from [get_clocks CLK_CORE] -to [get_clocks HCLK]
+
+# The chains of slots 3 and 4 enter the AHB-Lite slave's HCLK flops from
+# the partitions' last chain, which CLK_D4 clocks. The hop is a scan path,
+# active only in shift, and is bounded as the crossings above.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks CLK_D4] -to [get_clocks HCLK]
+set_false_path -hold -from [get_clocks CLK_D4] -to [get_clocks HCLK]
