@@ -44,6 +44,65 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -apply_ndr none
 
+proc center {box} {
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# --------------------------------------------------------------------------
+# Stray sinks
+# --------------------------------------------------------------------------
+# Sink clustering left a few registers up to 83 um from their leaf buffer
+# (run F1), where most sit within 10 um, and one clock pin had 90 ps of
+# slew at TT. A register more than 40 um from its leaf buffer moves to the
+# nearest leaf buffer of the same tree.
+set leaves {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict lappend leaves $tree [list $net {*}[center [[$iterm getInst] getBBox]]]
+    }
+  }
+}
+set moved 0
+dict for {tree buffers} $leaves {
+  foreach buffer $buffers {
+    lassign $buffer net buffer_x buffer_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [center [$inst getBBox]] x y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$distance <= 40.0} {
+        continue
+      }
+      set nearest $net
+      set nearest_distance $distance
+      foreach other $buffers {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $nearest_distance} {
+          set nearest $other_net
+          set nearest_distance $other_distance
+        }
+      }
+      if {$nearest ne $net} {
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved
+        puts [format "stray sink %s: %.1f um from %s, now %.1f um from %s" \
+          [$inst getName] $distance [$net getName] $nearest_distance [$nearest getName]]
+      }
+    }
+  }
+}
+puts "stray sinks moved: $moved"
+
 # The divided clocks have no source until the partitions are back on the
 # tree, so only the core clock is propagated for now.
 set_propagated_clock [get_clocks CLK_CORE]
@@ -65,11 +124,6 @@ proc clock_arrival {pin} {
     return ""
   }
   return [sta::time_sta_ui [tcl::mathfunc::max {*}$arrivals]]
-}
-
-proc center {box} {
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # Every tree buffer with its output net, place, arrival and whether it

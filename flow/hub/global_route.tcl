@@ -27,10 +27,12 @@ global_route -congestion_iterations 30 \
 # Design repair
 # --------------------------------------------------------------------------
 # Slew and capacitance are repaired here; hold and setup follow in
-# sessions of one corner each (repair.tcl).
+# sessions of one corner each (repair.tcl). Extraction read up to 12%
+# more slew than the estimate on a 72-pin placement buffer net (run F1:
+# 0.3244 ns), so the slew margin is 20%.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose

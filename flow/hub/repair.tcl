@@ -44,12 +44,13 @@ if {$routed} {
 }
 
 set_placement_padding -global -left 1 -right 1
-# Routing cost hold up to 10 ps against global-route estimates (T4: +4.7
-# to -5.7 ps; trial on P8's views: scan hops and tx_ bits to -4.4 ps with
-# no cell to swap), so global-route repair keeps 15 ps.
+# Routing and the setup repair after this stage cost hold up to 20 ps
+# against global-route estimates (run F1: -4.9 ps at FF on direct scan
+# hops from a 15 ps margin, with no cell for the Vt ECO to swap), so
+# global-route repair keeps 25 ps.
 if {$kind eq "hold"} {
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin [expr {$routed ? 15 : 10}] -max_buffer_percent 30
+  repair_timing -hold -hold_margin [expr {$routed ? 25 : 10}] -max_buffer_percent 30
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # Buffer removal leaves the database's instance table so that filler

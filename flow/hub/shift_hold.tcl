@@ -23,10 +23,12 @@ report_tns -min
 # CLK_CORE arrival with no minimum delay, while the registers behind the
 # HCLK mux and the top's delayed register tree capture up to 580 ps later.
 # The functional repair does not see these paths. Legalisation leaves
-# every cell free, as in repair.tcl.
+# every cell free, as in repair.tcl. Routing took up to 14 ps from the
+# read-data hops of an 8 ps margin (run F1: -5.7 ps at FF), so 20 ps are
+# kept.
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 
 detailed_placement
 set_placement_padding -global -left 0 -right 0
