@@ -54,34 +54,23 @@ set ::flat_hierarchy 1
 read_sdc sdc/hub_$mode.sdc
 
 # --------------------------------------------------------------------------
-# Register clock gates in shift
+# Clock gates in shift
 # --------------------------------------------------------------------------
 # OpenSTA passes no edge through a clock gate whose test enable is held at
-# 1. Each register gate's test enable is made a don't-care instead, so its
-# registers are clocked through the gate as in functional mode. A clock of
-# its own on every gate, as the partition's constraints give it, makes 832
-# clocks here and a session that had not ended after ten minutes. The
-# divider gates keep their held enables, since the top's clocks start at
-# their outputs.
+# 1, so each gate's test enable is made a don't-care and its registers are
+# clocked through it as in functional mode. The divider gates are passed
+# too: held, they stop the path from clk_core to the top's CLK_D2 and
+# CLK_D4 definitions, which then got no source latency and launched 400 ps
+# early (run F1: -377 ps of hold inside the partitions). A clock of its own
+# on every gate, as the partition's constraints give it, makes 848 clocks
+# here and a session that had not ended after ten minutes.
 if {$mode eq "shift"} {
-  set dividers {}
-  foreach port $ports {
-    foreach clock_out {clk_d2_out clk_d4_out} {
-      foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" \
-          [get_fanin -flat -only_cells -trace_arcs all -to [get_pins u_port$port/$clock_out]]] {
-        lappend dividers [get_full_name $gate]
-      }
-    }
-  }
   set gate_count 0
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-    if {[get_full_name $gate] in $dividers} {
-      continue
-    }
     set_logic_dc [get_pins [get_full_name $gate]/SE]
     incr gate_count
   }
-  puts "shift: [llength $dividers] divider gates, $gate_count register gates passed"
+  puts "shift: $gate_count clock gates passed"
 }
 
 # ==========================================================================
@@ -110,7 +99,7 @@ proc worst {side args} {
   if {![llength $paths]} {
     return "none"
   }
-  return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
 set results [list \
@@ -153,6 +142,9 @@ foreach {name slack} $results {
     set verdict FAIL
     set failed 1
   }
-  puts [format "FLAT %-5s %-2s %-26s %9s ps  %s" $mode $corner $name $slack $verdict]
+  if {$slack ne "none"} {
+    set slack [format %.2f $slack]
+  }
+  puts [format "FLAT %-5s %-2s %-26s %10s ps  %s" $mode $corner $name $slack $verdict]
 }
 exit $failed
