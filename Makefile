@@ -20,7 +20,7 @@ SOURCES_hub_port = $(RTL_hub_port)
 SOURCES_hub      = $(wildcard rtl/*.sv)
 SYNTH_EXTRA_hub  = sdc/hub_port_insertion.tcl
 
-.PHONY: all synth-hub_port synth-hub place-hub_port ci-flow early model \
+.PHONY: all release synth-hub_port synth-hub place-hub_port ci-flow early model \
         check-floorplan bench mutants reference ci signoff FORCE
 
 all: place-hub_port
@@ -186,15 +186,31 @@ ROUTED_VIEWS := PARTITION_LEF=$(PORT)/views/hub_port.lef \
                 PARTITION_FAST_LIB=$(PORT)/views/hub_port_fast.lib
 
 # A failed sign-off run of the partition does not stop the top, so that
-# one run gives every level's verdict; the target fails at the end.
+# one run gives every level's verdict; the target fails at the end. The
+# partition's run goes on beside the top's stages, and the top's run,
+# whose levels check reads the partition's report, waits for it.
 signoff:
 	$(MAKE) route-hub_port views-hub_port
 	failed=0; \
-	$(SIGNOFF) run signoff/hub_port.toml --record --out build/signoff/hub_port || failed=1; \
-	$(MAKE) final-hub $(ROUTED_VIEWS) || exit 1; \
+	mkdir -p build/signoff; \
+	$(SIGNOFF) run signoff/hub_port.toml --record --out build/signoff/hub_port \
+	  > build/signoff/hub_port.log 2>&1 & port=$$!; \
+	$(MAKE) final-hub $(ROUTED_VIEWS) || { wait $$port; exit 1; }; \
+	wait $$port || failed=1; \
+	cat build/signoff/hub_port.log; \
 	$(SIGNOFF) run signoff/hub.toml --record --out build/signoff/hub || failed=1; \
 	$(MAKE) -k xcheck scan-sim flat-timing clock-report check-floorplan check-floorplan-hub check-vt \
 	  CHECK_DB=$(PORT)/results/6_final.odb $(ROUTED_VIEWS) || failed=1; \
+	exit $$failed
+
+# The release bars on both levels, after make signoff in the same build
+release:
+	$(SIGNOFF) run signoff/hub_port.toml --release --out build/signoff/hub_port.release \
+	  > build/signoff/hub_port.release.log 2>&1 & port=$$!; \
+	failed=0; \
+	$(SIGNOFF) run signoff/hub.toml --release --out build/signoff/hub.release || failed=1; \
+	wait $$port || failed=1; \
+	cat build/signoff/hub_port.release.log; \
 	exit $$failed
 
 FORCE:
