@@ -13,8 +13,8 @@ SIGNOFF   ?= signoff
 # The platform lists these itself, so they are set on the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The partition's sources are its design file's; the top's config.mk picks
-# its own, since the partition stands in it as a hardened block.
+# The partition's sources are those of its design file. The top's config.mk
+# picks its own, since the partition stands in it as a hardened block.
 RTL_hub_port ?= $(shell jq -r '.files[]' designs/hub_port.json 2>/dev/null)
 SOURCES_hub_port = $(RTL_hub_port)
 SOURCES_hub      = $(wildcard rtl/*.sv)
@@ -116,9 +116,9 @@ $(PORT)/hub_port_place.png: $(PORT)/results/3_2_place.odb flow/hub_port/image.tc
 # ==========================================================================
 
 # --------------------------------------------------------------------------
-# CI flow: the partition through global placement
+# CI flow of the partition to global placement
 # --------------------------------------------------------------------------
-# Functional mode only: in shift, OpenSTA passes no edge through a clock
+# Functional mode only. In shift, OpenSTA passes no edge through a clock
 # gate whose test enable is held, so its registers look unclocked. The early
 # sign-off run times both modes.
 ci-flow: $(PORT)/results/3_1_global_place.odb
@@ -135,7 +135,7 @@ check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # --------------------------------------------------------------------------
-# Early sign-off: constraints and taps before routing
+# Early sign-off of constraints and taps before routing
 # --------------------------------------------------------------------------
 EARLY_hub_port ?= $(PORT)/results/3_1_global_place.odb
 EARLY_hub      ?= build/hub/results/1_2_yosys.v
@@ -186,7 +186,7 @@ ROUTED_VIEWS := PARTITION_LEF=$(PORT)/views/hub_port.lef \
                 PARTITION_FAST_LIB=$(PORT)/views/hub_port_fast.lib
 
 # A failed sign-off run of the partition does not stop the top, so that
-# one run gives every level's verdict; the target fails at the end. The
+# one run gives every level's verdict. The target fails at the end. The
 # partition's run goes on beside the top's stages, and the top's run,
 # whose levels check reads the partition's report, waits for it.
 signoff:

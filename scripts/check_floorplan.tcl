@@ -7,7 +7,7 @@
 # --------------------------------------------------------------------------
 # Routed utilization of 58%. Run P6 grew from 49.0% at global placement
 # to 55.7% routed, so the figure at global placement may be at most
-# 58 / 1.14; the plan's first estimate of 24% growth proved too high.
+# 58 / 1.14. An earlier estimate of 24% growth proved too high.
 set routed_utilization 58.0
 set growth             1.14
 set top_layer          M5

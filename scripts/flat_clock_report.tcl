@@ -186,7 +186,7 @@ foreach clock {CLK_CORE CLK_D2 CLK_D4} {
 # ==========================================================================
 # Every setup path between CLK_CORE and CLK_D2 or CLK_D4, in either
 # direction, with scan_en held at 0. Crossings carry no logic, so an
-# endpoint has few launching registers; PAIR_DEPTH paths per endpoint are
+# endpoint has few launching registers. PAIR_DEPTH paths per endpoint are
 # asked for, and an endpoint that fills them fails the check, since pairs
 # beyond them would go unseen.
 proc register_of {pin} {

@@ -59,7 +59,7 @@ read_sdc sdc/hub_$mode.sdc
 # OpenSTA passes no edge through a clock gate whose test enable is held at
 # 1, so each gate's test enable is made a don't-care and its registers are
 # clocked through it as in functional mode. The divider gates are passed
-# too: held, they stop the path from clk_core to the top's CLK_D2 and
+# too. Held, they stop the path from clk_core to the top's CLK_D2 and
 # CLK_D4 definitions, which then got no source latency and launched 400 ps
 # early (run F1: -377 ps of hold inside the partitions). A clock of its own
 # on every gate, as the partition's constraints give it, makes 848 clocks

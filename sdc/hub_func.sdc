@@ -50,7 +50,7 @@ set_clock_uncertainty -hold  10  [get_clocks HCLK]
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
-# Functional mode: the clock gates' test enables are released, the HCLK
+# In functional mode the clock gates' test enables are released, the HCLK
 # root multiplexer selects hclk and the scan flops take their functional
 # inputs.
 set_case_analysis 0 [get_ports scan_mode]
@@ -95,10 +95,10 @@ source /opt/signoff/sdc.tcl
 # Each port's PCS pins therefore count from its partition's clk_d4 pin.
 # The mean register insertion behind that pin, as the partition's views
 # report it for each corner, is added where it makes the check harder and
-# left out where it would make it easier: the PHY's input launch is taken
+# left out where it would make it easier. The PHY's input launch is taken
 # as late as its registers for setup and at the pin for hold, and its
 # output capture at its registers for hold and at the pin for setup. Sign-off
-# reads the SDC one corner at a time and takes that corner's figure; the
+# reads the SDC one corner at a time and takes that corner's figure. The
 # flow, with both corners loaded, takes the slow figure, exact for setup.
 # The figures are generated from the partition's routed views. Synthesis
 # reads a copy of this file elsewhere, and finds them through SDC_FILE.

@@ -51,7 +51,7 @@ set_clock_uncertainty -hold  10  [get_clocks {CLK_D4 CLK_D4_OUT}]
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
-# Functional mode: the clock gates' test enables are released and the scan
+# In functional mode the clock gates' test enables are released and the scan
 # flops take their functional inputs.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]

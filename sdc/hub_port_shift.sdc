@@ -44,7 +44,7 @@ set_clock_uncertainty -hold  10  [all_clocks]
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
-# Scan shift: scan_mode forces every clock gate's test enable and bypasses
+# In scan shift, scan_mode forces every clock gate's test enable and bypasses
 # the reset synchronisers, and scan_en selects the scan inputs.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]

@@ -42,7 +42,7 @@ set_clock_uncertainty -hold  10  [get_clocks {CLK_D2 CLK_D4}]
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
-# Scan shift: scan_mode forces every clock gate's test enable and the HCLK
+# In scan shift, scan_mode forces every clock gate's test enable and the HCLK
 # root to clk_core, and scan_en selects the scan inputs.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]

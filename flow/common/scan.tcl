@@ -177,7 +177,7 @@ proc scan::net_of {iterm name} {
 }
 
 # A lockup latch, open while its clock is low, on the launching flop's own
-# clock net and beside it: the next tree captures half a cycle later.
+# clock net and beside it. The next tree captures half a cycle later.
 proc scan::add_lockup {name data_net clock_net near} {
   variable lockup
   set block  [ord::get_db_block]
@@ -196,8 +196,8 @@ proc scan::add_lockup {name data_net clock_net near} {
   return $out
 }
 
-# Connects the flops in order from net first; returns the last data net.
-# launch_clock names the clock net of what drives first ("" for none): a
+# Connects the flops in order from net first and returns the last data net.
+# launch_clock names the clock net of what drives first ("" for none). A
 # lockup goes in front of the first flop if that is of another tree.
 # Lockups are named <prefix>_lockup_<n>.
 proc scan::stitch {first flops prefix {launch_clock ""} {launch_near ""}} {

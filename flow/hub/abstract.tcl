@@ -2,8 +2,9 @@
 # abstract.tcl : partition LEF and timing view for one corner
 # ==========================================================================
 
-# Run once per corner, each in its own session: with both corners loaded,
-# the fast view would get the slow clock-to-output and hide hold misses.
+# Run once per corner, each in its own session, because with both corners
+# loaded the fast view would get the slow clock-to-output and hide hold
+# misses.
 source $::env(ORFS_VARS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 

@@ -18,7 +18,7 @@ estimate_parasitics -placement
 # --------------------------------------------------------------------------
 # The tree builder would put SRAMs and partitions on one macro tree and
 # clock the SRAMs well ahead of the slice registers. Both are taken off
-# while the register tree is built: the SRAMs then join the register tree
+# while the register tree is built. The SRAMs then join the register tree
 # and the partitions a trunk of their own.
 set core_net [[$block findBTerm clk_core] getNet]
 set srams      {}
@@ -156,7 +156,7 @@ foreach inst [$block getInsts] {
 # SRAM clock pins on the register tree
 # --------------------------------------------------------------------------
 # An SRAM input needs about 50 ps of hold, so each SRAM is clocked that much
-# ahead of the slice registers that write it: it joins the register tree
+# ahead of the slice registers that write it. It joins the register tree
 # net within 60 um whose arrival, with 0.35 ps per um of wire, comes
 # nearest 60 ps before the nearest leaf. Its read data has the access time
 # to spare against the registers that capture it.

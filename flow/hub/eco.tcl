@@ -11,7 +11,7 @@
 #
 # The hold stage loads the fast corner alone, since with both corners the
 # divided clocks take the slow latency at the fast corner too. The setup
-# stage loads both: its swaps to faster flavours and its hold fixes are
+# stage loads both. Its swaps to faster flavours and its hold fixes are
 # confined to paths that only CLK_CORE and HCLK time, where both corners
 # are exact, so a hold fix there never costs setup and a setup fix never
 # costs hold.
@@ -78,7 +78,7 @@ proc core_path {end} {
     && [get_full_name $launch] in {CLK_CORE HCLK} && [get_full_name $capture] in {CLK_CORE HCLK}}]
 }
 
-# Moves inst one flavour along map; returns 1 if it moved.
+# Moves inst one flavour along map and returns 1 if it moved.
 proc swap_flavour {inst map} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t)(_SL|_L|_R)$} $master -> base flavour] || ![dict exists $map $flavour]} {
@@ -130,7 +130,7 @@ proc candidates {ends guard} {
   return [dict values $cells]
 }
 
-# Hold rounds: each data cell of a failing path goes one flavour slower.
+# In a hold round each data cell of a failing path goes one flavour slower.
 # With guard set, only core paths are taken, and a cell moves only while
 # its setup slack keeps 20 ps.
 proc hold_rounds {guard} {
@@ -154,8 +154,8 @@ proc hold_rounds {guard} {
   }
 }
 
-# Setup rounds on core paths: each data cell of a failing path goes one
-# flavour faster while its hold slack keeps 10 ps.
+# In a setup round, on core paths only, each data cell of a failing path
+# goes one flavour faster while its hold slack keeps 10 ps.
 proc setup_rounds {} {
   global faster
   for {set round 1} {$round <= 4} {incr round} {

@@ -36,8 +36,8 @@ if {[llength $clashes]} {
 # --------------------------------------------------------------------------
 # Database, DEF and netlist
 # --------------------------------------------------------------------------
-# These are written before extraction, which rewrites the routed wires:
-# a database saved after extract_parasitics held 28,036 corner-spacing and
+# These are written before extraction, which rewrites the routed wires.
+# A database saved after extract_parasitics held 28,036 corner-spacing and
 # minimum-area markers in a 30 x 50 um window where the routed one had none.
 write_def [file rootname $::env(STAGE_OUTPUT)].def
 write_verilog [file rootname $::env(STAGE_OUTPUT)].v

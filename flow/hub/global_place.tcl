@@ -21,7 +21,7 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # edge. A flop belongs to the slot whose span, channels split at their
 # middle, holds its x. Within a slot the flops go tree by tree and clock
 # gate branch by branch (flow/common/scan.tcl), with a lockup latch where
-# the chain changes tree. The hop from the partition needs none: the
+# the chain changes tree. The hop from the partition needs none, because the
 # partition's registers sit behind the top's clock pin on the partition and
 # its tree, so they launch later than any top register captures.
 source $::env(FLOW_COMMON)/scan.tcl
@@ -37,7 +37,7 @@ foreach inst [scan::flops] {
 }
 
 # Every chain ends on the CLK_CORE tree, so that no scan output is launched
-# by HCLK: the other trees come first, each entered once.
+# by HCLK. The other trees come first, each entered once.
 set trees {}
 foreach inst [scan::flops] {
   set tree [scan::tree_of [scan::clock_net $inst]]

@@ -26,7 +26,7 @@ global_route -congestion_iterations 30 \
 # --------------------------------------------------------------------------
 # Design repair
 # --------------------------------------------------------------------------
-# Slew and capacitance are repaired here; hold and setup follow in
+# Slew and capacitance are repaired here. Hold and setup follow in
 # sessions of one corner each (repair.tcl). Extraction read up to 12%
 # more slew than the estimate on a 72-pin placement buffer net (run F1:
 # 0.3244 ns), so the slew margin is 20%.

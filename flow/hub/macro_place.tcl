@@ -35,10 +35,10 @@ if {[dict size $ports] != 8} {
 # --------------------------------------------------------------------------
 # SRAM pairs behind their partitions
 # --------------------------------------------------------------------------
-# Both pin edges face the slice logic: the async SRAM is mirrored at the
-# west end of the slot and the periodic SRAM sits at the east end. A base
-# on a multiple of 2.16 um puts every SRAM pin on an M4 track and the SRAM
-# on the row grid.
+# The async SRAM is mirrored at the west end of the slot and the periodic
+# SRAM sits at the east end, so that both pin edges face the slice logic.
+# A base on a multiple of 2.16 um puts every SRAM pin on an M4 track and
+# the SRAM on the row grid.
 set sram_y 123.12
 set srams  0
 

@@ -34,7 +34,7 @@ report_tns -min
 # Repair
 # --------------------------------------------------------------------------
 # Hold is repaired with the scan enable released, so that the chains'
-# links are repaired too. Legalisation leaves every cell free: with the
+# links are repaired too. Legalisation leaves every cell free. With the
 # old cells locked, the trial on run P8's views twice left a new or resized
 # cell on a locked one (DPL-0033), and its fallback ended setup repair at
 # -86 ps where the free legalisation, moving no cell more than 1.2 um, kept
@@ -53,10 +53,11 @@ if {$kind eq "hold"} {
   repair_timing -hold -hold_margin [expr {$routed ? 25 : 10}] -max_buffer_percent 30
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Buffer removal leaves the database's instance table so that filler
-  # placement, 10 s before this stage in the trial on run P8's views, had
-  # not ended after 45 minutes; without it and without cloning and pin
-  # swaps the global-route stage ended at -1.6 ps instead of -6.6 ps.
+  # Buffer removal, gate cloning and pin swaps are skipped. Buffer removal
+  # leaves the database's instance table so that filler placement, 10 s
+  # before this stage in the trial on run P8's views, had not ended after
+  # 45 minutes. Without the three, the global-route stage ended at -1.6 ps
+  # instead of -6.6 ps.
   repair_timing -setup -setup_margin [expr {$routed ? 0 : 10}] -max_passes 8 \
     -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 }

@@ -40,7 +40,7 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 # --------------------------------------------------------------------------
 # Taps
 # --------------------------------------------------------------------------
-# The kit allows 30 um from a tap; 25 um spacing keeps every cell inside.
+# The kit allows 30 um from a tap, and 25 um spacing keeps every cell inside.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master  TAPCELL_ASAP7_75t_L

@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 # Both test enables are released, so that repair_design also buffers the
 # scan_mode net to the clock gates' SE pins. Hold keeps 8 ps for the
 # difference between these estimates and extraction, and for the top's
-# flat timing; 15 ps put 3,134 endpoints under repair.
+# flat timing. A margin of 15 ps put 3,134 endpoints under repair.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10

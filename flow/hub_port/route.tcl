@@ -27,7 +27,7 @@ detailed_route \
 # Antennas
 # --------------------------------------------------------------------------
 # The platform's LEF has no antenna rules, so the check finds nothing to
-# repair; it runs to show that the routed wires break none.
+# repair. It runs to show that the routed wires break none.
 check_antennas -report_file $reports/route_antennas.rpt
 
 if {![design_is_routed]} {
