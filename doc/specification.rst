@@ -588,10 +588,11 @@ credit. Eight entries therefore let six short packets wait while two credits
 are outstanding, and eight once those are used. Fewer entries hold fewer short
 packets at the same peak rate. The value is set within its range of 4 to 12 at
 the first synthesis so that a partition comes nearest to 25,000 placed cells.
-It stays at 8: a partition then places at about 24,500 cells, each further
-entry per class adds about 420, and every larger value moves the total of
-the eight partitions and the top further above 217,000. The header-only
-queue has four entries, one for each receive header slot of its class.
+It stays at 8, because a partition then places at about 24,500 cells, each
+further entry per class adds about 420, and every larger value moves the
+total of the eight partitions and the top further above 217,000. The
+header-only queue has four entries, one for each receive header slot of its
+class.
 
 Each FIFO row, retry slot, descriptor entry and transmit queue entry is
 written through its own clock gate, 104 gates in each partition, so that
@@ -936,10 +937,11 @@ and the PCS ports again.
 
 Inside the partition, CLK_D2 and CLK_D4 are clocks on the ``clk_d2`` and
 ``clk_d4`` inputs, with a source latency equal to the loop from the clock
-gates out through ``clk_d2_out`` and ``clk_d4_out`` and back: 120 ps before
-the tree, and the measured arrival at the outputs plus 20 ps of top wire
-after it. The clock gates' outputs carry the generated clocks CLK_D2_OUT and
-CLK_D4_OUT, which time the ``clk_d2_out`` and ``clk_d4_out`` ports.
+gates out through ``clk_d2_out`` and ``clk_d4_out`` and back. The latency is
+120 ps before the tree, and after it the measured arrival at the outputs
+plus 20 ps of top wire. The clock gates' outputs carry the generated clocks
+CLK_D2_OUT and CLK_D4_OUT, which time the ``clk_d2_out`` and ``clk_d4_out``
+ports.
 
 8.3 Exceptions
 --------------
