@@ -16,8 +16,8 @@ of the port partition ``hub_port``, the link format on the PCS interface, the
 partition-to-top buses and the AHB-Lite register map. The behaviour of the
 units behind these ports is given in the Lutetium-HUB Specification.
 
-All multi-bit fields are little-endian: bit 0 of a quad is bit 0 of its first
-byte, and the first byte on the link is bits 7:0.
+All multi-bit fields are little-endian. Bit 0 of a quad is bit 0 of its
+first byte, and the first byte on the link is bits 7:0.
 
 2 Clocks and phase
 ==================
@@ -239,8 +239,8 @@ pcs_gen2           in    1       1 = Gen 2 (SuperSpeedPlus rules), 0 = Gen 1
 pcs_recovery       out   1       request to take the link through recovery
 ================== ===== ======= ================================================
 
-A received data block holds two quads: bits 31:0 are the first, bits 63:32
-the second. A cycle without ``pcs_rx_valid``, or with an ordered-set block,
+A received data block holds two quads, the first in bits 31:0 and the second
+in bits 63:32. A cycle without ``pcs_rx_valid``, or with an ordered-set block,
 contributes two idle quads. The transmitter offers a block in every CLK_D4
 cycle while the port is out of reset and ``pcs_link_up`` is high, with idle
 quads (all zero) where it has nothing to send, and holds the same block until
@@ -275,8 +275,9 @@ beats again only from a beat with ``tx_fwd_first``.
 4.3 Receive buses to the top (``rx_``, CLK_D2)
 ----------------------------------------------
 
-The partition sends three streams to the top: payload quads as they arrive,
-the heads of its descriptor queues, and header quads of granted packets.
+The partition sends three streams to the top on the ports below. They carry
+payload quads as they arrive, the heads of its descriptor queues, and the
+header quads of granted packets.
 
 ================== ===== ======= ====================================================
 Port               Dir   Width   Description
@@ -307,10 +308,18 @@ marker but before the first quad ends the payload with ``rx_pl_end`` and
 so the top leaves the write pointer where it is.
 
 ``rx_head_dest`` is meaningful on port 0 only and is 0 elsewhere. Its codes
-are: 0 the hub itself (mailbox), 1 to 7 a downstream port, 8 an invalid
-route or a packet for the hub with a payload over 64 bytes (the router
-discards it), and 15 an isochronous timestamp packet to be
-copied to every downstream port whose link is up.
+are listed below.
+
+====== ==========================================================================
+Code   Destination
+====== ==========================================================================
+0      the hub itself (mailbox)
+1 to 7 a downstream port
+8      an invalid route, or a packet for the hub with a payload over 64 bytes,
+       which the router discards
+15     an isochronous timestamp packet, copied to every downstream port whose
+       link is up
+====== ==========================================================================
 
 4.4 Transmit and grant buses from the top (``tx_``, CLK_D2)
 -----------------------------------------------------------
@@ -334,15 +343,15 @@ tx_free_ring       in    1       0 = async ring, 1 = periodic ring
 tx_free_words      in    8       number of words freed, 1 to 128
 ================== ===== ======= ====================================================
 
-A grant pops the head of the named queue. A packet that enters a queue in
-the same cycle as a grant pops that queue is kept, behind the popped head.
-When several sources wait at one merge or router decision, the order of
-section 6.1 decides, and no two grants leave in one cycle. The partition
-sends that packet's DW0, DW1 and DW2 on ``rx_hd_*`` in three consecutive cycles, the first no
-later than the second cycle after the grant, whether or not the grant drops
-it. The top issues no other grant to the same port until it has received the
-third quad. ``rx_head_*`` shows the next head from the cycle after the third
-quad at the latest. A grant of an empty queue is ignored.
+A grant pops the head of the named queue. A packet that enters a queue in the
+same cycle as a grant pops that queue is kept, behind the popped head. When
+several sources wait at one merge or router decision, the order of section 6.1
+decides, and no two grants leave in one cycle. The partition sends that
+packet's DW0, DW1 and DW2 on ``rx_hd_*`` in three consecutive cycles, the
+first no later than the second cycle after the grant, whether or not the grant
+drops it. The top issues no other grant to the same port until it has received
+the third quad. ``rx_head_*`` shows the next head from the cycle after the
+third quad at the latest. A grant of an empty queue is ignored.
 
 A forwarded packet arrives on ``tx_fwd_*`` as its three header quads, with
 the weight field already set by the merge, then its payload quads. The first
@@ -425,7 +434,7 @@ A header packet is HPSTART followed by four quads.
 Quad   Bits         Field
 ====== ============ ====================================================
 DW0    4:0          type: 0x00 LMP, 0x04 TP, 0x08 DP, 0x0C ITP
-DW0    24:5         route string (downstream); weight in bits 20:5 (upstream DP)
+DW0    24:5         route string (downstream), or weight in bits 20:5 (upstream DP)
 DW0    31:25        device address
 DW1    3:0          endpoint number
 DW1    4            direction
@@ -445,7 +454,7 @@ other packets carry the route string.
 
 A Gen 2 data packet header is DPHSTART, the four quads above, and one length
 field replica quad that holds the data length in both halves (bits 15:0 and
-31:16): six quads in all. A Gen 1 data packet header uses HPSTART and has no
+31:16), six quads in all. A Gen 1 data packet header uses HPSTART and has no
 replica. A retried data packet header is sent as a header packet with
 HPSTART, without replica and without payload, at either rate.
 
@@ -469,7 +478,7 @@ as follows.
 Bits 10:7  Bits 3:0    Command
 ========== =========== =============================================
 0          n           LGOOD_n, header with sequence number n accepted
-1          x           LCRD1_x (Gen 2), LCRD_x (Gen 1); x = 0..3 for A..D
+1          x           LCRD1_x (Gen 2) or LCRD_x (Gen 1), x = 0..3 for A..D
 2          x           LCRD2_x (Gen 2 only)
 3          0           LRTY, retried headers follow
 4          0           LBAD, a header was rejected
@@ -483,7 +492,7 @@ copies must have a good CRC-5 and be equal.
 ---------------
 
 Every check code is computed by the same shift register. Message bits are
-taken in link order: quad by quad, and within a quad from bit 0 upward. The
+taken in link order, quad by quad, and within a quad from bit 0 upward. The
 register starts at all ones. For each message bit b, the feedback is b XOR
 the register's top bit, the register shifts left by one, and the polynomial
 is added when the feedback is 1. The field holds the complement of the final
@@ -548,15 +557,16 @@ Credits. Each class has four credits, named A to D and used in that order.
 A transmitter starts with none and sends a new header packet only while it
 holds a credit and a free retry slot of its class. A credit is used only by a
 header accepted with LGOOD. A header answered with LBAD, or ignored until
-LRTY, leaves its credit outstanding. A receiver advertises a credit with LCRD1_x, LCRD2_x
-or LCRD_x, cycling x from A to D, only when all of these hold:
+LRTY, leaves its credit outstanding. A receiver advertises a credit with
+LCRD1_x, LCRD2_x or LCRD_x, cycling x from A to D, only when all of these
+hold:
 
 - one of the class's four receive header slots is free beyond the credits
   already outstanding,
 - the descriptor queues that the class feeds have an entry free beyond the
   packets already held (headers in receive header slots that will enter the
-  queue at their payload end included) and the credits outstanding; the
-  header-only queue has four entries,
+  queue at their payload end included) and the credits outstanding (the
+  header-only queue has four entries),
 - each ring that the class feeds can hold a 128-word payload for every
   outstanding credit and the new one, beyond the words already reserved.
 
@@ -564,9 +574,8 @@ A received data packet header reserves ceil(n/8) words of its ring from the
 moment it is accepted. The words are released when the top reports them
 freed on ``tx_free_*``, or at once when the packet is dropped. At Gen 1 the
 one class feeds both rings and one table of four receive header slots, so
-a credit needs room in both rings. A link command
-whose credit letter is not the next expected is ignored and counts a
-framing error. A header that
+a credit needs room in both rings. A link command whose credit letter is not
+the next expected is ignored and counts a framing error. A header that
 arrives with no credit outstanding for its class is acknowledged and
 dropped, and counts a header error.
 
@@ -616,12 +625,12 @@ whose headers were dropped from the retry slots are lost to the link layer.
 6.1 Forwarding
 --------------
 
-A data packet, TP or ITP received on a downstream port is forwarded on port
-0. A packet received on port 0 is routed by the nibble of its route string
-at the configured hub depth (bits 4d+8:4d+5 of DW0 for depth d): 0 addresses
-the hub, 1 to 7 a downstream port, and 8 to 15 are discarded. An ITP is
-copied to every downstream port whose link is up and that is out of reset.
-LMPs are accepted and dropped by the link layer.
+A data packet, TP or ITP received on a downstream port is forwarded on port 0.
+A packet received on port 0 is routed by the nibble of its route string at the
+configured hub depth (bits 4d+8:4d+5 of DW0 for depth d). Nibble 0 addresses
+the hub, 1 to 7 a downstream port, and 8 to 15 are discarded. An ITP is copied
+to every downstream port whose link is up and that is out of reset. LMPs are
+accepted and dropped by the link layer.
 
 Port 0's transmitter serves, in order: link commands, header-only packets
 (TPs and ITPs) and the mailbox's response, periodic data packets in round
