@@ -277,7 +277,7 @@ top, IR drop               0.73% VDD, 3.78% VSS T4, VSS over its 2% share
 The SRAM figures rest on the typical-only SRAM view and are estimates.
 Sign-off's power report gives each SRAM about 2.8 mW from that view, and
 the total of 77.2 mW matches that plus the 2 mW per SRAM of the
-specification. The top's VSS drop was over its share in run T4. The grid
+Lutetium-HUB Specification, section 9. The top's VSS drop was over its share in run T4. The grid
 beside the partitions has been changed since, and the drop has not been
 measured again.
 
