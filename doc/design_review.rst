@@ -139,8 +139,8 @@ Specification is named.
 2 Review of the revised plan
 ============================
 
-The revised plan and the interface specification were reviewed again in the
-same way. The cases found are listed below with their status.
+The revised plan and the Lutetium-HUB Interface Specification were reviewed
+again in the same way. The cases found are listed below with their status.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +220,8 @@ with the run of the Lutetium-HUB Runs table that gave them.
    * - R13
      - At SS with derates the partition's CLK_CORE registers lie 286 ps and
        its CLK_D2 registers 383 ps after its ``clk_core`` pin, which the
-       top reaches at 291 ps: 577 ps and 674 ps against 600 ps and 710 ps.
+       top reaches at 291 ps. They arrive at 577 ps and 674 ps against
+       600 ps and 710 ps.
        The top's registers stop at 581 ps, where its tree stage caps them.
      - P6, T4
    * - R14
@@ -530,8 +531,8 @@ The plan and the RTL were changed as listed below. The sections named are
 those of the Lutetium-HUB Specification, or of the Lutetium-HUB Interface
 Specification where it is named. The testbench has no runs of its own for
 recovery or the early report, so the cases of section 4 were added to the
-runs that hold their kind of traffic: the lost link commands and timeouts
-to test=errors, and the early report point to test=pacing.
+runs that hold their kind of traffic. The lost link commands and timeouts
+went to test=errors, and the early report point to test=pacing.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +620,7 @@ to test=errors, and the early report point to test=pacing.
 The closure of run T4's failures, the partition's new outline and the
 project's own checks each named a run. Their results are listed below. Run
 F1 is the whole run from a fresh clone recorded in the Lutetium-HUB Runs
-table; P8 and T5 are its trials.
+table. P8 and T5 are its trials.
 
 .. list-table::
    :header-rows: 1
@@ -637,39 +638,39 @@ table; P8 and T5 are its trials.
    * - VSS drop of 3.78% by the partitions' north edge
      - The rail at the rows' outer edge had no via over any partition,
        because the core straps ended at the macro halo. The halo is now
-       half the rows' keep-out. F1's IR check: see the run record.
+       half the rows' keep-out. F1's IR figures are in the run record.
      - F1
    * - Shift hold and removal at the top
      - A shift hold stage at global route repairs hold and removal in
        shift at the fast corner (650 buffers in T5).
      - T5, F1
    * - Chains of slots 3 and 4 ending on HCLK registers
-     - Every chain now enters the CLK_CORE tree last; the crossing entry
+     - Every chain now enters the CLK_CORE tree last. The crossing entry
        for ``scan_out[3]`` and ``scan_out[4]`` is gone. The scan shift
        simulation flushes all chains of F1.
      - F1
    * - The top's view-based timing 34 ps kinder than flat timing on the
        ``tx_`` bus
-     - ``write_timing_model`` leaves the derates out; the views stage adds
+     - ``write_timing_model`` leaves the derates out. The views stage adds
        them to every check arc. Flat timing of F1 at SS reads +2.5 ps on
        that bus, against -49.6 ps in T4.
      - F1
    * - Clock report across the hierarchy
-     - ``make clock-report`` on F1's netlists and sign-off's parasitics;
-       see the run record for its figures.
+     - ``make clock-report`` ran on F1's netlists and sign-off's
+       parasitics. Its figures are in the run record.
      - F1
    * - Net names shared with cells after the tree scripts
-     - The tree scripts name their nets ``<buffer>_net``; the partition's
+     - The tree scripts name their nets ``<buffer>_net``. The partition's
        finish stage renamed none in F1, and the top's finish stage fails
        on any.
      - F1
    * - The top's floorplan check in CI
-     - ``make check-floorplan-hub`` on the top's power-grid stage; it
+     - ``make check-floorplan-hub`` runs on the top's power-grid stage. It
        passed in CI run C3 and failed on its bad case.
      - C3
    * - Partition outline at the specification's 58%
-     - 1,360 sites by 398 rows, 7,891.9 um2 of die against 7,900; sign-off
-       measured 4,550 um2 of cells, 57.9% of the core, in F1.
+     - The outline is 1,360 sites by 398 rows, 7,891.9 um2 of die against
+       7,900. Sign-off measured 4,550 um2 of cells, 57.9% of the core, in F1.
      - P8, F1
    * - The partition's insertion figures typed into the top's SDC
      - Generated into ``sdc/hub_port_insertion.tcl`` from the routed views
