@@ -9,16 +9,15 @@ Lutetium-HUB Model Checks
 1 Models
 ========
 
-The sequence, retry and credit rules of the link layer (Lutetium-HUB
-Interface Specification, section 5.6) are checked with two Murphi models
-before the receive header and transmit RTL is closed. A third model checks
-the early free report of ring words (Lutetium-HUB Specification,
-section 5.6). The first model holds
-the messages between two link partners. The second holds the receive header
-unit of one port, cycle by cycle, with its tables. Rumur explores every
-reachable state of each model, once with the SuperSpeedPlus rules (Gen 2)
-and once with the SuperSpeed rules (Gen 1). A message or input that a state
-does not expect stops the check with an error.
+The sequence, retry and credit rules of the link layer (Lutetium-HUB Interface
+Specification, section 5.6) are checked with two Murphi models before the
+receive header and transmit RTL is closed. A third model checks the early free
+report of ring words (Lutetium-HUB Specification, section 5.6). The first
+model holds the messages between two link partners. The second holds the
+receive header unit of one port, cycle by cycle, with its tables. Rumur
+explores every reachable state of each model, once with the SuperSpeedPlus
+rules (Gen 2) and once with the SuperSpeed rules (Gen 1). A message or input
+that a state does not expect stops the check with an error.
 
 1.1 Link messages
 -----------------
@@ -109,8 +108,8 @@ word only in the step in which the PCS takes it, and the new payload's word
 is written before the read of the same step.
 
 The model stops with an error when a word of the new payload lands on a word
-that is still unread. It holds the race at its worst: a smaller number of
-unread words, a shorter lead, a slower writer or a reader that runs ahead
+that is still unread. It holds the race at its worst, because a smaller number
+of unread words, a shorter lead, a slower writer or a reader that runs ahead
 can only delay the meeting or speed the read.
 
 2 Sizes and bounds
@@ -266,11 +265,11 @@ unit ignores it.
 
 The first sizing of the early report left 36 words unread, from a floor
 counted in any 33 consecutive CLK_D4 cycles. ``ring.m`` counts the floor in
-windows of a fixed grid, and with 36 words it fails: the report falls 17
-cycles into a window, the PCS stalls for the last 14 cycles of that window
-and the first 14 of the next, and the new payload reaches an unread word
-before the PCS has taken it. With 30 words the same race fails at its last
-word, and 29 is the largest number that passes.
+windows of a fixed grid, and with 36 words it fails. The report falls 17
+cycles into a window, the PCS stalls for the last 14 cycles of that window and
+the first 14 of the next, and the new payload reaches an unread word before
+the PCS has taken it. With 30 words the same race fails at its last word, and
+29 is the largest number that passes.
 
 The decision was that the report leaves at most 28 words unread, so that
 the rule holds for a PCS that keeps its floor only on a grid of windows,
