@@ -96,15 +96,22 @@ module hub_credit
       taken       <= 1'b0;
       taken_class <= 1'b0;
       taken_hold  <= 1'b0;
-      for (int r = 0; r < 2; r++) begin
-        ring_change[r] <= '0;
-        held_drop[r]   <= 1'b0;
-      end
     end else begin
       taken       <= take_valid;
       taken_class <= take_class;
       taken_hold  <= take_hold;
-      for (int r = 0; r < 2; r++) begin
+    end
+  end
+
+  // Each element is written by a process of its own. Yosys merges an array
+  // whose elements are all written together into one register named after
+  // element 0, and the netlist then loses the element names.
+  for (genvar r = 0; r < 2; r++) begin : g_ring
+    always_ff @(posedge clk_d2) begin
+      if (rst_d2) begin
+        ring_change[r] <= '0;
+        held_drop[r]   <= 1'b0;
+      end else begin
         ring_change[r] <= (take_valid & take_hold & take_ring == r[0] ? $signed({2'd0, take_words}) : 10'sd0)
                         - (released & released_ring == r[0] ? $signed({2'd0, released_words}) : 10'sd0)
                         - (free_valid & free_ring == r[0] ? $signed({2'd0, free_words}) : 10'sd0);
@@ -124,16 +131,15 @@ module hub_credit
   logic [8:0] reserved    [2];
   logic [1:0] advertised;
 
-  always_ff @(posedge clk_d2) begin
-    if (rst_d2) begin
-      for (int c = 0; c < 2; c++) begin
+  // One process per element, as for the counter changes
+  for (genvar c = 0; c < 2; c++) begin : g_class
+    always_ff @(posedge clk_d2) begin
+      if (rst_d2) begin
         outstanding[c] <= '0;
         letter[c]      <= '0;
         held[c]        <= '0;
         reserved[c]    <= '0;
-      end
-    end else begin
-      for (int c = 0; c < 2; c++) begin
+      end else begin
         if (!link_active) begin
           outstanding[c] <= '0;
           letter[c]      <= '0;
