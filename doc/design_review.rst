@@ -676,3 +676,34 @@ table. P8 and T5 are its trials.
      - Generated into ``sdc/hub_port_insertion.tcl`` from the routed views
        by the top's flow, which failed without them.
      - F1
+   * - Setup miss of 9.0 ps on the scan hop from partition 3 into an HCLK
+       flop (F1)
+     - CLK_D4 to HCLK now takes the 1,000 ps bound and hold exclusion of
+       the other HCLK crossings. Setup at SS passed in T6 (+3.5 ps) and R1
+       (+0.9 ps).
+     - T6, R1
+   * - Hold misses of 4.9 and 5.7 ps on direct scan and read-data hops (F1)
+     - The global-route margins are 25 ps (func) and 20 ps (shift). Hold
+       passed in both modes at FF in T6 and R1 (+9.9 ps and +0.7 ps).
+     - T6, R1
+   * - Ten slew pins at SS on one 72-pin net (F1)
+     - repair_design keeps a 20% slew margin, which cleared that net. R1
+       missed on 17 pins at SS, led by the clock trunk's half buffers
+       (0.40 ns) on a root net routed partly on M2 to M4, and is listed.
+     - T6, R1
+   * - Clock pin slew of 90.3 ps at TT (F1)
+     - Registers more than 40 um from their leaf buffer move to the nearest
+       leaf. T6 left two pins at 76.2 ps on the leaf of an SRAM clock pin,
+       and R1 passed at 59.4 ps.
+     - T6, R1
+   * - Flat shift hold of -377.3 ps inside the partitions (F1)
+     - The flat timing script passes the divider gates too, so the divided
+       clocks get their source latency. On F1's data shift hold reads
+       -0.0 ps at SS and -5.7 ps at FF. R1's flat timing passed in both
+       modes at SS and FF.
+     - F1, R1
+   * - The partition's rtl check, 2,797 registers not proved (F1)
+     - The credit counters keep one register per array element. The
+       partition's sign-off passed every check in R1, also with the release
+       bars.
+     - R1

@@ -99,42 +99,47 @@ CLK_CORE and leave the block only through its registers. The insertion
 delays from the ``clk_core`` pin, at SS with the 5% late derate, are listed
 below.
 
-===================================== ====== ======== ========================
-Sinks                                 Limit  Measured Run
-===================================== ====== ======== ========================
-partition ``clk_core`` pins           \-     291 ps   T4
-top CLK_CORE registers                600 ps 581 ps   T4
-partition CLK_CORE registers          600 ps 577 ps   P6 inside, T4 to the pin
-partition CLK_D2 registers            710 ps 674 ps   P6 inside, T4 to the pin
-partition CLK_D4 registers (PCS side) 710 ps 618 ps   P6 inside, T4 to the pin
-===================================== ====== ======== ========================
+===================================== ====== ========================== =====
+Sinks                                 Limit  Measured, earliest-latest   Run
+===================================== ====== ========================== =====
+top CLK_CORE registers                600 ps 511.6-649.7 ps             R1
+SRAM clock pins                       \-     478.1-606.2 ps             R1
+partition CLK_CORE registers          600 ps 647.3-670.9 ps             R1
+partition CLK_D2 registers            710 ps 642.9-717.7 ps             R1
+partition CLK_D4 registers (PCS side) 710 ps 619.9-650.5 ps             R1
+===================================== ====== ========================== =====
+
+The figures come from ``make clock-report`` on sign-off's netlists and
+parasitics of R1. The CLK_CORE figures and the latest CLK_D2 registers
+exceed their limits, because the partitions' clock trunk is routed partly
+on M2 to M4, as the run record of R1 explains.
 
 The port budgets of section 5 count from the mean clock arrival at the
 registers behind each port. These arrivals are listed below for each corner,
-from sign-off's run T4 and, for CLK_D4 after the partition's ``clk_d4`` pin,
-from the partition's views of run P6.
+from sign-off's run R1 and, for CLK_D4 after the partition's ``clk_d4`` pin,
+from the partition's views of R1.
 
 ========================================= ======== ======== ========
 Mean arrival                              SS       TT       FF
 ========================================= ======== ======== ========
-top CLK_CORE registers                    543.3 ps 408.4 ps 331.6 ps
-top HCLK registers                        100.7 ps 72.4 ps  56.5 ps
-CLK_D4 registers after the ``clk_d4`` pin 197.0 ps 150.1 ps 122.5 ps
+top CLK_CORE registers                    521.1 ps 388.4 ps 312.3 ps
+top HCLK registers                        99.5 ps  71.5 ps  55.7 ps
+CLK_D4 registers after the ``clk_d4`` pin 171.4 ps 130.9 ps 107.2 ps
 ========================================= ======== ======== ========
 
 The PCS must clock its interface registers from the same ``clk_core``
 source, on a CLK_D4 whose insertion matches that of the block's CLK_D4
-registers (618 ps at SS). A PCS clock later than the block's takes from the
+registers (633.5 ps on average at SS in R1). A PCS clock later than the block's takes from the
 output hold margin, and an earlier one from the input hold margin. With the
-minimum delays of 0, flat timing of both levels (run T4) leaves the slacks
+minimum delays of 0, flat timing of both levels (run R1) leaves the slacks
 below, which bound that difference.
 
 =========== ========== ===========
 Check       PCS inputs PCS outputs
 =========== ========== ===========
-hold at SS  111.8 ps   79.6 ps
-hold at FF  47.7 ps    31.6 ps
-setup at SS 1,594.6 ps 2,069.0 ps
+hold at SS  255.1 ps   154.8 ps
+hold at FF  111.3 ps   73.8 ps
+setup at SS 1,394.0 ps 2,000.7 ps
 =========== ========== ===========
 
 3.2 Clock definitions to repeat
@@ -265,21 +270,20 @@ listed below.
 ========================== ==================== =========================
 Item                       Value                Run
 ========================== ==================== =========================
-partition, power           3.236 mW             P7
-partition, IR drop         0.16% VDD, 0.14% VSS P7
-top with its macros, power 121.5 mW             T4
-eight partitions, power    25.9 mW              T4, 3.236 mW each
-sixteen SRAMs, power       77.2 mW              T4, estimate
-top's own cells, power     18.5 mW              T4
-top, IR drop               0.73% VDD, 3.78% VSS T4, VSS over its 2% share
+partition, power           3.297 mW             R1
+partition, IR drop         0.14% VDD, 0.12% VSS R1
+top with its macros, power 122.2 mW             R1
+eight partitions, power    26.4 mW              R1, 3.297 mW each
+sixteen SRAMs, power       77.1 mW              R1, estimate
+top's own cells, power     18.7 mW              R1
+top, IR drop               0.83% VDD, 0.63% VSS R1
 ========================== ==================== =========================
 
 The SRAM figures rest on the typical-only SRAM view and are estimates.
-Sign-off's power report gives each SRAM about 2.8 mW from that view, and
-the total of 77.2 mW matches that plus the 2 mW per SRAM of the
-Lutetium-HUB Specification, section 9. The top's VSS drop was over its share in run T4. The grid
-beside the partitions has been changed since, and the drop has not been
-measured again.
+Sign-off's power report gives the macros 103.5 mW together, which leaves
+77.1 mW for the SRAMs after the partitions, against the 2 mW per SRAM of
+the Lutetium-HUB Specification, section 9. Both levels are within their
+shares of the drop on both rails.
 
 8 Views
 =======
@@ -314,16 +318,17 @@ them out, with the delays resolved.
 9 Status
 ========
 
-The partition is signed off (run P7). The top reached GDS in run T4, and
-its sign-off run failed on items that stay open, among them a setup miss of
-15.5 ps, shift hold, the VSS drop and routing rules in its database. The
-block is therefore not signed off. The open points that touch integration
-are listed below.
+The partition is signed off in release run R1, with the release bars. The
+top reached GDS in R1 on the partition's routed views, and its sign-off run
+failed. The open points that touch integration are listed below.
 
 ================================ =====================================================
 Point                            Effect at the block's boundary
 ================================ =====================================================
-PCS pin table                    to be generated again with ``pcs<k>_recovery``
-outline of 686.88 x 195.48 um    set in the scripts, not yet in a routed database
-the top's own views              not yet built from a routed database
+slew of the partitions' trunk    0.40 ns at the half buffers' inputs at SS, inside
+                                 the block, against 0.32 ns
+port skew on chain 0's last flop ``scan_out[0]`` launches 90 ps after the mean of the
+                                 CLK_CORE port registers, against 50 ps
+throughput                       267 and 269 CLK_D2 cycles per 1,024-byte packet
+                                 against 264
 ================================ =====================================================

@@ -33,11 +33,11 @@ sizes. The partition is hardened once and placed eight times, unmirrored.
 Level     Module       Instances                      Own cells Contents
 ========= ============ ============================== ========= ================================================
 partition ``hub_port`` 8 (``u_port0`` to ``u_port7``) 25,000    dividers, link layer, header state, queues
-top       ``hub``      1                              46,266    slices, SRAMs, merge, router, mailbox, registers
+top       ``hub``      1                              61,897    slices, SRAMs, merge, router, mailbox, registers
 ========= ============ ============================== ========= ================================================
 
-The top's count is its placed count in run T4, which replaces the first
-estimate of 17,000 (section 1.6). The partition's count is an estimate. Unique
+The top's count is its placed count in release run R1, which replaces the
+first estimate of 17,000 (section 1.6). The partition's count is an estimate. Unique
 logic is therefore about 71,000 cells and the placed total about 246,000,
 against the requirement's estimate of 217,000. The strap ``upstream`` is
 tied high on ``u_port0`` and low on the others. It selects the direction that
@@ -137,8 +137,9 @@ because its access of 218 ps takes about a fifth of the CLK_CORE cycle.
 1.6 Top size
 ------------
 
-The top's own logic placed at 46,266 cells in run T4. The breakdown by unit
-below comes from a hierarchical synthesis of the top's RTL at commit 651e2e4,
+The top's own logic placed at 61,897 cells in release run R1, 36,423 of
+them logic cells and registers. The breakdown by unit below comes from a
+hierarchical synthesis of the top's RTL at commit 651e2e4,
 which holds the RTL of a470012. It is the flow's own synthesis of the top
 with ``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0`` added, so
 that every instance stays a module of its own and the partitions and SRAMs
@@ -201,10 +202,15 @@ hierarchical synthesis     47,320 8,846 registers, 6,179 buffers
 flat synthesis (run T4)    40,582 8,283 registers, 4,448 buffers
 placed and routed (run T4) 46,266 36,163 logic cells and registers, 4,011 repair buffers, 4,543 hold
                                   buffers, 1,549 clock tree cells
+placed and routed (run R1) 61,897 36,423 logic cells and registers, 4,137 repair buffers, 19,759
+                                  hold buffers, 1,578 clock tree cells
 ========================== ====== ==================================================================
 
 The placed count is the flat synthesis with its buffers replaced by those of
-repair, plus the hold buffers and the clock tree.
+repair, plus the hold buffers and the clock tree. The hold buffers grew with
+the hold margins at global route (25 ps in functional mode and 20 ps in
+shift in R1), which the routed hold misses of run F1 asked for. The logic
+and registers are within 1% of T4's.
 
 2 Link format
 =============
@@ -852,20 +858,23 @@ Item                       Value                 Derivation
 ========================== ===================== ==================================================
 slot grid                  1.728 um              32 sites, 48 M3, 36 M5 and 27 M7 tracks
 slot pitch                 84.672 um             49 grid steps
-partition outline          73.44 x 111.78 um     1,360 sites by 414 rows
+partition outline          73.44 x 107.46 um     1,360 sites by 398 rows
 channel between partitions 11.232 um             slot pitch less the partition width
 eight slots                677.376 um            8 slot pitches
-die                        686.88 x 199.8 um     3.44:1, 88.02 um beside the partition for the bands
+die                        686.88 x 195.48 um    3.51:1, 88.02 um beside the partition for the bands
 SRAM pair per slot         33.44 um of 84.672 um two macros of 16.72 x 42.0 um
 ========================== ===================== ==================================================
 
-The outline was set from the routed partition. Its cell area, with scan,
-clock tree, repair and taps and without fillers, is 4,514 um2, which is
-55.7% of the 8,169 um2 core (run P6). The first estimate of 69.984 x
-100.98 um held the placed partition at 60% and left no room for the clock
-tree and hold repair, so the outline grew by 64 rows and the slot pitch by
-two grid steps. The die grew with it, keeping the south channel, the end
-channels and the bands.
+The outline was first set from the routed partition of run P6, at 1,360
+sites by 414 rows, where its cell area with scan, clock tree, repair and
+taps came to 55.7% of the 8,169 um2 core. The die area goal of
+7,900 um2 of die then took it to 398 rows (7,891.9 um2), the largest
+outline within the goal. In release run R1 the routed partition holds
+4,546.9 um2 of cells in its 7,852.2 um2 core, and sign-off reports a
+utilization of 58.3% against the 58% that the outline was sized for. The first estimate of 69.984 x 100.98 um held
+the placed partition at 60% and left no room for the clock tree and hold
+repair. The die follows the partition's height and keeps the south channel,
+the end channels and the bands.
 
 7 Clock tree
 ============

@@ -42,6 +42,10 @@ T5    28cff1b  hub        trial to GDS      +1.6       0          -4.4         0
 C3    1963eee  both       CI                \-         \-         \-           \-         \-      passed in 28 min 36 s            \-
 F1    463186d  hub_port   sign-off          +58.3      0          +4.6         0          0       OPEN, 26,847 cells, 58.4%        2026-12-20-closure.rst
 F1    463186d  hub        sign-off          -9.0       -9.0       -5.7         0          0       FAIL, 53,680 cells, IR 0.65%     2026-12-20-closure.rst
+T6    c8c5e14  hub        trial, timing     +3.5       0          -5.7         0          \-      F1's views, removal in shift     2026-12-20-release.rst
+C4    a0d9e8f  both       CI                \-         \-         \-           \-         \-      passed in 34 min 16 s            \-
+R1    a0d9e8f  hub_port   sign-off          +53.2      0          +5.0         0          0       PASS, 26,842 cells, 58.3%        2026-12-20-release.rst
+R1    a0d9e8f  hub        sign-off          +0.9       0          +0.7         0          0       FAIL, 61,897 cells, IR 0.83%     2026-12-20-release.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -62,3 +66,9 @@ routing's and their DRC count is the deck's, in the rules it judges. B3 is
 the bench after the ring fix of commit a470012, with the hub's mutant check
 at 27 of 30 and 17 of 20. T4's hold is the worst of both modes (removal in
 shift), and its DRC count sums the three rules that failed.
+
+T6 is a trial of the top's stages on F1's partition views, judged by
+sign-off's slack, electrical and clocks checks alone. Its hold figure is
+the shift removal miss. R1 is the release run, ``make signoff`` from a
+fresh clone of the release commit, and its hold figures are the worst of both
+modes. C4 ran on the release commit beside R1.
