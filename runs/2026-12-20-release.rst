@@ -195,8 +195,12 @@ net of the partitions' clock trunk. That net was routed 467 um long in F1,
 against 339 um between its pins, with 123 um on M4 and 19 um on M2 and M3,
 although global routing keeps clock nets on M5 to M7. The register tree's
 nets keep to M5 and M6. The trunk nets are created by the tree script after
-clock_tree_synthesis, and their layers show that global routing treated
-them as signal nets. The
+clock_tree_synthesis. A global routing of R1's database before the route
+stage, with the flow's layer settings, wrote guides for the trunk's root
+net over 185 um of M2, 90 um of M3 and 87 um of M4, and for the register
+tree's first net (``clknet_0_clk_core_regs``) over 72 um of M6 and only pin
+access below M5. Global routing therefore takes the trunk nets as signal
+nets, although their signal type is CLOCK. The
 same detours put the western half of the trunk about 40 ps behind the
 eastern half, which is the cause of the CLK_D2 skew of the clock report.
 The scan-enable pins of the merge at FF are on nets that took hold buffers
