@@ -243,9 +243,14 @@ built both levels' views from R1's databases in 9 minutes. CI run C4
 (``.ci/run`` with an empty ``HOME``) passed on a0d9e8f in 34 min 16 s,
 beside R1.
 
-What was not done: the top's sign-off was not repeated with the corrected
-pending list, which would turn its two stale-row failures into passes but
-leave the port skew as a failure. No attempt was made yet on the trunk's
+After R1, the top's sign-off run was repeated on R1's build with the
+pending list of 5776cdf, which drops the two stale rows and lists the port
+skew (run R1b, ``--out build/signoff/hub.r1b``)::
+
+    SIGNOFF OPEN hub (not signed off): 27 passed; open: clocks, electrical, goals
+
+Its figures line equals R1's, and the top is open only
+on its listed misses. No attempt was made yet on the trunk's
 routing (pre-routing it on M6 and M7, or making global routing take it as
 a clock net), which is the next step for the slew pins and the clock
 report.

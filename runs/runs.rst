@@ -46,6 +46,7 @@ T6    c8c5e14  hub        trial, timing     +3.5       0          -5.7         0
 C4    a0d9e8f  both       CI                \-         \-         \-           \-         \-      passed in 34 min 16 s            \-
 R1    a0d9e8f  hub_port   sign-off          +53.2      0          +5.0         0          0       PASS, 26,842 cells, 58.3%        2026-12-20-release.rst
 R1    a0d9e8f  hub        sign-off          +0.9       0          +0.7         0          0       FAIL, 61,897 cells, IR 0.83%     2026-12-20-release.rst
+R1b   5776cdf  hub        sign-off          +0.9       0          +0.7         0          0       OPEN, R1's build                 2026-12-20-release.rst
 C5    e35f1f5  both       CI                \-         \-         \-           \-         \-      passed in 22 min 45 s            \-
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
@@ -72,5 +73,6 @@ T6 is a trial of the top's stages on F1's partition views, judged by
 sign-off's slack, electrical and clocks checks alone. Its hold figure is
 the shift removal miss. R1 is the release run, ``make signoff`` from a
 fresh clone of the release commit, and its hold figures are the worst of both
-modes. C4 ran on the release commit beside R1, and C5 on the commit that
-records R1.
+modes. R1b is the top's sign-off run again on R1's build with the pending
+list corrected after R1. C4 ran on the release commit beside R1, and C5 on
+the commit that records R1.

@@ -37,8 +37,10 @@ The design is not signed off. The partition passed every check of
 its pending rows were stale (a shift removal miss and a clock slew miss of
 trial T6 that R1 does not have), one port register of chain 0 is 90 ps
 late against the port skew limit of 50 ps, and it is open on listed slew
-pins and the throughput goals. Every miss is a row of signoff/pending with
-its figure and cause.
+pins and the throughput goals. Run again on R1's build with the corrected
+pending list (run R1b, at 5776cdf), the top's sign-off is OPEN: 27 checks
+pass, and clocks, electrical and goals are open on their listed misses.
+Every miss is a row of signoff/pending with its figure and cause.
 
 | Target | Limit | Measured in R1 |
 | --- | --- | --- |
@@ -105,8 +107,8 @@ Open (rows of signoff/pending):
   170.6 and 110.2 ps), whose cause is the trunk's routing on M2 to M4, and
   the partition's utilization of 58.3% against 58%.
 - The top's pending rows for removal and clock slew were stale in R1 and
-  are removed after it, so the top's verdict in R1 is FAIL rather than
-  OPEN.
+  are removed after it, so the top's verdict in R1 is FAIL. Its repeated
+  sign-off run on the same build (R1b) is OPEN.
 
 ## Building and testing
 
