@@ -249,8 +249,9 @@ skew (run R1b, ``--out build/signoff/hub.r1b``)::
 
     SIGNOFF OPEN hub (not signed off): 27 passed; open: clocks, electrical, goals
 
-Its figures line equals R1's, and the top is open only
-on its listed misses. No attempt was made yet on the trunk's
-routing (pre-routing it on M6 and M7, or making global routing take it as
-a clock net), which is the next step for the slew pins and the clock
-report.
+Its figures line equals R1's, and the top is open only on its listed
+misses.
+
+No attempt was made yet on the trunk's routing (pre-routing it on M6 and
+M7, or making global routing take it as a clock net), which is the next
+step for the slew pins and the clock report.
