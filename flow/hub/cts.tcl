@@ -153,6 +153,85 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
+# Port registers near their mean arrival
+# --------------------------------------------------------------------------
+# Sign-off holds the CLK_CORE registers at the top's ports, those that a
+# path from an input reaches or that start a path to an output, within
+# 50 ps of their mean arrival. The register tree spreads its leaves over
+# about 120 ps, and in run R1 the last register of scan chain 0 sat on a
+# leaf 89.6 ps after the mean of the nine. A port register more than 20 ps
+# from the mean moves to the leaf within 40 um whose arrival, with 0.35 ps
+# per um of wire, comes nearest the mean.
+set port_limit 20.0
+set port_reach 40.0
+set tap_wire   0.35
+set port_pins {}
+set inputs [lmap port [all_inputs] {
+  if {[get_full_name $port] in {clk_core hclk}} continue
+  set port
+}]
+# Paths as the SDC times them, so that scan_en and scan_mode, held at 0 in
+# the functional mode, add no register
+set paths [concat \
+  [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] \
+  [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1]]
+foreach path $paths {
+  foreach end {startpoint endpoint} {
+    set pin [get_property $path $end]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock [get_property $path [expr {$end eq "startpoint" ? "startpoint_clock" : "endpoint_clock"}]]
+    if {$clock ne "" && [get_full_name $clock] eq "CLK_CORE"} {
+      dict set port_pins "[get_full_name $cell]/CLK" 1
+    }
+  }
+}
+set port_pins [dict keys $port_pins]
+set arrivals {}
+foreach pin $port_pins {
+  dict set arrivals $pin [clock_arrival $pin]
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [llength $port_pins]}]
+puts [format "port registers: %d on CLK_CORE, mean arrival %.1f ps" [llength $port_pins] $port_mean]
+foreach pin $port_pins {
+  set arrival [dict get $arrivals $pin]
+  if {abs($arrival - $port_mean) <= $port_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [center [[$iterm getInst] getBBox]] x y
+  set best ""
+  set best_error [expr {abs($arrival - $port_mean)}]
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y tap_arrival leaf
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {!$leaf || $distance > $port_reach || ![string match *clk_core_regs [$net getName]]} {
+      continue
+    }
+    set error [expr {abs($tap_arrival + $tap_wire * $distance - $port_mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    puts [format "port register %s: %.1f ps, no nearer leaf" $pin $arrival]
+    continue
+  }
+  set old [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "port register %s: %.1f ps on %s, now on %s, about %.1f ps from the mean" \
+    $pin $arrival $old [$best getName] $best_error]
+}
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # --------------------------------------------------------------------------
 # An SRAM input needs about 50 ps of hold, so each SRAM is clocked that much

@@ -62,6 +62,14 @@ if {$kind eq "hold"} {
     -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 }
 
+# Slew is repaired again at this session's corner, since hold buffers and
+# resized drivers change the loads. In run R1 a scan-enable net of 61 pins
+# had 283 ps of slew on the global-route estimate at FF and 350 ps after
+# extraction (24% more), over the 320 ps limit, so the margin is 25%.
+if {$routed} {
+  repair_design -slew_margin 25 -cap_margin 10
+}
+
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose

@@ -29,6 +29,7 @@ report_tns -min
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+repair_design -slew_margin 25 -cap_margin 10
 
 detailed_placement
 set_placement_padding -global -left 0 -right 0
