@@ -14,6 +14,43 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
+# Port registers
+# --------------------------------------------------------------------------
+# The CLK_CORE registers that a path from an input reaches or that start a
+# path to an output. They are found before the macro clock pins come off
+# the net, since the timer crashed on find_timing_paths after that edit.
+set inputs [lmap port [all_inputs] {
+  if {[get_full_name $port] in {clk_core hclk}} continue
+  set port
+}]
+# Paths as the SDC times them, so that scan_en and scan_mode, held at 0 in
+# the functional mode, add no register. A search frees the paths of the
+# one before, so each is read at once.
+proc port_registers {paths end} {
+  set pins {}
+  foreach path $paths {
+    set pin [get_property $path $end]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock [get_property $path ${end}_clock]
+    if {$clock ne "" && [get_full_name $clock] eq "CLK_CORE"} {
+      lappend pins [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+    }
+  }
+  return $pins
+}
+set port_clock_pins [lsort -unique [concat \
+  [port_registers [find_timing_paths -from $inputs -path_delay max \
+     -group_path_count 100000 -endpoint_path_count 1] endpoint] \
+  [port_registers [find_timing_paths -to [all_outputs] -path_delay max \
+     -group_path_count 100000 -endpoint_path_count 1] startpoint]]]
+
+# --------------------------------------------------------------------------
 # Macro clock pins off the tree
 # --------------------------------------------------------------------------
 # The tree builder would put SRAMs and partitions on one macro tree and
@@ -165,45 +202,18 @@ foreach inst [$block getInsts] {
 set port_limit 20.0
 set port_reach 40.0
 set tap_wire   0.35
-set port_pins {}
-set inputs [lmap port [all_inputs] {
-  if {[get_full_name $port] in {clk_core hclk}} continue
-  set port
-}]
-# Paths as the SDC times them, so that scan_en and scan_mode, held at 0 in
-# the functional mode, add no register
-set paths [concat \
-  [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] \
-  [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1]]
-foreach path $paths {
-  foreach end {startpoint endpoint} {
-    set pin [get_property $path $end]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {![string match SDFH* [get_property $cell ref_name]]} {
-      continue
-    }
-    set clock [get_property $path [expr {$end eq "startpoint" ? "startpoint_clock" : "endpoint_clock"}]]
-    if {$clock ne "" && [get_full_name $clock] eq "CLK_CORE"} {
-      dict set port_pins "[get_full_name $cell]/CLK" 1
-    }
-  }
-}
-set port_pins [dict keys $port_pins]
 set arrivals {}
-foreach pin $port_pins {
-  dict set arrivals $pin [clock_arrival $pin]
+foreach iterm $port_clock_pins {
+  dict set arrivals $iterm [clock_arrival "[[$iterm getInst] getName]/CLK"]
 }
-set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [llength $port_pins]}]
-puts [format "port registers: %d on CLK_CORE, mean arrival %.1f ps" [llength $port_pins] $port_mean]
-foreach pin $port_pins {
-  set arrival [dict get $arrivals $pin]
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [llength $port_clock_pins]}]
+puts [format "port registers: %d on CLK_CORE, mean arrival %.1f ps" [llength $port_clock_pins] $port_mean]
+dict for {iterm arrival} $arrivals {
+  set name [[$iterm getInst] getName]
   if {abs($arrival - $port_mean) <= $port_limit} {
+    puts [format "port register %s: %.1f ps" $name $arrival]
     continue
   }
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
   lassign [center [[$iterm getInst] getBBox]] x y
   set best ""
   set best_error [expr {abs($arrival - $port_mean)}]
@@ -220,14 +230,14 @@ foreach pin $port_pins {
     }
   }
   if {$best eq ""} {
-    puts [format "port register %s: %.1f ps, no nearer leaf" $pin $arrival]
+    puts [format "port register %s: %.1f ps, no nearer leaf" $name $arrival]
     continue
   }
   set old [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect $best
   puts [format "port register %s: %.1f ps on %s, now on %s, about %.1f ps from the mean" \
-    $pin $arrival $old [$best getName] $best_error]
+    $name $arrival $old [$best getName] $best_error]
 }
 estimate_parasitics -placement
 
