@@ -196,11 +196,13 @@ foreach inst [$block getInsts] {
 # path from an input reaches or that start a path to an output, within
 # 50 ps of their mean arrival. The register tree spreads its leaves over
 # about 120 ps, and in run R1 the last register of scan chain 0 sat on a
-# leaf 89.6 ps after the mean of the nine. A port register more than 20 ps
-# from the mean moves to the leaf within 40 um whose arrival, with 0.35 ps
-# per um of wire, comes nearest the mean.
+# leaf 89.6 ps after the mean of the nine. In trial T7 every leaf within
+# 40 um of that register came within 35 ps of the mean at best. A port
+# register more than 20 ps from the mean therefore joins the register
+# tree net within 60 um, leaf or not, whose arrival, with 0.35 ps per um
+# of wire, comes nearest the mean, as the SRAMs do below.
 set port_limit 20.0
-set port_reach 40.0
+set port_reach 60.0
 set tap_wire   0.35
 set arrivals {}
 foreach iterm $port_clock_pins {
@@ -220,7 +222,7 @@ dict for {iterm arrival} $arrivals {
   foreach tap $taps {
     lassign $tap net tap_x tap_y tap_arrival leaf
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {!$leaf || $distance > $port_reach || ![string match *clk_core_regs [$net getName]]} {
+    if {$distance > $port_reach || ![string match *clk_core_regs [$net getName]]} {
       continue
     }
     set error [expr {abs($tap_arrival + $tap_wire * $distance - $port_mean)}]
