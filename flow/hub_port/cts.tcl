@@ -19,8 +19,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # --------------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------------
+# The builder's dummy loads (569 cells, 40 um2 in run R1) are left out, so
+# that the partition stays within its 58% utilization. Trial P9 built the
+# tree without them with the same latency and skew in every domain.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # --------------------------------------------------------------------------
 # Divider gates on the clock pin
