@@ -9,8 +9,9 @@
 # saved, because extraction rewrites the routed wires of the session's
 # database.
 #
-# The hold stage loads the fast corner alone, since with both corners the
-# divided clocks take the slow latency at the fast corner too. The setup
+# The hold stages load the fast corner alone, since with both corners the
+# divided clocks take the slow latency at the fast corner too. One hold
+# stage reads the functional SDC and one the shift SDC (ECO_MODE). The setup
 # stage loads both. Its swaps to faster flavours and its hold fixes are
 # confined to paths that only CLK_CORE and HCLK time, where both corners
 # are exact, so a hold fix there never costs setup and a setup fix never
@@ -35,7 +36,11 @@ if {$kind eq "setup"} {
 
 open_stage $::env(STAGE_INPUT)
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
+  read_constraints $::env(SDC_SHIFT)
+} else {
+  read_constraints $::env(SDC_FUNC)
+}
 bar_cells
 foreach corner $corners {
   read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
@@ -117,13 +122,36 @@ proc pin_slack {inst kind} {
 # Each round gathers the data cells of the failing paths and judges them
 # all on one timing state, then swaps them together, since every swap
 # makes the next slack query time the design again.
+# A hold miss with no cell between two registers, or between a register
+# and a partition pin, can only be slowed at its launch register. Run R2
+# missed hold by 3.1 ps (func) and 4.8 ps (shift) on two such paths at FF.
+# The register goes one flavour slower only while every path from it has
+# 300 ps of setup slack at this corner.
+proc launch_register {end} {
+  if {[catch {[sta::sta_to_db_pin [get_property $end startpoint]] getInst} inst]} {
+    return {}
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDFH|DFF)} $master] || ![regexp {_ASAP7_75t_(SL|L|R)$} $master]} {
+    return {}
+  }
+  if {[pin_slack $inst setup] < 300.0} {
+    return {}
+  }
+  return [list $inst]
+}
+
 proc candidates {ends guard} {
   set cells {}
   foreach end $ends {
     if {$guard && ![core_path $end]} {
       continue
     }
-    foreach inst [data_cells $end] {
+    set found [data_cells $end]
+    if {![llength $found] && !$guard} {
+      set found [launch_register $end]
+    }
+    foreach inst $found {
       dict set cells [$inst getName] $inst
     }
   }

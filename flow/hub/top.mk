@@ -92,7 +92,8 @@ $(eval $(call top_stage,shift_hold,5_3_shift_hold,$(TOP)/results/5_2_grt_hold.od
 $(eval $(call top_stage,repair,5_4_grt_setup,$(TOP)/results/5_3_shift_hold.odb,TOP_CORNER=slow REPAIR_KIND=setup REPAIR_PARASITICS=global_routing))
 $(eval $(call top_stage,route,5_5_route,$(TOP)/results/5_4_grt_setup.odb))
 $(eval $(call top_stage,eco,5_6_eco_hold,$(TOP)/results/5_5_route.odb,TOP_CORNER=fast ECO_KIND=hold))
-$(eval $(call top_stage,eco,5_7_eco_setup,$(TOP)/results/5_6_eco_hold.odb,TOP_CORNER=slow ECO_KIND=setup))
+$(eval $(call top_stage,eco,5_6_eco_shift,$(TOP)/results/5_6_eco_hold.odb,TOP_CORNER=fast ECO_KIND=hold ECO_MODE=shift))
+$(eval $(call top_stage,eco,5_7_eco_setup,$(TOP)/results/5_6_eco_shift.odb,TOP_CORNER=slow ECO_KIND=setup))
 $(eval $(call top_stage,finish,6_final,$(TOP)/results/5_7_eco_setup.odb))
 
 .PHONY: abstract-hub place-hub route-hub final-hub report-place-hub
