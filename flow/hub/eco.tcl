@@ -122,9 +122,10 @@ proc pin_slack {inst kind} {
 # Each round gathers the data cells of the failing paths and judges them
 # all on one timing state, then swaps them together, since every swap
 # makes the next slack query time the design again.
-# A hold miss with no cell between two registers, or between a register
-# and a partition pin, can only be slowed at its launch register. Run R2
-# missed hold by 3.1 ps (func) and 4.8 ps (shift) on two such paths at FF.
+# A hold miss whose cells are all of the slowest flavour, or that has no
+# cell between a register and the next register or partition pin, can only
+# be slowed at its launch register. Run R2 missed hold by 3.1 ps (func,
+# through one RVT inverter) and 4.8 ps (shift, no cell) at FF.
 # The register goes one flavour slower only while every path from it has
 # 300 ps of setup slack at this corner.
 proc launch_register {end} {
@@ -141,6 +142,17 @@ proc launch_register {end} {
   return [list $inst]
 }
 
+proc slowable {cells} {
+  global slower
+  foreach inst $cells {
+    if {[regexp {_ASAP7_75t(_SL|_L|_R)$} [[$inst getMaster] getName] -> flavour]
+        && [dict exists $slower $flavour]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc candidates {ends guard} {
   set cells {}
   foreach end $ends {
@@ -148,7 +160,7 @@ proc candidates {ends guard} {
       continue
     }
     set found [data_cells $end]
-    if {![llength $found] && !$guard} {
+    if {!$guard && ![slowable $found]} {
       set found [launch_register $end]
     }
     foreach inst $found {
