@@ -127,7 +127,9 @@ proc pin_slack {inst kind} {
 # be slowed at its launch register. Run R2 missed hold by 3.1 ps (func,
 # through one RVT inverter) and 4.8 ps (shift, no cell) at FF.
 # The register goes one flavour slower only while every path from it has
-# 300 ps of setup slack at this corner.
+# 300 ps of setup slack at this corner. Slack is read only after every
+# path of the round has been read, since a timing update frees the paths.
+set launch_registers {}
 proc launch_register {end} {
   if {[catch {[sta::sta_to_db_pin [get_property $end startpoint]] getInst} inst]} {
     return {}
@@ -136,9 +138,7 @@ proc launch_register {end} {
   if {![regexp {^(SDFH|DFF)} $master] || ![regexp {_ASAP7_75t_(SL|L|R)$} $master]} {
     return {}
   }
-  if {[pin_slack $inst setup] < 300.0} {
-    return {}
-  }
+  dict set ::launch_registers [$inst getName] 1
   return [list $inst]
 }
 
@@ -179,7 +179,12 @@ proc hold_rounds {guard} {
     set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
     set chosen {}
     foreach inst [candidates $ends $guard] {
-      if {!$guard || [pin_slack $inst setup] >= 20.0} {
+      if {[dict exists $::launch_registers [$inst getName]]} {
+        set margin 300.0
+      } else {
+        set margin [expr {$guard ? 20.0 : -1e9}]
+      }
+      if {[pin_slack $inst setup] >= $margin} {
         lappend chosen $inst
       }
     }
