@@ -200,7 +200,10 @@ foreach inst [$block getInsts] {
 # 40 um of that register came within 35 ps of the mean at best. A port
 # register more than 20 ps from the mean therefore joins the register
 # tree net within 60 um, leaf or not, whose arrival, with 0.35 ps per um
-# of wire, comes nearest the mean, as the SRAMs do below.
+# of wire, comes nearest the mean, as the SRAMs do below. It also moves
+# beside that net's buffer, and legalization finds it a site. In run R2
+# the register joined a leaf up to 60 um away but kept its place, and its
+# clock pin had 133 ps of slew at TT against 60 ps (three pins over).
 set port_limit 20.0
 set port_reach 60.0
 set tap_wire   0.35
@@ -228,6 +231,8 @@ dict for {iterm arrival} $arrivals {
     set error [expr {abs($tap_arrival + $tap_wire * $distance - $port_mean)}]
     if {$error < $best_error} {
       set best $net
+      set best_x $tap_x
+      set best_y $tap_y
       set best_error $error
     }
   }
@@ -238,6 +243,7 @@ dict for {iterm arrival} $arrivals {
   set old [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect $best
+  [$iterm getInst] setLocation [ord::microns_to_dbu $best_x] [ord::microns_to_dbu $best_y]
   puts [format "port register %s: %.1f ps on %s, now on %s, about %.1f ps from the mean" \
     $name $arrival $old [$best getName] $best_error]
 }
