@@ -2,31 +2,31 @@ name,figure,value
 hub,bench_down_dp1024_cycles,269
 hub,bench_short_dp8_cycles,16
 hub,bench_up_dp1024_cycles,267
-hub,cell_area_um2,7767.32
+hub,cell_area_um2,7603.81
 hub,core_area_um2,133529
 hub,die_area_um2,134271
 hub,excepted_endpoints,182
 hub,exceptions,13
-hub,hold_slack_ns,0.000663
+hub,hold_slack_ns,-0.004778
 hub,max_delays_ns,1
 hub,period_ns,1
-hub,power_mw,122.212
-hub,setup_slack_ns,0.000936
+hub,power_mw,121.29
+hub,setup_slack_ns,0.001517
 hub,synth_cells,40831
 hub,timed_endpoints,39438
-hub,wire_length_um,476032
+hub,wire_length_um,467905
 hub_port,bench_down_dp1024_cycles,269
 hub_port,bench_short_dp8_cycles,16
 hub_port,bench_up_dp1024_cycles,267
-hub_port,cell_area_um2,4546.9
+hub_port,cell_area_um2,4509.23
 hub_port,core_area_um2,7852.2
 hub_port,die_area_um2,7891.86
 hub_port,excepted_endpoints,0
 hub_port,exceptions,4
-hub_port,hold_slack_ns,0.004954
+hub_port,hold_slack_ns,0.005696
 hub_port,period_ns,1
-hub_port,power_mw,3.29688
-hub_port,setup_slack_ns,0.053165
+hub_port,power_mw,3.20231
+hub_port,setup_slack_ns,0.042756
 hub_port,synth_cells,25243
 hub_port,timed_endpoints,27430
-hub_port,wire_length_um,155115
+hub_port,wire_length_um,154524
