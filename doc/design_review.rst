@@ -707,3 +707,35 @@ table. P8 and T5 are its trials.
        partition's sign-off passed every check in R1, also with the release
        bars.
      - R1
+   * - Slew of 17 pins at SS and 37 at FF (R1), led by the partition clock
+       trunk's half buffers at 0.40 ns
+     - Global routing took the trunk's root net over M2 to M4, since the
+       clock layer range does not bind. The trunk is now routed alone on M6
+       and M7 after the full routing, and every global-route repair session
+       repairs slew again at its corner with a 25% margin. R2 passed with
+       no pin over (worst 0.302 ns at SS, 0.308 ns at FF).
+     - T7, R2
+   * - Port skew of 89.6 ps on the last register of chain 0 (R1)
+     - The tree script moves a CLK_CORE port register more than 20 ps from
+       the port registers' mean to the tree net nearest the mean. R2 passed
+       at 46.1 ps. The moved register kept its place, so its clock pin had
+       133.3 ps of slew at TT. It now also moves beside its new tap.
+     - R2, T9
+   * - Clock report misses of R1 (CLK_CORE 670.9 ps and 159.3 ps, CLK_D2
+       717.7 ps, crossings 170.6 and 110.2 ps)
+     - With the trunk on M6 and M7, R2's CLK_D2 insertion (627.3 ps) and
+       both crossings (69.0 and 35.2 ps) pass. CLK_CORE insertion (618.9
+       ps) and skew (109.0 ps) remain, within the top's own register tree,
+       and are listed.
+     - R2
+   * - Partition utilization of 58.3% (R1)
+     - The partition's tree is built without dummy loads (40 um2 in R1).
+       R2's partition ends at 57.9%, with the same skew in every domain.
+     - P9, R2
+   * - Hold misses of 3.1 ps (func) and 4.8 ps (shift) at FF on paths with
+       no cell to slow (R2)
+     - The ECO's hold stage may take the launch register one flavour
+       slower, and a second hold stage reads the shift SDC. On R2's routed
+       database (T8) sign-off's slack check passed in both modes at every
+       corner, with +4.8 ps of hold at worst.
+     - T8

@@ -33,10 +33,10 @@ sizes. The partition is hardened once and placed eight times, unmirrored.
 Level     Module       Instances                      Own cells Contents
 ========= ============ ============================== ========= ================================================
 partition ``hub_port`` 8 (``u_port0`` to ``u_port7``) 25,000    dividers, link layer, header state, queues
-top       ``hub``      1                              61,897    slices, SRAMs, merge, router, mailbox, registers
+top       ``hub``      1                              59,642    slices, SRAMs, merge, router, mailbox, registers
 ========= ============ ============================== ========= ================================================
 
-The top's count is its placed count in release run R1, which replaces the
+The top's count is its placed count in run R2, which replaces the
 first estimate of 17,000 (section 1.6). The partition's count is an estimate. Unique
 logic is therefore about 71,000 cells and the placed total about 246,000,
 against the requirement's estimate of 217,000. The strap ``upstream`` is
@@ -137,8 +137,8 @@ because its access of 218 ps takes about a fifth of the CLK_CORE cycle.
 1.6 Top size
 ------------
 
-The top's own logic placed at 61,897 cells in release run R1, 36,423 of
-them logic cells and registers. The breakdown by unit below comes from a
+The top's own logic placed at 59,642 cells in run R2, 36,423 of them
+logic cells and registers. The breakdown by unit below comes from a
 hierarchical synthesis of the top's RTL at commit 651e2e4,
 which holds the RTL of a470012. It is the flow's own synthesis of the top
 with ``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0`` added, so
@@ -204,13 +204,16 @@ placed and routed (run T4) 46,266 36,163 logic cells and registers, 4,011 repair
                                   buffers, 1,549 clock tree cells
 placed and routed (run R1) 61,897 36,423 logic cells and registers, 4,137 repair buffers, 19,759
                                   hold buffers, 1,578 clock tree cells
+placed and routed (run R2) 59,642 36,423 logic cells and registers, 4,139 repair buffers, 17,510
+                                  hold buffers, 1,570 clock tree cells
 ========================== ====== ==================================================================
 
 The placed count is the flat synthesis with its buffers replaced by those of
 repair, plus the hold buffers and the clock tree. The hold buffers grew with
 the hold margins at global route (25 ps in functional mode and 20 ps in
-shift in R1), which the routed hold misses of run F1 asked for. The logic
-and registers are within 1% of T4's.
+shift since R1), which the routed hold misses of run F1 asked for. Most of
+them sit on scan hops between leaves of different arrival. The logic and
+registers are within 1% of T4's.
 
 2 Link format
 =============
@@ -869,9 +872,11 @@ The outline was first set from the routed partition of run P6, at 1,360
 sites by 414 rows, where its cell area with scan, clock tree, repair and
 taps came to 55.7% of the 8,169 um2 core. The die area goal of
 7,900 um2 of die then took it to 398 rows (7,891.9 um2), the largest
-outline within the goal. In release run R1 the routed partition holds
-4,546.9 um2 of cells in its 7,852.2 um2 core, and sign-off reports a
-utilization of 58.3% against the 58% that the outline was sized for. The first estimate of 69.984 x 100.98 um held
+outline within the goal. In release run R1 the routed partition held
+4,546.9 um2 of cells, by sign-off's count, in its 7,852.2 um2 core, and
+the project's floorplan check, which counts the tap cells too, reported
+58.3% against the 58% that the outline was sized for. Without the tree's
+dummy loads, run R2 holds 4,509.2 um2 and the check reports 57.9%. The first estimate of 69.984 x 100.98 um held
 the placed partition at 60% and left no room for the clock tree and hold
 repair. The die follows the partition's height and keeps the south channel,
 the end channels and the bands.

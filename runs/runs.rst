@@ -48,6 +48,11 @@ R1    a0d9e8f  hub_port   sign-off          +53.2      0          +5.0         0
 R1    a0d9e8f  hub        sign-off          +0.9       0          +0.7         0          0       FAIL, 61,897 cells, IR 0.83%     2026-12-20-release.rst
 R1b   5776cdf  hub        sign-off          +0.9       0          +0.7         0          0       OPEN, R1's build                 2026-12-20-release.rst
 C5    e35f1f5  both       CI                \-         \-         \-           \-         \-      passed in 22 min 45 s            \-
+T7    76c77f9  hub        trial, GRT        -0.65      -0.65      +9.0         0          \-      R1's partition, 11,656 hold bufs 2026-12-21-trunk.rst
+P9    bc9cc45  hub_port   trial, tree       +43.6      0          -0.3         \-         \-      4,509 um2, no dummy loads        2026-12-21-trunk.rst
+R2    76c77f9  hub_port   sign-off          +42.8      0          +5.7         0          0       PASS, 26,293 cells, 57.9%        2026-12-21-trunk.rst
+R2    76c77f9  hub        sign-off          +1.5       0          -4.8         0          0       FAIL, 59,642 cells, IR 0.77%     2026-12-21-trunk.rst
+T8    26351d6  hub        sign-off          +1.5       0          +4.8         0          0       FAIL, clocks; R2's database      2026-12-21-trunk.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -75,4 +80,8 @@ the shift removal miss. R1 is the release run, ``make signoff`` from a
 fresh clone of the release commit, and its hold figures are the worst of both
 modes. R1b is the top's sign-off run again on R1's build with the pending
 list corrected after R1. C4 ran on the release commit beside R1, and C5 on
-the commit that records R1.
+the commit that records R1. T7 is a trial of the top's stages on R1's
+partition build, stopped in routing, with the figures of its global-route
+stages, and P9 a trial of the partition's tree stage on R1's placement. R2 is the
+next whole run from a fresh clone. T8 is R2's top from its routed database
+onward, with the ECO stages of 26351d6.

@@ -13,65 +13,68 @@ given in the Lutetium-HUB Specification, section 1.6.
 ![The routed top level: eight partitions along the south edge, the SRAM
 pairs behind them and the top's routing over both](runs/images/hub_final.png)
 
-The picture is the routed top level of release run R1, drawn by its signal
-layers M2 to M7: the eight partitions stand along the south edge in port
-order, each slice's two SRAMs stand behind its partition, and the north
-band holds the clock entry, the AHB-Lite slave and the mailbox. The routed
-partition alone is in
+The picture is the routed top level of run R2, drawn by its signal layers
+M2 to M7: the eight partitions stand along the south edge in port order,
+each slice's two SRAMs stand behind its partition, and the north band holds
+the clock entry, the AHB-Lite slave and the mailbox. The routed partition
+of R2 alone is in
 [runs/images/hub_port_final.png](runs/images/hub_port_final.png).
 
-## Release 1.0 and its results
+## Results
 
-Release 1.0 is commit a0d9e8f. Release run R1 is `make signoff
-NUM_CORES=12` in a fresh clone of that commit with an empty `build/`, with
-`signoff run --release` on both levels in the same build (the commands of
-`make release`, the partition's after its run and the top's beside its
-run), as [runs/2026-12-20-release.rst](runs/2026-12-20-release.rst)
-records. The partition's runs read signoff/pending as commit 9e6cdba left
-it and the top's as cee2665 left it. The list was brought up to date from
-the partition's first run and from trial T6 while R1's top was being built,
-and nothing else changed between a0d9e8f and cee2665.
+The latest whole run is R2, `make signoff NUM_CORES=12` in a fresh clone of
+commit 76c77f9 with an empty `build/`, recorded in
+[runs/2026-12-21-trunk.rst](runs/2026-12-21-trunk.rst). Its make was
+stopped by a stray kill while the top's route stage ran. That stage
+finished and saved its database, and the remaining steps of `make signoff`
+(the top's final stages, its sign-off run and the project's checks) were
+run by hand in the same build. The partition's sign-off read
+signoff/pending as 76c77f9 leaves it, the top's as baec845 leaves it.
 
 The design is not signed off. The partition passed every check of
-`signoff run`, also with the release bars. The top's run FAILED: two of
-its pending rows were stale (a shift removal miss and a clock slew miss of
-trial T6 that R1 does not have), one port register of chain 0 is 90 ps
-late against the port skew limit of 50 ps, and it is open on listed slew
-pins and the throughput goals. Run again on R1's build with the corrected
-pending list (run R1b, at 5776cdf), the top's sign-off is OPEN: 27 checks
-pass, and clocks, electrical and goals are open on their listed misses.
-Every miss is a row of signoff/pending with its figure and cause.
+`signoff run`. The top FAILED on three hold paths of 0.9 to 4.8 ps and on
+the clock slew of one register, and is open on the throughput goals. The
+top's fixes for these misses were made after R2 and tried on R2's build.
+In trial T8 the new ECO stages alone, on R2's routed database, brought
+sign-off's slack check to a pass in both modes at every corner (hold
++4.8 ps at worst), and the clock slew miss stayed. Trial T9, the top from
+its tree stage with the moved register placed beside its tap, was still
+running when these figures were written, and two more registers of the
+same leaf are expected to stay over the clock slew limit. Release 1.0 (commit a0d9e8f,
+run R1) stays the last release, with the partition at SIGNOFF PASS with
+the release bars and the top at FAIL, and OPEN in its repeated sign-off
+run R1b.
 
-| Target | Limit | Measured in R1 |
-| --- | --- | --- |
-| Partition sign-off (`signoff run signoff/hub_port.toml`) | SIGNOFF PASS | PASS, 27 checks; PASS with `--release` |
-| Partition setup at SS, sign-off's extraction, 5% OCV | 0 or more | +53.2 ps |
-| Partition hold, worst corner and mode | 0 or more | +5.0 ps (FF) |
-| Partition outline | at most 7,900 um2 | 7,891.9 um2 (73.44 x 107.46 um) |
-| Partition utilization after routing | 58% | 58.3% |
-| Partition cells | about 25,000 | 26,842 placed, 25,243 synthesized |
-| Partition power, sustained workload at SS | 3.3 mW planned | 3.297 mW |
-| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL: 25 checks pass; port skew of one register; stale rows of removal and clock slew; open on slew and goals |
-| Top outline | at most 135,000 um2 | 134,271 um2 (686.88 x 195.48 um) |
-| Top setup at SS, sign-off's extraction | 0 or more | +0.9 ps |
-| Top hold, FF, functional and shift | 0 or more | +9.9 ps and +0.7 ps |
-| Top slew | at most 0.32 ns | 17 pins up to 0.3999 ns at SS, 37 up to 0.3771 ns at FF (trunk half buffers, merge scan enables) |
-| Top clock slew at TT | at most 60 ps | 59.4 ps |
-| Top port skew, CLK_CORE | at most 50 ps | 89.6 ps at one of nine registers |
-| Static IR drop at the top | 2% | 0.83% (VDD), 0.63% (VSS) |
-| Top routing, DRC and LVS trace | clean | pass |
-| Top channels | at most 12 um | 11.232 um |
-| SLVT share of cells | at most 32% | 8.1% (partition), 2.7% (top) |
-| Top's own cells | 17,000 first planned, 46,266 in T4 (specification, section 1.6) | 61,897 placed, 19,759 of them hold buffers |
-| CLK_CORE insertion at SS, flat | 600 ps | 670.9 ps |
-| Divided-clock insertion at SS, flat | 710 ps | 717.7 ps (CLK_D2), 650.5 ps (CLK_D4) |
-| Skew in a domain and at crossing pairs, flat | 100 ps | 159.3 (CLK_CORE), 74.9 (CLK_D2), 30.6 (CLK_D4); crossings 170.6 and 110.2 |
-| Flat timing of the hierarchy | 0 or more | pass in both modes at SS and FF (worst: setup +2.1 ps, hold +0.7 ps) |
-| Upstream and downstream 1,024-byte packets, CLK_D2 cycles | 264 | 267 and 269 |
-| Testbench runs | 12 passing | 12 of 12 at each level |
-| Mutants caught, top / partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 |
-| Line and branch coverage, top / partition | 90% | 98.8%, 98.1% / 97.8%, 96.6% |
-| Four-state simulation, scan shift | pass | pass, 4 and 8 chains flushed |
+| Target | Limit | R1 (release 1.0) | R2 |
+| --- | --- | --- | --- |
+| Partition sign-off (`signoff run signoff/hub_port.toml`) | SIGNOFF PASS | PASS, 27 checks; PASS with `--release` | PASS, 27 checks |
+| Partition setup at SS, sign-off's extraction, 5% OCV | 0 or more | +53.2 ps | +42.8 ps |
+| Partition hold, worst corner and mode | 0 or more | +5.0 ps (FF) | +5.7 ps (FF) |
+| Partition outline | at most 7,900 um2 | 7,891.9 um2 | 7,891.9 um2 (73.44 x 107.46 um) |
+| Partition utilization after routing | 58% | 58.3% | 57.9% |
+| Partition cells | about 25,000 | 26,842 placed | 26,293 placed, 25,243 synthesized |
+| Partition power, sustained workload at SS | 3.3 mW planned | 3.297 mW | 3.202 mW |
+| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL, 25 checks pass | FAIL, 26 checks pass; slack and clocks fail, goals open |
+| Top outline | at most 135,000 um2 | 134,271 um2 | 134,271 um2 (686.88 x 195.48 um) |
+| Top setup at SS, sign-off's extraction | 0 or more | +0.9 ps | +1.5 ps |
+| Top hold, FF, functional and shift | 0 or more | +9.9 ps and +0.7 ps | -3.1 ps and -4.8 ps |
+| Top slew | at most 0.32 ns | 17 pins at SS, 37 at FF | none over (worst 0.302 ns at SS, 0.308 ns at FF) |
+| Top clock pin slew at TT | at most 60 ps | 59.4 ps | 133.3 ps on three pins of one leaf |
+| Top port skew, CLK_CORE | at most 50 ps | 89.6 ps | 46.1 ps |
+| Static IR drop at the top | 2% | 0.83% (VDD) | 0.77% (VDD), 0.59% (VSS) |
+| Top routing, DRC and LVS trace | clean | pass | pass |
+| Top channels | at most 12 um | 11.232 um | 11.232 um |
+| SLVT share of cells | at most 32% | 8.1% and 2.7% | 7.0% (partition), 2.5% (top) |
+| Top's own cells | 17,000 first planned (specification, section 1.6) | 61,897 placed | 59,642 placed |
+| CLK_CORE insertion at SS, flat | 600 ps | 670.9 ps | 618.9 ps |
+| Divided-clock insertion at SS, flat | 710 ps | 717.7 ps | 627.3 ps (CLK_D2), 556.3 ps (CLK_D4) |
+| Skew in a domain and at crossing pairs, flat | 100 ps | 159.3 (CLK_CORE); crossings 170.6 and 110.2 | 109.0 (CLK_CORE), 88.0 (CLK_D2), 42.4 (CLK_D4); crossings 69.0 and 35.2 |
+| Flat timing of the hierarchy | 0 or more | pass | setup -74.0 ps (func SS), hold -10.6 ps (FF) and -10.9 ps (shift SS) |
+| Upstream and downstream 1,024-byte packets, CLK_D2 cycles | 264 | 267 and 269 | 267 and 269 |
+| Testbench runs | 12 passing | 12 of 12 at each level | 12 of 12 at each level |
+| Mutants caught, top / partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 |
+| Four-state simulation, scan shift | pass | pass, 4 and 8 chains | pass, 4 and 8 chains |
+| Line and branch coverage, top / partition | 90% | 98.8%, 98.1% / 97.8%, 96.6% | 98.8%, 98.1% / 97.8%, 96.6% |
 
 ## Status
 
@@ -80,35 +83,38 @@ RTL freeze was declared at commit a470012. The RTL changes since then
 `pcs_recovery` request, `div_sync` only during the chip reset, `hresetn` as
 an HCLK input, the count of a payload cut by a link drop, and one process
 per array element in the credit counters) each name their reason in the
-commit.
+commit. No RTL changed in R2.
 
 Closed:
 - The specification, interface specification, integration notes with the
   generated PCS pin table, design review tables with the test or run of
   every finding, model checks and the exception table (doc/).
 - The RTL and its self-checking testbench, twelve runs passing at each
-  level, mutants above their bars, coverage and the exception check in CI
-  (run C4 passed in 34 min 16 s on the release commit).
-- The partition, signed off in R1 with the release bars.
-- The top from synthesis to GDS on the partition's routed views, with its
-  shift hold stage, a Vt-swap ECO on the routed database and fillers at the
-  finish.
+  level, mutants above their bars, coverage and the exception check in CI.
+- The partition, signed off in R1 with the release bars and again in R2,
+  now at 57.9% utilization.
+- The top from synthesis to GDS on the partition's routed views, with the
+  partitions' clock trunk routed alone on M6 and M7, its shift hold stage,
+  a Vt-swap ECO on the routed database and fillers at the finish. R2 passes
+  slew, port skew, IR, routing, DRC and LVS.
 - `make handoff` built both levels' views from R1 (build/handoff).
 
-Open (rows of signoff/pending):
-- The top's slew pins: the partitions' clock trunk is routed partly on M2
-  to M4, which slows the inputs of its half buffers to 0.40 ns, and some
-  scan-enable nets take hold buffers after the slew repair.
-- The top's port skew on one register of chain 0 (89.6 ps against 50 ps).
+Open:
+- The top's hold misses of R2 (-3.1 ps func at FF, -0.9 and -4.8 ps in
+  shift), which the new ECO stages cleared on R2's database (T8), and the
+  clock slew of R2's moved port register and its leaf (133.3 ps at TT,
+  three pins), where the leaf also clocks an SRAM. No whole run has these
+  fixes yet.
+- Flat timing disagrees with the views on R2 by up to 75 ps on a
+  configuration bit into partition 7 (flat -74.0 ps, views +1.5 ps), and
+  misses hold by 10.6 and 10.9 ps. The cause in the views is not traced.
+- The clock report's CLK_CORE insertion (618.9 ps against 600 ps) and skew
+  (109.0 ps against 100 ps), both within the top's own register tree.
 - Throughput: 267 and 269 cycles against 264. The format's floor with both
   directions loaded is 269 (referred to the requirement's owner).
-- The project's own checks that fail in R1: the clock report across the hierarchy (CLK_CORE insertion
-  670.9 ps and skew 159.3 ps, CLK_D2 insertion 717.7 ps, crossing skews of
-  170.6 and 110.2 ps), whose cause is the trunk's routing on M2 to M4, and
-  the partition's utilization of 58.3% against 58%.
-- The top's pending rows for removal and clock slew were stale in R1 and
-  are removed after it, so the top's verdict in R1 is FAIL. Its repeated
-  sign-off run on the same build (R1b) is OPEN.
+- The top's hold buffers: 11,038 at global route in R2, most on scan hops
+  between leaves of different arrival.
+- Review findings R22 to R24.
 
 ## Building and testing
 
@@ -127,9 +133,9 @@ GDS and its views, its sign-off run, the top to GDS on those views, the
 top's sign-off run, and then the four-state simulation, the scan shift
 simulation, flat timing, the clock report across the hierarchy and the
 floorplan checks of both levels. Each check runs even when an earlier one
-fails. The partition's sign-off run goes on beside the top's stages. Run R1
-took about four and a half hours with 12 threads, beside a trial and a CI
-run. `make release` then runs `signoff run --release` on both levels in the
+fails. The partition's sign-off run goes on beside the top's stages. Run R2
+took 3 hours 40 minutes with 12 threads, beside trials, of which the top's
+sign-off run took 63 minutes. `make release` then runs `signoff run --release` on both levels in the
 same build.
 
 Other targets:
