@@ -899,8 +899,11 @@ skew at a crossing pair or within a domain     100 ps 45 ps               47 ps
 ============================================== ====== =================== ==================
 
 The top's tree is a trunk along the slice band, with the partitions' clock
-pins on early taps and the crossing registers on late taps. The SRAM clock
-pins hang on the register tree. The partition's Liberty views are written one
+pins on early taps and the crossing registers on late taps. The trunk to
+the partitions' clock pins is routed on M6 and M7 alone, in a global
+routing of its own after that of every other net. The SRAM clock pins
+hang on the register tree, and so does any port register more than 20 ps
+from the port registers' mean arrival, on the tree net nearest that mean. The partition's Liberty views are written one
 corner per session from an SDC without a driving cell on the clock ports,
 and their arcs on the ``clk_d2`` and ``clk_d4`` pins are checked when the
 first view is written.
