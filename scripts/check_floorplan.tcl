@@ -5,11 +5,12 @@
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
-# Routed utilization of 58%. Run P6 grew from 49.0% at global placement
-# to 55.7% routed, so the figure at global placement may be at most
-# 58 / 1.14. An earlier estimate of 24% growth proved too high.
+# Routed utilization of 58%. Run R2's partition grew from 51.5% at global
+# placement to 57.9% routed, so the figure at global placement may be at
+# most 58 / 1.124. Run P6 grew by 1.14, with the tree's dummy loads, which
+# R2's tree leaves out.
 set routed_utilization 58.0
-set growth             1.14
+set growth             1.124
 set top_layer          M5
 set pin_layers         {M3 M5}
 set chain_count        4
