@@ -274,3 +274,15 @@ in R2. The leaf it joins also clocks an SRAM and two more registers
 and 93.8 ps). They are probably the other two pins over in R2, so the
 clock slew check is expected to fail on them in T9 too. Its sign-off run
 had not ended when this record was written.
+
+CI
+--
+
+CI run C6 on bdc887d failed the floorplan check of the placed partition:
+51.5% at global placement, projected to 58.7% routed with the growth of
+run P6 (1.14), against 50.9%. The check had passed before only because the
+pending list held the partition's utilization row, which R2's routed
+57.9% made stale. R2's partition grew by 1.124 from global placement to
+routing, without the tree's dummy loads that P6 had, and the projection
+now uses that figure. The routed database is held to 58% itself. CI run
+C7 on 63597e6 passed in 17 minutes 23 seconds.

@@ -53,6 +53,8 @@ P9    bc9cc45  hub_port   trial, tree       +43.6      0          -0.3         \
 R2    76c77f9  hub_port   sign-off          +42.8      0          +5.7         0          0       PASS, 26,293 cells, 57.9%        2026-12-21-trunk.rst
 R2    76c77f9  hub        sign-off          +1.5       0          -4.8         0          0       FAIL, 59,642 cells, IR 0.77%     2026-12-21-trunk.rst
 T8    26351d6  hub        sign-off          +1.5       0          +4.8         0          0       FAIL, clocks; R2's database      2026-12-21-trunk.rst
+C6    bdc887d  both       CI                \-         \-         \-           \-         \-      failed: placed utilization       2026-12-21-trunk.rst
+C7    63597e6  both       CI                \-         \-         \-           \-         \-      passed in 17 min 23 s            \-
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -84,4 +86,6 @@ the commit that records R1. T7 is a trial of the top's stages on R1's
 partition build, stopped in routing, with the figures of its global-route
 stages, and P9 a trial of the partition's tree stage on R1's placement. R2 is the
 next whole run from a fresh clone. T8 is R2's top from its routed database
-onward, with the ECO stages of 26351d6.
+onward, with the ECO stages of 26351d6. C6 failed the placed partition's
+projected utilization once its pending row was gone, and C7 passed after
+the projection took R2's growth.

@@ -90,7 +90,8 @@ Closed:
   generated PCS pin table, design review tables with the test or run of
   every finding, model checks and the exception table (doc/).
 - The RTL and its self-checking testbench, twelve runs passing at each
-  level, mutants above their bars, coverage and the exception check in CI.
+  level, mutants above their bars, coverage and the exception check in CI
+  (run C7 passed in 17 min 23 s on 63597e6).
 - The partition, signed off in R1 with the release bars and again in R2,
   now at 57.9% utilization.
 - The top from synthesis to GDS on the partition's routed views, with the
