@@ -253,13 +253,55 @@ estimate_parasitics -placement
 # SRAM clock pins on the register tree
 # --------------------------------------------------------------------------
 # An SRAM input needs about 50 ps of hold, so each SRAM is clocked that much
-# ahead of the slice registers that write it. It joins the register tree
-# net within 60 um whose arrival, with 0.35 ps per um of wire, comes
-# nearest 60 ps before the nearest leaf. Its read data has the access time
-# to spare against the registers that capture it.
-set sram_lead 60.0
-set tap_wire  0.35
+# ahead of the slice registers that write it. Its read data has the access
+# time to spare against the registers that capture it.
+#
+# The SRAM's clock pin loads 25 fF, as much as forty register clock pins.
+# In run R2 each SRAM hung directly on a tree net, and a leaf that also
+# clocked registers was slowed by that load: three of its registers had up
+# to 133 ps of clock slew at TT against 60 ps, and late leaves spread the
+# top's CLK_CORE registers over 109 ps. Each SRAM therefore gets a buffer
+# of its own beside its clock pin, so that the tree net carries a buffer
+# input in place of the pin at the end of its wire. The SRAM's arrival is
+# aimed 60 ps before its nearest leaf: a first tree net is chosen with an
+# estimate of the buffer's delay, the buffer's delay to the SRAM is then
+# measured, and the buffer's input moves to the tree net within 100 um
+# whose arrival, with that delay and 0.35 ps per um of wire, comes nearest.
+# The measurement and the move are made twice. In a trial with the buffer
+# beside the tree net's driver instead, the wire to the pin's 25 fF made
+# the buffer's delay 58 to 183 ps at SS, and the SRAMs missed their aim by
+# up to 90 ps.
+set sram_lead   60.0
+set sram_reach  100.0
+set tap_wire    0.35
+set sram_buffer 40.0
+
+# The register tree net within reach of (x, y) whose arrival plus delay
+# comes nearest target, as {net arrival x y error}
+proc nearest_tap {taps x y target delay} {
+  set best {}
+  set best_error 1e9
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival leaf
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $::sram_reach || ![string match *clk_core_regs [$net getName]]} {
+      continue
+    }
+    set error [expr {abs($arrival + $delay + $::tap_wire * $distance - $target)}]
+    if {$error < $best_error} {
+      set best [list $net $arrival $tap_x $tap_y $error]
+      set best_error $error
+    }
+  }
+  if {![llength $best]} {
+    error "no register tree net within $::sram_reach um of ($x, $y)"
+  }
+  return $best
+}
+
+set sram_plan {}
 foreach iterm $srams {
+  set sram [[$iterm getInst] getName]
   lassign [center [$iterm getBBox]] x y
   set leaf_arrival 0.0
   set leaf_distance 1e9
@@ -272,23 +314,61 @@ foreach iterm $srams {
     }
   }
   set target [expr {$leaf_arrival - $sram_lead}]
-  set best ""
-  set best_error 1e9
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y arrival leaf
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance > 60.0 || ![string match *clk_core_regs [$net getName]]} {
-      continue
-    }
-    set error [expr {abs($arrival + $tap_wire * $distance - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_arrival $arrival
-      set best_error $error
+  lassign [nearest_tap $taps $x $y $target $sram_buffer] net arrival tap_x tap_y
+  $iterm connect $net
+  dict set sram_plan $iterm [list $x $y $target $net $arrival $tap_x $tap_y]
+}
+# The buffers go in once the pins are on the tree and the parasitics know
+# of it, since insert_buffer stops on a net edited since the last estimate.
+estimate_parasitics -placement
+dict for {iterm plan} $sram_plan {
+  lassign $plan x y target net arrival tap_x tap_y
+  set sram [[$iterm getInst] getName]
+  regsub -all {[^A-Za-z0-9]+} $sram _ tag
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $sram/clk] \
+    -buffer_name clkbuf_sram_$tag -net_name clknet_sram_$tag -location [list $x $y]
+  [$iterm getNet] setSigType CLOCK
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc sram_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
     }
   }
-  $iterm connect $best
-  puts [format "%-40s on %-30s %6.1f ps, leaf %6.1f ps" [[$iterm getInst] getName] [$best getName] $best_arrival $leaf_arrival]
+  error "no driver on the clock net of [[$iterm getInst] getName]"
+}
+
+# The measured delay from the tree net to the SRAM, and the next choice
+set moved_buffers 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  dict for {iterm plan} $sram_plan {
+    lassign $plan x y target net arrival tap_x tap_y
+    set sram [[$iterm getInst] getName]
+    set delay [expr {[clock_arrival $sram/clk] - $arrival}]
+    set old_distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    lassign [nearest_tap $taps $x $y $target [expr {$delay - $tap_wire * $old_distance}]] \
+      new_net new_arrival new_x new_y error
+    puts [format "pass %d: %-40s buffer delay %5.1f ps, aimed at %6.1f ps, now on %s (%.1f ps off)" \
+      $pass $sram $delay $target [$new_net getName] $error]
+    if {$new_net ne $net} {
+      set buffer [sram_driver $iterm]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $new_net
+      dict set sram_plan $iterm [list $x $y $target $new_net $new_arrival $new_x $new_y]
+      incr moved_buffers
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+puts "SRAM buffer moves: $moved_buffers"
+dict for {iterm plan} $sram_plan {
+  set sram [[$iterm getInst] getName]
+  puts [format "%-40s clock %6.1f ps, aimed at %6.1f ps" $sram [clock_arrival $sram/clk] [lindex $plan 2]]
 }
 
 # --------------------------------------------------------------------------
@@ -444,6 +524,30 @@ foreach flop $flops {
   set total [expr {$total + [clock_arrival "[get_full_name $flop]/CLK"]}]
 }
 set registers [expr {$total / [llength $flops]}]
+# The spread of the CLK_CORE registers, against the clock report's 100 ps.
+# all_registers -clock CLK_CORE also gives the HCLK registers behind the
+# HCLK root multiplexer, whose test input CLK_CORE drives.
+set hclk_pins {}
+foreach pin [all_registers -clock HCLK -clock_pins] {
+  dict set hclk_pins [get_full_name $pin] 1
+}
+set earliest 1e9
+set latest -1e9
+foreach pin $flop_pins {
+  if {[dict exists $hclk_pins $pin]} {
+    continue
+  }
+  set arrival [clock_arrival $pin]
+  if {$arrival < $earliest} {
+    set earliest $arrival
+    set earliest_pin $pin
+  }
+  if {$arrival > $latest} {
+    set latest $arrival
+    set latest_pin $pin
+  }
+}
+puts [format "CLK_CORE registers from %.1f ps (%s) to %.1f ps (%s)" $earliest $earliest_pin $latest $latest_pin]
 puts [format "top registers %.1f ps, partition pins aimed at %.1f ps" $registers [expr {$registers - $pin_lead}]]
 foreach iterm $partitions {
   set name "[[$iterm getInst] getName]/clk_core"

@@ -173,13 +173,39 @@ proc candidates {ends guard} {
 # In a hold round each data cell of a failing path goes one flavour slower.
 # With guard set, only core paths are taken, and a cell moves only while
 # its setup slack keeps 20 ps.
+#
+# Flat timing of run R2 read hold 7.5 ps worse than the views on a path
+# into a partition (-10.6 ps against -3.1 ps at FF), so the rounds also take
+# paths with less than hold_target of slack. A cell of such a path, which
+# meets hold on the views, moves only while its setup slack keeps 300 ps
+# at this corner, as a launch register does.
+set hold_target 10.0
 proc hold_rounds {guard} {
-  global slower
+  global slower hold_target
   for {set round 1} {$round <= 4} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
+    set failing {}
+    set near {}
+    foreach end $ends {
+      if {[get_property $end slack] < 0} {
+        lappend failing $end
+      } else {
+        lappend near $end
+      }
+    }
+    set rule {}
+    foreach inst [candidates $near $guard] {
+      dict set rule [$inst getName] [list $inst near]
+    }
+    foreach inst [candidates $failing $guard] {
+      dict set rule [$inst getName] [list $inst failing]
+    }
     set chosen {}
-    foreach inst [candidates $ends $guard] {
-      if {[dict exists $::launch_registers [$inst getName]]} {
+    dict for {name entry} $rule {
+      lassign $entry inst kind
+      if {[dict exists $::launch_registers $name]} {
+        set margin 300.0
+      } elseif {$kind eq "near"} {
         set margin 300.0
       } else {
         set margin [expr {$guard ? 20.0 : -1e9}]
@@ -192,7 +218,8 @@ proc hold_rounds {guard} {
     foreach inst $chosen {
       incr moved [swap_flavour $inst $slower]
     }
-    puts "eco hold round $round: [llength $ends] endpoints, $moved cells slower"
+    puts "eco hold round $round: [llength $failing] endpoints below 0 ps,\
+      [llength $near] below $hold_target ps, $moved cells slower"
     if {!$moved} {
       break
     }
