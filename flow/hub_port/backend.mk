@@ -41,14 +41,20 @@ route-hub_port: $(PORT)/results/6_final.gds
 # ==========================================================================
 # Hand-off views
 # ==========================================================================
-# One session for each corner. The slow one also writes the abstract, the
-# netlist and the SPEF, which the other corners read.
+# Two sessions for each corner: the first writes the model whose setup
+# checks are taken at the data inputs' slew limit, the second the view
+# itself, with those setup checks merged in. The slow corner's second
+# session also writes the abstract and the netlist, and its first the SPEF,
+# which the other corners read.
 define view
 $(PORT)/stamps/view_$(1).sha: $(PORT)/results/6_final.odb FORCE
 	$$(call content_stamp,$(PORT)/results/6_final.odb flow/hub_port/views.tcl $(PORT_SDC),$(1))
 
 $(PORT_VIEWS)/hub_port_$(1).lib: $(PORT)/stamps/view_$(1).sha $(2)
 	@mkdir -p $(PORT)/logs
+	$(STAGE_ENV) STAGE_INPUT=$(PORT)/results/6_final.odb VIEW_CORNER=$(1) VIEW_DIR=$(PORT_VIEWS) \
+	  VIEW_VARIANT=input_slew $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/hub_port/views.tcl \
+	  2>&1 | tee $(PORT)/logs/views_$(1)_input_slew.log
 	$(STAGE_ENV) STAGE_INPUT=$(PORT)/results/6_final.odb VIEW_CORNER=$(1) VIEW_DIR=$(PORT_VIEWS) \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/hub_port/views.tcl \
 	  2>&1 | tee $(PORT)/logs/views_$(1).log

@@ -39,13 +39,34 @@ read_spef $spef
 # the view is timed from the functional SDC with the driving cell on data
 # inputs alone. The loop latency of CLK_D2 and CLK_D4 is the top's to time
 # through clk_d2_out and clk_d4_out, so every source latency is zeroed.
+#
+# The model's setup and hold checks are scalars, taken at the input slew
+# of that driving cell, about 15 ps. In run R2 the top drove a partition
+# input with up to 300 ps of slew into a hold delay cell, which flat timing
+# then gave 320 ps at SS, and flat setup read -74.0 ps where the views read
+# +1.5 ps. The setup checks are therefore taken from a second session of
+# the same corner (VIEW_VARIANT=input_slew) with input_slew on every data
+# input, and each data input gets that slew as its max_transition, so that
+# the top must deliver it. The hold checks keep the sharp slew, which is
+# the harder case for hold.
+set input_slew 100.0
+set variant [expr {[info exists ::env(VIEW_VARIANT)] ? $::env(VIEW_VARIANT) : ""}]
 set sdc_text [read [set channel [open $::env(SDC_FUNC)]]]
 close $channel
-set drivers [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc_text {\1[all_inputs -no_clocks]} sdc_text]
+if {$variant eq "input_slew"} {
+  set drivers [regsub -all -line {^set_driving_cell .*\[all_inputs\]$} $sdc_text \
+    "set_input_transition $input_slew \[all_inputs -no_clocks\]" sdc_text]
+  set view_sdc [file join $views variants hub_port_view_input_slew.sdc]
+} elseif {$variant eq ""} {
+  set drivers [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc_text {\1[all_inputs -no_clocks]} sdc_text]
+  set view_sdc [file join $views hub_port_view.sdc]
+} else {
+  error "unknown VIEW_VARIANT $variant"
+}
 if {$drivers != 1} {
   error "expected one set_driving_cell on all_inputs in $::env(SDC_FUNC), found $drivers"
 }
-set view_sdc [file join $views hub_port_view.sdc]
+file mkdir [file dirname $view_sdc]
 set channel [open $view_sdc w]
 puts -nonewline $channel $sdc_text
 close $channel
@@ -82,9 +103,59 @@ foreach {clock port} {CLK_CORE clk_core CLK_D2 clk_d2 CLK_D4 clk_d4} {
 # --------------------------------------------------------------------------
 # Timing view
 # --------------------------------------------------------------------------
+set slew_liberty [file join $views variants hub_port_${corner}_input_slew.lib]
+if {$variant eq "input_slew"} {
+  write_timing_model -library_name hub_port_$corner -cell_name hub_port $slew_liberty
+  puts "saved $slew_liberty"
+  exit
+}
 set liberty [file join $views hub_port_$corner.lib]
 write_timing_model -library_name hub_port_$corner -cell_name hub_port $liberty
 puts "saved $liberty"
+
+# Setup checks at the input slew, and that slew as each data input's
+# max_transition. The two models must differ in their numbers alone.
+if {![file exists $slew_liberty] || [file mtime $slew_liberty] < [file mtime $::env(STAGE_INPUT)]} {
+  error "the input-slew model $slew_liberty is missing or older than $::env(STAGE_INPUT)"
+}
+set sharp [split [read [set channel [open $liberty]]] "\n"]
+close $channel
+set slewed [split [read [set channel [open $slew_liberty]]] "\n"]
+close $channel
+if {[llength $sharp] != [llength $slewed]} {
+  error "$liberty and $slew_liberty differ in length"
+}
+set out {}
+set kind ""
+set group ""
+set merged 0
+set limited 0
+foreach line $sharp other $slewed {
+  if {[regsub -all {[-0-9.]+} $line # ] ne [regsub -all {[-0-9.]+} $other # ]} {
+    error "$liberty and $slew_liberty differ beyond their numbers: '$line' against '$other'"
+  }
+  if {[string match "*timing() \{*" $line]} {
+    set kind ""
+  }
+  regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> group
+  regexp {timing_type : (\w+)} $line -> kind
+  if {$kind eq "setup_rising" && [regexp {^\s*values\(} $line]} {
+    set line $other
+    incr merged
+  }
+  lappend out $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && ![string match clk* $group]} {
+    lappend out [format "%smax_transition : %.1f;" $indent $input_slew]
+    incr limited
+  }
+}
+if {!$merged || !$limited} {
+  error "no setup check ($merged) or data input ($limited) found in $liberty"
+}
+set channel [open $liberty w]
+puts -nonewline $channel [join $out "\n"]
+close $channel
+puts "setup checks at $input_slew ps of input slew: $merged values; max_transition on $limited data inputs"
 
 # write_timing_model leaves out set_timing_derate, so its setup and hold
 # arcs came out 5% of the inner data and clock paths kinder than flat
