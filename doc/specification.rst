@@ -901,12 +901,20 @@ skew at a crossing pair or within a domain     100 ps 45 ps               47 ps
 The top's tree is a trunk along the slice band, with the partitions' clock
 pins on early taps and the crossing registers on late taps. The trunk to
 the partitions' clock pins is routed on M6 and M7 alone, in a global
-routing of its own after that of every other net. The SRAM clock pins
-hang on the register tree, and so does any port register more than 20 ps
-from the port registers' mean arrival, on the tree net nearest that mean. The partition's Liberty views are written one
-corner per session from an SDC without a driving cell on the clock ports,
-and their arcs on the ``clk_d2`` and ``clk_d4`` pins are checked when the
-first view is written.
+routing of its own after that of every other net. Each SRAM clock pin
+has a buffer of its own beside it, whose input hangs on the register tree
+net that brings the SRAM about 60 ps ahead of its nearest leaf, so that no
+tree net carries an SRAM pin's 25 fF. Any port register more than 20 ps
+from the port registers' mean arrival moves to the tree net nearest that
+mean, and beside that net's buffer.
+
+The partition's Liberty views are written one corner per session from an
+SDC without a driving cell on the clock ports, and their arcs on the
+``clk_d2`` and ``clk_d4`` pins are checked when the first view is written.
+Their setup and hold checks are single values. The hold checks are taken
+at the sharp slew of the SDC's driving cell, the setup checks at 100 ps of
+input slew, and every data input of the views carries a max_transition of
+100 ps, which the top's repair and sign-off hold at every corner.
 
 8 Timing budgets and exceptions
 ===============================

@@ -249,9 +249,42 @@ proc setup_rounds {} {
   }
 }
 
+# --------------------------------------------------------------------------
+# Clock pin slew
+# --------------------------------------------------------------------------
+# Sign-off holds the clock pins' slew at TT to 60 ps. A register tree leaf
+# that drives a clock pin with more than clock_slew_trigger at SS, where
+# slew is higher than at TT, goes one flavour faster in the setup stage,
+# before its timing rounds. The new flavour drives harder and brings the
+# leaf a little earlier, and the rounds that follow read the new arrivals.
+set clock_slew_trigger 55.0
+proc clock_slew_round {} {
+  global faster clock_slew_trigger
+  set drivers {}
+  set pins 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_trigger} {
+      continue
+    }
+    incr pins
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  set moved 0
+  foreach inst [dict values $drivers] {
+    incr moved [swap_flavour $inst $faster]
+  }
+  puts "eco clock slew: $pins clock pins over $clock_slew_trigger ps, [dict size $drivers] buffers, $moved faster"
+}
+
 if {$kind eq "hold"} {
   hold_rounds 0
 } else {
+  clock_slew_round
   setup_rounds
   hold_rounds 1
 }
