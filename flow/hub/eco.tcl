@@ -256,8 +256,46 @@ proc setup_rounds {} {
 # that drives a clock pin with more than clock_slew_trigger at SS, where
 # slew is higher than at TT, goes one flavour faster in the setup stage,
 # before its timing rounds. The new flavour drives harder and brings the
-# leaf a little earlier, and the rounds that follow read the new arrivals.
+# whole leaf earlier: on run R3's database at global route, one BUFx8 leaf
+# buffer taken from LVT to SLVT moved its registers 43.7 ps earlier at FF.
+# The leaf therefore moves only while its registers keep 60 ps of hold
+# slack at their outputs and 100 ps of setup slack at their inputs. In a
+# trial of the round at global route with a 38 ps trigger, 33 pins were
+# over, among them the partitions' clock pins on the trunk and two SRAMs
+# on their own buffers, which the round leaves alone.
 set clock_slew_trigger 55.0
+
+# The worst slack of the registers on a leaf net: hold at their outputs or
+# setup at their data inputs
+proc leaf_slack {net kind} {
+  set worst 1e9
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$kind eq "hold"} {
+      set slack [pin_slack $inst hold]
+    } else {
+      foreach input [$inst getITerms] {
+        set name [[$input getMTerm] getName]
+        if {![$input isInputSignal] || $name eq "CLK"} {
+          continue
+        }
+        set value [get_property [get_pins "[$inst getName]/$name"] slack_max]
+        if {$value ne "" && $value < $worst} {
+          set worst $value
+        }
+      }
+      continue
+    }
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc clock_slew_round {} {
   global faster clock_slew_trigger
   set drivers {}
@@ -267,15 +305,31 @@ proc clock_slew_round {} {
       continue
     }
     incr pins
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set inst [[sta::sta_to_db_pin $driver] getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        dict set drivers [$inst getName] $inst
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    # Register tree leaves alone: the partitions' trunk and the SRAMs' own
+    # buffers keep their balance.
+    if {![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set drivers [[$iterm getInst] getName] [list [$iterm getInst] $net]
       }
     }
   }
+  set chosen {}
+  dict for {name entry} $drivers {
+    lassign $entry inst net
+    set hold  [leaf_slack $net hold]
+    set setup [leaf_slack $net setup]
+    puts [format "eco clock slew: %s on %s, registers' hold %.1f ps, setup %.1f ps" \
+      $name [$net getName] $hold $setup]
+    if {$hold >= 60.0 && $setup >= 100.0} {
+      lappend chosen $inst
+    }
+  }
   set moved 0
-  foreach inst [dict values $drivers] {
+  foreach inst $chosen {
     incr moved [swap_flavour $inst $faster]
   }
   puts "eco clock slew: $pins clock pins over $clock_slew_trigger ps, [dict size $drivers] buffers, $moved faster"
