@@ -12,10 +12,11 @@
 # The hold stages load the fast corner alone, since with both corners the
 # divided clocks take the slow latency at the fast corner too. One hold
 # stage reads the functional SDC and one the shift SDC (ECO_MODE). The setup
-# stage loads both. Its swaps to faster flavours and its hold fixes are
-# confined to paths that only CLK_CORE and HCLK time, where both corners
-# are exact, so a hold fix there never costs setup and a setup fix never
-# costs hold.
+# stage loads both. Its hold fixes are confined to paths that only CLK_CORE
+# and HCLK time, where both corners are exact, and its swaps to faster
+# flavours to those and to paths from them into a partition's divided
+# clocks, whose hold reads too low with both corners, never too high. So a
+# hold fix there never costs setup and a setup fix never costs hold.
 source flow/hub/setup.tcl
 
 set kind $::env(ECO_KIND)
@@ -226,14 +227,50 @@ proc hold_rounds {guard} {
   }
 }
 
-# In a setup round, on core paths only, each data cell of a failing path
-# goes one flavour faster while its hold slack keeps 10 ps.
+# In a setup round, each data cell of a failing core path goes one flavour
+# faster while its hold slack keeps 10 ps.
+#
+# Paths from CLK_CORE or HCLK into a partition's CLK_D2 or CLK_D4 registers
+# are taken too, with their launch register: with both corners loaded, a
+# divided clock's latency can only make such a capture look later at the
+# fast corner, so their hold reads too low, never too high. Run R3 missed
+# setup by 13.4 ps at sign-off on ``u_regs.hub_depth[0]`` into partition
+# 7, whose data cells were already of the fastest flavour, and whose launch
+# register, of the middle one, gives 78.5 ps of clock-to-output.
+proc setup_path {end} {
+  set launch  [get_property $end startpoint_clock]
+  set capture [get_property $end endpoint_clock]
+  if {$launch eq "" || $capture eq ""} {
+    return 0
+  }
+  return [expr {[get_full_name $launch] in {CLK_CORE HCLK}
+    && [get_full_name $capture] in {CLK_CORE HCLK CLK_D2 CLK_D4}}]
+}
+
+proc setup_candidates {ends} {
+  set cells {}
+  foreach end $ends {
+    if {![setup_path $end]} {
+      continue
+    }
+    set found [data_cells $end]
+    if {![catch {[sta::sta_to_db_pin [get_property $end startpoint]] getInst} inst]
+        && [regexp {^SDFH.*_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+    foreach inst $found {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
 proc setup_rounds {} {
   global faster
   for {set round 1} {$round <= 4} {incr round} {
     set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
     set chosen {}
-    foreach inst [candidates $ends 1] {
+    foreach inst [setup_candidates $ends] {
       if {[pin_slack $inst hold] >= 10.0} {
         lappend chosen $inst
       }
@@ -335,10 +372,44 @@ proc clock_slew_round {} {
   puts "eco clock slew: $pins clock pins over $clock_slew_trigger ps, [dict size $drivers] buffers, $moved faster"
 }
 
+# --------------------------------------------------------------------------
+# Data pin slew
+# --------------------------------------------------------------------------
+# Sign-off limits slew to 320 ps. Run R3 passed 8 scan-enable pins of slices
+# 1 and 2 at SS by up to 5.6 ps on sign-off's extraction. In the setup
+# stage the driver of a register data pin with more than data_slew_trigger
+# at SS goes one flavour faster while its own hold slack keeps 10 ps.
+set data_slew_trigger 290.0
+proc data_slew_round {} {
+  global faster data_slew_trigger
+  set drivers {}
+  set pins 0
+  foreach pin [all_registers -data_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $data_slew_trigger} {
+      continue
+    }
+    incr pins
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set moved 0
+  foreach inst [dict values $drivers] {
+    if {[pin_slack $inst hold] >= 10.0} {
+      incr moved [swap_flavour $inst $faster]
+    }
+  }
+  puts "eco data slew: $pins register pins over $data_slew_trigger ps, [dict size $drivers] drivers, $moved faster"
+}
+
 if {$kind eq "hold"} {
   hold_rounds 0
 } else {
   clock_slew_round
+  data_slew_round
   setup_rounds
   hold_rounds 1
 }
