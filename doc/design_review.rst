@@ -742,16 +742,17 @@ table. P8 and T5 are its trials.
    * - Clock slew of 133.3 ps at TT on three registers of the leaf that
        also clocked an SRAM (R2)
      - Each SRAM clock pin has a buffer of its own beside it, so that no
-       tree net carries the pin's 25 fF. In R3 no clock pin had over 55 ps
-       of slew at SS after routing in the flow's extraction; sign-off's
-       clocks check is given in the run record.
+       tree net carries the pin's 25 fF. Sign-off's clocks check passed in
+       R3, and no clock pin had over 55 ps of slew at SS after routing in
+       the flow's extraction.
      - T10, R3
    * - Flat timing 75 ps worse than the views on ``hub_depth[2]`` into
        partition 7 (R2)
      - ``write_timing_model`` writes single-valued checks at the driving
        cell's slew, about 15 ps, where the top delivered up to 300 ps. The
        views' setup checks are now taken at 100 ps of input slew, and each
-       data input carries that as its max_transition.
+       data input carries that as its max_transition. Sign-off on R3's
+       views reads the same path at -13.4 ps, which is listed.
      - R3
    * - Flat hold 7.5 ps worse than the views into partition 2 (R2)
      - The ECO's hold rounds also take paths with less than 10 ps of slack

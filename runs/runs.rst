@@ -55,6 +55,10 @@ R2    76c77f9  hub        sign-off          +1.5       0          -4.8         0
 T8    26351d6  hub        sign-off          +1.5       0          +4.8         0          0       FAIL, clocks; R2's database      2026-12-21-trunk.rst
 C6    bdc887d  both       CI                \-         \-         \-           \-         \-      failed: placed utilization       2026-12-21-trunk.rst
 C7    63597e6  both       CI                \-         \-         \-           \-         \-      passed in 17 min 23 s            \-
+T9    2372eef  hub        trial to GDS      \-         \-         \-           \-         \-      verdict lost with the machine    2026-12-21-views.rst
+T10   c7a5b99  hub        trial, tree       \-         \-         \-           \-         \-      latest CLK_CORE reg. 619.6 ps    2026-12-21-views.rst
+R3    d02fcf6  hub_port   sign-off          +42.8      0          +5.7         0          0       PASS, 26,293 cells, 57.9%        2026-12-21-views.rst
+R3    4c67b01  hub        sign-off          -13.4      -13.4      -4.7         0          0       FAIL, 58,223 cells, IR 0.77%     2026-12-21-views.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -88,4 +92,9 @@ stages, and P9 a trial of the partition's tree stage on R1's placement. R2 is th
 next whole run from a fresh clone. T8 is R2's top from its routed database
 onward, with the ECO stages of 26351d6. C6 failed the placed partition's
 projected utilization once its pending row was gone, and C7 passed after
-the projection took R2's growth.
+the projection took R2's growth. T9, the top from its tree stage on
+R2's partition, was lost with its machine before its sign-off run ended.
+T10 is the top to its tree stage on the placed partition's abstract, for
+the SRAM clock buffers. R3 is the next whole run from a fresh clone, made
+in three steps on one build as its record explains; its top's hold figure
+is the shift miss (functional hold +33.9 ps).

@@ -13,7 +13,7 @@ given in the Lutetium-HUB Specification, section 1.6.
 ![The routed top level: eight partitions along the south edge, the SRAM
 pairs behind them and the top's routing over both](runs/images/hub_final.png)
 
-The picture is the routed top level of run R2, drawn by its signal layers
+The picture is the routed top level of run R3, drawn by its signal layers
 M2 to M7: the eight partitions stand along the south edge in port order,
 each slice's two SRAMs stand behind its partition, and the north band holds
 the clock entry, the AHB-Lite slave and the mailbox. The routed partition
@@ -22,59 +22,60 @@ of R2 alone is in
 
 ## Results
 
-The latest whole run is R2, `make signoff NUM_CORES=12` in a fresh clone of
-commit 76c77f9 with an empty `build/`, recorded in
-[runs/2026-12-21-trunk.rst](runs/2026-12-21-trunk.rst). Its make was
-stopped by a stray kill while the top's route stage ran. That stage
-finished and saved its database, and the remaining steps of `make signoff`
-(the top's final stages, its sign-off run and the project's checks) were
-run by hand in the same build. The partition's sign-off read
-signoff/pending as 76c77f9 leaves it, the top's as baec845 leaves it.
+The latest whole run is R3, `make signoff NUM_CORES=12` in a fresh clone
+with an empty `build/`, recorded in
+[runs/2026-12-21-views.rst](runs/2026-12-21-views.rst). It was made in
+three steps on one build: the partition to its routed views at 9e32f81,
+the views again at d02fcf6, and `make signoff` at d02fcf6, during which the
+checkout moved to 4c67b01 (ECO script only) before the top's first ECO
+stage. The partition's stages were not rerun at the last step, since their
+inputs' content had not changed.
 
 The design is not signed off. The partition passed every check of
-`signoff run`. The top FAILED on three hold paths of 0.9 to 4.8 ps and on
-the clock slew of one register, and is open on the throughput goals. The
-top's fixes for these misses were made after R2 and tried on R2's build.
-In trial T8 the new ECO stages alone, on R2's routed database, brought
-sign-off's slack check to a pass in both modes at every corner (hold
-+4.8 ps at worst), and the clock slew miss stayed. Trial T9, the top from
-its tree stage with the moved register placed beside its tap, was still
-running when these figures were written, and two more registers of the
-same leaf are expected to stay over the clock slew limit. Release 1.0 (commit a0d9e8f,
-run R1) stays the last release, with the partition at SIGNOFF PASS with
-the release bars and the top at FAIL, and OPEN in its repeated sign-off
-run R1b.
+`signoff run` again. The top FAILED on one setup path of 13.4 ps at SS
+(`u_regs.hub_depth[0]` into partition 7), on shift hold of 4.7 ps at FF
+(`u_regs.irq_level` into the HCLK synchronizer) and on the slew of the
+scan-enable pins of slices 1 and 2 (up to 0.348 ns at FF against 0.32 ns),
+and is open on the throughput goals. Its clock check now passes: each SRAM
+has its own clock buffer, and R2's clock slew miss is gone. The setup miss
+is the path that flat timing of R2 found 74 ps short while the views read
++1.5 ps: the partition's views now take their setup checks at 100 ps of
+input slew, so sign-off sees it too. The ECO stage of 6cb0021, which takes
+such paths and the slew drivers, was made after R3 and is being tried on
+R3's routed database (trial T11). Release 1.0 (commit a0d9e8f, run R1)
+stays the last release.
 
-| Target | Limit | R1 (release 1.0) | R2 |
-| --- | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/hub_port.toml`) | SIGNOFF PASS | PASS, 27 checks; PASS with `--release` | PASS, 27 checks |
-| Partition setup at SS, sign-off's extraction, 5% OCV | 0 or more | +53.2 ps | +42.8 ps |
-| Partition hold, worst corner and mode | 0 or more | +5.0 ps (FF) | +5.7 ps (FF) |
-| Partition outline | at most 7,900 um2 | 7,891.9 um2 | 7,891.9 um2 (73.44 x 107.46 um) |
-| Partition utilization after routing | 58% | 58.3% | 57.9% |
-| Partition cells | about 25,000 | 26,842 placed | 26,293 placed, 25,243 synthesized |
-| Partition power, sustained workload at SS | 3.3 mW planned | 3.297 mW | 3.202 mW |
-| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL, 25 checks pass | FAIL, 26 checks pass; slack and clocks fail, goals open |
-| Top outline | at most 135,000 um2 | 134,271 um2 | 134,271 um2 (686.88 x 195.48 um) |
-| Top setup at SS, sign-off's extraction | 0 or more | +0.9 ps | +1.5 ps |
-| Top hold, FF, functional and shift | 0 or more | +9.9 ps and +0.7 ps | -3.1 ps and -4.8 ps |
-| Top slew | at most 0.32 ns | 17 pins at SS, 37 at FF | none over (worst 0.302 ns at SS, 0.308 ns at FF) |
-| Top clock pin slew at TT | at most 60 ps | 59.4 ps | 133.3 ps on three pins of one leaf |
-| Top port skew, CLK_CORE | at most 50 ps | 89.6 ps | 46.1 ps |
-| Static IR drop at the top | 2% | 0.83% (VDD) | 0.77% (VDD), 0.59% (VSS) |
-| Top routing, DRC and LVS trace | clean | pass | pass |
-| Top channels | at most 12 um | 11.232 um | 11.232 um |
-| SLVT share of cells | at most 32% | 8.1% and 2.7% | 7.0% (partition), 2.5% (top) |
-| Top's own cells | 17,000 first planned (specification, section 1.6) | 61,897 placed | 59,642 placed |
-| CLK_CORE insertion at SS, flat | 600 ps | 670.9 ps | 618.9 ps |
-| Divided-clock insertion at SS, flat | 710 ps | 717.7 ps | 627.3 ps (CLK_D2), 556.3 ps (CLK_D4) |
-| Skew in a domain and at crossing pairs, flat | 100 ps | 159.3 (CLK_CORE); crossings 170.6 and 110.2 | 109.0 (CLK_CORE), 88.0 (CLK_D2), 42.4 (CLK_D4); crossings 69.0 and 35.2 |
-| Flat timing of the hierarchy | 0 or more | pass | setup -74.0 ps (func SS), hold -10.6 ps (FF) and -10.9 ps (shift SS) |
-| Upstream and downstream 1,024-byte packets, CLK_D2 cycles | 264 | 267 and 269 | 267 and 269 |
-| Testbench runs | 12 passing | 12 of 12 at each level | 12 of 12 at each level |
-| Mutants caught, top / partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 |
-| Four-state simulation, scan shift | pass | pass, 4 and 8 chains | pass, 4 and 8 chains |
-| Line and branch coverage, top / partition | 90% | 98.8%, 98.1% / 97.8%, 96.6% | 98.8%, 98.1% / 97.8%, 96.6% |
+| Target | Limit | R1 (release 1.0) | R2 | R3 |
+| --- | --- | --- | --- | --- |
+| Partition sign-off (`signoff run signoff/hub_port.toml`) | SIGNOFF PASS | PASS, 27 checks; PASS with `--release` | PASS, 27 checks | PASS, 27 checks |
+| Partition setup at SS, sign-off's extraction, 5% OCV | 0 or more | +53.2 ps | +42.8 ps | +42.8 ps |
+| Partition hold, worst corner and mode | 0 or more | +5.0 ps (FF) | +5.7 ps (FF) | +5.7 ps (FF) |
+| Partition outline | at most 7,900 um2 | 7,891.9 um2 | 7,891.9 um2 (73.44 x 107.46 um) | 7,891.9 um2 |
+| Partition utilization after routing | 58% | 58.3% | 57.9% | 57.9% |
+| Partition cells | about 25,000 | 26,842 placed | 26,293 placed, 25,243 synthesized | 26,293 placed, 25,243 synthesized |
+| Partition power, sustained workload at SS | 3.3 mW planned | 3.297 mW | 3.202 mW | 3.202 mW |
+| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL, 25 checks pass | FAIL, 26 checks pass; slack and clocks fail, goals open | FAIL, 26 checks pass; slack and electrical fail, goals open |
+| Top outline | at most 135,000 um2 | 134,271 um2 | 134,271 um2 (686.88 x 195.48 um) | 134,271 um2 |
+| Top setup at SS, sign-off's extraction | 0 or more | +0.9 ps | +1.5 ps | -13.4 ps (views now with the input-slew setup checks) |
+| Top hold, FF, functional and shift | 0 or more | +9.9 ps and +0.7 ps | -3.1 ps and -4.8 ps | +33.9 ps and -4.7 ps |
+| Top slew | at most 0.32 ns | 17 pins at SS, 37 at FF | none over (worst 0.302 ns at SS, 0.308 ns at FF) | 7 pins at SS (0.3256 ns), 9 at TT, 57 at FF (0.348 ns), all scan-enable pins |
+| Top clock pin slew at TT | at most 60 ps | 59.4 ps | 133.3 ps on three pins of one leaf | pass |
+| Top port skew, CLK_CORE | at most 50 ps | 89.6 ps | 46.1 ps | pass |
+| Static IR drop at the top | 2% | 0.83% (VDD) | 0.77% (VDD), 0.59% (VSS) | 0.77% (VDD), 0.60% (VSS) |
+| Top routing, DRC and LVS trace | clean | pass | pass | pass |
+| Top channels | at most 12 um | 11.232 um | 11.232 um | 11.232 um |
+| SLVT share of cells | at most 32% | 8.1% and 2.7% | 7.0% (partition), 2.5% (top) | 7.0% (partition), 2.7% (top) |
+| Top's own cells | 17,000 first planned (specification, section 1.6) | 61,897 placed | 59,642 placed | 58,223 placed |
+| Top power at SS | \- | \- | 121.3 mW | 121.3 mW |
+| CLK_CORE insertion at SS, flat | 600 ps | 670.9 ps | 618.9 ps | not ended when this was written |
+| Divided-clock insertion at SS, flat | 710 ps | 717.7 ps | 627.3 ps (CLK_D2), 556.3 ps (CLK_D4) | not ended when this was written |
+| Skew in a domain and at crossing pairs, flat | 100 ps | 159.3 (CLK_CORE); crossings 170.6 and 110.2 | 109.0 (CLK_CORE), 88.0 (CLK_D2), 42.4 (CLK_D4); crossings 69.0 and 35.2 | not ended when this was written |
+| Flat timing of the hierarchy | 0 or more | pass | setup -74.0 ps (func SS), hold -10.6 ps (FF) and -10.9 ps (shift SS) | not ended when this was written |
+| Upstream and downstream 1,024-byte packets, CLK_D2 cycles | 264 | 267 and 269 | 267 and 269 | 267 and 269 |
+| Testbench runs | 12 passing | 12 of 12 at each level | 12 of 12 at each level | 12 of 12 at each level |
+| Mutants caught, top / partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 | sign-off's mutants check passed at both levels |
+| Four-state simulation, scan shift | pass | pass, 4 and 8 chains | pass, 4 and 8 chains | four-state pass; scan shift of the partition's 4 chains pass, the top's 8 not ended when this was written |
+| Line and branch coverage, top / partition | 90% | 98.8%, 98.1% / 97.8%, 96.6% | 98.8%, 98.1% / 97.8%, 96.6% | sign-off's coverage check passed at both levels |
 
 ## Status
 
@@ -83,7 +84,7 @@ RTL freeze was declared at commit a470012. The RTL changes since then
 `pcs_recovery` request, `div_sync` only during the chip reset, `hresetn` as
 an HCLK input, the count of a payload cut by a link drop, and one process
 per array element in the credit counters) each name their reason in the
-commit. No RTL changed in R2.
+commit. No RTL changed in R2 or R3.
 
 Closed:
 - The specification, interface specification, integration notes with the
@@ -91,30 +92,35 @@ Closed:
   every finding, model checks and the exception table (doc/).
 - The RTL and its self-checking testbench, twelve runs passing at each
   level, mutants above their bars, coverage and the exception check in CI
-  (run C7 passed in 17 min 23 s on 63597e6).
-- The partition, signed off in R1 with the release bars and again in R2,
-  now at 57.9% utilization.
+  (run C7 passed in 17 min 23 s on 63597e6; run C8 on 6cb0021 had not ended when this was written).
+- The partition, signed off in R1 with the release bars and again in R2
+  and R3, at 57.9% utilization.
 - The top from synthesis to GDS on the partition's routed views, with the
-  partitions' clock trunk routed alone on M6 and M7, its shift hold stage,
-  a Vt-swap ECO on the routed database and fillers at the finish. R2 passes
-  slew, port skew, IR, routing, DRC and LVS.
+  partitions' clock trunk routed alone on M6 and M7, each SRAM on a clock
+  buffer of its own, its shift hold stage, a Vt-swap ECO on the routed
+  database and fillers at the finish. R3 passes clocks, port skew, IR,
+  routing, DRC and LVS.
+- The cause of the views' optimism against flat timing: single-valued
+  setup checks at the driving cell's 15 ps of slew. The views now take
+  their setup checks at 100 ps of input slew and hold the top to it.
 - `make handoff` built both levels' views from R1 (build/handoff).
 
 Open:
-- The top's hold misses of R2 (-3.1 ps func at FF, -0.9 and -4.8 ps in
-  shift), which the new ECO stages cleared on R2's database (T8), and the
-  clock slew of R2's moved port register and its leaf (133.3 ps at TT,
-  three pins), where the leaf also clocks an SRAM. No whole run has these
-  fixes yet.
-- Flat timing disagrees with the views on R2 by up to 75 ps on a
-  configuration bit into partition 7 (flat -74.0 ps, views +1.5 ps), and
-  misses hold by 10.6 and 10.9 ps. The cause in the views is not traced.
-- The clock report's CLK_CORE insertion (618.9 ps against 600 ps) and skew
-  (109.0 ps against 100 ps), both within the top's own register tree.
+- The top's setup miss of 13.4 ps at SS on `u_regs.hub_depth[0]` into
+  partition 7, the shift hold miss of 4.7 ps at FF on `u_regs.irq_level`
+  into its synchronizer, and the scan-enable slew of slices 1 and 2 (R3).
+  The ECO stage of 6cb0021 takes the first and the third (trial T11 on
+  R3's routed database); the second has no cell left to slow after the
+  shift ECO stage.
+- Flat timing and the clock report across the hierarchy on R3: the run's
+  own checks after sign-off had not ended when these figures were written,
+  so R2's misses (flat setup -74.0 ps and hold -10.6 and -10.9 ps; CLK_CORE
+  insertion 618.9 ps and skew 109.0 ps) stand as the last measured.
 - Throughput: 267 and 269 cycles against 264. The format's floor with both
   directions loaded is 269 (referred to the requirement's owner).
-- The top's hold buffers: 11,038 at global route in R2, most on scan hops
-  between leaves of different arrival.
+- The top's hold buffers: 10,926 at global route in R3, most on scan hops
+  between leaves of different arrival, and the global-route hold stage
+  left -13.25 ps (RSZ-0064), which met after routing.
 - Review findings R22 to R24.
 
 ## Building and testing
@@ -136,7 +142,8 @@ simulation, flat timing, the clock report across the hierarchy and the
 floorplan checks of both levels. Each check runs even when an earlier one
 fails. The partition's sign-off run goes on beside the top's stages. Run R2
 took 3 hours 40 minutes with 12 threads, beside trials, of which the top's
-sign-off run took 63 minutes. `make release` then runs `signoff run --release` on both levels in the
+sign-off run took 63 minutes; R3's top sign-off run took 99 minutes beside
+trials. `make release` then runs `signoff run --release` on both levels in the
 same build.
 
 Other targets:
