@@ -185,8 +185,63 @@ left to slow on the flow's extraction.
 The project's own checks
 ------------------------
 
-``make signoff`` runs them after the top's sign-off. When this record was
-written, the four-state simulation had passed (every control output known
-for 400 CLK_CORE cycles) and the scan shift had flushed the partition's 4
-chains; the top's scan shift, flat timing in both modes, the clock report
-and the floorplan and Vt checks had not ended.
+``make signoff`` runs them after the top's sign-off, on sign-off's
+netlists and parasitics.
+
+=================================== =========================================== ===================================
+Check                               R2                                          R3
+=================================== =========================================== ===================================
+four-state simulation               PASS                                        PASS
+scan shift, 4 and 8 chains          PASS                                        PASS
+flat timing, func                   FAIL: setup -74.0 ps (SS), hold -10.6 ps    PASS: setup +10.9 ps (SS), hold
+                                    (FF)                                        +5.7 ps (FF)
+flat timing, shift                  FAIL: hold -10.9 ps (SS)                    FAIL: hold -4.6 ps (SS), -4.7 ps
+                                                                                (FF)
+clock report, CLK_CORE insertion    FAIL, 618.9 ps                              FAIL, 605.5 ps (limit 600)
+clock report, CLK_CORE skew         FAIL, 109.0 ps                              PASS, 85.1 ps
+clock report, divided clocks        PASS (627.3 and 556.3 ps, skew 88.0 and     PASS (627.2 and 556.1 ps, skew 65.4
+                                    42.4 ps)                                    and 19.9 ps)
+clock report, crossings             PASS, 69.0 and 35.2 ps                      PASS, 66.9 and 36.0 ps
+partition floorplan and utilization PASS, 57.9%                                 PASS, 57.9%
+top floorplan                       PASS                                        PASS
+SLVT share                          PASS, 7.0% and 2.5%                         PASS, 7.0% and 2.7%
+=================================== =========================================== ===================================
+
+Flat timing's worst path from the top into a partition's CLK_D2 registers
+is the configuration path of the sign-off miss, at +24.1 ps, where the
+views read -13.4 ps: the top drives the pin with 16.5 ps of slew and the
+views' setup checks assume 100 ps. R2's views read 75 ps better than flat
+timing on that path, R3's 37 ps worse. The shift hold misses are the
+path of sign-off's shift miss at FF (``u_regs.irq_level`` into
+``u_ahb.u_irq_sync.stage1``) and, at SS, partition 4's scan output
+``u_tx_gearbox.link_seen`` into ``u_ahb.ahb_hrdata[0]``, R2's path. The
+CLK_CORE skew is now within the limit; the latest register,
+``u_slice[3].u_logic.u_source.skip_words[7]``, is 5.5 ps over the
+insertion limit.
+
+Trial T11: the ECO of 6cb0021 on R3's routed database
+-----------------------------------------------------
+
+T11 took R3's build and reran the top from its first ECO stage with the
+scripts of 6cb0021 and 4 threads, then ran ``signoff run
+signoff/hub.toml`` on it. The setup stage found 98 register pins over
+290 ps of slew in its two-corner session and took their 4 drivers one
+flavour faster, and took 688 cells faster in its setup rounds (R3: 685).
+
+=============================== ====================== ======================
+Top, sign-off                   R3                     T11
+=============================== ====================== ======================
+setup, func SS                  -13.4 ps               -13.4 ps
+hold, shift FF                  -4.7 ps                -4.7 ps
+slew at SS                      7 pins, 0.3256 ns      none
+slew at TT                      9 pins, 0.3294 ns      8 pins, 0.3267 ns
+slew at FF                      57 pins, 0.348 ns      50 pins, 0.3459 ns
+=============================== ====================== ======================
+
+The setup path stayed, because its launch register drives the
+configuration bits of all eight partitions and its hold slack, read with
+both corners loaded, was under the 10 ps that a swap needs. The
+scan-enable nets of slices 1 and 2 are long enough that a stronger
+driver does not bring their far pins under 0.32 ns; they need buffering
+before routing. Neither is met by a Vt swap, so both stay listed for the
+next whole run, with the views' conservative setup check.

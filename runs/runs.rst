@@ -59,6 +59,8 @@ T9    2372eef  hub        trial to GDS      \-         \-         \-           \
 T10   c7a5b99  hub        trial, tree       \-         \-         \-           \-         \-      latest CLK_CORE reg. 619.6 ps    2026-12-21-views.rst
 R3    d02fcf6  hub_port   sign-off          +42.8      0          +5.7         0          0       PASS, 26,293 cells, 57.9%        2026-12-21-views.rst
 R3    4c67b01  hub        sign-off          -13.4      -13.4      -4.7         0          0       FAIL, 58,223 cells, IR 0.77%     2026-12-21-views.rst
+C8    6cb0021  both       CI                \-         \-         \-           \-         \-      passed in 32 min 47 s            \-
+T11   6cb0021  hub        sign-off          -13.4      -13.4      -4.7         0          0       FAIL, R3's database, 50 slew pins 2026-12-21-views.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -97,4 +99,6 @@ R2's partition, was lost with its machine before its sign-off run ended.
 T10 is the top to its tree stage on the placed partition's abstract, for
 the SRAM clock buffers. R3 is the next whole run from a fresh clone, made
 in three steps on one build as its record explains; its top's hold figure
-is the shift miss (functional hold +33.9 ps).
+is the shift miss (functional hold +33.9 ps). C8 ran beside R3's checks
+and T11. T11 is R3's top from its ECO stages onward with the ECO of
+6cb0021.

@@ -40,9 +40,11 @@ and is open on the throughput goals. Its clock check now passes: each SRAM
 has its own clock buffer, and R2's clock slew miss is gone. The setup miss
 is the path that flat timing of R2 found 74 ps short while the views read
 +1.5 ps: the partition's views now take their setup checks at 100 ps of
-input slew, so sign-off sees it too. The ECO stage of 6cb0021, which takes
-such paths and the slew drivers, was made after R3 and is being tried on
-R3's routed database (trial T11). Release 1.0 (commit a0d9e8f, run R1)
+input slew, so sign-off sees it too. The ECO stage of 6cb0021, made after R3
+to take such paths and the slew drivers, was tried on R3's routed database
+(trial T11): the setup path stayed at -13.4 ps, since its launch register's
+hold read under 10 ps with both corners loaded, and the slew misses only
+shrank (50 pins at FF, 0.346 ns; none at SS). Release 1.0 (commit a0d9e8f, run R1)
 stays the last release.
 
 | Target | Limit | R1 (release 1.0) | R2 | R3 |
@@ -67,14 +69,14 @@ stays the last release.
 | SLVT share of cells | at most 32% | 8.1% and 2.7% | 7.0% (partition), 2.5% (top) | 7.0% (partition), 2.7% (top) |
 | Top's own cells | 17,000 first planned (specification, section 1.6) | 61,897 placed | 59,642 placed | 58,223 placed |
 | Top power at SS | \- | \- | 121.3 mW | 121.3 mW |
-| CLK_CORE insertion at SS, flat | 600 ps | 670.9 ps | 618.9 ps | not ended when this was written |
-| Divided-clock insertion at SS, flat | 710 ps | 717.7 ps | 627.3 ps (CLK_D2), 556.3 ps (CLK_D4) | not ended when this was written |
-| Skew in a domain and at crossing pairs, flat | 100 ps | 159.3 (CLK_CORE); crossings 170.6 and 110.2 | 109.0 (CLK_CORE), 88.0 (CLK_D2), 42.4 (CLK_D4); crossings 69.0 and 35.2 | not ended when this was written |
-| Flat timing of the hierarchy | 0 or more | pass | setup -74.0 ps (func SS), hold -10.6 ps (FF) and -10.9 ps (shift SS) | not ended when this was written |
+| CLK_CORE insertion at SS, flat | 600 ps | 670.9 ps | 618.9 ps | 605.5 ps |
+| Divided-clock insertion at SS, flat | 710 ps | 717.7 ps | 627.3 ps (CLK_D2), 556.3 ps (CLK_D4) | 627.2 ps (CLK_D2), 556.1 ps (CLK_D4) |
+| Skew in a domain and at crossing pairs, flat | 100 ps | 159.3 (CLK_CORE); crossings 170.6 and 110.2 | 109.0 (CLK_CORE), 88.0 (CLK_D2), 42.4 (CLK_D4); crossings 69.0 and 35.2 | 85.1 (CLK_CORE), 65.4 (CLK_D2), 19.9 (CLK_D4); crossings 66.9 and 36.0 |
+| Flat timing of the hierarchy | 0 or more | pass | setup -74.0 ps (func SS), hold -10.6 ps (FF) and -10.9 ps (shift SS) | func passes (setup +10.9 ps at SS, hold +5.7 ps at FF); shift hold -4.6 ps (SS) and -4.7 ps (FF) |
 | Upstream and downstream 1,024-byte packets, CLK_D2 cycles | 264 | 267 and 269 | 267 and 269 | 267 and 269 |
 | Testbench runs | 12 passing | 12 of 12 at each level | 12 of 12 at each level | 12 of 12 at each level |
 | Mutants caught, top / partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 | sign-off's mutants check passed at both levels |
-| Four-state simulation, scan shift | pass | pass, 4 and 8 chains | pass, 4 and 8 chains | four-state pass; scan shift of the partition's 4 chains pass, the top's 8 not ended when this was written |
+| Four-state simulation, scan shift | pass | pass, 4 and 8 chains | pass, 4 and 8 chains | pass, 4 and 8 chains |
 | Line and branch coverage, top / partition | 90% | 98.8%, 98.1% / 97.8%, 96.6% | 98.8%, 98.1% / 97.8%, 96.6% | sign-off's coverage check passed at both levels |
 
 ## Status
@@ -92,7 +94,7 @@ Closed:
   every finding, model checks and the exception table (doc/).
 - The RTL and its self-checking testbench, twelve runs passing at each
   level, mutants above their bars, coverage and the exception check in CI
-  (run C7 passed in 17 min 23 s on 63597e6; run C8 on 6cb0021 had not ended when this was written).
+  (run C8 passed in 32 min 47 s on 6cb0021, beside R3's checks and trial T11).
 - The partition, signed off in R1 with the release bars and again in R2
   and R3, at 57.9% utilization.
 - The top from synthesis to GDS on the partition's routed views, with the
@@ -109,13 +111,19 @@ Open:
 - The top's setup miss of 13.4 ps at SS on `u_regs.hub_depth[0]` into
   partition 7, the shift hold miss of 4.7 ps at FF on `u_regs.irq_level`
   into its synchronizer, and the scan-enable slew of slices 1 and 2 (R3).
-  The ECO stage of 6cb0021 takes the first and the third (trial T11 on
-  R3's routed database); the second has no cell left to slow after the
-  shift ECO stage.
-- Flat timing and the clock report across the hierarchy on R3: the run's
-  own checks after sign-off had not ended when these figures were written,
-  so R2's misses (flat setup -74.0 ps and hold -10.6 and -10.9 ps; CLK_CORE
-  insertion 618.9 ps and skew 109.0 ps) stand as the last measured.
+  Trial T11 showed that Vt swaps on the routed database do not clear
+  them: the scan-enable net needs buffering before routing, and the
+  setup path a shorter or earlier launch. The shift hold miss has no cell
+  left to slow after the shift ECO stage.
+- Flat timing on R3 passes in functional mode at SS and FF, and misses
+  shift hold by 4.6 ps at SS (partition 4's scan output into
+  `u_ahb.ahb_hrdata[0]`) and 4.7 ps at FF (the sign-off miss). On the
+  configuration path into partition 7 the views now read 37 ps worse than
+  flat timing (-13.4 ps against +24.1 ps), since the top drives that pin
+  with 16.5 ps of slew and the views assume 100 ps: they are no longer
+  optimistic, but not within a few ps either.
+- The clock report's CLK_CORE insertion, 605.5 ps against 600 ps (R3; R2
+  618.9 ps). CLK_CORE skew now passes at 85.1 ps.
 - Throughput: 267 and 269 cycles against 264. The format's floor with both
   directions loaded is 269 (referred to the requirement's owner).
 - The top's hold buffers: 10,926 at global route in R3, most on scan hops
