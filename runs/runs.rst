@@ -60,7 +60,7 @@ T10   c7a5b99  hub        trial, tree       \-         \-         \-           \
 R3    d02fcf6  hub_port   sign-off          +42.8      0          +5.7         0          0       PASS, 26,293 cells, 57.9%        2026-12-21-views.rst
 R3    4c67b01  hub        sign-off          -13.4      -13.4      -4.7         0          0       FAIL, 58,223 cells, IR 0.77%     2026-12-21-views.rst
 C8    6cb0021  both       CI                \-         \-         \-           \-         \-      passed in 32 min 47 s            \-
-T11   6cb0021  hub        sign-off          -13.4      -13.4      -4.7         0          0       FAIL, R3's database, 50 slew pins 2026-12-21-views.rst
+T11   6cb0021  hub        sign-off          -13.4      -13.4      -4.7         0          0       FAIL, R3's DB, 50 slew pins      2026-12-21-views.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
