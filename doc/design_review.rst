@@ -752,8 +752,10 @@ table. P8 and T5 are its trials.
        cell's slew, about 15 ps, where the top delivered up to 300 ps. The
        views' setup checks are now taken at 100 ps of input slew, and each
        data input carries that as its max_transition. Sign-off on R3's
-       views reads the same path at -13.4 ps, which is listed.
-     - R3
+       views read the path at -13.4 ps where flat timing read +24.1 ps at
+       16.5 ps of slew, so each setup check is now a table of the input's
+       slew, with points at 15 ps and 100 ps.
+     - R3, R4
    * - Flat hold 7.5 ps worse than the views into partition 2 (R2)
      - The ECO's hold rounds also take paths with less than 10 ps of slack
        where their cells keep 300 ps of setup slack.

@@ -911,10 +911,12 @@ mean, and beside that net's buffer.
 The partition's Liberty views are written one corner per session from an
 SDC without a driving cell on the clock ports, and their arcs on the
 ``clk_d2`` and ``clk_d4`` pins are checked when the first view is written.
-Their setup and hold checks are single values. The hold checks are taken
-at the sharp slew of the SDC's driving cell, the setup checks at 100 ps of
-input slew, and every data input of the views carries a max_transition of
-100 ps, which the top's repair and sign-off hold at every corner.
+Their hold checks are single values, taken at 15 ps of input slew, about
+the slew of the SDC's driving cell. Their setup checks are tables of the
+data input's slew, with points at 15 ps and 100 ps, each from a session of
+its own, and every data input of the views carries a max_transition of
+100 ps, which the top's repair and sign-off hold at every corner, so that
+the top stays inside the tables.
 
 8 Timing budgets and exceptions
 ===============================

@@ -485,10 +485,12 @@ foreach pin [all_registers -clock CLK_CORE -clock_pins] {
   }
 }
 set port_pins [lmap iterm $partitions {string cat [[$iterm getInst] getName] /clk_core}]
-# The top's registers stop at 580 ps, within the 600 ps limit on CLK_CORE
-# insertion with the late derate in, and the rx_ and tx_ buses take the
-# rest of the skew to the partitions' CLK_D2 registers.
-set insertion_cap 580.0
+# The top's registers stop at 565 ps on average, within the 600 ps limit
+# on CLK_CORE insertion with the late derate and the registers' spread in,
+# and the rx_ and tx_ buses take the rest of the skew to the partitions'
+# CLK_D2 registers. At 580 ps (run R3) the clock report's latest CLK_CORE
+# register came to 605.5 ps, with the mean at 580.8 ps in this stage.
+set insertion_cap 565.0
 set target [expr {min([mean_pin_arrival $port_pins] + $pin_lead, $insertion_cap)}]
 set register_roots {}
 foreach iterm [$core_net getITerms] {

@@ -17,8 +17,12 @@ set block [ord::get_db_block]
 # Slew and capacitance are repaired here. Hold and setup follow in
 # sessions of one corner each (repair.tcl), which repair slew again.
 # Extraction read 24% more slew than the estimate on a 61-pin scan-enable
-# net (run R1: 283 ps estimated, 350 ps extracted, at FF), so the slew
-# margin is 25%.
+# net (run R1: 283 ps estimated, 350 ps extracted, at FF). Run R3 repaired
+# with a 25% margin, to 240 ps, and sign-off still found 0.3256 ns at SS
+# and 0.348 ns at FF on the scan-enable repeater chain of slices 1 and 2
+# (BUFx24 repeaters of 62 to 69 loads, each repeater's input slew adding
+# to the next), 36% to 45% over the estimate. The margin is therefore 40%,
+# to 192 ps.
 estimate_parasitics -global_routing
 foreach pin {clktrunk_half0/A clktrunk_half1/A} {
   puts [format "trunk %s: slew %.1f ps" $pin [get_property [get_pins $pin] slew_max]]
@@ -28,7 +32,7 @@ foreach port {0 1 2 3 4 5 6 7} {
     [get_property [get_pins u_port$port/clk_core] arrival_max_rise]]
 }
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose

@@ -65,9 +65,10 @@ if {$kind eq "hold"} {
 # Slew is repaired again at this session's corner, since hold buffers and
 # resized drivers change the loads. In run R1 a scan-enable net of 61 pins
 # had 283 ps of slew on the global-route estimate at FF and 350 ps after
-# extraction (24% more), over the 320 ps limit, so the margin is 25%.
+# extraction (24% more), over the 320 ps limit; in run R3 a 25% margin
+# still left 0.348 ns at FF, so the margin is 40% (global_route.tcl).
 if {$routed} {
-  repair_design -slew_margin 25 -cap_margin 10
+  repair_design -slew_margin 40 -cap_margin 10
 }
 
 detailed_placement

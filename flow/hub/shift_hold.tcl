@@ -24,12 +24,17 @@ report_tns -min
 # HCLK mux and the top's delayed register tree capture up to 580 ps later.
 # The functional repair does not see these paths. Legalisation leaves
 # every cell free, as in repair.tcl. Routing took up to 14 ps from the
-# read-data hops of an 8 ps margin (run F1: -5.7 ps at FF), so 20 ps are
-# kept.
+# read-data hops of an 8 ps margin (run F1: -5.7 ps at FF). In run R3 this
+# stage ended at +19.4 ps at FF on global-route estimates, and the ECO
+# stage's session on the routed database read -17.2 ps, on irq_level into
+# the HCLK synchronizer behind the 19 delay buffers of the HCLK test path,
+# where no cell was left to slow; flat timing also read -4.6 ps at SS on
+# the scan hop from partition 4 into ahb_hrdata[0]. So 40 ps are kept, and
+# the stage runs once at each corner (TOP_CORNER).
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
-repair_timing -hold -hold_margin 20 -max_buffer_percent 10
-repair_design -slew_margin 25 -cap_margin 10
+repair_timing -hold -hold_margin 40 -max_buffer_percent 10
+repair_design -slew_margin 40 -cap_margin 10
 
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -40,29 +40,34 @@ read_spef $spef
 # inputs alone. The loop latency of CLK_D2 and CLK_D4 is the top's to time
 # through clk_d2_out and clk_d4_out, so every source latency is zeroed.
 #
-# The model's setup and hold checks are scalars, taken at the input slew
-# of that driving cell, about 15 ps. In run R2 the top drove a partition
-# input with up to 300 ps of slew into a hold delay cell, which flat timing
-# then gave 320 ps at SS, and flat setup read -74.0 ps where the views read
-# +1.5 ps. The setup checks are therefore taken from a second session of
-# the same corner (VIEW_VARIANT=input_slew) with input_slew on every data
-# input, and each data input gets that slew as its max_transition, so that
-# the top must deliver it. The hold checks keep the sharp slew, which is
-# the harder case for hold.
+# write_timing_model writes each setup and hold check as a scalar, taken at
+# the slew on the data input. In run R2 the top drove a partition input
+# with up to 300 ps of slew into a hold delay cell, which flat timing then
+# gave 320 ps at SS, and flat setup read -74.0 ps where the views, at the
+# driving cell's 15 ps, read +1.5 ps. Run R3 took every setup check at
+# 100 ps instead and read -13.4 ps on a pin that the top drove with 16.5 ps,
+# where flat timing read +24.1 ps. Each setup check is therefore a table of
+# the data input's slew, from two sessions of the same corner: this one at
+# sharp_slew and a second one (VIEW_VARIANT=input_slew) at input_slew. Each
+# data input gets input_slew as its max_transition, so that the top stays
+# inside the table. The hold checks keep the sharp slew, the harder case
+# for hold.
+set sharp_slew 15.0
 set input_slew 100.0
 set variant [expr {[info exists ::env(VIEW_VARIANT)] ? $::env(VIEW_VARIANT) : ""}]
 set sdc_text [read [set channel [open $::env(SDC_FUNC)]]]
 close $channel
 if {$variant eq "input_slew"} {
-  set drivers [regsub -all -line {^set_driving_cell .*\[all_inputs\]$} $sdc_text \
-    "set_input_transition $input_slew \[all_inputs -no_clocks\]" sdc_text]
+  set slew $input_slew
   set view_sdc [file join $views variants hub_port_view_input_slew.sdc]
 } elseif {$variant eq ""} {
-  set drivers [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc_text {\1[all_inputs -no_clocks]} sdc_text]
+  set slew $sharp_slew
   set view_sdc [file join $views hub_port_view.sdc]
 } else {
   error "unknown VIEW_VARIANT $variant"
 }
+set drivers [regsub -all -line {^set_driving_cell .*\[all_inputs\]$} $sdc_text \
+  "set_input_transition $slew \[all_inputs -no_clocks\]" sdc_text]
 if {$drivers != 1} {
   error "expected one set_driving_cell on all_inputs in $::env(SDC_FUNC), found $drivers"
 }
@@ -113,8 +118,9 @@ set liberty [file join $views hub_port_$corner.lib]
 write_timing_model -library_name hub_port_$corner -cell_name hub_port $liberty
 puts "saved $liberty"
 
-# Setup checks at the input slew, and that slew as each data input's
-# max_transition. The two models must differ in their numbers alone.
+# Setup checks as tables of the data input's slew from the two models, and
+# input_slew as each data input's max_transition. The two models must
+# differ in their numbers alone.
 if {![file exists $slew_liberty] || [file mtime $slew_liberty] < [file mtime $::env(STAGE_INPUT)]} {
   error "the input-slew model $slew_liberty is missing or older than $::env(STAGE_INPUT)"
 }
@@ -125,11 +131,14 @@ close $channel
 if {[llength $sharp] != [llength $slewed]} {
   error "$liberty and $slew_liberty differ in length"
 }
+set template view_input_slew
+set index [format {index_1("%.1f, %.1f");} $sharp_slew $input_slew]
 set out {}
 set kind ""
 set group ""
 set merged 0
 set limited 0
+set templates 0
 foreach line $sharp other $slewed {
   if {[regsub -all {[-0-9.]+} $line # ] ne [regsub -all {[-0-9.]+} $other # ]} {
     error "$liberty and $slew_liberty differ beyond their numbers: '$line' against '$other'"
@@ -137,11 +146,26 @@ foreach line $sharp other $slewed {
   if {[string match "*timing() \{*" $line]} {
     set kind ""
   }
+  if {!$templates && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+    lappend out "${indent}lu_table_template($template) \{" \
+      "${indent}  variable_1 : constrained_pin_transition;" "${indent}  $index" "${indent}\}"
+    incr templates
+  }
   regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> group
   regexp {timing_type : (\w+)} $line -> kind
-  if {$kind eq "setup_rising" && [regexp {^\s*values\(} $line]} {
-    set line $other
-    incr merged
+  if {$kind eq "setup_rising"} {
+    if {[regexp {^(\s*(?:rise|fall)_constraint\()scalar(\) \{)$} $line -> head tail]} {
+      set line "$head$template$tail"
+    } elseif {[regexp {^(\s*)values\("([-0-9.]+)"\);$} $line -> indent value]} {
+      if {![regexp {^\s*values\("([-0-9.]+)"\);$} $other -> value_slewed]} {
+        error "no scalar setup check in $slew_liberty for '$line': '$other'"
+      }
+      lappend out "$indent$index"
+      set line [format {%svalues("%s, %s");} $indent $value $value_slewed]
+      incr merged
+    } elseif {[string match "*_constraint(*" $line]} {
+      error "setup check of an unexpected form in $liberty: '$line'"
+    }
   }
   lappend out $line
   if {[regexp {^(\s*)direction : input;} $line -> indent] && ![string match clk* $group]} {
@@ -149,13 +173,13 @@ foreach line $sharp other $slewed {
     incr limited
   }
 }
-if {!$merged || !$limited} {
-  error "no setup check ($merged) or data input ($limited) found in $liberty"
+if {!$merged || !$limited || $templates != 1} {
+  error "no setup check ($merged), data input ($limited) or template ($templates) found in $liberty"
 }
 set channel [open $liberty w]
 puts -nonewline $channel [join $out "\n"]
 close $channel
-puts "setup checks at $input_slew ps of input slew: $merged values; max_transition on $limited data inputs"
+puts "setup checks as tables of $sharp_slew and $input_slew ps of input slew: $merged tables; max_transition on $limited data inputs"
 
 # write_timing_model leaves out set_timing_derate, so its setup and hold
 # arcs came out 5% of the inner data and clock paths kinder than flat
@@ -178,18 +202,25 @@ foreach line [split $text "\n"] {
   }
   regexp {related_pin : "([^"]+)"} $line -> related
   regexp {timing_type : (\w+)} $line -> kind
-  if {[regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]
+  if {[regexp {^(\s*values\(")([-0-9., ]+)("\);)$} $line -> head values tail]
       && $kind in {setup_rising hold_rising}} {
     if {![dict exists $insertion $related]} {
       error "no insertion for the check's clock pin $related"
     }
     set inside [dict get $insertion $related]
-    if {$kind eq "setup_rising"} {
-      set value [expr {$value + $ocv * ($value + 2 * $inside)}]
-    } else {
-      set value [expr {$value + $ocv * (2 * $inside - $value)}]
+    set harder {}
+    foreach value [split [string map {" " ""} $values] ,] {
+      if {![string is double -strict $value]} {
+        error "check value '$value' of $related in $liberty is not a number"
+      }
+      if {$kind eq "setup_rising"} {
+        set value [expr {$value + $ocv * ($value + 2 * $inside)}]
+      } else {
+        set value [expr {$value + $ocv * (2 * $inside - $value)}]
+      }
+      lappend harder [format %.5f $value]
     }
-    set line [format "%s%.5f%s" $head $value $tail]
+    set line "$head[join $harder {, }]$tail"
     incr derated
   }
   lappend out $line
