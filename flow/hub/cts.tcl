@@ -485,12 +485,18 @@ foreach pin [all_registers -clock CLK_CORE -clock_pins] {
   }
 }
 set port_pins [lmap iterm $partitions {string cat [[$iterm getInst] getName] /clk_core}]
-# The top's registers stop at 565 ps on average, within the 600 ps limit
-# on CLK_CORE insertion with the late derate and the registers' spread in,
-# and the rx_ and tx_ buses take the rest of the skew to the partitions'
-# CLK_D2 registers. At 580 ps (run R3) the clock report's latest CLK_CORE
-# register came to 605.5 ps, with the mean at 580.8 ps in this stage.
-set insertion_cap 565.0
+# The top's registers stop at about 568 ps on average, within the 600 ps
+# limit on CLK_CORE insertion with the late derate and the registers'
+# spread in, and the rx_ and tx_ buses take the rest of the skew to the
+# partitions' CLK_D2 registers. At 580 ps (run R3, four BUFx4 LVT stages)
+# the clock report's latest CLK_CORE register came to 605.5 ps, with the
+# mean at 580.8 ps in this stage; three such stages (trial T12) gave
+# 553.8 ps, which would add 27 ps to R3's 66.9 ps of skew at the CLK_D2
+# crossing pairs and take 27 ps from the partitions' CLK_CORE outputs into
+# the top, at +10.4 ps in R3. A BUFx4 stage takes 26.3 ps at SS in LVT and
+# 22.4 ps in SLVT (Liberty, 5 ps input slew, 2.88 fF), so the stages are
+# SLVT, and four of them come to about 566 ps.
+set insertion_cap 570.0
 set target [expr {min([mean_pin_arrival $port_pins] + $pin_lead, $insertion_cap)}]
 set register_roots {}
 foreach iterm [$core_net getITerms] {
@@ -501,8 +507,8 @@ foreach iterm [$core_net getITerms] {
 set stages 0
 set root_inst [$block findInst [get_full_name [get_cells -of_objects [lindex $register_roots 0]]]]
 set location [lmap coordinate [$root_inst getLocation] {ord::dbu_to_microns $coordinate}]
-while {[mean_pin_arrival $flop_pins] < $target - 15.0 && $stages < 12} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_roots \
+while {[mean_pin_arrival $flop_pins] < $target - 10.0 && $stages < 12} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $register_roots \
     -buffer_name clk_core_delay -net_name clk_core_delay_net -location $location
   estimate_parasitics -placement
   incr stages
