@@ -24,16 +24,42 @@ report_tns -min
 # HCLK mux and the top's delayed register tree capture up to 580 ps later.
 # The functional repair does not see these paths. Legalisation leaves
 # every cell free, as in repair.tcl. Routing took up to 14 ps from the
-# read-data hops of an 8 ps margin (run F1: -5.7 ps at FF). In run R3 this
-# stage ended at +19.4 ps at FF on global-route estimates, and the ECO
-# stage's session on the routed database read -17.2 ps, on irq_level into
-# the HCLK synchronizer behind the 19 delay buffers of the HCLK test path,
-# where no cell was left to slow; flat timing also read -4.6 ps at SS on
-# the scan hop from partition 4 into ahb_hrdata[0]. So 40 ps are kept, and
-# the stage runs once at each corner (TOP_CORNER).
+# read-data hops of an 8 ps margin (run F1: -5.7 ps at FF), so 20 ps are
+# kept.
+#
+# In run R3 this stage ended at +19.4 ps at FF on global-route estimates,
+# and the ECO stage's session on the routed database read -17.2 ps, 36.6 ps
+# less, on irq_level into the HCLK synchronizer, where no cell was left to
+# slow. Every shift hold miss of R3, in sign-off at FF and in flat timing
+# at SS and FF, captured at a register behind the HCLK root multiplexer,
+# whose test path runs through 19 delay buffers. Those registers' clock
+# pins get hclk_extra of hold uncertainty more in this session alone, and
+# the stage runs once at each corner (TOP_CORNER). A margin of 40 ps on
+# every endpoint (trial T12) found 12,489 endpoints to repair at FF,
+# against 183 at 20 ps.
+set hclk_extra 30.0
+set hold_uncertainty 10.0
+set behind {}
+foreach pin [all_registers -clock_pins] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {$driver ne "" && [string match *hclk_root* [get_full_name [get_cells -of_objects $driver]]]} {
+    lappend behind $pin
+  }
+}
+if {![llength $behind]} {
+  error "no register clock pin found on the HCLK root's tree (*hclk_root*)"
+}
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $hclk_extra}] $behind
+puts [format "HCLK tree: %d register clock pins with %.1f ps more hold uncertainty" [llength $behind] $hclk_extra]
+report_worst_slack -min
+report_tns -min
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
-repair_timing -hold -hold_margin 40 -max_buffer_percent 10
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 repair_design -slew_margin 40 -cap_margin 10
 
 detailed_placement
