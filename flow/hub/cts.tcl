@@ -490,13 +490,15 @@ set port_pins [lmap iterm $partitions {string cat [[$iterm getInst] getName] /cl
 # spread in, and the rx_ and tx_ buses take the rest of the skew to the
 # partitions' CLK_D2 registers. At 580 ps (run R3, four BUFx4 LVT stages)
 # the clock report's latest CLK_CORE register came to 605.5 ps, with the
-# mean at 580.8 ps in this stage; three such stages (trial T12) gave
-# 553.8 ps, which would add 27 ps to R3's 66.9 ps of skew at the CLK_D2
-# crossing pairs and take 27 ps from the partitions' CLK_CORE outputs into
-# the top, at +10.4 ps in R3. A BUFx4 stage takes 26.3 ps at SS in LVT and
-# 22.4 ps in SLVT (Liberty, 5 ps input slew, 2.88 fF), so the stages are
-# SLVT, and four of them come to about 566 ps.
-set insertion_cap 570.0
+# mean at 580.8 ps in this stage. Whole stages are too coarse: three LVT
+# stages gave 553.8 ps (trial T12), which would add 27 ps to R3's 66.9 ps
+# of skew at the CLK_D2 crossing pairs and take 27 ps from the partitions'
+# CLK_CORE outputs into the top, at +10.4 ps in R3; four SLVT stages gave
+# about 558 ps and five 577.7 ps (T12, about 19.5 ps each against 25.6 ps
+# in LVT). So LVT stages go in until the mean reaches the target, and
+# then, one stage at a time, go to SLVT while the mean is more than
+# 3 ps over it, about 6 ps a stage.
+set insertion_cap 568.0
 set target [expr {min([mean_pin_arrival $port_pins] + $pin_lead, $insertion_cap)}]
 set register_roots {}
 foreach iterm [$core_net getITerms] {
@@ -504,15 +506,28 @@ foreach iterm [$core_net getITerms] {
     lappend register_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }
-set stages 0
+set stages {}
 set root_inst [$block findInst [get_full_name [get_cells -of_objects [lindex $register_roots 0]]]]
 set location [lmap coordinate [$root_inst getLocation] {ord::dbu_to_microns $coordinate}]
-while {[mean_pin_arrival $flop_pins] < $target - 10.0 && $stages < 12} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $register_roots \
+while {[mean_pin_arrival $flop_pins] < $target - 3.0 && [llength $stages] < 12} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_roots \
     -buffer_name clk_core_delay -net_name clk_core_delay_net -location $location
   estimate_parasitics -placement
-  incr stages
+  set root_net [get_nets -of_objects [lindex $register_roots 0]]
+  lappend stages [get_full_name [get_cells -of_objects \
+    [get_pins -of_objects $root_net -filter "direction==output"]]]
 }
+set faster 0
+foreach stage $stages {
+  if {[mean_pin_arrival $flop_pins] <= $target + 3.0} {
+    break
+  }
+  replace_cell [get_cells $stage] BUFx4_ASAP7_75t_SL
+  estimate_parasitics -placement
+  incr faster
+}
+set stages [llength $stages]
+puts [format "register tree: %d delay stages, %d in SLVT" $stages $faster]
 puts [format "register tree: %d delay stages, registers %.1f ps against %.1f ps" \
   $stages [mean_pin_arrival $flop_pins] $target]
 
