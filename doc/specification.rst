@@ -211,7 +211,10 @@ placed and routed (run R2) 59,642 36,423 logic cells and registers, 4,139 repair
 The placed count is the flat synthesis with its buffers replaced by those of
 repair, plus the hold buffers and the clock tree. The hold buffers grew with
 the hold margins at global route (25 ps in functional mode and 20 ps in
-shift since R1), which the routed hold misses of run F1 asked for. Most of
+shift since R1), which the routed hold misses of run F1 asked for. Since
+R4 the shift hold stage runs at both corners and gives the registers
+behind the HCLK root multiplexer 30 ps more, where every shift hold miss
+of R3 captured. Most of
 them sit on scan hops between leaves of different arrival. The logic and
 registers are within 1% of T4's.
 
@@ -906,7 +909,11 @@ has a buffer of its own beside it, whose input hangs on the register tree
 net that brings the SRAM about 60 ps ahead of its nearest leaf, so that no
 tree net carries an SRAM pin's 25 fF. Any port register more than 20 ps
 from the port registers' mean arrival moves to the tree net nearest that
-mean, and beside that net's buffer.
+mean, and beside that net's buffer. The register tree starts with delay
+stages of BUFx4 at its root, in LVT until the registers' mean arrival
+reaches 568 ps at SS on placement estimates (plan: 555 to 570 ps), then
+taken to SLVT one at a time, about 6 ps each, until the mean is within
+3 ps of it.
 
 The partition's Liberty views are written one corner per session from an
 SDC without a driving cell on the clock ports, and their arcs on the
