@@ -57,10 +57,15 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty + $hclk_extra}] $behind
 puts [format "HCLK tree: %d register clock pins with %.1f ps more hold uncertainty" [llength $behind] $hclk_extra]
 report_worst_slack -min
 report_tns -min
+# Slew is repaired first, so that the hold repair sees its buffers: in run
+# R4's slow-corner stage, slew repair after the hold repair put 11 buffers
+# on 8 nets, and the scan hop from partition 3 into u_ahb.request_toggle,
+# at +43.9 ps or more before them, ended at -35.9 ps with the HCLK
+# registers' extra uncertainty (-5.9 ps without).
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
-repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 repair_design -slew_margin 40 -cap_margin 10
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 
 detailed_placement
 set_placement_padding -global -left 0 -right 0
