@@ -31,8 +31,16 @@ foreach port {0 1 2 3 4 5 6 7} {
   puts [format "u_port%d/clk_core: arrival %.1f ps" $port \
     [get_property [get_pins u_port$port/clk_core] arrival_max_rise]]
 }
+# Design repair skips nets held by case analysis, so the test enables are
+# released while it runs, as at placement. With scan_en held, the repeater
+# chains of the scan enable went unrepaired: on run R4's global-route
+# database a scan-enable pin of slice 1 read 242 ps at FF against the
+# 192 ps aim, and 365 ps after routing; released, repair found 65 slew
+# violations and took that pin to 147 ps with 63 buffers.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin 40 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose

@@ -67,8 +67,12 @@ if {$kind eq "hold"} {
 # had 283 ps of slew on the global-route estimate at FF and 350 ps after
 # extraction (24% more), over the 320 ps limit; in run R3 a 25% margin
 # still left 0.348 ns at FF, so the margin is 40% (global_route.tcl).
+# The test enables are released, since design repair skips nets held by
+# case analysis (global_route.tcl).
 if {$routed} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
   repair_design -slew_margin 40 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
 detailed_placement

@@ -34,7 +34,7 @@ report_tns -min
 # at SS and FF, captured at a register behind the HCLK root multiplexer,
 # whose test path runs through 19 delay buffers. Those registers' clock
 # pins get hclk_extra of hold uncertainty more in this session alone, and
-# the stage runs once at each corner (TOP_CORNER). A margin of 40 ps on
+# the stage runs once at each corner (TOP_CORNER), the fast one last. A margin of 40 ps on
 # every endpoint (trial T12) found 12,489 endpoints to repair at FF,
 # against 183 at 20 ps.
 set hclk_extra 30.0
@@ -64,7 +64,9 @@ report_tns -min
 # registers' extra uncertainty (-5.9 ps without).
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 10
+set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 
 detailed_placement

@@ -88,10 +88,16 @@ $(eval $(call top_stage,grt_nets,5_0_grt_nets,$(TOP)/results/4_3_cts_setup.odb))
 $(eval $(call top_stage,trunk_route,5_0_grt_trunk,$(TOP)/results/5_0_grt_nets.odb))
 $(eval $(call top_stage,global_route,5_1_global_route,$(TOP)/results/5_0_grt_trunk.odb))
 $(eval $(call top_stage,repair,5_2_grt_hold,$(TOP)/results/5_1_global_route.odb,TOP_CORNER=fast REPAIR_KIND=hold REPAIR_PARASITICS=global_routing))
-$(eval $(call top_stage,shift_hold,5_3_shift_hold,$(TOP)/results/5_2_grt_hold.odb,TOP_CORNER=fast))
-$(eval $(call top_stage,shift_hold,5_3_shift_hold_slow,$(TOP)/results/5_3_shift_hold.odb,TOP_CORNER=slow))
-$(eval $(call top_stage,repair,5_4_grt_setup,$(TOP)/results/5_3_shift_hold_slow.odb,TOP_CORNER=slow REPAIR_KIND=setup REPAIR_PARASITICS=global_routing))
-$(eval $(call top_stage,route,5_5_route,$(TOP)/results/5_4_grt_setup.odb))
+# The fast corner's shift hold stage comes last before routing. In run R4
+# it came first, and the slow corner's slew repair after it replaced a hold
+# cell (HB4xp67, 94.8 ps at FF) on the path of the shift hold miss with a
+# BUFx2 (40.3 ps), which the slow corner's hold repair did not see: 60 ps
+# of shift hold at FF were lost before routing. The setup stage, which
+# repairs slew at SS too, now comes before both.
+$(eval $(call top_stage,repair,5_3_grt_setup,$(TOP)/results/5_2_grt_hold.odb,TOP_CORNER=slow REPAIR_KIND=setup REPAIR_PARASITICS=global_routing))
+$(eval $(call top_stage,shift_hold,5_4_shift_hold_slow,$(TOP)/results/5_3_grt_setup.odb,TOP_CORNER=slow))
+$(eval $(call top_stage,shift_hold,5_4_shift_hold,$(TOP)/results/5_4_shift_hold_slow.odb,TOP_CORNER=fast))
+$(eval $(call top_stage,route,5_5_route,$(TOP)/results/5_4_shift_hold.odb))
 $(eval $(call top_stage,eco,5_6_eco_hold,$(TOP)/results/5_5_route.odb,TOP_CORNER=fast ECO_KIND=hold))
 $(eval $(call top_stage,eco,5_6_eco_shift,$(TOP)/results/5_6_eco_hold.odb,TOP_CORNER=fast ECO_KIND=hold ECO_MODE=shift))
 $(eval $(call top_stage,eco,5_7_eco_setup,$(TOP)/results/5_6_eco_shift.odb,TOP_CORNER=slow ECO_KIND=setup))
