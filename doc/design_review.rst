@@ -754,9 +754,32 @@ table. P8 and T5 are its trials.
        data input carries that as its max_transition. Sign-off on R3's
        views read the path at -13.4 ps where flat timing read +24.1 ps at
        16.5 ps of slew, so each setup check is now a table of the input's
-       slew, with points at 15 ps and 100 ps.
+       slew, with points at 15 ps and 100 ps. R4's views read the path
+       at +15.4 ps and flat timing at +23.9 ps.
      - R3, R4
    * - Flat hold 7.5 ps worse than the views into partition 2 (R2)
      - The ECO's hold rounds also take paths with less than 10 ps of slack
        where their cells keep 300 ps of setup slack.
      - R3
+   * - CLK_CORE insertion of 605.5 ps in the clock report (R3)
+     - The register tree's delay stages aim the top's registers at 568 ps
+       in steps of about 6 ps (LVT stages, then SLVT one at a time). R4's
+       clock report passed every item: CLK_CORE insertion 587.9 ps, skew
+       87.3 ps, crossings 85.0 and 32.5 ps.
+     - T12, R4
+   * - Slew of the scan-enable pins of slices 1 and 2 (R3: 0.348 ns at FF)
+     - A 40% slew margin (R4) left 74 pins over, up to 0.3648 ns: design
+       repair skips nets held by case analysis, and every repair after
+       placement held ``scan_en``. f594d5b releases the test enables while
+       slew is repaired. T13 had no pin over the limit in sign-off's
+       electrical check; no whole run has taken f594d5b yet.
+     - R4, T13
+   * - Shift hold of -4.7 ps at FF on ``u_regs.irq_level`` into the HCLK
+       synchronizer, with no cell left to slow (R3)
+     - 30 ps more hold uncertainty on the registers behind the HCLK root
+       multiplexer in the shift hold stage, at both corners (R4, -12.9 ps:
+       the slow corner's slew repair replaced a hold cell on the path
+       after the fast corner's hold repair). f594d5b runs the fast corner
+       last, after the setup stage; T13 passed sign-off's slack check
+       (+12.5 ps at FF in shift). No whole run has taken f594d5b yet.
+     - R4, T13

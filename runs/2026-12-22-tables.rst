@@ -144,21 +144,99 @@ repair_design now does the same (f594d5b).
 Sign-off of R4
 --------------
 
-This section was written while R4's top sign-off run went on, from the
-timing reports it had written: setup passed in functional mode at SS
-(worst +1.1 ps, partition 7's CLK_CORE output into ``u_regs``; the
-configuration paths into partition 7 at +15.4 ps, against -13.4 ps in R3),
-hold passed in functional mode at every corner and in shift at SS and TT,
-shift hold at FF missed by 12.9 ps (the ``irq_level`` path above), and 35
-pins at SS and 75 at FF were over the slew limit (worst 0.3648 ns at FF,
-scan-enable pins of slices 0 to 2 and the merge).
+The partition passed every check, with R3's figures (setup +42.8 ps, hold
++5.7 ps, 26,293 cells, 57.9%, 3.202 mW). The top's run took 114 minutes::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 34 pins over; worst u_slice[1].u_logic.east_out[57]$_DFF_P_/SE 0.3383 ns (at most 0.32)
+            fail slew/func/TT: 44 pins over; worst u_slice[1].u_logic.east_out[57]$_DFF_P_/SE 0.3456 ns (at most 0.32)
+            fail slew/func/FF: 74 pins over; worst u_slice[1].u_logic.east_out[57]$_DFF_P_/SE 0.3648 ns (at most 0.32)
+    FAIL  slack        47 of 48 items passed
+            fail hold/shift/FF: -0.012872 ns (at least 0), u_regs.irq_level$_SDFF_PN0_/QN to u_ahb.u_irq_sync.stage1$_DFF_PN0_/D; 1 of 19120 endpoints miss
+    PASS  clocks       13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL hub (not signed off): 26 passed; failed: slack, electrical; open: goals
+
+(The shift items of the electrical check repeat the functional ones.)
+
+=============================== ====================== ======================
+Top, sign-off                   R3                     R4
+=============================== ====================== ======================
+setup, func SS                  -13.4 ps               +1.1 ps
+configuration paths, func SS    -13.4 ps               +15.4 ps
+hold, func FF                   +33.9 ps               +12.5 ps
+hold, shift FF                  -4.7 ps                -12.9 ps
+slew at FF                      57 pins, 0.348 ns      74 pins, 0.3648 ns
+clocks                          PASS                   PASS (clock slew 38.0 ps
+                                                       at TT)
+IR drop, VSS and VDD            0.60%, 0.77%           0.69%, 0.67%
+cells placed                    58,223                 57,887
+power                           121.3 mW               121.4 mW
+=============================== ====================== ======================
+
+The worst setup path at SS is partition 7's CLK_CORE output
+``stat_errors[29]`` into ``u_regs.local_read_data[29]`` (+1.1 ps), which
+the earlier register tree took about 13 ps from (+10.4 ps in R3). The
+slew and shift hold misses are those diagnosed above.
 
 The project's own checks
 ------------------------
 
-OWN
+=================================== =================================== ===================================
+Check                               R3                                  R4
+=================================== =================================== ===================================
+four-state simulation               PASS                                PASS
+scan shift, 4 and 8 chains          PASS                                PASS
+flat timing, func                   PASS: setup +10.9 ps (SS), hold     PASS: setup +2.2 ps (SS), hold
+                                    +5.7 ps (FF)                        +5.7 ps (FF)
+flat timing, top to partition D2    +24.1 ps (SS), views -13.4 ps       +23.9 ps (SS), views +15.4 ps
+flat timing, shift                  FAIL: hold -4.6 ps (SS), -4.7 ps    FAIL: hold -12.9 ps (FF); SS
+                                    (FF)                                passes (+19.1 ps)
+clock report, CLK_CORE insertion    FAIL, 605.5 ps                      PASS, 587.9 ps (limit 600)
+clock report, CLK_CORE skew         PASS, 85.1 ps                       PASS, 87.3 ps
+clock report, divided clocks        PASS (627.2 and 556.1 ps, skew      PASS (625.5 and 554.4 ps, skew
+                                    65.4 and 19.9 ps)                   63.7 and 18.0 ps)
+clock report, crossings             PASS, 66.9 and 36.0 ps              PASS, 85.0 and 32.5 ps
+partition floorplan and utilization PASS, 57.9%                         PASS, 57.9%
+top floorplan                       PASS                                PASS
+SLVT share                          PASS, 7.0% and 2.7%                 PASS, 7.0% and 2.9%
+=================================== =================================== ===================================
+
+The views now read the top-to-partition configuration path 8.5 ps more
+kindly than flat timing (+15.4 ps against +23.9 ps); R3's views read it
+37 ps worse and R2's 75 ps better. The worst CLK_D2 crossing pair is
+partition 7's ``rx_pl_data[1]`` into ``u_slice[7].u_logic.pl_data_q[1]``,
+85.0 ps against 100 ps: the register tree's earlier aim moved the top's
+registers about 13 ps from the partitions' CLK_D2 registers, as planned.
 
 Trial T13
 ---------
 
-T13
+T13 took R4's build and reran the top with the scripts of f594d5b and
+8 threads from the tree stage's hold repair (``repair.tcl`` changed, which
+the placement-parasitics passes share; their results equal R4's), then
+ran ``signoff run signoff/hub.toml --only timing`` on its final database
+with an output folder of its own. The global-route stage found 741 slew
+violations (R4: 668); the slow corner's shift hold stage repaired 98
+endpoints with 242 buffers and the fast one, last, 143 endpoints with 166
+buffers, ending at +20.1 ps. After routing, the shift ECO stage read
++9.6 ps at FF and left +12.5 ps; its data slew round found no register pin
+over 290 ps. The sign-off timing run::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  corners      11 of 11 items passed
+
+=============================== ====================== ======================
+Top, sign-off timing            R4                     T13
+=============================== ====================== ======================
+setup, func SS                  +1.1 ps                +1.3 ps
+hold, func FF                   +12.5 ps               +12.8 ps
+hold, shift FF                  -12.9 ps               +12.5 ps
+slew                            74 pins at FF          none over
+=============================== ====================== ======================
+
+T13 is a trial on R4's build, with its timing checks alone; the other
+checks of sign-off, the own checks and a whole run of f594d5b were not
+run in this session.

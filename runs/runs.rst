@@ -61,6 +61,11 @@ R3    d02fcf6  hub_port   sign-off          +42.8      0          +5.7         0
 R3    4c67b01  hub        sign-off          -13.4      -13.4      -4.7         0          0       FAIL, 58,223 cells, IR 0.77%     2026-12-21-views.rst
 C8    6cb0021  both       CI                \-         \-         \-           \-         \-      passed in 32 min 47 s            \-
 T11   6cb0021  hub        sign-off          -13.4      -13.4      -4.7         0          0       FAIL, R3's DB, 50 slew pins      2026-12-21-views.rst
+T12   b08ca92  hub        global route      \-         \-         \-           \-         \-      tree stage 553.8 ps mean         2026-12-22-tables.rst
+C9    862d323  both       CI                \-         \-         \-           \-         \-      passed in 26 min 44 s            \-
+R4    38de918  hub_port   sign-off          +42.8      0          +5.7         0          0       PASS, 26,293 cells, 57.9%        2026-12-22-tables.rst
+R4    882649c  hub        sign-off          +1.1       0          -12.9        0          0       FAIL, 57,887 cells, 74 slew pins 2026-12-22-tables.rst
+T13   f594d5b  hub        sign-off timing   +1.3       0          +12.5        0          0       PASS (timing checks only)        2026-12-22-tables.rst
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -101,4 +106,10 @@ the SRAM clock buffers. R3 is the next whole run from a fresh clone, made
 in three steps on one build as its record explains; its top's hold figure
 is the shift miss (functional hold +33.9 ps). C8 ran beside R3's checks
 and T11. T11 is R3's top from its ECO stages onward with the ECO of
-6cb0021.
+6cb0021. T12 is the top on R3's partition with the views' setup tables,
+stopped at global route after its tree and shift hold stages were read.
+C9 ran on the code of R4's top stages before 882649c. R4 is the next whole
+run from a fresh clone, made in steps on one build as its record explains;
+its top's hold figure is the shift miss (functional hold +12.5 ps). T13 is
+R4's top rerun with f594d5b from the tree stage's hold repair, judged by
+sign-off's timing checks alone; its hold figure is the shift hold at FF.

@@ -2,19 +2,19 @@ name,figure,value
 hub,bench_down_dp1024_cycles,269
 hub,bench_short_dp8_cycles,16
 hub,bench_up_dp1024_cycles,267
-hub,cell_area_um2,7511.6
+hub,cell_area_um2,7536.59
 hub,core_area_um2,133529
 hub,die_area_um2,134271
 hub,excepted_endpoints,182
 hub,exceptions,13
-hub,hold_slack_ns,-0.004728
+hub,hold_slack_ns,-0.012872
 hub,max_delays_ns,1
 hub,period_ns,1
-hub,power_mw,121.329
-hub,setup_slack_ns,-0.01342
+hub,power_mw,121.366
+hub,setup_slack_ns,0.001094
 hub,synth_cells,40831
 hub,timed_endpoints,39438
-hub,wire_length_um,468972
+hub,wire_length_um,468771
 hub_port,bench_down_dp1024_cycles,269
 hub_port,bench_short_dp8_cycles,16
 hub_port,bench_up_dp1024_cycles,267
