@@ -138,8 +138,9 @@ against the 192 ps aim, after three repair sessions at 40%: repair_design
 skips nets held by case analysis, and every stage after placement holds
 ``scan_en`` at 0 (functional) or 1 (shift). Released, the same repair
 found 65 slew violations, inserted 63 buffers and took that pin to 147 ps.
-Placement already released the test enables for its repair. Every later
-repair_design now does the same (f594d5b).
+The top's placement, and the partition's placement and global-route
+stages, already released the test enables for their repair; the top's later
+stages did not. Every later repair_design of the top now does (f594d5b).
 
 Sign-off of R4
 --------------

@@ -138,8 +138,6 @@ Open:
 - The top's hold buffers: 10,394 at global route in R4, most on scan hops
   between leaves of different arrival; the global-route hold stage left
   its repair short of the margin (RSZ-0064) and ended at +10.8 ps.
-- The partition's own repair also holds the test enables during its later
-  slew repairs. Its sign-off passes, and it was left as it is.
 - Review findings R22 to R24.
 
 ## Building and testing
