@@ -228,6 +228,11 @@ over 290 ps. The sign-off timing run::
     PASS  electrical   13 of 13 items passed
     PASS  slack        48 of 48 items passed
     PASS  corners      11 of 11 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          23 of 23 items passed
+    SIGNOFF PARTIAL hub (not signed off): 8 passed; not run: lock, design, bench, ...
 
 =============================== ====================== ======================
 Top, sign-off timing            R4                     T13

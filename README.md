@@ -45,8 +45,8 @@ placement ever saw the scan-enable nets, and the slow corner's slew repair
 after the fast corner's shift hold repair removed a hold cell from the
 missing path. The fixes are in f594d5b, which no whole run has taken yet;
 trial T13, R4's top rerun from its tree stage's hold repair with them,
-passed sign-off's timing checks (`signoff run --only timing`: slack and
-electrical pass, shift hold +12.5 ps at FF, no pin over 0.32 ns, setup
+passed sign-off's timing group (`signoff run --only timing`: slack,
+electrical, clocks, corners, constraints, exceptions and SDC pass, shift hold +12.5 ps at FF, no pin over 0.32 ns, setup
 +1.3 ps at SS). T13 is a trial on R4's build: its other sign-off checks,
 the own checks and a whole run of f594d5b are still to be made. Release 1.0 (commit a0d9e8f, run R1) stays the
 last release.
