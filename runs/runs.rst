@@ -66,6 +66,7 @@ C9    862d323  both       CI                \-         \-         \-           \
 R4    38de918  hub_port   sign-off          +42.8      0          +5.7         0          0       PASS, 26,293 cells, 57.9%        2026-12-22-tables.rst
 R4    882649c  hub        sign-off          +1.1       0          -12.9        0          0       FAIL, 57,887 cells, 74 slew pins 2026-12-22-tables.rst
 T13   f594d5b  hub        sign-off timing   +1.3       0          +12.5        0          0       PASS (timing checks only)        2026-12-22-tables.rst
+C10   980bfe5  both       CI                \-         \-         \-           \-         \-      passed in 24 min 48 s            \-
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -113,3 +114,4 @@ run from a fresh clone, made in steps on one build as its record explains;
 its top's hold figure is the shift miss (functional hold +12.5 ps). T13 is
 R4's top rerun with f594d5b from the tree stage's hold repair, judged by
 sign-off's timing checks alone; its hold figure is the shift hold at FF.
+C10 ran on the commit that first recorded R4, whose code is f594d5b's.

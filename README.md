@@ -98,8 +98,8 @@ Closed:
   every finding, model checks and the exception table (doc/).
 - The RTL and its self-checking testbench, twelve runs passing at each
   level, mutants above their bars, coverage and the exception check in CI
-  (run C9 passed in 26 min 44 s on 862d323, the code of R4's top stages
-  before 882649c).
+  (run C10 passed in 24 min 48 s on 980bfe5, with the code of f594d5b;
+  C9 in 26 min 44 s on 862d323).
 - The partition, signed off in R1 with the release bars and again in R2,
   R3 and R4, at 57.9% utilization.
 - The top from synthesis to GDS on the partition's routed views, with the
