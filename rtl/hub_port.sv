@@ -107,6 +107,7 @@ module hub_port #(
   // Receive gearbox and framing
   // --------------------------------------------------------------------------
   logic [31:0] gearbox_quad;
+  logic        gearbox_valid;
   logic        link_active;
   logic        gen2;
 
@@ -121,6 +122,7 @@ module hub_port #(
     .pcs_link_up  (pcs_link_up),
     .pcs_gen2     (pcs_gen2),
     .quad         (gearbox_quad),
+    .quad_valid   (gearbox_valid),
     .link_active  (link_active),
     .gen2         (gen2)
   );
@@ -149,6 +151,7 @@ module hub_port #(
     .link_active      (link_active),
     .gen2             (gen2),
     .rx_quad          (gearbox_quad),
+    .rx_valid         (gearbox_valid),
     .quad             (quad),
     .header_quad      (header_quad),
     .header_index     (header_index),

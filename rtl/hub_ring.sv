@@ -94,13 +94,14 @@ module hub_ring (
         write_pointer[write_ring] <= write_pointer[write_ring] + 8'd1;
       end
 
-      // A link that drops between the start marker and the first quad ends
-      // a payload that never opened. Nothing of it was written, so the
-      // previous payload's start must not be taken for its own.
+      // A payload that ends without an open start, or in the cycle of its
+      // own start marker, wrote nothing. Its ring's pointer already stands
+      // at its start, and the registers of the previous payload must not be
+      // taken for its own.
       if (payload_end) begin
         low_pending  <= 1'b0;
         payload_open <= 1'b0;
-        if (!payload_good && (payload_open || payload_first)) begin
+        if (!payload_good && payload_open && !payload_first) begin
           write_pointer[write_ring] <= start_pointer[write_ring];
         end
       end

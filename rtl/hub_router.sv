@@ -55,6 +55,14 @@ module hub_router
   logic [7:0] dest_mask;
   logic       dest_drop;
   logic       dest_limit;
+  logic       mailbox_taken;
+
+  // The decision for the next grant is formed while the current packet's
+  // last beats pass, before the registered full flag can show a delivery
+  // to the mailbox. The flag itself and a last beat for the hub on the
+  // east bus count as full too.
+  assign mailbox_taken = mailbox_full_q || mailbox_full
+                      || (east_in.mask[0] && east_in.last && !east_in.cancel);
 
   always_comb begin
     if (head_valid_q[0]) begin
@@ -73,7 +81,7 @@ module hub_router
     if (dest == DEST_HUB) begin
       dest_mask  = 8'h01;
       dest_limit = 1'b1;
-      dest_drop  = mailbox_full_q;
+      dest_drop  = mailbox_taken;
     end else if (dest == DEST_ITP) begin
       dest_mask = active_q;
       dest_drop = (active_q == 8'd0);

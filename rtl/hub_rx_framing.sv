@@ -10,6 +10,7 @@ module hub_rx_framing
   input  logic        link_active,
   input  logic        gen2,
   input  logic [31:0] rx_quad,
+  input  logic        rx_valid,
   output logic [31:0] quad,
   output logic        header_quad,
   output logic [1:0]  header_index,
@@ -39,6 +40,7 @@ module hub_rx_framing
   localparam int SET_DPPABORT = 4;
   localparam int SET_LCSTART  = 5;
 
+  logic       quad_valid;
   logic [2:0] set_matches [6];
   logic [5:0] set_hit;
   logic [5:0] set_near;
@@ -52,14 +54,16 @@ module hub_rx_framing
 
   always_ff @(posedge clk_d2) begin
     if (rst_d2) begin
-      quad     <= '0;
-      set_hit  <= '0;
-      set_near <= '0;
+      quad       <= '0;
+      quad_valid <= 1'b0;
+      set_hit    <= '0;
+      set_near   <= '0;
     end else begin
-      quad <= rx_quad;
+      quad       <= rx_quad;
+      quad_valid <= rx_valid;
       for (int i = 0; i < 6; i++) begin
-        set_hit[i]  <= set_matches[i] >= 3'd3;
-        set_near[i] <= set_matches[i] == 3'd3;
+        set_hit[i]  <= rx_valid & set_matches[i] >= 3'd3;
+        set_near[i] <= rx_valid & set_matches[i] == 3'd3;
       end
     end
   end
@@ -100,7 +104,7 @@ module hub_rx_framing
   logic        hunt_end;
   logic        start_near;
 
-  assign end_due   = position == POSITION_END;
+  assign end_due   = position == POSITION_END & quad_valid;
   assign end_taken = set_hit[SET_DPPEND] | set_hit[SET_DPPABORT];
 
   assign between_packets = position == POSITION_IDLE
@@ -112,7 +116,7 @@ module hub_rx_framing
   assign take_lcstart  = between_packets & set_hit[SET_LCSTART];
   assign take_dppstart = position == POSITION_AFTER_HEADER & set_hit[SET_DPPSTART];
 
-  assign hunt_end = position == POSITION_HUNT & (end_taken | quads_left == 9'd0);
+  assign hunt_end = position == POSITION_HUNT & quad_valid & (end_taken | quads_left == 9'd0);
 
   assign start_near = (take_hpstart  & set_near[SET_HPSTART])
                     | (take_dphstart & set_near[SET_DPHSTART])
@@ -121,6 +125,7 @@ module hub_rx_framing
                     | ((end_due | position == POSITION_HUNT)
                        & (set_near[SET_DPPEND] | set_near[SET_DPPABORT]));
 
+  // A cycle without a quad leaves the position as it is
   always_comb begin
     position_next = position;
     case (position)
@@ -152,7 +157,9 @@ module hub_rx_framing
       end
     endcase
 
-    if (take_hpstart | take_dphstart) begin
+    if (!quad_valid) begin
+      position_next = position;
+    end else if (take_hpstart | take_dphstart) begin
       position_next = POSITION_HEADER;
     end else if (take_lcstart) begin
       position_next = POSITION_LINK_COMMAND;
@@ -191,21 +198,21 @@ module hub_rx_framing
       if (take_hpstart | take_dphstart) begin
         index      <= 2'd0;
         dph_framed <= take_dphstart;
-      end else if (position == POSITION_HEADER) begin
+      end else if (header_quad) begin
         index <= index + 2'd1;
       end
 
-      if (position == POSITION_HEADER & index == 2'd1) begin
+      if (header_quad & index == 2'd1) begin
         length_quads <= dw1_length_quads;
         length_known <= quad[31:16] <= 16'd1024;
-      end else if (position == POSITION_REPLICA & replica_agrees) begin
+      end else if (replica_quad & replica_agrees) begin
         length_quads <= replica_length_quads;
         length_known <= quad[15:0] <= 16'd1024;
       end
 
       if (take_dppstart) begin
         quads_left <= length_known ? length_quads : HUNT_QUADS;
-      end else if (position == POSITION_DATA | position == POSITION_HUNT) begin
+      end else if (quad_valid & (position == POSITION_DATA | position == POSITION_HUNT)) begin
         quads_left <= quads_left - 9'd1;
       end
     end
@@ -219,22 +226,24 @@ module hub_rx_framing
   always_ff @(posedge clk_d2) begin
     if (rst_d2 | ~link_active) begin
       first_pending <= 1'b0;
-    end else begin
-      first_pending <= take_dppstart;
+    end else if (take_dppstart) begin
+      first_pending <= 1'b1;
+    end else if (quad_valid) begin
+      first_pending <= 1'b0;
     end
   end
 
-  assign header_quad      = position == POSITION_HEADER;
+  assign header_quad      = position == POSITION_HEADER & quad_valid;
   assign header_index     = index;
   assign header_dph       = dph_framed;
-  assign replica_quad     = position == POSITION_REPLICA;
+  assign replica_quad     = position == POSITION_REPLICA & quad_valid;
   assign payload_start    = take_dppstart;
   assign payload_hunt     = ~length_known;
   assign payload_empty    = length_quads == 9'd0;
-  assign payload_absent   = position == POSITION_AFTER_HEADER & ~set_hit[SET_DPPSTART];
-  assign data_quad        = position == POSITION_DATA;
+  assign payload_absent   = position == POSITION_AFTER_HEADER & quad_valid & ~set_hit[SET_DPPSTART];
+  assign data_quad        = position == POSITION_DATA & quad_valid;
   assign data_first       = first_pending;
-  assign crc_quad         = position == POSITION_CRC;
+  assign crc_quad         = position == POSITION_CRC & quad_valid;
   assign payload_end      = end_due | hunt_end;
   assign payload_end_good = end_due & set_hit[SET_DPPEND];
 
@@ -292,7 +301,7 @@ module hub_rx_framing
 
   logic command_arrived;
 
-  assign command_arrived = position == POSITION_LINK_COMMAND & command_taken & command_known;
+  assign command_arrived = position == POSITION_LINK_COMMAND & quad_valid & command_taken & command_known;
 
   always_ff @(posedge clk_d2) begin
     if (rst_d2 | ~link_active) begin
@@ -317,7 +326,7 @@ module hub_rx_framing
       framing_error <= 1'b0;
     end else begin
       framing_error <= start_near
-                     | (position == POSITION_LINK_COMMAND & command_taken & copy_error)
+                     | (position == POSITION_LINK_COMMAND & quad_valid & command_taken & copy_error)
                      | (command_arrived & credit_command & ~letter_good);
     end
   end

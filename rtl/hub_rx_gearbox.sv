@@ -13,6 +13,7 @@ module hub_rx_gearbox (
   input  logic        pcs_link_up,
   input  logic        pcs_gen2,
   output logic [31:0] quad,
+  output logic        quad_valid,
   output logic        link_active,
   output logic        gen2
 );
@@ -60,16 +61,9 @@ module hub_rx_gearbox (
 
   assign first_half = block_toggle ^ toggle_seen;
 
-  // Invalid and ordered-set blocks read as idle quads
-  always_comb begin
-    if (!block_valid) begin
-      quad = 32'd0;
-    end else if (first_half) begin
-      quad = block_data[31:0];
-    end else begin
-      quad = block_data[63:32];
-    end
-  end
+  // Invalid and ordered-set blocks carry no quad
+  assign quad       = first_half ? block_data[31:0] : block_data[63:32];
+  assign quad_valid = block_valid;
 
   // --------------------------------------------------------------------------
   // Link status

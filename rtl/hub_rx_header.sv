@@ -145,7 +145,9 @@ module hub_rx_header
   assign payload_forward = data_pending & ~data_mismatch;
   assign payload_ring    = data_ring;
 
-  assign data_complete = data_pending & payload_done & payload_good & ~data_mismatch & link_active;
+  // The payload unit has sampled the link for the end it reports, so its
+  // verdict stands even when the link falls in the next cycle.
+  assign data_complete = data_pending & payload_done & payload_good & ~data_mismatch;
   assign data_dropped  = data_pending & ~data_complete
                        & (payload_done | payload_absent | ~link_active);
 

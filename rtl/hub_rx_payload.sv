@@ -106,7 +106,7 @@ module hub_rx_payload
       rx_pl_valid  <= stage_valid & link_active;
       rx_pl_data   <= stage_data;
       rx_pl_ring   <= ring;
-      rx_pl_first  <= stage_first;
+      rx_pl_first  <= stage_first & link_active;
       rx_pl_end    <= sending & (payload_end | ~link_active);
       rx_pl_good   <= sending & payload_end & payload_end_good & crc32_good & link_active;
       payload_done <= payload_end | (sending & ~link_active);
