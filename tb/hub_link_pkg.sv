@@ -84,6 +84,12 @@ package hub_link_pkg;
     logic [66:0] offered_block;
     bit          offered_pending;
 
+    // Receive gaps and drops
+    hub_packet   quad_ended;
+    bit          last_data_quad;
+    bit          gap_taken;
+    bit          skp_pending;
+
     // Pins, sampled and driven once per CLK_D4 cycle
     logic [63:0] pcs_rx_data;
     logic        pcs_rx_valid;
@@ -134,6 +140,10 @@ package hub_link_pkg;
       tx_start_known    = 0;
       offered_block     = '0;
       offered_pending   = 0;
+      quad_ended        = null;
+      last_data_quad    = 0;
+      gap_taken         = 0;
+      skp_pending       = 0;
       pcs_rx_data       = '0;
       pcs_rx_valid      = 0;
       pcs_rx_start      = 0;
@@ -253,6 +263,9 @@ package hub_link_pkg;
       receive_ignore = 0;
       tx_start_known = 0;
       offered_pending = 0;
+      last_data_quad  = 0;
+      gap_taken       = 0;
+      skp_pending     = 0;
     endfunction
 
     function void restart();
@@ -438,6 +451,8 @@ package hub_link_pkg;
       logic [31:0] quad;
       int          end_sequence;
       hub_packet   payload;
+      quad_ended     = null;
+      last_data_quad = 0;
       if (unit_quads.size() == 0)
         start_unit();
       if (unit_quads.size() == 0)
@@ -452,8 +467,9 @@ package hub_link_pkg;
       payload = unit_payload.pop_front();
       if (payload != null)
         payload.quad_slots.push_back(slot);
+      last_data_quad = payload != null;
       if (unit_payload_end.pop_front())
-        void'(open_payloads.pop_front());
+        quad_ended = open_payloads.pop_front();
       if (end_sequence >= 0)
         foreach (held_sequence[i])
           if (held_sequence[i] == end_sequence && held_end_slot[i] < 0) begin
@@ -807,11 +823,27 @@ package hub_link_pkg;
       endcase
     endfunction
 
+    // Gaps fall only where the test allows them. Inside payload data, the
+    // quad before the boundary and the one after it are both data quads.
+    function bit gap_in_scope();
+      case (control.gap_scope)
+        GAPS_PAYLOAD:
+          return last_data_quad && unit_payload.size() > 0 && unit_payload[0] != null;
+        GAPS_ANYWHERE:
+          return 1;
+        default:
+          return 0;
+      endcase
+    endfunction
+
     task step();
       longint      slot;
       bit          ready;
       logic [31:0] low;
       logic [31:0] high;
+      hub_packet   low_end;
+      hub_packet   high_end;
+      bit          drop;
       logic [66:0] block;
 
       tick++;
@@ -902,19 +934,72 @@ package hub_link_pkg;
         rx_start_toggle = !rx_start_toggle;
         return;
       end
-      low          = next_quad(slot);
-      high         = next_quad(slot + 1);
 
-      // Link lost right after a payload start
-      if (control.drop_after_payload_start && high == DPPSTART) begin
-        control.drop_after_payload_start = 0;
-        control.link_up                  = 0;
+      // Empty cycles and SKP pairs, at most one between two 128-bit blocks
+      pcs_rx_start = rx_start_toggle;
+      if (skp_pending) begin
+        skp_pending  = 0;
+        pcs_rx_valid = 1;
+        pcs_rx_type  = 0;
+        pcs_rx_start = 0;
+        pcs_rx_data  = SKP_SECOND;
+        return;
+      end
+      if (control.quarter_rate && tick % 4 != 0) begin
+        pcs_rx_valid = 0;
+        pcs_rx_type  = 0;
+        pcs_rx_data  = '0;
+        return;
+      end
+      if (rx_start_toggle && !gap_taken && gap_in_scope()) begin
+        int draw;
+        draw = $urandom_range(0, 99);
+        if (draw < control.empty_percent) begin
+          gap_taken    = 1;
+          pcs_rx_valid = 0;
+          pcs_rx_type  = 0;
+          pcs_rx_data  = '0;
+          control.empty_cycles++;
+          return;
+        end
+        if (draw < control.empty_percent + control.skp_percent) begin
+          gap_taken    = 1;
+          skp_pending  = 1;
+          pcs_rx_valid = 1;
+          pcs_rx_type  = 0;
+          pcs_rx_start = 1;
+          pcs_rx_data  = SKP_FIRST;
+          control.skp_pairs++;
+          return;
+        end
+      end
+      gap_taken = 0;
+
+      low      = next_quad(slot);
+      low_end  = quad_ended;
+      high     = next_quad(slot + 1);
+      high_end = quad_ended;
+
+      // Link lost after a chosen block, and back as after a recovery
+      case (control.drop_at)
+        DROP_START_HIGH: drop = high == DPPSTART;
+        DROP_START_LOW:  drop = low == DPPSTART;
+        DROP_END:        drop = low_end != null || high_end != null;
+        default:         drop = 0;
+      endcase
+      if (drop) begin
+        control.drop_high   = control.drop_at == DROP_START_HIGH || control.drop_at == DROP_END && low_end == null;
+        control.drop_packet = low_end != null ? low_end : high_end != null ? high_end
+                            : open_payloads.size() > 0 ? open_payloads[$] : null;
+        control.drop_at     = DROP_NONE;
+        control.link_up     = 0;
+        if (control.drop_ticks > 0)
+          recovery_countdown = control.drop_ticks + 1;
       end
 
       pcs_rx_data  = {high, low};
       pcs_rx_valid = 1;
       pcs_rx_type  = 1;
-      pcs_rx_start = rx_start_toggle;
       rx_start_toggle = !rx_start_toggle;
     endtask
 

@@ -339,6 +339,12 @@ module hub_tb;
                  32'hFFFFFFFF, $sformatf("%s: port %0d error counters", what, port));
     endtask
 
+    task payload_errors_read(input int port, output int count);
+      logic [31:0] value;
+      reg_read(REG_PORT_ERRORS + 12'(4 * port), value);
+      count = int'(value[15:8]);
+    endtask
+
     task discards_expect(input string what);
       reg_expect(REG_DISCARDS, {16'(scoreboard.expected_merge_discards), 16'(scoreboard.expected_router_discards)},
                  32'hFFFFFFFF, what);
@@ -788,6 +794,8 @@ module hub_tb;
 
     task test_short();
       int checks;
+      int up_before;
+      int down_before;
       for (int k = 0; k < 8; k++)
         link[k].consume_delay = 1;
 
@@ -809,6 +817,19 @@ module hub_tb;
       end
       if (checks < 40)
         fail($sformatf("short: only %0d acknowledge latencies measured with the transmitter idle", checks));
+
+      // 8-byte data packets alone, each direction in turn
+      up_before   = link[3].sent_header_slots.size();
+      for (int i = 0; i < 32; i++)
+        send_new(3, TYPE_DP, 8, 0, XFER_BULK);
+      drain(60000, "short upstream");
+      down_before = link[0].sent_header_slots.size();
+      for (int i = 0; i < 32; i++)
+        send_new(0, TYPE_DP, 8, 1, XFER_BULK);
+      drain(60000, "short downstream");
+      $display("short: 8-byte data packets every %0d CLK_D2 cycles upstream, %0d downstream",
+               mean_gap(link[3].sent_header_slots, up_before + 4),
+               mean_gap(link[0].sent_header_slots, down_before + 4));
 
       backlog_behind_long_packet(0, "credit after LGOOD");
       backlog_behind_long_packet(1, "LGOOD backlog");
@@ -2065,7 +2086,7 @@ module hub_tb;
     endtask
 
     // ----------------------------------------------------------------------
-    // test=gen1 : Gen 1 device through sequence wrap, rings nearly full
+    // test=gen1 : Gen 1 device through sequence wrap, rings nearly full, gaps
     // ----------------------------------------------------------------------
 
     task test_gen1();
@@ -2125,10 +2146,21 @@ module hub_tb;
       $display("gen1: port 3 credits held at most %0d with the merge blocked", link[3].max_credits_held[0]);
       link[0].withhold = 0;
       drain(60000, "Gen 1 rings nearly full");
+
+      // Link drops at the edges of a payload
+      link_drop_after_first_quad(0, XFER_BULK);
+      link_drop_after_first_quad(3, XFER_INTERRUPT);
+      link_drop_after_payload_end(0, XFER_BULK, 6);
+      link_drop_after_payload_end(3, XFER_BULK, 6);
+
+      // Receive gaps inside packets, and a PCS at the line rate
+      receive_gaps(8'hDD, GAPS_PAYLOAD, 20, 10, 0, 2, "Gen 1 gaps inside payload data");
+      receive_gaps(8'hDD, GAPS_ANYWHERE, 10, 5, 0, 1, "Gen 1 gaps inside headers and link commands");
+      receive_gaps(8'h09, GAPS_NONE, 0, 0, 1, 2, "Gen 1 PCS at one block in four cycles");
     endtask
 
     // ----------------------------------------------------------------------
-    // test=rings : ring wrap, discarded payloads, port reset with a packet held
+    // test=rings : ring wrap, discarded payloads, port reset, link drops at payload edges
     // ----------------------------------------------------------------------
 
     // A slice reset near the end of a packet's arrival may come before or
@@ -2217,7 +2249,7 @@ module hub_tb;
       drain(20000, "before the link drop after DPPSTART");
 
       // A TP ahead of every other packet moves DPPSTART by one quad
-      link[port].drop_after_payload_start = 1;
+      link[port].drop_at = DROP_START_HIGH;
       attempts = 0;
       while (link[port].link_up && attempts < 8) begin
         if (attempts % 2)
@@ -2227,7 +2259,7 @@ module hub_tb;
         cycles(100);
         attempts++;
       end
-      link[port].drop_after_payload_start = 0;
+      link[port].drop_at = DROP_NONE;
       if (link[port].link_up)
         fail($sformatf("link drop after DPPSTART: no DPPSTART of port %0d ended a block", port));
 
@@ -2237,6 +2269,165 @@ module hub_tb;
       for (int i = 0; i < 4; i++)
         send_new(port, TYPE_DP, 48 + 40 * i, 0, XFER_BULK);
       drain(20000, "after the link drop after DPPSTART");
+    endtask
+
+    // The partner's link goes down after a block of DPPSTART and the first
+    // payload quad, and comes back 20 to 50 CLK_D4 cycles later. The cut
+    // payload is dropped and counted, and the packets of the same ring that
+    // follow keep their own payloads.
+    task link_drop_after_first_quad(input int port, input int transfer);
+      hub_packet cut;
+      int        destination;
+      int        attempts;
+      int        errors_before;
+      int        errors_after;
+      int        failures_before;
+      string     what;
+
+      what            = $sformatf("link drop after the first payload quad on port %0d", port);
+      destination     = port == 0 ? 6 : 0;
+      failures_before = failures;
+      send_new(port, TYPE_DP, 64, destination, transfer);
+      drain(20000, $sformatf("%s: before", what));
+      payload_errors_read(port, errors_before);
+
+      // A TP ahead of every other packet moves DPPSTART by one quad
+      link[port].drop_packet = null;
+      link[port].drop_ticks  = $urandom_range(20, 50);
+      link[port].drop_at     = DROP_START_LOW;
+      attempts = 0;
+      while (link[port].drop_packet == null && attempts < 8) begin
+        if (attempts % 2)
+          send_new(port, TYPE_TP, 0, destination, XFER_BULK);
+        send_new(port, TYPE_DP, 64 + 4 * attempts, destination, transfer);
+        wait_idle(4000, what);
+        cycles(100);
+        attempts++;
+      end
+      link[port].drop_at = DROP_NONE;
+      cut = link[port].drop_packet;
+      if (cut == null)
+        fail($sformatf("%s: no DPPSTART fell in the low quad of a block", what));
+      else
+        scoreboard.set_fate(cut.tag, FATE_DROP);
+
+      wait_links(what);
+      for (int i = 0; i < 4; i++)
+        send_new(port, TYPE_DP, 48 + 40 * i, destination, transfer);
+      drain(20000, $sformatf("after the %s", what));
+      payload_errors_read(port, errors_after);
+      $display("%s: %0d-byte payload cut, link down for %0d CLK_D4 cycles", what, cut == null ? 0 : cut.length(),
+               link[port].drop_ticks);
+      if (cut != null && errors_after != errors_before + 1)
+        fail($sformatf("%s: payload_errors went from %0d to %0d, expected one more for the cut payload", what,
+                       errors_before, errors_after));
+      if (failures != failures_before)
+        restart_port(port, what);
+    endtask
+
+    // A queue and ring that a failed check left out of step stay so until
+    // a port reset, which the sections that follow need
+    task restart_port(input int port, input string what);
+      may_lose(8'(1 << port));
+      set_port_reset(8'(1 << port));
+      cycles(50);
+      set_port_reset(8'h00);
+      wait_links($sformatf("%s: after the port reset", what));
+    endtask
+
+    // The partner's link goes down right after the block that carries a
+    // payload's DPPEND and comes back 20 to 50 CLK_D4 cycles later. The
+    // payload is kept and its packet delivered, or it is dropped and
+    // counted, and the next packet of the same ring keeps its own payload.
+    // Lengths and a TP ahead put DPPEND in either quad of its block.
+    // A trial whose checks fail may leave the queue and ring out of step, so
+    // the port is reset before the next one, which also clears its counters.
+    task link_drop_after_payload_end(input int port, input int transfer, input int trials);
+      hub_packet ended[$];
+      int        destination;
+      int        errors_before;
+      int        errors_after;
+      int        lost;
+      int        dropped;
+      int        high_ends;
+      int        failed_trials;
+      int        failed_high;
+      string     what;
+
+      what        = $sformatf("link drop after DPPEND on port %0d", port);
+      destination = port == 0 ? 5 : 0;
+      drain(20000, $sformatf("%s: before", what));
+      payload_errors_read(port, errors_before);
+      dropped       = 0;
+      high_ends     = 0;
+      failed_trials = 0;
+      failed_high   = 0;
+      for (int trial = 0; trial < trials; trial++) begin
+        hub_packet packet;
+        hub_packet next;
+        int        waited;
+        int        failures_before;
+
+        link[port].drop_packet = null;
+        link[port].drop_ticks  = 20 + (13 * trial) % 31;
+        link[port].drop_at     = DROP_END;
+        if (trial % 4 >= 2)
+          send_new(port, TYPE_TP, 0, destination, XFER_BULK);
+        packet = make(port, TYPE_DP, 16 + 4 * trial, destination, transfer);
+        send(packet);
+        waited = 0;
+        while (link[port].drop_packet == null && waited < 4000) begin
+          cycles(4);
+          waited += 4;
+        end
+        link[port].drop_at = DROP_NONE;
+        if (link[port].drop_packet != packet) begin
+          fail($sformatf("%s: trial %0d, the link did not drop after the packet's DPPEND", what, trial));
+          continue;
+        end
+        scoreboard.set_fate(packet.tag, FATE_MAYBE);
+        ended.push_back(packet);
+        dropped++;
+        high_ends += int'(link[port].drop_high);
+
+        // The next packet of the ring comes out behind the one that met the drop
+        wait_links(what);
+        failures_before = failures;
+        next = make(port, TYPE_DP, 40 + 8 * trial, destination, transfer);
+        send(next);
+        waited = 0;
+        while (!next.arrived[destination] && waited < 8000) begin
+          cycles(20);
+          waited += 20;
+        end
+        if (!next.arrived[destination])
+          fail($sformatf("%s: trial %0d, the next packet %h never arrived", what, trial, next.tag));
+        if (failures != failures_before) begin
+          failed_trials++;
+          failed_high += int'(link[port].drop_high);
+          ended.delete();
+          restart_port(port, $sformatf("%s: trial %0d", what, trial));
+          payload_errors_read(port, errors_before);
+        end
+      end
+
+      drain(20000, what);
+      lost = 0;
+      foreach (ended[i])
+        if (!ended[i].arrived[destination])
+          lost++;
+      payload_errors_read(port, errors_after);
+      $display("%s: %0d trials, DPPEND in the high quad in %0d, %0d payloads dropped, %0d trials failed", what,
+               trials, high_ends, lost, failed_trials);
+      if (failed_trials > 0)
+        fail($sformatf("%s: checks failed in %0d of %0d trials, %0d of them with DPPEND in the high quad, expected none",
+                       what, failed_trials, trials, failed_high));
+      if (errors_after - errors_before != lost)
+        fail($sformatf("%s: %0d of %0d packets lost, but payload_errors went from %0d to %0d", what, lost,
+                       ended.size(), errors_before, errors_after));
+      if (high_ends == 0 || high_ends == dropped)
+        fail($sformatf("%s: DPPEND fell in the high quad in %0d of %0d trials, expected both quads", what,
+                       high_ends, dropped));
     endtask
 
     task test_rings();
@@ -2364,6 +2555,12 @@ module hub_tb;
       drain(60000, "after the resets in mid-payload");
 
       link_drop_after_payload_start(3);
+
+      // Link drops at the edges of a payload
+      link_drop_after_payload_end(0, XFER_BULK, 8);
+      link_drop_after_payload_end(3, XFER_INTERRUPT, 8);
+      link_drop_after_first_quad(0, XFER_INTERRUPT);
+      link_drop_after_first_quad(3, XFER_BULK);
     endtask
 
     // ----------------------------------------------------------------------
@@ -2482,8 +2679,83 @@ module hub_tb;
     endtask
 
     // ----------------------------------------------------------------------
-    // test=pacing : line-rate transmit pacing
+    // test=pacing : line-rate transmit pacing, receive gaps
     // ----------------------------------------------------------------------
+
+    // The partners' PCS leaves a CLK_D4 cycle without pcs_rx_valid, or sends
+    // a SKP ordered-set block pair, between two 128-bit blocks. Neither
+    // carries a quad, so every packet arrives whole and no port counts an
+    // error. A port sends at most two packets, so that the ring watch never
+    // counts more than a ring holds when payloads are lost.
+    task receive_gaps(input logic [7:0] ports, input int scope, input int empty_percent, input int skp_percent,
+                      input bit quarter_rate, input int rounds, input string what);
+      hub_packet   sent[$];
+      int          sources[$];
+      int          empty_cycles;
+      int          skp_pairs;
+      int          lost;
+      int          waited;
+      logic [31:0] value;
+      string       counters;
+
+      drain(20000, $sformatf("%s: before", what));
+      reg_write(REG_STAT_CLEAR, 32'h0000_00FF);
+      empty_cycles = 0;
+      skp_pairs    = 0;
+      for (int k = 0; k < 8; k++)
+        if (ports[k]) begin
+          sources.push_back(k);
+          empty_cycles -= link[k].empty_cycles;
+          skp_pairs    -= link[k].skp_pairs;
+          link[k].gap_scope     = scope;
+          link[k].empty_percent = empty_percent;
+          link[k].skp_percent   = skp_percent;
+          link[k].quarter_rate  = quarter_rate;
+        end
+
+      for (int round = 0; round < rounds; round++)
+        foreach (sources[i]) begin
+          hub_packet packet;
+          packet = make(sources[i], TYPE_DP, $urandom_range(16, 1016), sources[i] == 0 ? 1 + (3 * round + i) % 7 : 0,
+                        (round + i) % 3 == 1 ? XFER_INTERRUPT : XFER_BULK);
+          send(packet);
+          sent.push_back(packet);
+        end
+      waited = 0;
+      while ((scoreboard.pending() != 0 || !partners_idle()) && waited < 20000) begin
+        cycles(200);
+        waited += 200;
+      end
+
+      lost     = 0;
+      counters = "";
+      foreach (sent[i])
+        if (sent[i].arrived != sent[i].targets)
+          lost++;
+      foreach (sources[i]) begin
+        empty_cycles += link[sources[i]].empty_cycles;
+        skp_pairs    += link[sources[i]].skp_pairs;
+        link[sources[i]].gap_scope     = GAPS_NONE;
+        link[sources[i]].empty_percent = 0;
+        link[sources[i]].skp_percent   = 0;
+        link[sources[i]].quarter_rate  = 0;
+        reg_read(REG_PORT_ERRORS + 12'(4 * sources[i]), value);
+        if (value != 0)
+          counters = {counters, $sformatf(", port %0d %h", sources[i], value)};
+      end
+      $display("%s: %0d packets, %0d lost, %0d empty cycles and %0d SKP pairs", what, sent.size(), lost,
+               empty_cycles, skp_pairs);
+      if (lost > 0) begin
+        fail($sformatf("%s: %0d of %0d packets never arrived, expected every one whole", what, lost, sent.size()));
+        may_lose(ports);
+      end
+      if (counters != "")
+        fail($sformatf("%s: error counters read%0s, expected 0", what, counters.substr(1, counters.len() - 1)));
+      if (empty_percent > 0 && empty_cycles == 0 || skp_percent > 0 && skp_pairs == 0)
+        fail($sformatf("%s: the PCS models left %0d empty cycles and %0d SKP pairs", what, empty_cycles,
+                       skp_pairs));
+      drain(20000, what);
+    endtask
 
     task test_pacing();
       // At and above the pacing floor, with the early free report on,
@@ -2529,6 +2801,11 @@ module hub_tb;
       pace(3, 0);
       pace(5, 0);
       reg_expect(REG_CTRL, 32'h0, 32'h0000_0200, "early free report on again");
+
+      // Receive gaps inside packets
+      receive_gaps(8'hFF, GAPS_PAYLOAD, 20, 0, 0, 1, "empty cycles inside payload data");
+      receive_gaps(8'hFF, GAPS_PAYLOAD, 0, 10, 0, 1, "SKP pairs inside payload data");
+      receive_gaps(8'hFF, GAPS_ANYWHERE, 10, 5, 0, 2, "gaps inside headers and link commands");
     endtask
 
     // ----------------------------------------------------------------------
@@ -2698,6 +2975,41 @@ module hub_tb;
         mailbox_pop();
     endtask
 
+    // A data packet and a TP for the hub, back to back on port 0's link,
+    // with the mailbox empty. The router decides on the TP during the data
+    // packet's last beats, and must still find the mailbox full.
+    task mailbox_overwrite(input int length);
+      hub_packet   packet;
+      hub_packet   tp;
+      logic [31:0] discards;
+      longint      spacing;
+      int          headers_before;
+      string       what;
+
+      what = $sformatf("TP behind a %0d-byte data packet to the empty mailbox", length);
+      if (mailbox_full)
+        mailbox_pop();
+      reg_read(REG_DISCARDS, discards);
+      headers_before = link[0].sent_header_slots.size();
+      packet = make(0, TYPE_DP, length, 0, XFER_BULK);
+      tp     = make(0, TYPE_TP, 0, 0, XFER_BULK);
+      send(packet);
+      send(tp);
+      wait_idle(4000, what);
+      cycles(400);
+
+      spacing = -1;
+      if (link[0].sent_header_slots.size() >= headers_before + 2)
+        spacing = link[0].sent_header_slots[headers_before + 1] - link[0].sent_header_slots[headers_before];
+      if (spacing != 9 + packet.data.size())
+        fail($sformatf("%s: the TP started %0d quads after the data packet, expected %0d", what, spacing,
+                       9 + packet.data.size()));
+      mailbox_holds(packet, what);
+      reg_expect(REG_DISCARDS, discards + 1, 32'h0000_FFFF, $sformatf("%s: DISCARDS", what));
+      packet.arrived[8] = 1;
+      mailbox_pop();
+    endtask
+
     task test_mailbox();
       hub_packet   packet;
       hub_packet   response;
@@ -2797,6 +3109,11 @@ module hub_tb;
       mailbox_check(packet, "TP to the hub");
       mailbox_pop();
       discards_expect("no discard of a TP to the hub");
+
+      // TP right behind a data packet, both for the empty mailbox
+      for (int length = 8; length <= 32; length += 8)
+        mailbox_overwrite(length);
+      discards_expect("after the TPs behind data packets");
     endtask
 
     // ----------------------------------------------------------------------

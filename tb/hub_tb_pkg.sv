@@ -16,6 +16,10 @@ package hub_tb_pkg;
   localparam logic [31:0] DPPABORT = 32'hF77C7C7C;
   localparam logic [31:0] LCSTART  = 32'hF7DCDCDC;
 
+  // SKP ordered set as a 128-bit block pair: SKP symbols, SKP_END and LFSR
+  localparam logic [63:0] SKP_FIRST  = 64'hCCCCCCCC_CCCCCCCC;
+  localparam logic [63:0] SKP_SECOND = 64'h5A3C1E33_CCCCCCCC;
+
   localparam int TYPE_LMP = 5'h00;
   localparam int TYPE_TP  = 5'h04;
   localparam int TYPE_DP  = 5'h08;
@@ -77,6 +81,17 @@ package hub_tb_pkg;
   localparam int INJECT_REPLICA         = 9;   // replica and payload of another length than DW1
 
   localparam int MAILBOX = 8;
+
+  // Partner link drops placed by the blocks it sends
+  localparam int DROP_NONE       = 0;
+  localparam int DROP_START_HIGH = 1;   // after a block whose high quad is DPPSTART
+  localparam int DROP_START_LOW  = 2;   // after a block of DPPSTART and the first payload quad
+  localparam int DROP_END        = 3;   // after the block that carries DPPEND or DPPABORT
+
+  // Where the partner's PCS may leave empty cycles and SKP pairs
+  localparam int GAPS_NONE     = 0;
+  localparam int GAPS_PAYLOAD  = 1;     // between payload data quads only
+  localparam int GAPS_ANYWHERE = 2;     // at every 128-bit block boundary
 
   // Credits of a class that the ring rule lets a port advertise at most, and
   // the entries of each data descriptor queue (DESCRIPTORS in hub_port)
@@ -281,11 +296,16 @@ package hub_tb_pkg;
     int          ack_delay;
     int          credit_limit;
     bit          ordered_set_gaps;
+    int          gap_scope;
+    int          empty_percent;    // boundaries in scope followed by one cycle without pcs_rx_valid
+    int          skp_percent;      // boundaries in scope followed by a SKP block pair
+    bit          quarter_rate;     // one block in four cycles, as a Gen 1 PCS delivers
 
     // One-shot injections
     bit          lbad_next_header;
     bit          bad_copy_next_command;
-    bit          drop_after_payload_start;
+    int          drop_at;
+    int          drop_ticks;       // CLK_D4 cycles down, or until the test raises the link if 0
     logic [63:0] raw_commands[$];
     int          lrty_allowed;
     int          spoil_lgoods;
@@ -328,6 +348,10 @@ package hub_tb_pkg;
     int          recovery_requests;
     longint      recovery_slot;
     longint      header_start_slots[$];
+    hub_packet   drop_packet;
+    bit          drop_high;
+    int          empty_cycles;
+    int          skp_pairs;
 
     function new();
       gen2                     = 1;
@@ -339,9 +363,18 @@ package hub_tb_pkg;
       ack_delay                = 0;
       credit_limit             = 4;
       ordered_set_gaps         = 0;
+      gap_scope                = GAPS_NONE;
+      empty_percent            = 0;
+      skp_percent              = 0;
+      quarter_rate             = 0;
       lbad_next_header         = 0;
       bad_copy_next_command    = 0;
-      drop_after_payload_start = 0;
+      drop_at                  = DROP_NONE;
+      drop_ticks               = 0;
+      drop_packet              = null;
+      drop_high                = 0;
+      empty_cycles             = 0;
+      skp_pairs                = 0;
       lrty_allowed             = 0;
       spoil_lgoods             = 0;
       spoil_credits            = 0;
