@@ -232,11 +232,11 @@ every data port in shift  CLK_CORE the top's CLK_CORE registers     0 to 2.5 ns 
 synchronisers and no hold check. ``hresetn`` is timed with setup and hold
 as an HCLK input, with the budget of the other ``ahb_`` inputs.
 
-Every AHB-Lite transfer is stretched by wait states and takes at least six
-HCLK cycles, because it crosses to CLK_CORE and back. The slave does not
-read ``ahb_hsize``, ``ahb_haddr[1:0]`` or ``ahb_htrans[0]``, since every
-access moves a whole word and BUSY counts as IDLE. ``ahb_irq`` is a level
-on HCLK.
+Every AHB-Lite transfer crosses to CLK_CORE and back and is stretched by
+wait states, as the Lutetium-HUB Interface Specification, section 7.1,
+Access, states. The slave does not read ``ahb_hsize``, ``ahb_haddr[1:0]`` or
+``ahb_htrans[0]``, since every access moves a whole word and BUSY counts as
+IDLE. ``ahb_irq`` is a level on HCLK.
 
 6 Scan
 ======

@@ -118,10 +118,11 @@ scan_out           out   8       CLK_CORE  scan chain outputs, one per slot
 
 ``rst_n`` resets the CLK_CORE domain of the top and, through each
 partition's synchronisers, the partitions' CLK_D2 and CLK_D4 domains. It
-may change at any time. It asserts the domains at once and releases them
-through two-flop synchronisers, and it leaves the HCLK domain alone. The
-divider phase runs through it, and it is the only time at which
-``div_sync`` is taken (section 2.2).
+may change at any time, but it must stay low for at least two HCLK cycles.
+It asserts the domains at once and releases them through two-flop
+synchronisers, and it leaves the HCLK domain alone. The divider phase runs
+through it, and it is the only time at which ``div_sync`` is taken (section
+2.2).
 
 ``hresetn`` resets the AHB-Lite slave alone. It is an HCLK input with the
 input delay of the other AHB-Lite inputs (section 3.3), so it must meet
@@ -195,8 +196,8 @@ cfg_port_reset     in    1       CLK_CORE  port reset, active high, held for at 
 cfg_hub_depth      in    3       CLK_CORE  hub depth, 0 to 4, static while traffic flows
 cfg_stat_clear     in    1       CLK_CORE  one-cycle pulse that clears ``stat_errors``
 stat_errors        out   32      CLK_CORE  saturating error counters (table below)
-stat_link_up       out   1       CLK_CORE  ``pcs_link_up`` as seen by the link layer
-stat_gen2          out   1       CLK_CORE  ``pcs_gen2`` as seen by the link layer
+stat_link_up       out   1       CLK_CORE  ``pcs_link_up`` as seen by the link layer, 0 in reset
+stat_gen2          out   1       CLK_CORE  ``pcs_gen2`` as seen by the link layer, 0 in reset
 stat_in_reset      out   1       CLK_CORE  the CLK_D2 logic is in reset
 stat_phase_error   out   1       CLK_CORE  an ignored ``div_sync`` disagreed, sticky until ``rst_n``
 clk_phase          out   2       CLK_CORE  divider phase (section 2.2)
@@ -232,7 +233,7 @@ pcs_rx_type        in    1       1 = data block, 0 = ordered-set block (dropped)
 pcs_tx_data        out   64      transmitted bytes, first byte in bits 7:0
 pcs_tx_valid       out   1       a block is offered
 pcs_tx_start       out   1       first 64 bits of a 128-bit block
-pcs_tx_type        out   1       1 = data block
+pcs_tx_type        out   1       1 with every offered block, idle quads included
 pcs_tx_ready       in    1       the PCS takes the offered block in this cycle
 pcs_link_up        in    1       link in U0, quasi-static
 pcs_gen2           in    1       1 = Gen 2 (SuperSpeedPlus rules), 0 = Gen 1
@@ -241,7 +242,8 @@ pcs_recovery       out   1       request to take the link through recovery
 
 A received data block holds two quads, the first in bits 31:0 and the second
 in bits 63:32. A cycle without ``pcs_rx_valid``, or with an ordered-set block,
-contributes two idle quads. The transmitter offers a block in every CLK_D4
+carries no quad, inside a packet as between packets, and the receiver holds
+its state over it. The transmitter offers a block in every CLK_D4
 cycle while the port is out of reset and ``pcs_link_up`` is high, with idle
 quads (all zero) where it has nothing to send, and holds the same block until
 ``pcs_tx_ready`` takes it. ``pcs_tx_start`` alternates, starting at 1 after
@@ -265,12 +267,17 @@ answers leaves the link layer running as before.
 
 ``pcs_gen2`` and ``pcs_link_up`` are sampled by the link layer. While
 ``pcs_link_up`` is low the link layer is held in its initial state, sends no
-block, drops every quad offered to its transmitter on ``tx_fwd_*`` and keeps
-``rx_hold`` low. Its descriptor queues keep their packets. A packet whose
-forwarding the link drop or a port reset has cut is dropped up to its
-``tx_fwd_last`` beat, and ``rx_hold`` stays low until then, even when the
-link returns or the reset ends before that beat. The transmitter takes
-beats again only from a beat with ``tx_fwd_first``.
+block, drops every quad held in its transmit FIFO or offered on ``tx_fwd_*``
+and keeps ``rx_hold`` low. ``pcs_tx_valid`` and ``rx_hold`` fall one CLK_D4
+cycle (two CLK_D2 cycles) after the CLK_D4 edge that first samples
+``pcs_link_up`` low. The port's descriptor queues keep their packets. A
+header whose last quad is sampled while ``pcs_link_up`` is high is taken,
+and a payload whose end is sampled while it is high ends as received. A
+payload cut by the drop is dropped and counted. A packet whose forwarding
+the link drop or a port reset has cut is dropped up to its ``tx_fwd_last``
+beat, and ``rx_hold`` stays low until then, even when the link returns or
+the reset ends before that beat. The transmitter takes beats again only from
+a beat with ``tx_fwd_first``.
 
 4.3 Receive buses to the top (``rx_``, CLK_D2)
 ----------------------------------------------
@@ -289,7 +296,8 @@ rx_pl_first        out   1       first quad of a payload
 rx_pl_end          out   1       end of a payload, one cycle after its last quad
 rx_pl_good         out   1       with ``rx_pl_end``: 1 = keep, 0 = discard
 rx_head_valid      out   3       queue has a head: [0] header-only, [1] periodic, [2] async
-rx_head_weight     out   16      weight of the async head, else of the periodic head, else 0
+rx_head_weight     out   16      weight of the async head, else of the periodic head, else 0,
+                                 and 0 on port 0
 rx_head_dest       out   12      destination of each head: [3:0], [7:4], [11:8] by queue
 rx_hd_valid        out   1       a header quad of a granted packet is present
 rx_hd_data         out   32      header quad, DW0 then DW1 then DW2
@@ -297,15 +305,17 @@ rx_hd_last         out   1       the third header quad
 rx_hold            out   1       transmit FIFO is filling, stop ``tx_fwd``
 ================== ===== ======= ====================================================
 
-A payload of n bytes is sent as ceil(n/4) quads, the last padded with zero
-bytes, and occupies ceil(n/8) words of 64 bits in its ring. Each payload
-starts on a word boundary, and its first quad is bits 31:0 of its first word.
+A payload of n bytes is sent as ceil(n/4) quads and occupies ceil(n/8) words
+of 64 bits in its ring. The last quad carries, past the length, the bytes
+that the link carried there. Each payload starts on a word boundary, and its
+first quad is bits 31:0 of its first word.
 A zero-length payload has ``rx_pl_first`` and ``rx_pl_end`` without data and
 occupies no word. When ``rx_pl_good`` is 0 the top rewinds the ring's write
-pointer to the start of that payload. A link that drops after the start
-marker but before the first quad ends the payload with ``rx_pl_end`` and
+pointer to the start of that payload. A link drop that cuts a payload before
+its first quad leaves the partition ends the payload with ``rx_pl_end`` and
 ``rx_pl_good`` low but without ``rx_pl_first``. Nothing of it was written,
-so the top leaves the write pointer where it is.
+so the top leaves the write pointer where it is, as it does for a payload
+whose ``rx_pl_end`` comes in the cycle of its ``rx_pl_first``.
 
 ``rx_head_dest`` is meaningful on port 0 only and is 0 elsewhere. Its codes
 are listed below.
@@ -351,7 +361,9 @@ packet's DW0, DW1 and DW2 on ``rx_hd_*`` in three consecutive cycles, the
 first no later than the second cycle after the grant, whether or not the grant
 drops it. The top issues no other grant to the same port until it has received
 the third quad. ``rx_head_*`` shows the next head from the cycle after the
-third quad at the latest. A grant of an empty queue is ignored.
+third quad at the latest. A grant of an empty queue is ignored. A grant that
+meets a packet entering the empty queue in the same cycle is either ignored
+or pops that packet.
 
 A forwarded packet arrives on ``tx_fwd_*`` as its three header quads, with
 the weight field already set by the merge, then its payload quads. The first
@@ -464,7 +476,8 @@ HPSTART, without replica and without payload, at either rate.
 The payload follows its Gen 2 header, or its Gen 1 header, with no quad
 between them: DPPSTART, ceil(n/4) data quads, one CRC-32 quad, and DPPEND or
 DPPABORT. A 1,024-byte data packet at Gen 2 therefore takes 6 + 259 = 265
-quads.
+quads. The bytes of the last data quad past the length are padding, which is
+free and is forwarded unchanged.
 
 5.4 Link commands
 -----------------
@@ -600,7 +613,10 @@ that retires a header of either class shows that the partner is answering.
 An LBAD does not restart the timer, so a retry that draws LBAD again and
 again still ends in a recovery request. A header counts from the cycle in
 which the transmitter starts it, even while the PCS does not take its
-blocks. A header is ready to be sent when it waits only for a credit.
+blocks. While the PCS takes every block, that cycle comes two to four CLK_D2
+cycles before the one in which the header's first quad is offered on
+``pcs_tx_data``. A header is ready to be sent when it waits only for a
+credit.
 
 A timer is 0 in the first CLK_D2 cycle in which its condition holds and in
 the cycle after a restarting event, and adds 1 at every later CLK_D2 edge
@@ -681,10 +697,11 @@ The slave decodes ``ahb_haddr[11:2]`` as a word address and takes a
 transfer when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high,
 so BUSY counts as IDLE and SEQ as NONSEQ. Accesses of any size read or
 write the whole word. An IDLE transfer gets a zero-wait OKAY. Every other
-transfer crosses to CLK_CORE and back, so it takes at least six HCLK cycles,
-and ``clk_core`` must run for it to end. The slave takes one transfer at a
-time and takes the next address phase in the cycle in which
-``ahb_hreadyout`` rises.
+transfer crosses to CLK_CORE and back, so it takes at least six HCLK cycles
+from its address phase to the cycle in which ``ahb_hreadyout`` rises, and
+``clk_core`` must run for it to end. The slave takes one transfer at a time
+and takes the next address phase in the cycle in which ``ahb_hreadyout``
+rises.
 
 Unmapped addresses read 0 and ignore writes, and writes to RO registers are
 ignored. A read changes no state. An access while the CLK_CORE domain is in
@@ -730,8 +747,9 @@ accesses are at least six HCLK cycles apart, so a port is held in reset for
 at least 30 CLK_CORE cycles.
 
 The link up and Gen 2 bits of STATUS show ``pcs_link_up`` and ``pcs_gen2``
-as each port's link layer sees them. The phase error bits are those of
-section 2.2. Bits 24 and 25 copy MB_STATUS bit 0 and MB_TX_SEND bit 0.
+as each port's link layer sees them and read 0 while the port is in reset.
+The phase error bits are those of section 2.2. Bits 24 and 25 copy
+MB_STATUS bit 0 and MB_TX_SEND bit 0.
 
 DISCARDS counts the router's discards and the merge's discards of section
 6.2, a discarded mailbox response among the latter. Each count stops at
@@ -760,11 +778,12 @@ merge has passed the response's last beat to port 0, or has discarded it
 because port 0 was in reset or its link was down. A write of 1 while it
 reads 1 is ignored. The response is sent as the merge's eighth source
 (section 6.1). It is a data packet when DW0 bits 4:0 hold 0x08 and a header
-packet otherwise. The payload sent has the length in DW1 bits 31:16, but
-never more than 64 bytes, so the controller must not write a longer length.
-The response registers must not be written while MB_TX_SEND bit 0 reads 1,
-because the words sent are then undefined. Port 0's transmitter adds the
-framing, the CRC-16, the CRC-32 and the link control word.
+packet otherwise. The payload sent has the length in DW1 bits 31:16, and its
+last quad carries, past the length, the bytes of MB_TX_DATA as written. It
+is never longer than 64 bytes, so the controller must not write a longer
+length. The response registers must not be written while MB_TX_SEND bit 0
+reads 1, because the words sent are then undefined. Port 0's transmitter
+adds the framing, the CRC-16, the CRC-32 and the link control word.
 
 7.4 Requests that meet
 ----------------------

@@ -837,6 +837,14 @@ transmitter sends the downstream flow's link commands only during the
 first half of its run. Both figures are at the floor that the format and the
 link rules set, so no further attempt can reach 264.
 
+Short packets are measured by the short run (test=short), with every PCS
+taking every block. A stream of 8-byte data packets alone takes 16 CLK_D2
+cycles per packet upstream (port 3 to port 0) and 16 downstream (port 0 to
+port 1), counted between the sending partner's header starts. With 8-byte
+data packets and TPs mixed two to one from port 2 to port 0, while ports 0
+and 6 carry short packets of their own, headers also start 16 CLK_D2 cycles
+apart (``FIGURE short_dp8_cycles``).
+
 6 Floorplan
 ===========
 
@@ -1153,7 +1161,8 @@ packet against a scoreboard. Its runs and what each covers are listed below.
 Run           Covers
 ============= ==================================================================================
 test=workload sustained 1,024-byte traffic both ways, FIGURE lines, activity for power
-test=short    short packets back to back, the 14-cycle acknowledge by assertion
+test=short    short packets back to back, the 14-cycle acknowledge by assertion, 8-byte data
+              packets alone each way
 test=errors   bad CRC-16, CRC-32, framing symbol and link command copy, retry, counters,
               aborted payload behind a bad length, link command starts with one and two
               bad bytes, ordered sets inside payloads, an LGOOD and an LCRD lost with both
@@ -1167,16 +1176,22 @@ test=routing  route nibble at five depths, ITP copies, TP ahead of a periodic da
               destination link lost in mid-packet
 test=weights  weight sums of seven sources, four maximum-size packets behind a blocked merge
 test=gen1     Gen 1 device through sequence wrap, mixed payloads with one ring nearly full,
-              both timeouts of the one class
+              both timeouts of the one class, empty cycles and SKP pairs inside payloads, a
+              PCS at one block in four cycles, link drops after a payload's first quad and
+              after its DPPEND
 test=rings    ring wrap, discarded payloads, port reset with an unread packet in the ring,
-              link dropped between the start marker and the first payload quad, port 0
-              reset swept across a header for every downstream port
+              link dropped between the start marker and the first payload quad, after the
+              first payload quad and after DPPEND in either quad of its block, each followed
+              by packets of the same ring, port 0 reset swept across a header for every
+              downstream port
 test=phase    late ``div_sync`` pulses in mid-traffic at each offset from a CLK_D4 edge, a new
               phase taken during ``rst_n`` up to the edge R, a pulse at R+1, ``rst_n`` alone
 test=pacing   pacing at the floor with the early free report on, payloads around the
               smallest reported early, the report turned off during a read and stop and go
-              after it, no quad lost or repeated
-test=mailbox  delivery, mailbox full, payload over 64 bytes, responses, interrupt
+              after it, no quad lost or repeated, empty cycles and SKP pairs inside
+              payloads, headers and link commands
+test=mailbox  delivery, mailbox full, payload over 64 bytes, responses, interrupt, a TP
+              right behind a data packet to the empty mailbox
 test=discards each discard case of section 3.6 with traffic queued behind it
 ============= ==================================================================================
 
