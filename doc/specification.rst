@@ -1313,10 +1313,12 @@ sweep of test=rings covers every downstream port.
    * - partition
      - 9
      - ``hub_rx_payload``: the quad stage not cleared when the link drops
-     - A link drop at a payload's first quad then leaves ``rx_pl_first``
-       one cycle after the payload's end, with no quad. The ring opens an
-       empty payload at its write pointer, where the next payload's first
-       quad opens it again, and ``rx_pl_valid`` stays gated by the link.
+     - What the stage takes in the first cycle of a drop reaches the
+       outputs one cycle later, when ``rx_pl_valid`` and ``rx_pl_first``
+       are still gated by the link, because the CLK_D2 copy of the link
+       state changes only at CLK_D4 edges and so stays low for at least two
+       cycles. Only ``rx_pl_data`` differs, in cycles without
+       ``rx_pl_valid``, which the top never writes.
    * - partition
      - 24
      - ``hub_desc_queue``: the header-only queue written when full

@@ -5,6 +5,85 @@ source flow/hub/setup.tcl
 
 open_stage $::env(STAGE_INPUT)
 set ::clock_tree_built 1
+
+# --------------------------------------------------------------------------
+# Functional setup guard
+# --------------------------------------------------------------------------
+# Shift hold repair sees no functional setup, and a session holds one mode.
+# A child session of this script, in functional mode at the slow corner,
+# lists the nets on functional paths within guard_slack of their setup
+# limit. Design repair leaves them all alone. Hold repair leaves alone those
+# that drive no register, macro or partition pin, so that hold cells go on
+# the nets that reach the missing pins, where the repair moves only those
+# pins behind them. In run
+# R5's first fast-corner stage, 250 ps of hold cells on the core reset
+# synchronizer's output, for the HCLK synchronizer behind the HCLK root
+# multiplexer, took the functional setup of every CLK_CORE register with a
+# synchronous reset from +60 ps to -190 ps.
+set guard_slack 150.0
+if {[info exists ::env(GUARD_FILE)]} {
+  read_constraints $::env(SDC_FUNC)
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  estimate_parasitics -global_routing
+
+  set endpoints [dict create]
+  foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+    dict set endpoints [get_full_name $pin] 1
+  }
+  set guard [dict create]
+  set paths [find_timing_paths -path_delay max -slack_max $guard_slack \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set leaf 0
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set ref [get_property [get_cells -of_objects $load] ref_name]
+        if {[dict exists $endpoints [get_full_name $load]]
+            || [string match hub_port* $ref] || [string match fakeram* $ref]} {
+          set leaf 1
+          break
+        }
+      }
+      dict set guard [get_full_name $net] $leaf
+    }
+  }
+  puts [format "guard: %d endpoints within %.1f ps, %d nets" [llength $paths] $guard_slack [dict size $guard]]
+  set out [open $::env(GUARD_FILE) w]
+  dict for {name leaf} $guard {
+    puts $out "$name $leaf"
+  }
+  close $out
+  exit
+}
+
+set guard_file $::env(STAGE_OUTPUT).guard
+exec env TOP_CORNER=slow GUARD_FILE=$guard_file openroad -threads 4 -no_init -exit \
+  [info script] >@ stdout 2>@ stderr
+set design_guard {}
+set hold_guard {}
+set in [open $guard_file]
+foreach line [split [string trim [read $in]] \n] {
+  lassign $line name leaf
+  lappend design_guard [get_nets $name]
+  if {!$leaf} {
+    lappend hold_guard [get_nets $name]
+  }
+}
+close $in
+if {![llength $hold_guard]} {
+  error "the functional setup guard found no net"
+}
+
 read_constraints $::env(SDC_SHIFT)
 bar_cells
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
@@ -64,10 +143,14 @@ report_tns -min
 # registers' extra uncertainty (-5.9 ps without).
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
+set_dont_touch $design_guard
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 10
 set_case_analysis 1 [get_ports scan_en]
+unset_dont_touch $design_guard
+set_dont_touch $hold_guard
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+unset_dont_touch $hold_guard
 
 detailed_placement
 set_placement_padding -global -left 0 -right 0
