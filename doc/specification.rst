@@ -1239,10 +1239,8 @@ least four CLK_CORE cycles after the one before.
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic at each level. The table below lists those that no run
-catches, numbered as the check draws them at commit 67d03c1, and why no
-sequence at the ports tells each from the design. Top mutant 98 of that
-draw, a header cut in port 4's transmitter, is caught since the header cut
-sweep of test=rings covers every downstream port.
+catches, numbered as the check draws them at commit a3ff387, and why no
+sequence at the ports tells each from the design.
 
 .. list-table::
    :header-rows: 1
@@ -1257,26 +1255,18 @@ sweep of test=rings covers every downstream port.
      - ``hub_rx_framing``, ``payload_empty``: bit 7 of the quad count stuck
        at 0
      - A payload of exactly 128 quads also raises ``rx_pl_first`` at its
-       DPPSTART, one or two cycles before its first quad. The ring then
+       DPPSTART, at least one cycle before its first quad. The ring then
        opens the payload at its write pointer, which is where the first
        quad opens it again, and a link drop in between rewinds to that same
        pointer. Pointers, SRAM words and ports stay the same.
    * - top
-     - 16
+     - 17
      - ``hub_port_clocks``, ``skip_pending``: cleared when the next phase is
        1 instead of 3
      - The flag acts only in a cycle whose next phase is 3. The mutant
        clears it two CLK_CORE cycles later, and no cycle in between has a
        next phase of 3. A ``div_sync`` load in between sets the flag anew in
        both.
-   * - top
-     - 20
-     - ``hub_ring``, ``write_data`` bit 58 of slice 4 inverted at the
-       register output
-     - The inverted bit feeds back through the register's hold path, so
-       it is wrong in the cycle after a load and right in the next. The SRAM
-       takes the word exactly two edges after the load, because a write
-       never waits for a read, and so always stores the right value.
    * - top
      - 94, 104
      - ``hub_source``: the grant timeout never counts (94), or never
