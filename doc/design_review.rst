@@ -755,8 +755,10 @@ table. P8 and T5 are its trials.
        views read the path at -13.4 ps where flat timing read +24.1 ps at
        16.5 ps of slew, so each setup check is now a table of the input's
        slew, with points at 15 ps and 100 ps. R4's views read the path
-       at +15.4 ps and flat timing at +23.9 ps.
-     - R3, R4
+       at +15.4 ps and flat timing at +23.9 ps. In R5 the top passed setup
+       at +1.9 ps on the views, and flat timing from the top into the
+       partitions' CLK_D2 registers read +15.3 ps.
+     - R3, R4, R5
    * - Flat hold 7.5 ps worse than the views into partition 2 (R2)
      - The ECO's hold rounds also take paths with less than 10 ps of slack
        where their cells keep 300 ps of setup slack.
@@ -765,15 +767,16 @@ table. P8 and T5 are its trials.
      - The register tree's delay stages aim the top's registers at 568 ps
        in steps of about 6 ps (LVT stages, then SLVT one at a time). R4's
        clock report passed every item: CLK_CORE insertion 587.9 ps, skew
-       87.3 ps, crossings 85.0 and 32.5 ps.
-     - T12, R4
+       87.3 ps, crossings 85.0 and 32.5 ps, and R5's again: 578.1 ps,
+       73.4 ps, crossings 95.8 and 37.9 ps.
+     - T12, R4, R5
    * - Slew of the scan-enable pins of slices 1 and 2 (R3: 0.348 ns at FF)
      - A 40% slew margin (R4) left 74 pins over, up to 0.3648 ns: design
        repair skips nets held by case analysis, and every repair after
        placement held ``scan_en``. f594d5b releases the test enables while
-       slew is repaired. T13 had no pin over the limit in sign-off's
-       electrical check; no whole run has taken f594d5b yet.
-     - R4, T13
+       slew is repaired. T13 and R5 had no pin over the limit in sign-off's
+       electrical check (R5: 0.2988 ns at FF).
+     - R4, T13, R5
    * - Shift hold of -4.7 ps at FF on ``u_regs.irq_level`` into the HCLK
        synchronizer, with no cell left to slow (R3)
      - 30 ps more hold uncertainty on the registers behind the HCLK root
@@ -781,5 +784,7 @@ table. P8 and T5 are its trials.
        the slow corner's slew repair replaced a hold cell on the path
        after the fast corner's hold repair). f594d5b runs the fast corner
        last, after the setup stage; T13 passed sign-off's slack check
-       (+12.5 ps at FF in shift). No whole run has taken f594d5b yet.
-     - R4, T13
+       (+12.5 ps at FF in shift). In R5 the shift hold stages also leave
+       nets on near-critical functional paths alone (3dfd3f5), and sign-off
+       read +11.1 ps at FF in shift, flat timing +0.7 ps.
+     - R4, T13, R5

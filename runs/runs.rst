@@ -67,6 +67,12 @@ R4    38de918  hub_port   sign-off          +42.8      0          +5.7         0
 R4    882649c  hub        sign-off          +1.1       0          -12.9        0          0       FAIL, 57,887 cells, 74 slew pins 2026-12-22-tables.rst
 T13   f594d5b  hub        sign-off timing   +1.3       0          +12.5        0          0       PASS (timing checks only)        2026-12-22-tables.rst
 C10   980bfe5  both       CI                \-         \-         \-           \-         \-      passed in 24 min 48 s            \-
+B4    a3ff387  hub        testbench         \-         \-         \-           \-         \-      4 of 12 fail on 44fc786's RTL    2026-12-22-receive.rst
+C11   b369869  both       CI                \-         \-         \-           \-         \-      passed in 14 min 47 s            \-
+T14   b369869  hub        global route      -189.6     \-         +20.1        \-         \-      shift stages cost setup          2026-12-22-receive.rst
+R5    a368544  hub_port   sign-off          +50.0      0          +0.7         0          0       PASS, 26,213 cells, 57.8%        2026-12-22-receive.rst
+R5    3dfd3f5  hub        sign-off          +1.9       0          +11.1        0          0       OPEN, 59,288 cells, goals only   2026-12-22-receive.rst
+C12   ba0f568  both       CI                \-         \-         \-           \-         \-      passed in 19 min 33 s            \-
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -114,4 +120,11 @@ run from a fresh clone, made in steps on one build as its record explains;
 its top's hold figure is the shift miss (functional hold +12.5 ps). T13 is
 R4's top rerun with f594d5b from the tree stage's hold repair, judged by
 sign-off's timing checks alone; its hold figure is the shift hold at FF.
-C10 ran on the commit that first recorded R4, whose code is f594d5b's.
+C10 ran on the commit that first recorded R4, whose code is f594d5b's. B4 is the bench with the receive and
+mailbox cases on the RTL before a368544. T14 is R5's first pass through the
+top's shift hold stages, before 3dfd3f5, read on its global-route database;
+its WNS is functional setup at SS and its hold the shift hold at FF. R5 is
+the next whole run from a fresh clone, made in steps on one build as its
+record explains; the partition's inputs are those of a368544, and its
+sign-off ran at b369869 and again at 3dfd3f5 with the same figures. C11 and
+C12 ran beside R5.

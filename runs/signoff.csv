@@ -2,31 +2,31 @@ name,figure,value
 hub,bench_down_dp1024_cycles,269
 hub,bench_short_dp8_cycles,16
 hub,bench_up_dp1024_cycles,267
-hub,cell_area_um2,7536.59
+hub,cell_area_um2,7669.88
 hub,core_area_um2,133529
 hub,die_area_um2,134271
 hub,excepted_endpoints,182
 hub,exceptions,13
-hub,hold_slack_ns,-0.012872
+hub,hold_slack_ns,0.011064
 hub,max_delays_ns,1
 hub,period_ns,1
-hub,power_mw,121.366
-hub,setup_slack_ns,0.001094
-hub,synth_cells,40831
+hub,power_mw,121.376
+hub,setup_slack_ns,0.00191
+hub,synth_cells,40829
 hub,timed_endpoints,39438
-hub,wire_length_um,468771
+hub,wire_length_um,471427
 hub_port,bench_down_dp1024_cycles,269
 hub_port,bench_short_dp8_cycles,16
 hub_port,bench_up_dp1024_cycles,267
-hub_port,cell_area_um2,4509.23
+hub_port,cell_area_um2,4500.47
 hub_port,core_area_um2,7852.2
 hub_port,die_area_um2,7891.86
 hub_port,excepted_endpoints,0
 hub_port,exceptions,4
-hub_port,hold_slack_ns,0.005696
+hub_port,hold_slack_ns,0.000704
 hub_port,period_ns,1
-hub_port,power_mw,3.20231
-hub_port,setup_slack_ns,0.042756
-hub_port,synth_cells,25243
-hub_port,timed_endpoints,27430
-hub_port,wire_length_um,154524
+hub_port,power_mw,3.18084
+hub_port,setup_slack_ns,0.049954
+hub_port,synth_cells,25177
+hub_port,timed_endpoints,27434
+hub_port,wire_length_um,155212
