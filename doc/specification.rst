@@ -1197,8 +1197,9 @@ test=discards each discard case of section 3.6 with traffic queued behind it
 
 The workload run prints ``FIGURE up_dp1024_cycles`` and ``FIGURE
 down_dp1024_cycles``, which the sign-off goals compare with 264. The short
-run prints ``FIGURE short_dp8_cycles``, the cycles per 8-byte data packet
-under the credit rule of section 3.2.
+run prints ``FIGURE short_dp8_cycles``, the mean spacing of port 2's
+headers in its mix of 8-byte data packets and TPs under the credit rule of
+section 3.2, and the cycles per 8-byte data packet each way (section 5.8).
 
 The reference model (``model/hub_reference.py``) holds the routing, ITP
 copies, merge order, weight sums, credit rule and discards at packet level,

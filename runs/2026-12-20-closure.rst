@@ -2,9 +2,9 @@
 .. 2026-12-20-closure.rst : causes of run T4's failures and their fixes
 .. ==========================================================================
 
-=====================================
+======================================
 Run record: closure of run T4's misses
-=====================================
+======================================
 
 Runs
 ----

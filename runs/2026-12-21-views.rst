@@ -2,9 +2,9 @@
 .. 2026-12-21-views.rst : partition views, SRAM clock buffers, ECO (T10, R3)
 .. ==========================================================================
 
-====================================================================
+=====================================================================
 Run record: partition views, SRAM clock buffers and the ECO (T10, R3)
-====================================================================
+=====================================================================
 
 Runs
 ----
@@ -122,10 +122,11 @@ Stage                         Result                                   Time
 ============================= ======================================== =================
 5_2_grt_hold (FF)             9,399 endpoints from -50.3 ps; 10,926    2,368 s
                               buffers; -13.25 ps left (RSZ-0064), on
-                              partition 3's ``rx_hd_data`` into slice 3
-5_4_grt_setup (SS)            1,037 endpoints from -194.1 ps; -66.3 ps \-
-                              left on ``u_port7/cfg_hub_depth[0]``
-                              (RSZ-0062)
+                              partition 3's ``rx_hd_data`` into
+                              slice 3
+5_4_grt_setup (SS)            1,037 endpoints from -194.1 ps;          \-
+                              -66.3 ps left on
+                              ``u_port7/cfg_hub_depth[0]`` (RSZ-0062)
 5_5_route                     0 violations                             2,410 s
 5_6_eco_hold (FF)             +13.2 ps, nothing to do                  121 s
 5_6_eco_shift (FF)            -17.2 ps to -4.7 ps, 15 cells slower     116 s

@@ -3,8 +3,7 @@
 .. ==========================================================================
 
 =====================================================================
-Run record: slew tables in the views, the register tree's aim and the
-shift hold and slew repair (T12, R4, T13)
+Run record: slew tables, register tree aim, shift hold (T12, R4, T13)
 =====================================================================
 
 Runs
