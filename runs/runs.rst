@@ -73,6 +73,7 @@ T14   b369869  hub        global route      -189.6     \-         +20.1        \
 R5    a368544  hub_port   sign-off          +50.0      0          +0.7         0          0       PASS, 26,213 cells, 57.8%        2026-12-22-receive.rst
 R5    3dfd3f5  hub        sign-off          +1.9       0          +11.1        0          0       OPEN, 59,288 cells, goals only   2026-12-22-receive.rst
 C12   ba0f568  both       CI                \-         \-         \-           \-         \-      passed in 19 min 33 s            \-
+C13   49200ab  both       CI                \-         \-         \-           \-         \-      passed in 14 min 39 s            \-
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -127,4 +128,4 @@ its WNS is functional setup at SS and its hold the shift hold at FF. R5 is
 the next whole run from a fresh clone, made in steps on one build as its
 record explains; the partition's inputs are those of a368544, and its
 sign-off ran at b369869 and again at 3dfd3f5 with the same figures. C11 and
-C12 ran beside R5.
+C12 ran beside R5, and C13 on the commit that records it.

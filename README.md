@@ -96,9 +96,9 @@ Closed:
   every finding, model checks and the exception table (doc/).
 - The RTL and its self-checking testbench, twelve runs passing at each
   level, mutants above their bars, coverage and the exception check in CI
-  (C12 passed in 19 min 33 s on ba0f568, whose code is R5's but for the
-  generated partition insertion figures, and C11 in 14 min 47 s on
-  b369869).
+  (C13 passed in 14 min 39 s on 49200ab, the commit that records R5, with
+  its regenerated partition insertion figures; C12 in 19 min 33 s on
+  ba0f568 and C11 in 14 min 47 s on b369869).
 - The receive path and mailbox mends: a cycle without `pcs_rx_valid` or
   with an ordered-set block carries no quad, one link sample decides what
   the partition reports and what it queues, the ring rewinds nothing for a
