@@ -925,6 +925,7 @@ module hub
   hub_regs u_regs (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .handshake_rst_n   (ahb_core_rst_n),
     .access            (access),
     .access_write      (access_write),
     .access_word       (access_word),

@@ -80,7 +80,7 @@ module hub_ahb_slave (
   ahb_state_t  state;
   logic        request_toggle;
   logic        ack_delayed;
-  logic        ack_seen;
+  logic        response_ok;
   logic [9:0]  held_word;
   logic        held_write;
   logic [31:0] held_data;
@@ -88,15 +88,17 @@ module hub_ahb_slave (
 
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
 
-  // The acknowledge is taken one cycle late so that the core reset, which
-  // leads it by at most a cycle through its own synchroniser, is seen first
-  // and a transfer cut by that reset ends with ERROR.
+  // A transfer ends on the acknowledge of its own request, so an
+  // acknowledge that arrives after a cut transfer can never end a later one.
+  // The CLK_CORE side acknowledges every request that reaches it, served or
+  // not, and response_ok tells the two apart. The acknowledge is taken from
+  // a third register, so that response_ok and the read data, which change
+  // only with the acknowledge, have stood for two HCLK cycles when taken.
   always_ff @(posedge hclk) begin
     if (!ahb_rst_n) begin
       state          <= STATE_IDLE;
       request_toggle <= 1'b0;
       ack_delayed    <= 1'b0;
-      ack_seen       <= 1'b0;
       held_word      <= 10'd0;
       held_write     <= 1'b0;
       held_data      <= 32'd0;
@@ -105,10 +107,6 @@ module hub_ahb_slave (
       ahb_hrdata     <= 32'd0;
     end else begin
       ack_delayed <= ack_sync;
-
-      if (!core_ready) begin
-        ack_seen <= ack_delayed;
-      end
 
       case (state)
         STATE_DATA: begin
@@ -123,14 +121,15 @@ module hub_ahb_slave (
         end
 
         STATE_WAIT: begin
-          if (!core_ready) begin
-            state     <= STATE_ERROR;
-            ahb_hresp <= 1'b1;
-          end else if (ack_delayed != ack_seen) begin
-            state         <= STATE_IDLE;
-            ack_seen      <= ack_delayed;
-            ahb_hrdata    <= response_data;
-            ahb_hreadyout <= 1'b1;
+          if (ack_delayed == request_toggle) begin
+            if (response_ok) begin
+              state         <= STATE_IDLE;
+              ahb_hrdata    <= response_data;
+              ahb_hreadyout <= 1'b1;
+            end else begin
+              state     <= STATE_ERROR;
+              ahb_hresp <= 1'b1;
+            end
           end
         end
 
@@ -155,8 +154,15 @@ module hub_ahb_slave (
   // --------------------------------------------------------------------------
   // CLK_CORE side
   // --------------------------------------------------------------------------
-  // In either reset the core side follows the request toggle instead of
-  // clearing, so that no stale toggle looks like a new access afterwards.
+  // Each request is acknowledged by setting ack_toggle to its toggle value.
+  // A request served in the register file is acknowledged with response_ok
+  // high once its response is ready. One that arrives while the CLK_CORE
+  // domain is in reset, or whose response that reset cut, is acknowledged
+  // at once with response_ok low and has no effect. An acknowledge already
+  // given stands through rst_n, with its response_ok and read data, so the
+  // slave never sees either change while it crosses. hresetn resets the
+  // slave and this half together, so they agree on the toggle values after
+  // it.
   logic request_sync;
   logic request_seen;
 
@@ -168,13 +174,24 @@ module hub_ahb_slave (
   );
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n || !ahb_core_rst_n) begin
+    if (!ahb_core_rst_n) begin
       request_seen <= request_sync;
       ack_toggle   <= request_sync;
+      response_ok  <= 1'b0;
       access       <= 1'b0;
       access_write <= 1'b0;
       access_word  <= 10'd0;
       access_data  <= 32'd0;
+    end else if (!core_rst_n) begin
+      request_seen <= request_sync;
+      access       <= 1'b0;
+      access_write <= 1'b0;
+      access_word  <= 10'd0;
+      access_data  <= 32'd0;
+      if (ack_toggle != request_sync) begin
+        ack_toggle  <= request_sync;
+        response_ok <= 1'b0;
+      end
     end else begin
       access <= (request_sync != request_seen);
 
@@ -186,7 +203,8 @@ module hub_ahb_slave (
       end
 
       if (response) begin
-        ack_toggle <= !ack_toggle;
+        ack_toggle  <= request_seen;
+        response_ok <= 1'b1;
       end
     end
   end

@@ -5,6 +5,7 @@
 module hub_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         handshake_rst_n,
 
   input  logic         access,
   input  logic         access_write,
@@ -142,15 +143,22 @@ module hub_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_done     <= 1'b0;
-      response      <= 1'b0;
-      response_data <= 32'd0;
+      read_done <= 1'b0;
+      response  <= 1'b0;
     end else begin
       read_done <= access;
       response  <= read_done;
-      if (read_done) begin
-        response_data <= local_read_data | mailbox_read_data;
-      end
+    end
+  end
+
+  // The read data is held for the AHB-Lite slave while its acknowledge
+  // crosses to HCLK, so rst_n leaves it alone. It resets with the CLK_CORE
+  // half of the register handshake.
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      response_data <= 32'd0;
+    end else if (read_done) begin
+      response_data <= local_read_data | mailbox_read_data;
     end
   end
 
