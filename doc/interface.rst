@@ -293,7 +293,9 @@ rx_pl_valid        out   1       a payload quad is present
 rx_pl_data         out   32      payload quad
 rx_pl_ring         out   1       ring for this payload: 0 = async, 1 = periodic
 rx_pl_first        out   1       first quad of a payload
-rx_pl_end          out   1       end of a payload, one cycle after its last quad
+rx_pl_end          out   1       end of a payload, one cycle after its last quad, and
+                                 two cycles later for each CLK_D4 cycle without a quad
+                                 between that quad and the payload's end
 rx_pl_good         out   1       with ``rx_pl_end``: 1 = keep, 0 = discard
 rx_head_valid      out   3       queue has a head: [0] header-only, [1] periodic, [2] async
 rx_head_weight     out   16      weight of the async head, else of the periodic head, else 0,
@@ -311,11 +313,13 @@ that the link carried there. Each payload starts on a word boundary, and its
 first quad is bits 31:0 of its first word.
 A zero-length payload has ``rx_pl_first`` and ``rx_pl_end`` without data and
 occupies no word. When ``rx_pl_good`` is 0 the top rewinds the ring's write
-pointer to the start of that payload. A link drop that cuts a payload before
-its first quad leaves the partition ends the payload with ``rx_pl_end`` and
-``rx_pl_good`` low but without ``rx_pl_first``. Nothing of it was written,
-so the top leaves the write pointer where it is, as it does for a payload
-whose ``rx_pl_end`` comes in the cycle of its ``rx_pl_first``.
+pointer to the start of that payload. A link drop that cuts a payload after
+its DPPSTART but before its first quad leaves the partition ends the
+payload with ``rx_pl_end`` and ``rx_pl_good`` low but without
+``rx_pl_first``. Nothing of it was written, so the top leaves the write
+pointer where it is, as it does for a payload whose ``rx_pl_end`` comes in
+the cycle of its ``rx_pl_first``. A payload whose DPPSTART has not arrived
+shows nothing on the ``rx_pl_`` ports.
 
 ``rx_head_dest`` is meaningful on port 0 only and is 0 elsewhere. Its codes
 are listed below.

@@ -838,12 +838,14 @@ first half of its run. Both figures are at the floor that the format and the
 link rules set, so no further attempt can reach 264.
 
 Short packets are measured by the short run (test=short), with every PCS
-taking every block. A stream of 8-byte data packets alone takes 16 CLK_D2
-cycles per packet upstream (port 3 to port 0) and 16 downstream (port 0 to
-port 1), counted between the sending partner's header starts. With 8-byte
-data packets and TPs mixed two to one from port 2 to port 0, while ports 0
-and 6 carry short packets of their own, headers also start 16 CLK_D2 cycles
-apart (``FIGURE short_dp8_cycles``).
+taking every block and with partners that start their next header at the
+CLK_D4 edge at which they take the LCRD. A stream of 8-byte data packets
+alone then takes 16 CLK_D2 cycles per packet upstream (port 3 to port 0)
+and 16 downstream (port 0 to port 1), counted between the sending
+partner's header starts. With 8-byte data packets and TPs mixed two to one
+from port 2 to port 0, while ports 0 and 6 carry short packets of their
+own, headers also start 16 CLK_D2 cycles apart (``FIGURE
+short_dp8_cycles``).
 
 6 Floorplan
 ===========
