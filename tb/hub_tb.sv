@@ -1551,6 +1551,149 @@ module hub_tb;
     // test=resets : each reset alone in mid-traffic
     // ----------------------------------------------------------------------
 
+    // Register access timed in HCLK cycles from the edge that samples its
+    // address phase to the edge that ends it
+    task timed_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                      output logic [31:0] read_data, output bit error, output int length);
+      ahb_request request;
+      request = new(write, address, value, 3'd2);
+      ahb_requests.push_back(request);
+      while (!(ahb_hsel && ahb_htrans == 2'b10))
+        @(posedge hclk);
+      length = 0;
+      while (!request.done) begin
+        @(posedge hclk);
+        length++;
+      end
+      read_data = request.read_data;
+      error     = request.error;
+    endtask
+
+    // Access that must be served in full
+    task served_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                       input logic [31:0] expected, input int shortest, input string what);
+      logic [31:0] read_data;
+      bit          error;
+      int          length;
+      timed_access(write, address, value, read_data, error, length);
+      if (error)
+        fail($sformatf("%s: ERROR", what));
+      else if (!write && read_data != expected)
+        fail($sformatf("%s: OKAY with %h, expected %h", what, read_data, expected));
+      if (length < shortest)
+        fail($sformatf("%s: ended %0d HCLK cycles after its address phase, an undisturbed access takes %0d", what,
+                       length, shortest));
+    endtask
+
+    // rst_n falls phase ns after HCLK edge A + offset, where edge A samples
+    // the address phase of a read of ID (access 0), a read of CTRL (1) or a
+    // write of CTRL (2), and stays low for length HCLK cycles. CTRL holds
+    // ctrl before the pulse and a new value after it.
+    task rst_n_pulse(input int access, input int offset, input real phase, input int length,
+                     input int read_length, input int write_length, inout logic [31:0] ctrl,
+                     inout int errors, inout int okays);
+      string       names[3];
+      string       what;
+      ahb_request  request;
+      logic [31:0] expected;
+      int          edges;
+
+      names    = '{"read of ID", "read of CTRL", "write of CTRL"};
+      what     = $sformatf("rst_n low for %0d HCLK cycles from %.2f ns after edge A+%0d of a %s", length, phase,
+                           offset, names[access]);
+      expected = access == 0 ? HUB_ID : ctrl;
+
+      // Pulse across the access
+      request = new(access == 2, access == 0 ? REG_ID : REG_CTRL, ctrl ^ 32'h0000_0300, 3'd2);
+      ahb_requests.push_back(request);
+      while (!(ahb_hsel && ahb_htrans == 2'b10))
+        @(posedge hclk);
+      repeat (offset)
+        @(posedge hclk);
+      #(phase);
+      rst_n = 0;
+      may_lose(8'hFF);
+      repeat (length)
+        @(posedge hclk);
+      #(phase);
+      rst_n = 1;
+      in_reset = '0;
+
+      // Cut access
+      edges = 0;
+      while (!request.done || edges < 8) begin
+        @(posedge hclk);
+        edges++;
+      end
+      if (request.error)
+        errors++;
+      else begin
+        okays++;
+        if (access != 2 && request.read_data != expected)
+          fail($sformatf("%s: OKAY with %h, expected %h or ERROR", what, request.read_data, expected));
+      end
+
+      // Accesses from eight HCLK cycles after the rise
+      served_access(0, REG_CTRL, '0, 32'h0, read_length, {what, ": read of CTRL after it"});
+      ctrl = {ctrl[31:3], 3'(ctrl[2:0] % 7 + 1)};
+      served_access(1, REG_CTRL, ctrl, '0, write_length, {what, ": write of CTRL after it"});
+      served_access(0, REG_CTRL, '0, ctrl, read_length, {what, ": read of CTRL after the write"});
+      served_access(0, REG_ID, '0, HUB_ID, read_length, {what, ": read of ID after it"});
+    endtask
+
+    // Two-cycle pulses at two of four phases for each access and offset,
+    // and one pulse of each longer length at each offset. Offsets run past
+    // the end of an undisturbed access, and the phases put the fall at
+    // several points of the CLK_CORE cycle.
+    task rst_n_sweep();
+      real         phases[4];
+      int          lengths[5];
+      int          read_length;
+      int          id_length;
+      int          write_length;
+      logic [31:0] ctrl;
+      logic [31:0] value;
+      bit          error;
+      int          errors;
+      int          okays;
+
+      phases  = '{0.45, 1.0, 2.6, 3.95};
+      lengths = '{3, 4, 6, 12, 20};
+      errors  = 0;
+      okays   = 0;
+
+      // Undisturbed lengths
+      ctrl = 32'h0000_0101;
+      timed_access(1, REG_CTRL, ctrl, value, error, write_length);
+      if (error)
+        fail("rst_n sweep: write of CTRL answered ERROR");
+      timed_access(0, REG_CTRL, '0, value, error, read_length);
+      if (error || value != ctrl)
+        fail($sformatf("rst_n sweep: read of CTRL gave %0s with %h, expected OKAY with %h", error ? "ERROR" : "OKAY",
+                       value, ctrl));
+      timed_access(0, REG_ID, '0, value, error, id_length);
+      if (error || value != HUB_ID)
+        fail($sformatf("rst_n sweep: read of ID gave %0s with %h, expected OKAY with %h", error ? "ERROR" : "OKAY",
+                       value, HUB_ID));
+      read_length = id_length < read_length ? id_length : read_length;
+
+      // Two-cycle pulses
+      for (int offset = 0; offset <= 8; offset++)
+        for (int access = 0; access < 3; access++)
+          for (int slot = 0; slot < 2; slot++)
+            rst_n_pulse(access, offset, phases[(access + 2 * slot + offset) % 4], 2, read_length, write_length, ctrl,
+                        errors, okays);
+
+      // Longer pulses
+      for (int i = 0; i < 5; i++)
+        for (int offset = 0; offset <= 8; offset++)
+          rst_n_pulse((offset + i) % 3, offset, phases[(offset + i) % 4], lengths[i], read_length, write_length, ctrl,
+                      errors, okays);
+
+      $display("resets: %0d rst_n pulses across an access, %0d ended ERROR and %0d OKAY %s", errors + okays, errors,
+               okays, $sformatf("(undisturbed read %0d, write %0d HCLK cycles)", read_length, write_length));
+    endtask
+
     task test_resets();
       ahb_request  request;
       hub_packet   response;
@@ -1719,6 +1862,11 @@ module hub_tb;
       reg_expect(REG_PORT_RESET, 32'h0, 32'hFFFFFFFF, "PORT_RESET cleared by rst_n");
       wait_links("after rst_n");
       drain(60000, "rst_n");
+
+      // rst_n pulses across register accesses, with no traffic
+      rst_n_sweep();
+      ctrl_write(32'h0);
+      wait_links("after the rst_n sweep");
       mixed_traffic(60, 8'hFF);
       drain(60000, "after rst_n");
     endtask
