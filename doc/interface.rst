@@ -806,7 +806,9 @@ MB_TX_SEND write while bit 0 reads 1                  ignored
 PORT_RESET set while port k forwards or receives      the sequence of section 6.3
 ``hresetn`` during a transfer                         a write whose request has already crossed to CLK_CORE may take
                                                       effect, so its outcome is free
-``rst_n`` during a transfer                           ERROR, and every register is reset
+``rst_n`` during a transfer                           ERROR, and every register is reset. A transfer whose access the
+                                                      CLK_CORE domain served before ``rst_n`` fell may end with OKAY
+                                                      instead, a read with the data it read
 ``div_sync`` and ``rst_n``                            section 2.2
 sources at one merge or router decision               the order of section 6.1
 mailbox response while port 0 is down                 discarded and counted as a merge discard

@@ -1079,8 +1079,9 @@ path or clock group is set among CLK_CORE, CLK_D2 and CLK_D4.
    * - ``hub``
      - func
      - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks CLK_CORE] -to [get_clocks HCLK]``
-     - The acknowledge toggle, the interrupt level and the read data held on
-       CLK_CORE cross back in the same way, with the same bound.
+     - The acknowledge toggle, the interrupt level, and the response flag
+       and read data held on CLK_CORE, cross back in the same way, with the
+       same bound.
    * - ``hub``
      - func
      - ``set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK_CORE]``
@@ -1173,7 +1174,9 @@ test=errors   bad CRC-16, CRC-32, framing symbol and link command copy, retry, c
               through a recovery, link drops within a payload at either end
 test=resets   ``rst_n``, ``hresetn`` and a port reset alone in mid-traffic, an access in the
               first cycle after each, ``hresetn`` cutting a write and after a response, a
-              port reset set and cleared within one payload
+              port reset set and cleared within one payload, 99 ``rst_n`` pulses of 2 to 20
+              HCLK cycles at each HCLK offset across a register access and the accesses
+              after each
 test=routing  route nibble at five depths, ITP copies, TP ahead of a periodic data packet,
               destination link lost in mid-packet
 test=weights  weight sums of seven sources, four maximum-size packets behind a blocked merge
