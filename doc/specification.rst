@@ -1245,8 +1245,9 @@ least four CLK_CORE cycles after the one before.
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic at each level. The table below lists those that no run
-catches, numbered as the check draws them at commit a3ff387, and why no
-sequence at the ports tells each from the design.
+catches, numbered as the check draws them, at the top at commit 63645fe
+and in the partition at a3ff387, and why no sequence at the ports tells
+each from the design.
 
 .. list-table::
    :header-rows: 1
@@ -1266,7 +1267,7 @@ sequence at the ports tells each from the design.
        quad opens it again, and a link drop in between rewinds to that same
        pointer. Pointers, SRAM words and ports stay the same.
    * - top
-     - 17
+     - 18
      - ``hub_port_clocks``, ``skip_pending``: cleared when the next phase is
        1 instead of 3
      - The flag acts only in a cycle whose next phase is 3. The mutant
