@@ -405,9 +405,112 @@ proc data_slew_round {} {
   puts "eco data slew: $pins register pins over $data_slew_trigger ps, [dict size $drivers] drivers, $moved faster"
 }
 
+# --------------------------------------------------------------------------
+# Clock insertion
+# --------------------------------------------------------------------------
+# The CLK_CORE insertion budget is 600 ps at SS from the clk_core pin. In
+# run R6 one branch buffer of the register tree drove 22 BUFx8 leaves, whose
+# stages took up to 81 ps against 35 to 45 elsewhere, and put 270 top
+# registers at 590 to 614 ps. Where a leaf has a register later than the
+# trigger, its parent and every leaf below that parent go one flavour
+# faster together, so that the branch stays balanced, provided every
+# register below keeps clock_insertion_margin of setup at its inputs for
+# the earlier edge. The branch's launch and capture move together, and on
+# run R6 the hold of its registers changed by at most 4.5 ps, read low in
+# this session's two corners.
+set clock_insertion_trigger 595.0
+set clock_insertion_margin  30.0
+
+proc core_leaf {net} {
+  return [string match clknet_leaf_*_clk_core_regs [$net getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc latest_core_register {} {
+  set latest 0.0
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![core_leaf $net]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+    }
+    if {$arrival > $::clock_insertion_trigger} {
+      dict set leaves [$net getName] $net
+    }
+  }
+  return [list $latest $leaves]
+}
+
+proc clock_insertion_round {} {
+  global faster clock_insertion_trigger clock_insertion_margin
+  lassign [latest_core_register] latest leaves
+  puts [format "eco clock insertion: %d leaves over %.1f ps, latest %.1f ps" \
+    [dict size $leaves] $clock_insertion_trigger $latest]
+
+  # Branches above the late leaves
+  set branches {}
+  dict for {name net} $leaves {
+    set leaf [net_driver $net]
+    if {$leaf eq ""} {
+      continue
+    }
+    set input [[$leaf findITerm A] getNet]
+    set parent [net_driver $input]
+    if {$parent ne "" && [string match clknet_* [$input getName]]} {
+      dict set branches [$parent getName] $parent
+    }
+  }
+
+  set moved 0
+  dict for {name parent} $branches {
+    set children {}
+    set clear 1
+    foreach iterm [[[$parent findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set child [$iterm getInst]
+      set output [$child findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || ![core_leaf [$output getNet]]} {
+        set clear 0
+        continue
+      }
+      lappend children $child
+      if {[leaf_slack [$output getNet] setup] < $clock_insertion_margin} {
+        set clear 0
+      }
+    }
+    puts "eco clock insertion: branch $name with [llength $children] leaves, [expr {$clear ? {faster} : {left}}]"
+    if {$clear} {
+      incr moved [swap_flavour $parent $faster]
+      foreach child $children {
+        incr moved [swap_flavour $child $faster]
+      }
+    }
+  }
+  lassign [latest_core_register] latest leaves
+  puts [format "eco clock insertion: %d buffers faster, latest %.1f ps" $moved $latest]
+}
+
 if {$kind eq "hold"} {
   hold_rounds 0
 } else {
+  clock_insertion_round
   clock_slew_round
   data_slew_round
   setup_rounds
