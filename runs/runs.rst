@@ -74,6 +74,12 @@ R5    a368544  hub_port   sign-off          +50.0      0          +0.7         0
 R5    3dfd3f5  hub        sign-off          +1.9       0          +11.1        0          0       OPEN, 59,288 cells, goals only   2026-12-22-receive.rst
 C12   ba0f568  both       CI                \-         \-         \-           \-         \-      passed in 19 min 33 s            \-
 C13   49200ab  both       CI                \-         \-         \-           \-         \-      passed in 14 min 39 s            \-
+B5    63645fe  hub        testbench         \-         \-         \-           \-         \-      resets fails on d0ad03c's RTL    2026-12-22-handshake.rst
+C14   6d757c5  both       CI                \-         \-         \-           \-         \-      passed in 15 min 1 s             \-
+T15   822ee7e  hub        sign-off          +0.4       0          +9.9         0          0       OPEN; CLK_CORE insertion 614 ps  2026-12-22-handshake.rst
+R6    a368544  hub_port   sign-off          +50.0      0          +0.7         0          0       PASS, R5's layout                2026-12-22-handshake.rst
+R6    bb0746c  hub        sign-off          +0.4       0          +9.7         0          0       OPEN, 59,421 cells, goals only   2026-12-22-handshake.rst
+C15   bb0746c  both       CI                \-         \-         \-           \-         \-      passed in 14 min 26 s            \-
 ===== ======== ========== ================= ========== ========== ============ ========== ======= ================================ ====================================
 
 C1 is ``bash .ci/run`` in a fresh clone with 8 threads: the bench and
@@ -128,4 +134,12 @@ its WNS is functional setup at SS and its hold the shift hold at FF. R5 is
 the next whole run from a fresh clone, made in steps on one build as its
 record explains; the partition's inputs are those of a368544, and its
 sign-off ran at b369869 and again at 3dfd3f5 with the same figures. C11 and
-C12 ran beside R5, and C13 on the commit that records it.
+C12 ran beside R5, and C13 on the commit that records it. B5 is the bench
+with the ``rst_n`` sweep of test=resets on the RTL of d0ad03c, before the
+register handshake mend. T15 is R6's first sign-off, before the ECO's
+clock insertion round, whose top passed every sign-off check but the goals
+and failed the flat clock report. R6 is the next run, in a fresh clone on a
+copy of R5's build, as its record explains; its partition's inputs are
+those of a368544, so its layout is R5's, signed off again at 822ee7e and
+bb0746c. C14 ran on the commit of R6's RTL, testbench and documents, and
+C15 on the commit of R6's code.

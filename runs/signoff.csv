@@ -2,19 +2,19 @@ name,figure,value
 hub,bench_down_dp1024_cycles,269
 hub,bench_short_dp8_cycles,16
 hub,bench_up_dp1024_cycles,267
-hub,cell_area_um2,7669.88
+hub,cell_area_um2,7668.63
 hub,core_area_um2,133529
 hub,die_area_um2,134271
-hub,excepted_endpoints,182
+hub,excepted_endpoints,190
 hub,exceptions,13
-hub,hold_slack_ns,0.011064
+hub,hold_slack_ns,0.00968
 hub,max_delays_ns,1
 hub,period_ns,1
-hub,power_mw,121.376
-hub,setup_slack_ns,0.00191
-hub,synth_cells,40829
+hub,power_mw,121.466
+hub,setup_slack_ns,0.00041
+hub,synth_cells,40928
 hub,timed_endpoints,39438
-hub,wire_length_um,471427
+hub,wire_length_um,472360
 hub_port,bench_down_dp1024_cycles,269
 hub_port,bench_short_dp8_cycles,16
 hub_port,bench_up_dp1024_cycles,267

@@ -13,7 +13,7 @@ given in the Lutetium-HUB Specification, section 1.6.
 ![The routed top level: eight partitions along the south edge, the SRAM
 pairs behind them and the top's routing over both](runs/images/hub_final.png)
 
-The picture is the routed top level of run R5, drawn by its signal layers
+The picture is the routed top level of run R6, drawn by its signal layers
 M2 to M7: the eight partitions stand along the south edge in port order,
 each slice's two SRAMs stand behind its partition, and the north band holds
 the clock entry, the AHB-Lite slave and the mailbox. The routed partition
@@ -22,15 +22,15 @@ of R2 alone is in
 
 ## Results
 
-The latest whole run is R5, `make signoff NUM_CORES=10` in a fresh clone
-with an empty `build/`, recorded in
-[runs/2026-12-22-receive.rst](runs/2026-12-22-receive.rst). Every level's
-result is that of commit 3dfd3f5, in one build: the stages ran from
-a368544 on, and `make signoff` at 3dfd3f5 found them current by their
-content stamps except the top's shift hold stages and everything after
-them, which it ran again, with both sign-off runs and the project's own
-checks. The commits after 3dfd3f5 change documents, records and the
-generated partition insertion file, whose figures are R5's.
+The latest run is R6, `make signoff NUM_CORES=10` in a fresh clone on a
+copy of R5's `build/`, recorded in
+[runs/2026-12-22-handshake.rst](runs/2026-12-22-handshake.rst). Every
+level's result is that of commit bb0746c, in one build. The partition's
+inputs have not changed since a368544, so its stages were found current by
+their content stamps and its layout is R5's, signed off again. The top ran
+from synthesis at c90ecce, and at bb0746c its ECO and finish stages ran
+again, with both sign-off runs and the project's own checks. The commits
+after bb0746c change records and documents only.
 
 The partition passed every check of `signoff run` (SIGNOFF PASS). The top
 passed every check but the goals, which stay open on throughput alone
@@ -42,43 +42,42 @@ and scan simulation, flat timing of the hierarchy in both modes at SS and
 FF, the clock report across the hierarchy, both floorplan checks and the
 SLVT share. Release 1.0 (commit a0d9e8f, run R1) stays the last release.
 
-R5 lays out the receive path and mailbox mends of a368544, which the
-testbench's new cases in test=mailbox, test=rings, test=gen1 and
-test=pacing catch on the RTL before it. No ECO script or metal patch is
-tied to an earlier layout: the ECO stages (`flow/hub/eco.tcl`) run on
-every build's routed database.
+R6 lays out the register handshake mend of c90ecce, which the `rst_n`
+sweep of test=resets catches on the RTL before it (run B5). No ECO script
+or metal patch is tied to an earlier layout: the ECO stages
+(`flow/hub/eco.tcl`) run on every build's routed database.
 
-| Target | Limit | R1 (release 1.0) | R4 | R5 |
+| Target | Limit | R1 (release 1.0) | R5 | R6 |
 | --- | --- | --- | --- | --- |
-| Partition sign-off (`signoff run signoff/hub_port.toml`) | SIGNOFF PASS | PASS, 27 checks; PASS with `--release` | PASS, 27 checks | PASS, 27 checks |
-| Partition setup at SS, sign-off's extraction, 5% OCV | 0 or more | +53.2 ps | +42.8 ps | +50.0 ps |
-| Partition hold, worst corner and mode | 0 or more | +5.0 ps (FF) | +5.7 ps (FF) | +0.7 ps (FF) |
+| Partition sign-off (`signoff run signoff/hub_port.toml`) | SIGNOFF PASS | PASS, 27 checks; PASS with `--release` | PASS, 27 checks | PASS, 27 checks, on R5's layout |
+| Partition setup at SS, sign-off's extraction, 5% OCV | 0 or more | +53.2 ps | +50.0 ps | +50.0 ps |
+| Partition hold, worst corner and mode | 0 or more | +5.0 ps (FF) | +0.7 ps (FF) | +0.7 ps (FF) |
 | Partition outline | at most 7,900 um2 | 7,891.9 um2 | 7,891.9 um2 | 7,891.9 um2 |
-| Partition utilization after routing | 58% | 58.3% | 57.9% | 57.8% |
-| Partition cells | about 25,000 | 26,842 placed | 26,293 placed | 26,213 placed, 25,177 synthesized |
-| Partition power, sustained workload at SS | 3.3 mW planned | 3.297 mW | 3.202 mW | 3.181 mW |
-| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL, 25 checks pass | FAIL, 26 checks pass; slack and electrical fail, goals open | OPEN, 28 checks pass; goals open on throughput |
+| Partition utilization after routing | 58% | 58.3% | 57.8% | 57.8% |
+| Partition cells | about 25,000 | 26,842 placed | 26,213 placed, 25,177 synthesized | 26,213 placed, 25,177 synthesized |
+| Partition power, sustained workload at SS | 3.3 mW planned | 3.297 mW | 3.181 mW | 3.181 mW |
+| Top sign-off (`signoff run signoff/hub.toml`) | SIGNOFF PASS | FAIL, 25 checks pass | OPEN, 28 checks pass; goals open on throughput | OPEN, 28 checks pass; goals open on throughput |
 | Top outline | at most 135,000 um2 | 134,271 um2 | 134,271 um2 | 134,271 um2 |
-| Top setup at SS, sign-off's extraction | 0 or more | +0.9 ps | +1.1 ps | +1.9 ps |
-| Top hold, FF, functional and shift | 0 or more | +9.9 ps and +0.7 ps | +12.5 ps and -12.9 ps | +11.1 ps and +11.1 ps |
-| Top slew | at most 0.32 ns | 17 pins at SS, 37 at FF | 34 pins at SS (0.3383 ns), 44 at TT, 74 at FF (0.3648 ns), scan-enable pins | none over; worst 0.2988 ns at FF, a scan-enable pin |
-| Top clock pin slew at TT | at most 60 ps | 59.4 ps | 38.0 ps | 33.4 ps |
-| Top port skew, CLK_CORE | at most 50 ps | 89.6 ps | 29.6 ps at SS | 22.7 ps at SS |
-| Static IR drop at the top | 2% | 0.83% (VDD) | 0.69% (VSS), 0.67% (VDD) | 0.56% (VDD), 0.52% (VSS) |
+| Top setup at SS, sign-off's extraction | 0 or more | +0.9 ps | +1.9 ps | +0.4 ps |
+| Top hold, FF, functional and shift | 0 or more | +9.9 ps and +0.7 ps | +11.1 ps and +11.1 ps | +9.7 ps and +10.4 ps |
+| Top slew | at most 0.32 ns | 17 pins at SS, 37 at FF | none over; worst 0.2988 ns at FF, a scan-enable pin | none over; nearest its limit a partition input, 0.0865 ns of its 0.1 ns at SS |
+| Top clock pin slew at TT | at most 60 ps | 59.4 ps | 33.4 ps | 47.3 ps |
+| Top port skew, CLK_CORE | at most 50 ps | 89.6 ps | 22.7 ps at SS | 18.2 ps at SS |
+| Static IR drop at the top | 2% | 0.83% (VDD) | 0.56% (VDD), 0.52% (VSS) | 0.57% (VDD), 0.57% (VSS) |
 | Top routing, DRC and LVS trace | clean | pass | pass | pass |
 | Top channels | at most 12 um | 11.232 um | 11.232 um | 11.232 um |
-| SLVT share of cells | at most 32% | 8.1% and 2.7% | 7.0% (partition), 2.9% (top) | 5.9% (partition), 3.6% (top) |
-| Top's own cells | 17,000 first planned (specification, section 1.6) | 61,897 placed | 57,887 placed | 59,288 placed |
-| Top power at SS | \- | \- | 121.4 mW | 121.4 mW |
-| CLK_CORE insertion at SS, flat | 600 ps | 670.9 ps | 587.9 ps | 578.1 ps |
-| Divided-clock insertion at SS, flat | 710 ps | 717.7 ps | 625.5 ps (CLK_D2), 554.4 ps (CLK_D4) | 634.3 ps (CLK_D2), 558.3 ps (CLK_D4) |
-| Skew in a domain and at crossing pairs, flat | 100 ps | 159.3 (CLK_CORE); crossings 170.6 and 110.2 | 87.3 (CLK_CORE), 63.7 (CLK_D2), 18.0 (CLK_D4); crossings 85.0 and 32.5 | 73.4 (CLK_CORE), 74.1 (CLK_D2), 29.0 (CLK_D4); crossings 95.8 and 37.9 |
-| Flat timing of the hierarchy | 0 or more | pass | func passes; shift hold -12.9 ps (FF) | pass: setup +2.9 ps at SS, hold +0.7 ps at FF in both modes, top into the partitions' CLK_D2 registers +15.3 ps |
+| SLVT share of cells | at most 32% | 8.1% and 2.7% | 5.9% (partition), 3.6% (top) | 5.9% (partition), 4.9% (top) |
+| Top's own cells | 17,000 first planned (specification, section 1.6) | 61,897 placed | 59,288 placed | 59,421 placed |
+| Top power at SS | \- | \- | 121.4 mW | 121.5 mW |
+| CLK_CORE insertion at SS, flat | 600 ps | 670.9 ps | 578.1 ps | 596.0 ps |
+| Divided-clock insertion at SS, flat | 710 ps | 717.7 ps | 634.3 ps (CLK_D2), 558.3 ps (CLK_D4) | 633.0 ps (CLK_D2), 557.1 ps (CLK_D4) |
+| Skew in a domain and at crossing pairs, flat | 100 ps | 159.3 (CLK_CORE); crossings 170.6 and 110.2 | 73.4 (CLK_CORE), 74.1 (CLK_D2), 29.0 (CLK_D4); crossings 95.8 and 37.9 | 81.0 (CLK_CORE), 75.8 (CLK_D2), 30.8 (CLK_D4); crossings 75.5 and 30.0 |
+| Flat timing of the hierarchy | 0 or more | pass | pass: setup +2.9 ps at SS, hold +0.7 ps at FF in both modes, top into the partitions' CLK_D2 registers +15.3 ps | pass: setup +2.6 ps at SS, hold +0.7 ps at FF in both modes, top into the partitions' CLK_D2 registers +31.2 ps |
 | Upstream and downstream 1,024-byte packets, CLK_D2 cycles | 264 | 267 and 269 | 267 and 269 | 267 and 269 |
-| Testbench runs | 12 passing | 12 of 12 at each level | 12 of 12 at each level | 12 of 12 at each level, with the receive and mailbox cases |
-| Mutants caught, top / partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 | passed at both levels | 28 of 30, 17 of 20 / 27 of 30, 19 of 20 |
+| Testbench runs | 12 passing | 12 of 12 at each level | 12 of 12 at each level, with the receive and mailbox cases | 12 of 12 at each level, with the `rst_n` sweep |
+| Mutants caught, top / partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 / 27 of 30, 19 of 20 | 28 of 30, 17 of 20 / 27 of 30, 19 of 20 | 28 of 30, 17 of 20 / 27 of 30, 19 of 20 |
 | Four-state simulation, scan shift | pass | pass, 4 and 8 chains | pass, 4 and 8 chains | pass, 4 and 8 chains |
-| Line and branch coverage, top / partition | 90% | 98.8%, 98.1% / 97.8%, 96.6% | passed at both levels | 98.8%, 98.1% / 97.8%, 96.6% |
+| Line and branch coverage, top / partition | 90% | 98.8%, 98.1% / 97.8%, 96.6% | 98.8%, 98.1% / 97.8%, 96.6% | 99.0%, 98.2% / 98.1%, 96.9% |
 
 ## Status
 
@@ -87,8 +86,9 @@ RTL freeze was declared at commit a470012. The RTL changes since then
 `pcs_recovery` request, `div_sync` only during the chip reset, `hresetn` as
 an HCLK input, the count of a payload cut by a link drop, one process per
 array element in the credit counters, and the receive path and mailbox
-mends of a368544) each name their reason in the commit. R5 is the first
-whole run of a368544's RTL.
+mends of a368544, and the register handshake under `rst_n` of c90ecce)
+each name their reason in the commit. R6 is the first run of c90ecce's
+RTL.
 
 Closed:
 - The specification, interface specification, integration notes with the
@@ -96,41 +96,58 @@ Closed:
   every finding, model checks and the exception table (doc/).
 - The RTL and its self-checking testbench, twelve runs passing at each
   level, mutants above their bars, coverage and the exception check in CI
-  (C13 passed in 14 min 39 s on 49200ab, the commit that records R5, with
-  its regenerated partition insertion figures; C12 in 19 min 33 s on
-  ba0f568 and C11 in 14 min 47 s on b369869).
+  (C15 passed in 14 min 26 s on bb0746c, the code of R6; C14 passed in 15 min 1 s on
+  6d757c5, R6's RTL, testbench and documents).
 - The receive path and mailbox mends: a cycle without `pcs_rx_valid` or
   with an ordered-set block carries no quad, one link sample decides what
   the partition reports and what it queues, the ring rewinds nothing for a
   payload that ends with its start marker, and a second packet for the hub
-  is discarded and counted. Laid out and signed off in R5.
+  is discarded and counted. Laid out and signed off in R5 and R6.
+- The register handshake under `rst_n`: every request that reaches the
+  CLK_CORE side gets its own acknowledge, with a flag that tells a served
+  access from one that the reset cut, and an acknowledge already given
+  stands through the reset with its read data. The cut access ends with
+  ERROR, or with OKAY and its own data when it was served before `rst_n`
+  fell, and later accesses are served in full. Laid out and signed off in
+  R6.
+- Document corrections on the received payload's end, a link drop before
+  DPPSTART and the condition of the 8-byte packet figure (Lutetium-HUB
+  Interface Specification, section 4.3, and Specification, section 5.8).
 - The partition, signed off in R1 with the release bars and again in R2 to
-  R5, at 57.8% utilization in R5.
+  R6, at 57.8% utilization in R5 and R6.
 - The top from synthesis to GDS on the partition's routed views, with the
   partitions' clock trunk routed alone on M6 and M7, each SRAM on a clock
   buffer of its own, shift hold stages at both corners that keep
   functional setup, a Vt-swap ECO on the routed database and fillers at
-  the finish. R5 passes every sign-off check but the throughput goals.
+  the finish. R5 and R6 pass every sign-off check but the throughput
+  goals.
 - The scan-enable slew and the shift hold at FF, open after R4, pass in
   R5: design repair now releases the test enables, the fast corner's shift
   hold stage comes last, and the shift hold stages leave nets on
   near-critical functional paths alone.
-- The clock report across the hierarchy passes every item in R5, with
-  95.8 ps at the worst CLK_D2 crossing pair.
+- The clock report across the hierarchy passes every item in R6. Its
+  first sign-off (run T15) read CLK_CORE insertion 614.0 ps against the
+  600 ps budget, from one branch buffer that drove 22 leaves. The ECO's
+  setup stage now swaps such a branch one flavour faster, which gave
+  596.0 ps.
 - `make handoff` built both levels' views from R1 (build/handoff).
 
 Open:
 - Throughput: 267 and 269 cycles against 264. The format's floor with both
   directions loaded is 269 (referred to the requirement's owner).
-- Thin margins in R5: top setup +1.9 ps at SS (partition 7's `stat_errors`
+- Thin margins in R6: top setup +0.4 ps at SS (partition 7's `stat_errors`
   into `u_regs.local_read_data`), partition hold +0.7 ps at FF (a scan
-  hop from the transmit retry buffer into the payload buffer), and 95.8 ps
-  of the 100 ps at the worst CLK_D2 crossing pair.
+  hop from the transmit retry buffer into the payload buffer), and
+  CLK_CORE insertion 596.0 ps of its 600 ps.
+- The tree builder's branch of 22 leaves in R6 is mended by the ECO, not
+  prevented where the tree is built. The clock insertion round judges
+  setup alone, and the hold of the swapped branch was read only in the
+  stage's two-corner session and by sign-off.
 - Global-route estimates and the routed extraction disagree on the long
   top paths at SS: the hub depth path into partition 7 read -50.0 ps
   estimated and -4.9 ps routed, and `u_regs.local_read_data` +9.2 ps
   estimated and -85.5 ps routed, which the ECO's setup rounds took to
-  +1.9 ps. Neither bias is fixed.
+  +1.9 ps (figures of R5). Neither bias is fixed.
 - The top's hold buffers: 10,560 at global route in R5, most on scan hops
   between leaves of different arrival.
 - Review findings R22 to R24.
@@ -155,7 +172,9 @@ floorplan checks of both levels. Each check runs even when an earlier one
 fails. The partition's sign-off run goes on beside the top's stages. Run R2
 took 3 hours 40 minutes with 12 threads, beside trials, of which the top's
 sign-off run took 63 minutes; R4's top sign-off run took 114 minutes beside
-trials and R5's 65 minutes beside a CI run. `make release` then runs `signoff run --release` on both levels in the
+trials and R5's 65 minutes beside a CI run. R6's second `make signoff`,
+with both sign-off runs and the project's checks on current stages, took
+78 minutes. `make release` then runs `signoff run --release` on both levels in the
 same build.
 
 Other targets:
